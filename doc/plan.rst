@@ -1,0 +1,223 @@
+Ondatra-RA design plan
+======================
+
+Ondatra-RA is a redundancy analyzer for one test site of a memory tester. It captures the fail stream of a 512 x 512 repair region into a bitmap, counts the fails of every row and column, marks the lines that must be repaired, and searches for a repair with up to eight spare rows and eight spare columns. The chip is one flat block, ``ra_chip``, in IHP SG13G2, with its 85-pad ring, twelve SRAM macros and about 31,000 standard cells. What is seen at the pads and registers is specified in the interface document. This document gives the internal structure, the budgets and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``ra_chip``
+     - all
+     - Pad ring, test output multiplexers, ``ra_core``
+   * - ``ra_core``
+     - all
+     - Connects the units below
+   * - ``ra_clock_reset``
+     - all
+     - Reset synchronizers, test clock multiplexers, result clock divider
+   * - ``ra_capture``
+     - fail_clk, core_clk
+     - Input registers at the fail bus, 8 x 47-bit asynchronous FIFO with Gray pointers, pop and drop logic
+   * - ``ra_phase``
+     - core_clk
+     - Phase sequencer: clear, capture, must-repair, search, report, MBIST
+   * - ``ra_accum``
+     - core_clk
+     - Issues one word every two cycles, OR-writes the banks, clears the map
+   * - ``ra_bank_slice`` x 8
+     - core_clk
+     - One 512x64 bank with its read register, column mask, lowest-fail search and BIST compare
+   * - ``ra_counter``
+     - core_clk
+     - Row counts and flags (512x16), column counts (2 x 64x64), popcount, saturating add, forwarding
+   * - ``ra_mustrepair``
+     - core_clk
+     - Forced lines, extraction of the remaining fails into the fail list
+   * - ``ra_faillist``
+     - core_clk
+     - 256x32 fail list with its read register
+   * - ``ra_search``
+     - core_clk
+     - Broadcast of list entries, dispatch of subtrees, choice of the result
+   * - ``ra_lane`` x LANES
+     - core_clk
+     - Branch and bound over one subtree with a 16-frame stack
+   * - ``ra_spi``
+     - spi_sclk, core_clk
+     - Mode 0 slave and its handshake into the core clock domain
+   * - ``ra_regs``
+     - core_clk
+     - Register file
+   * - ``ra_result``
+     - core_clk
+     - Result record on ``res_data`` with ``res_valid``
+   * - ``ra_mbist``
+     - core_clk
+     - March C- on all twelve macros through their BIST ports
+
+Wrappers hide the kit's cells: ``ra_sram_512x64``, ``ra_sram_512x16``, ``ra_sram_64x64`` and ``ra_sram_256x32`` (with ``ra_sram_guard``), ``ra_clock_gate``, ``ra_sync`` and ``ra_clock_mux``. Every SRAM wrapper ties A_DLY high, clocks A_BIST_CLK from the same net as A_CLK, and holds A_MEN, A_BIST_EN and A_BIST_MEN low while ``test_mode`` is high.
+
+LANES is the sizing parameter of ``ra_core`` (4 to 8, planned 6).
+
+Resets inside the core
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ra_clock_reset`` gives each domain its reset, asserted asynchronously and released by a two-flop ``ra_sync``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Asserted by
+     - Resets
+   * - ``core_hard_rst_n``
+     - core_clk
+     - ``rst_n``
+     - FIFO read side, pop and drop logic, ``ra_regs``, ``ra_mbist``, ``ra_spi`` request flops, clock divider
+   * - ``core_rst_n``
+     - core_clk
+     - ``rst_n`` or soft reset
+     - ``ra_phase``, ``ra_accum``, slices, ``ra_counter``, ``ra_mustrepair``, ``ra_search``, lanes, ``ra_result``
+   * - ``fail_rst_n``
+     - fail_clk
+     - ``rst_n``
+     - FIFO write side and input registers
+   * - ``spi_rst_n``
+     - spi_sclk
+     - ``rst_n`` low or ``spi_cs_n`` high
+     - SPI bit counter and shift register
+
+The soft reset holds ``core_rst_n`` low for 4 core cycles. In test mode every reset comes straight from ``rst_n``, and ``spi_cs_n`` and the soft reset are blocked.
+
+Internal interfaces
+-------------------
+
+All internal signals are active high unless named ``_n``. Flops have asynchronous resets.
+
+FIFO to accumulator
+~~~~~~~~~~~~~~~~~~~
+
+``ra_capture`` pops at most one beat every two core cycles, on cycles where a free-running phase bit is zero. A popped beat is presented for one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``beat_valid``
+     - 1
+     - a beat is presented this cycle and the core is in CAPTURE (``accept`` was high)
+   * - ``beat_fail``
+     - 1
+     - the beat carries a fail word
+   * - ``beat_end``
+     - 1
+     - the beat ends the region
+   * - ``beat_data``
+     - 32
+     - fail bits
+   * - ``beat_row``
+     - 9
+     - row
+   * - ``beat_col``
+     - 4
+     - 32-column word
+   * - ``accept``
+     - 1
+     - from ``ra_phase``: the core is in CAPTURE; when low, popped fail words pulse ``drop``
+   * - ``drop``
+     - 1
+     - one dropped fail word, to ``ra_regs``
+
+Phase sequencer
+~~~~~~~~~~~~~~~
+
+``ra_phase`` starts each unit with a one-cycle ``start`` and waits for its one-cycle ``done``. It starts a CLEAR after reset, MUSTREPAIR at a region end once the accumulator pipeline is empty, SEARCH when the list is not empty and no early outcome applies, then CLEAR if ``keep_map`` is low, then REPORT. It latches ``keep_map``, ``SPARES`` and ``BUDGET`` at the region end. It starts MBIST when ``bist_mode`` is high in CAPTURE before the first word of a region, or after a record, and returns through CLEAR when ``bist_mode`` falls.
+
+Search
+~~~~~~
+
+.. list-table:: ``ra_search`` ports
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``start``
+     - in
+     - 1
+     - one cycle: the list is ready
+   * - ``list_length``
+     - in
+     - 9
+     - N, 1 to 256
+   * - ``rows_free``, ``columns_free``
+     - in
+     - 4 each
+     - R' and C'
+   * - ``budget``
+     - in
+     - 16
+     - node budget of each subtree
+   * - ``list_read``, ``list_address``
+     - out
+     - 1, 8
+     - read of the fail list
+   * - ``list_row``, ``list_column``
+     - in
+     - 9, 9
+     - entry read, valid two cycles after ``list_read``
+   * - ``done``
+     - out
+     - 1
+     - one cycle: the result below is valid until the next ``start``
+   * - ``result``
+     - out
+     - 2
+     - 0 solution, 1 no subtree has a solution, 2 budget exhausted
+   * - ``subtree``, ``nodes``
+     - out
+     - 3, 16
+     - the deciding subtree and its node count
+   * - ``line_count``
+     - out
+     - 5
+     - frames of the solution, 0 to 16
+   * - ``line_index``
+     - in
+     - 4
+     - selects a frame, bottom first
+   * - ``line_column``, ``line_address``
+     - out
+     - 1, 9
+     - the selected frame's type (1 for a column) and address
+
+The entry in the broadcast register is screened by every lane in the same cycle. A lane that is given subtree k starts in the cycle where the broadcast holds entry 0. Subtrees go to free lanes in numerical order. ``ra_search`` records each subtree's end (no solution, solution, budget exhausted) and ends as soon as the lowest-numbered subtree that did not end without a solution has ended, or when all eight have ended without one. A lane whose subtree is no longer needed is stopped.
+
+Fail list
+~~~~~~~~~
+
+``ra_faillist`` holds one entry per word: row in bits 8:0 and column in bits 24:16. ``ra_mustrepair`` writes it with ``write``, ``write_address``, ``write_row`` and ``write_column``. ``ra_search`` reads it with a latency of two cycles: the macro's output is registered beside the macro.
+
+Memory BIST
+~~~~~~~~~~~
+
+``ra_mbist`` drives one BIST bus to all twelve macros: ``bist_enable`` (A_BIST_EN), ``bist_memory_enable``, ``bist_write``, ``bist_read``, ``bist_address`` (9 bits), ``bist_data`` (one bit, written to every bit of the word), and, two cycles after each read, ``bist_check`` with ``bist_expect``. A macro with fewer than 512 words takes part only where the address lies below its depth, and its compare site delays that condition by two cycles. Each compare site sends ``bist_mismatch`` for one cycle when a checked word differs from ``bist_expect`` in any bit. Macros are numbered 0 to 7 for the banks, 8 for the row counts, 9 and 10 for the column counts and 11 for the fail list.
+
+Result, registers and MBIST control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ra_phase`` fills the line store of ``ra_result`` before it starts the record: ``line_write`` with ``line_index`` (4 bits) and ``line_value`` (10 bits: type in bit 9, address in bits 8:0), forced columns first, then forced rows, then the search frames. It then pulses ``start`` with the header fields ``region`` (8), ``outcome`` (3), ``dropped`` (1) and ``line_count`` (5). ``ra_result`` sends the record on the next bytes whose core cycle ends on a rising edge of ``res_clk`` (``res_phase`` from ``ra_clock_reset``), and pulses ``done`` in the cycle after the last byte. ``lines`` (160 bits, line i in bits 10i+9:10i) goes from the store to ``ra_regs``.
+
+With ``done``, ``ra_phase`` pulses ``report_done`` to ``ra_regs`` with ``outcome``, ``line_count``, ``list_length`` (9), ``region``, ``subtree`` (3) and ``nodes`` (16). ``ra_regs`` gives ``keep_map``, ``spare_rows``, ``spare_columns`` (4 bits each, at most 8), ``budget`` (16) and a one-cycle ``soft_reset`` request, and takes ``phase`` (3), ``map_ready``, ``drop`` and the BIST results.
+
+``ra_phase`` pulses ``mbist_start`` and ``mbist_stop`` (``bist_mode`` fell), and waits for ``mbist_done``. ``ra_mbist`` holds ``bist_done``, ``bist_fail`` and the failing-macro mask for the pins and ``BIST``.

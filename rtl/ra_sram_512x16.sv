@@ -1,0 +1,57 @@
+// Wrapper of the RM_IHPSG13_1P_512x16_c2_bm_bist macro.
+module ra_sram_512x16 (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_mode,
+    input  logic         memory_enable,
+    input  logic         write_enable,
+    input  logic         read_enable,
+    input  logic [8:0]   address,
+    input  logic [15:0]  write_data,
+    input  logic [15:0]  write_mask,
+    output logic [15:0]  read_data,
+    input  logic         bist_enable,
+    input  logic         bist_memory_enable,
+    input  logic         bist_write_enable,
+    input  logic         bist_read_enable,
+    input  logic [8:0]   bist_address,
+    input  logic [15:0]  bist_write_data
+);
+
+    logic macro_memory_enable;
+    logic macro_bist_enable;
+    logic macro_bist_memory_enable;
+
+    ra_sram_guard u_guard (
+        .clk                      (clk),
+        .rst_n                    (rst_n),
+        .test_mode                (test_mode),
+        .memory_enable            (memory_enable),
+        .bist_enable              (bist_enable),
+        .bist_memory_enable       (bist_memory_enable),
+        .macro_memory_enable      (macro_memory_enable),
+        .macro_bist_enable        (macro_bist_enable),
+        .macro_bist_memory_enable (macro_bist_memory_enable)
+    );
+
+    RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (macro_memory_enable),
+        .A_WEN       (write_enable),
+        .A_REN       (read_enable),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        (write_mask),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (macro_bist_enable),
+        .A_BIST_MEN  (macro_bist_memory_enable),
+        .A_BIST_WEN  (bist_write_enable),
+        .A_BIST_REN  (bist_read_enable),
+        .A_BIST_ADDR (bist_address),
+        .A_BIST_DIN  (bist_write_data),
+        .A_BIST_BM   ({16{1'b1}})
+    );
+
+endmodule
