@@ -279,7 +279,7 @@ The port is an SPI slave in mode 0: ``spi_sclk`` idles low, and both sides sampl
 
 ``spi_miso`` changes on the rising edge of ``spi_sclk`` at which the host samples the previous bit, so the host samples each bit one rising edge after it was launched. The first data bit of a read is driven from the rising edge that samples the last dummy bit. ``spi_miso`` is low at all other times. Input and output budgets are 16 ns of the 40 ns period.
 
-A write takes effect in the core within 8 core cycles after the last data bit has been sampled, whether or not ``spi_cs_n`` rises at once. A read returns the register's value at a core cycle during the dummy byte. A frame with another command, or one that ends before its last data bit, has no effect. Bits after the last data bit are ignored. A frame that starts while ``rst_n`` is low is ignored, even if ``rst_n`` rises during it. Two writes to the same register take effect in frame order.
+A write takes effect in the core within 8 core cycles after the last data bit has been sampled, whether or not ``spi_cs_n`` rises at once. A read returns the register's value at a core cycle during the dummy byte. A frame with another command, or one that ends before its last data bit, has no effect. Bits after the last data bit are ignored. A frame whose ``spi_cs_n`` falls while ``rst_n`` is low is ignored, even if ``rst_n`` rises during it. A frame whose ``spi_cs_n`` falls 60 ns or more after ``rst_n`` has risen is accepted. Two writes to the same register take effect in frame order.
 
 Registers
 ---------
@@ -358,7 +358,7 @@ Resets
      - What it resets
    * - ``rst_n`` low
      - 100 ns
-     - Everything. The core and fail clock domains leave reset through their own synchronizers, the SPI domain at the next fall of ``spi_cs_n``. A CLEAR follows.
+     - Everything. The core and fail clock domains leave reset through their own synchronizers, the SPI domain at the first fall of ``spi_cs_n`` after the core has seen it high. A CLEAR follows.
    * - ``spi_cs_n`` high
      - 50 ns between frames
      - The SPI bit counter and frame state. A write already received is still applied.
@@ -370,7 +370,7 @@ All clocks must run during ``rst_n`` low, except ``spi_sclk``. After ``rst_n`` r
 
 - The fail bus accepts beats from the third rising edge of ``fail_clk``. Earlier beats are ignored without a count.
 - The core starts its CLEAR within 4 core cycles. ``map_ready`` rises at most 530 core cycles after ``rst_n`` rises. Fail words before that are dropped and counted.
-- A frame whose ``spi_cs_n`` falls after ``rst_n`` has risen is accepted, even in the first ``spi_sclk`` cycle.
+- A frame whose ``spi_cs_n`` falls 60 ns or more after ``rst_n`` has risen is accepted, and its first ``spi_sclk`` edge may follow at once. The SPI port leaves reset only once the core has seen ``spi_cs_n`` high after ``rst_n``, which takes up to 50 ns.
 - ``res_clk`` starts within 4 core cycles.
 
 A soft reset in the middle of a region or a record ends it. A record cut short by a soft reset ends with ``res_valid`` low. Words in the FIFO and words that arrive during the soft reset and the CLEAR after it are taken by the core and dropped, so every lost fail word is counted. A write to ``CONTROL`` during a soft reset is applied.

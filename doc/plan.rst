@@ -221,3 +221,62 @@ Result, registers and MBIST control
 With ``done``, ``ra_phase`` pulses ``report_done`` to ``ra_regs`` with ``outcome``, ``line_count``, ``list_length`` (9), ``region``, ``subtree`` (3) and ``nodes`` (16). ``ra_regs`` gives ``keep_map``, ``spare_rows``, ``spare_columns`` (4 bits each, at most 8), ``budget`` (16) and a one-cycle ``soft_reset`` request, and takes ``phase`` (3), ``map_ready``, ``drop`` and the BIST results.
 
 ``ra_phase`` pulses ``mbist_start`` and ``mbist_stop`` (``bist_mode`` fell), and waits for ``mbist_done``. ``ra_mbist`` holds ``bist_done``, ``bist_fail`` and the failing-macro mask for the pins and ``BIST``.
+
+Sizes and margins
+-----------------
+
+Area and die
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (mm2)
+   * - 512x64 banks (784.48 x 191.34 um)
+     - 8
+     - 1.201
+   * - 512x16 row macro (236.8 x 191.3 um)
+     - 1
+     - 0.045
+   * - 64x64 column macros (784.5 x 64.4 um)
+     - 2
+     - 0.101
+   * - 256x32 fail list (416.6 x 118.8 um)
+     - 1
+     - 0.049
+   * - scan flops at 64 um2
+     - 5,000
+     - 0.320
+   * - other cells at 11 um2
+     - 26,000
+     - 0.286
+   * - total
+     -
+     - 2.002
+
+At 53% starting utilization the core needs 3.78 mm2, a square of 1,944 um. The pad ring sets the die. The bond pads and the seal ring take 140 um at the die edge and the I/O cells are 180 um deep, so the ring's inner edge lies 320 um inside the die. The east edge must hold its 13 fail pads (80 um each, 1,040 um) between the south-east corner cell and the edge's midline, so half the die is at least 320 + 1,040 um and the die is at least 2,720 um square. That die leaves 2,080 um inside the ring, which is 68 um on each side of the core for the core power ring. We use a 2,720 um die and a 1,944 um core.
+
+Every east fail pad is placed from the south-east corner at the pad pitch, so ``fail_col[3]`` ends 40 um below the midline. The other edges spread their pads evenly.
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+At the slow corner the banks' clock-to-output is 6.48 ns (6.31 ns for the row macro and 5.2 ns for the others). With the 5% late derate (6.80 ns), 0.25 ns setup uncertainty and a scan flop's 0.33 ns setup, a bank read leaves 0.95 ns of the 8.333 ns period for the wire to its read register. The macros' clock pins lead their registers by about 0.2 ns, which adds that time to the read path. Every macro output therefore goes straight into a register placed beside the macro pins, and nothing else happens in that cycle.
+
+The macros need 0.5 to 1.2 ns of hold on A_DIN, A_BM and A_ADDR at the slow corner. The 0.2 ns lead and the register's own clock-to-output give about 0.5 ns, and the flow covers the rest with delay cells on each pin. A lead of 0.5 ns would cover more of the hold, but it would take most of the 0.6 ns skew limit, so we keep it at 0.2 ns.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the north-east corner, far from the banks in the south half. A trunk of large buffers runs from the pad to a tree root at the die centre, and the tree builder works below it with a fanout of 8 at most. The insertion budget from the pad is 0.4 ns for the pad, 1.2 ns for the trunk and 1.5 ns for the tree, 3.1 ns against the 3.5 ns limit. Of the 0.6 ns skew limit, 0.2 ns goes to the macros' lead and 0.4 ns to the spread among registers.
+
+The fail and SPI domains have their own small trees behind ``ra_clock_mux``. In test mode both carry ``core_clk``, and their insertion must then match the core tree within the hold margin of the shift and capture paths between domains.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop limit is 2% of 1.2 V at 1.25 times the larger of the power-virus and search-phase powers. At the simulated power that is 1.6%, or 19.2 mV per rail. The core ring on TopMetal1 and TopMetal2 takes the five core supply pad pairs. TopMetal1 straps run upright and TopMetal2 straps across the core, Metal1 rails follow the rows, and Metal5 stripes cross each macro's Metal4 supply pins. Only one supply pair enters on the south edge, beside the banks, so the south half draws most of its current through the ring from the east and west pairs.
+
+A CLEAR writes all eight banks in every cycle and draws about 77 mW in the banks against about 7 mW while capturing, so the CLEAR sets the virus. The Metal5 stripes over the banks are sized for it in the frozen grid, because Metal5 there is shared with the buses that cross the banks and no stripe can be added there once they are routed.

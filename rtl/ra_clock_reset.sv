@@ -1,0 +1,137 @@
+// Domain resets, test clock multiplexers and the result clock divider.
+module ra_clock_reset (
+    input  logic core_clk,
+    input  logic fail_clk,
+    input  logic spi_sclk,
+    input  logic rst_n,
+    input  logic spi_cs_n,
+    input  logic test_mode,
+    input  logic bist_mode,
+    input  logic soft_reset,        // one-cycle request from ra_regs
+    output logic fail_domain_clk,
+    output logic spi_domain_clk,
+    output logic core_hard_rst_n,
+    output logic core_rst_n,
+    output logic fail_rst_n,
+    output logic spi_rst_n,
+    output logic bist_mode_sync,
+    output logic res_clk,
+    output logic res_phase
+);
+
+    // TEST CLOCK MULTIPLEXERS
+    ra_clock_mux u_fail_clock_mux (
+        .functional_clk (fail_clk),
+        .test_clk       (core_clk),
+        .test_mode      (test_mode),
+        .clk            (fail_domain_clk)
+    );
+
+    ra_clock_mux u_spi_clock_mux (
+        .functional_clk (spi_sclk),
+        .test_clk       (core_clk),
+        .test_mode      (test_mode),
+        .clk            (spi_domain_clk)
+    );
+
+    // CORE HARD RESET
+    logic core_hard_sync_n;
+
+    ra_sync u_core_hard_sync (
+        .clk      (core_clk),
+        .rst_n    (rst_n),
+        .data_in  (1'b1),
+        .data_out (core_hard_sync_n)
+    );
+
+    assign core_hard_rst_n = test_mode ? rst_n : core_hard_sync_n;
+
+    // SOFT RESET
+    logic [1:0] soft_count;
+    logic       soft_active;
+    logic       core_sync_n;
+
+    always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
+        if (!core_hard_rst_n) begin
+            soft_active <= 1'b0;
+            soft_count  <= 2'd0;
+        end else if (soft_reset) begin
+            soft_active <= 1'b1;
+            soft_count  <= 2'd2;
+        end else if (soft_count != 2'd0) begin
+            soft_count <= soft_count - 2'd1;
+        end else begin
+            soft_active <= 1'b0;
+        end
+    end
+
+    // The request enters through the synchronizer data input, so core_rst_n
+    // stays a flop output. It is low for the 4 cycles in which the request or
+    // soft_active is high, 2 cycles later.
+    ra_sync u_core_sync (
+        .clk      (core_clk),
+        .rst_n    (rst_n),
+        .data_in  (~(soft_reset | soft_active)),
+        .data_out (core_sync_n)
+    );
+
+    assign core_rst_n = test_mode ? rst_n : core_sync_n;
+
+    // FAIL DOMAIN
+    logic fail_sync_n;
+
+    ra_sync u_fail_sync (
+        .clk      (fail_domain_clk),
+        .rst_n    (rst_n),
+        .data_in  (1'b1),
+        .data_out (fail_sync_n)
+    );
+
+    assign fail_rst_n = test_mode ? rst_n : fail_sync_n;
+
+    // SPI DOMAIN
+    // spi_sclk stops between frames, so the domain is released by the fall of
+    // spi_cs_n itself. It stays in reset until the core has seen spi_cs_n high
+    // after rst_n, so a frame that began in reset is ignored to its end.
+    logic spi_cs_sync_n;
+    logic spi_idle_seen;
+
+    ra_sync u_spi_select_sync (
+        .clk      (core_clk),
+        .rst_n    (core_hard_rst_n),
+        .data_in  (spi_cs_n),
+        .data_out (spi_cs_sync_n)
+    );
+
+    always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
+        if (!core_hard_rst_n) begin
+            spi_idle_seen <= 1'b0;
+        end else if (spi_cs_sync_n) begin
+            spi_idle_seen <= 1'b1;
+        end
+    end
+
+    assign spi_rst_n = test_mode ? rst_n : (spi_idle_seen & ~spi_cs_n);
+
+    // BIST MODE
+    ra_sync u_bist_sync (
+        .clk      (core_clk),
+        .rst_n    (core_hard_rst_n),
+        .data_in  (bist_mode),
+        .data_out (bist_mode_sync)
+    );
+
+    // RESULT CLOCK
+    // res_clk and res_phase are separate flops so the pad driver carries no
+    // other load. res_phase is high in the cycle before each rising res_clk.
+    always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
+        if (!core_hard_rst_n) begin
+            res_clk   <= 1'b0;
+            res_phase <= 1'b1;
+        end else begin
+            res_clk   <= ~res_clk;
+            res_phase <= ~res_phase;
+        end
+    end
+
+endmodule

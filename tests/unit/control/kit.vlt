@@ -1,0 +1,5 @@
+`verilator_config
+lint_off -file "*/sg13g2_stdcell.v"
+lint_off -file "*/sg13g2_udp.v"
+lint_off -file "*/sg13g2_io.v"
+lint_off -file "*/RM_IHPSG13_1P_*"
