@@ -180,7 +180,7 @@ Must-repair
 
 With R spare rows and C spare columns (``SPARES``), every column whose count exceeds R is forced, and then every row whose count exceeds C is forced. The counts are the saturated counts of the whole map. Forced columns are found in ascending order, and forced rows in ascending order. If more than C columns or more than R rows are forced, the region is unrepairable (outcome 1).
 
-Let R' and C' be the spare rows and columns left after the forced lines. Every failing cell that lies on no forced line is written to the fail list, rows in ascending order and, within a row, columns in ascending order. Let N be the length of the list. If N exceeds R'·C + C'·R, the region is unrepairable without a search (outcome 2), because no unforced row holds more than C fails and no unforced column more than R. The extraction stops as soon as N exceeds that bound. If N is zero, the region is repaired by the forced lines alone (outcome 0).
+Let R' and C' be the spare rows and columns left after the forced lines. Every failing cell that lies on no forced line is written to the fail list, rows in ascending order and, within a row, columns in ascending order. Let N be the length of the list. If N exceeds R'·C + C'·R, the region is unrepairable without a search (outcome 2), because no unforced row holds more than C fails and no unforced column more than R. The extraction stops as soon as N exceeds that bound. If N is zero, the region is repaired by the forced lines alone (outcome 0). Outcome 1 takes precedence over outcome 2. The forced rows are still collected after the extraction has stopped, and the bound uses the final R'.
 
 Search
 ~~~~~~
@@ -328,7 +328,7 @@ Registers are 32 bits wide. Bits not listed read zero, and writes to them are ig
      - ``RESULT``
      - RO
      - 0
-     - bits 2:0 outcome, bits 12:8 line count, bits 24:16 list length N, of the last reported region
+     - bits 2:0 outcome, bits 12:8 line count, bits 24:16 list length N, of the last reported region. N reads 0 for outcome 1 and R'·C + C'·R + 1 for outcome 2, with the final R' and C'
    * - 0x1C
      - ``SEARCH``
      - RO

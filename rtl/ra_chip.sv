@@ -1,5 +1,7 @@
 // Pad ring, scan output multiplexers and the core.
-module ra_chip (
+module ra_chip #(
+    parameter int LANES = 6
+) (
     input  logic        core_clk,
     input  logic        rst_n,
     input  logic        fail_clk,
@@ -145,7 +147,9 @@ module ra_chip (
     (* keep *) sg13g2_IOPadIn      u_pad_core_clk (.pad(core_clk), .p2c(core_clk_in));
 
     // CORE
-    ra_core u_core (
+    ra_core #(
+        .LANES (LANES)
+    ) u_core (
         .core_clk   (core_clk_in),
         .rst_n      (rst_n_in),
         .fail_clk   (fail_clk_in),

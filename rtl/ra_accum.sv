@@ -1,0 +1,203 @@
+// Accumulator pipeline that ORs fail words into the map, and the map clear.
+module ra_accum (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    // BEATS
+    input  logic         beat_valid,
+    input  logic         beat_fail,
+    input  logic [31:0]  beat_data,
+    input  logic [8:0]   beat_row,
+    input  logic [3:0]   beat_col,
+    output logic         busy,
+
+    // CLEAR
+    input  logic         clear_start,
+    output logic         clear_done,
+
+    // BANKS
+    output logic [7:0]   bank_read,
+    output logic [7:0]   bank_write,
+    output logic [8:0]   bank_address,
+    output logic         bank_write_data,
+    output logic [63:0]  bank_write_mask,
+    input  logic [511:0] bank_read_word,     // slice b in bits 64b+63:64b
+
+    // COUNTER
+    output logic         count_read,
+    output logic [8:0]   count_read_row,
+    output logic [3:0]   count_read_group,
+    output logic         count_update,
+    output logic [8:0]   count_row,
+    output logic [3:0]   count_group,
+    output logic [31:0]  count_new,
+    output logic         count_forward_row,
+    output logic         count_forward_group,
+    output logic         count_clear,
+    output logic [8:0]   count_clear_address
+);
+
+    // ISSUE
+    // The beat register in the capture unit is the issue stage, and the reads
+    // go out from it directly.
+    logic issue;
+
+    assign issue = beat_valid & beat_fail;
+
+    // PIPELINE STAGES
+    logic        stage1_valid;
+    logic [8:0]  stage1_row;
+    logic [3:0]  stage1_col;
+    logic [31:0] stage1_data;
+    logic        stage2_valid;
+    logic [8:0]  stage2_row;
+    logic [3:0]  stage2_col;
+    logic [31:0] stage2_data;
+    logic        stage3_valid;
+    logic [8:0]  stage3_row;
+    logic [3:0]  stage3_col;
+    logic [31:0] stage3_data;
+    logic [31:0] stage3_new;
+    logic        stage3_forward_row;
+    logic        stage3_forward_group;
+    logic        stage4_valid;
+    logic [8:0]  stage4_row;
+    logic [3:0]  stage4_col;
+    logic [31:0] stage4_data;
+
+    // OLD BITS OF THE WORD
+    // Stage 4 holds the word issued two cycles earlier, whose writes land one
+    // cycle after this word's read. The three compares are kept apart because
+    // a row hit and a group hit are each possible without the other.
+    logic [63:0] selected_bank;
+    logic [31:0] selected_half;
+    logic        row_hit;
+    logic        group_hit;
+    logic        word_hit;
+    logic [31:0] old_bits;
+
+    assign selected_bank = bank_read_word[64*stage2_col[3:1] +: 64];
+    assign selected_half = stage2_col[0] ? selected_bank[63:32] : selected_bank[31:0];
+    assign row_hit       = stage4_valid & (stage2_row == stage4_row);
+    assign group_hit     = stage4_valid & (stage2_col == stage4_col);
+    assign word_hit      = stage4_valid & (stage2_row == stage4_row) & (stage2_col == stage4_col);
+    assign old_bits      = selected_half | (word_hit ? stage4_data : 32'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_valid         <= 1'b0;
+            stage1_row           <= '0;
+            stage1_col           <= '0;
+            stage1_data          <= '0;
+            stage2_valid         <= 1'b0;
+            stage2_row           <= '0;
+            stage2_col           <= '0;
+            stage2_data          <= '0;
+            stage3_valid         <= 1'b0;
+            stage3_row           <= '0;
+            stage3_col           <= '0;
+            stage3_data          <= '0;
+            stage3_new           <= '0;
+            stage3_forward_row   <= 1'b0;
+            stage3_forward_group <= 1'b0;
+            stage4_valid         <= 1'b0;
+            stage4_row           <= '0;
+            stage4_col           <= '0;
+            stage4_data          <= '0;
+        end else begin
+            stage1_valid         <= issue;
+            stage1_row           <= beat_row;
+            stage1_col           <= beat_col;
+            stage1_data          <= beat_data;
+            stage2_valid         <= stage1_valid;
+            stage2_row           <= stage1_row;
+            stage2_col           <= stage1_col;
+            stage2_data          <= stage1_data;
+            stage3_valid         <= stage2_valid;
+            stage3_row           <= stage2_row;
+            stage3_col           <= stage2_col;
+            stage3_data          <= stage2_data;
+            stage3_new           <= stage2_data & ~old_bits;
+            stage3_forward_row   <= row_hit;
+            stage3_forward_group <= group_hit;
+            stage4_valid         <= stage3_valid;
+            stage4_row           <= stage3_row;
+            stage4_col           <= stage3_col;
+            stage4_data          <= stage3_data;
+        end
+    end
+
+    assign busy = stage1_valid | stage2_valid | stage3_valid;
+
+    // CLEAR SEQUENCE
+    logic       clearing;
+    logic [8:0] clear_address;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clearing      <= 1'b0;
+            clear_address <= '0;
+            clear_done    <= 1'b0;
+        end else begin
+            clear_done <= clearing && clear_address == 9'd511;
+            if (clear_start) begin
+                clearing      <= 1'b1;
+                clear_address <= '0;
+            end else if (clearing) begin
+                clearing      <= clear_address != 9'd511;
+                clear_address <= clear_address + 9'd1;
+            end
+        end
+    end
+
+    // BANK ACCESS
+    // Reads fall on one parity of the pop phase and writes on the other, so a
+    // bank never sees both in one cycle.
+    always_comb begin
+        bank_read       = '0;
+        bank_write      = '0;
+        bank_write_data = 1'b1;
+        bank_write_mask = stage3_col[0] ? {stage3_data, 32'd0} : {32'd0, stage3_data};
+        bank_address    = stage3_valid ? stage3_row : beat_row;
+        bank_read[beat_col[3:1]]    = issue;
+        bank_write[stage3_col[3:1]] = stage3_valid;
+        if (clearing) begin
+            bank_write      = '1;
+            bank_write_data = 1'b0;
+            bank_write_mask = '1;
+            bank_address    = clear_address;
+        end
+    end
+
+    // COUNTER ACCESS
+    assign count_read          = issue;
+    assign count_read_row      = beat_row;
+    assign count_read_group    = beat_col;
+    assign count_update        = stage3_valid;
+    assign count_row           = stage3_row;
+    assign count_group         = stage3_col;
+    assign count_new           = stage3_new;
+    assign count_forward_row   = stage3_forward_row;
+    assign count_forward_group = stage3_forward_group;
+    assign count_clear         = clearing;
+    assign count_clear_address = clear_address;
+
+    // PIPELINE CHECKS
+    // A word popped at edge 0 is issued in the cycle after it and written at
+    // edge 4, so its writes must be on the pins two cycles after the issue.
+    logic [2:0] issue_age;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_age <= '0;
+        end else begin
+            issue_age <= {issue_age[1:0], issue};
+            assert (!(issue && stage3_valid));
+            assert (!(clearing && (issue || busy)));
+            if (issue_age[2]) begin
+                assert (count_update && bank_write != 8'd0);
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,136 @@
+// One bitmap bank with its read register, column mask, lowest-fail search and BIST compare.
+module ra_bank_slice (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+
+    // ACCUMULATOR AND CLEAR
+    input  logic        access_read,
+    input  logic        access_write,
+    input  logic [8:0]  access_address,
+    input  logic        access_write_data,
+    input  logic [63:0] access_write_mask,
+    output logic [63:0] read_word,
+
+    // MUST-REPAIR
+    input  logic        sweep_read,
+    input  logic [8:0]  sweep_address,
+    input  logic        mask_load,
+    input  logic        mask_half,
+    input  logic [31:0] mask_bits,
+    output logic        row_has_fail,
+    input  logic        extract_clear,
+    input  logic        extract_load,
+    input  logic        extract_take,
+    output logic        extract_any,
+    output logic        extract_many,
+    output logic [5:0]  extract_index,
+
+    // BIST
+    input  logic        bist_enable,
+    input  logic        bist_memory_enable,
+    input  logic        bist_write,
+    input  logic        bist_read,
+    input  logic [8:0]  bist_address,
+    input  logic        bist_data,
+    input  logic        bist_check,
+    input  logic        bist_expect,
+    output logic        bist_mismatch
+);
+
+    // BANK MACRO
+    logic [63:0] macro_read_data;
+
+    ra_sram_512x64 u_bank (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .test_mode          (test_mode),
+        .memory_enable      (access_read | access_write | sweep_read),
+        .write_enable       (access_write),
+        .read_enable        (access_read | sweep_read),
+        .address            (sweep_read ? sweep_address : access_address),
+        .write_data         ({64{access_write_data}}),
+        .write_mask         (access_write_mask),
+        .read_data          (macro_read_data),
+        .bist_enable        (bist_enable),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write_enable  (bist_write),
+        .bist_read_enable   (bist_read),
+        .bist_address       (bist_address),
+        .bist_write_data    ({64{bist_data}})
+    );
+
+    // The macro keeps its output until the next read, so the read register
+    // follows it every cycle and holds a word for as long as no read is issued.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word <= '0;
+        end else begin
+            read_word <= macro_read_data;
+        end
+    end
+
+    // COLUMN MASK
+    logic [63:0] column_mask;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            column_mask <= '0;
+        end else if (mask_load) begin
+            if (mask_half) begin
+                column_mask[63:32] <= mask_bits;
+            end else begin
+                column_mask[31:0] <= mask_bits;
+            end
+        end
+    end
+
+    logic [63:0] unmasked;
+    assign unmasked = read_word & ~column_mask;
+    assign row_has_fail = |unmasked;
+
+    // LOWEST REMAINING FAIL
+    // The prefix OR is built in six levels, because a ripple chain through 64
+    // bits would not fit the extraction loop in one cycle.
+    logic [63:0] remaining;
+    logic [63:0] prefix [7];
+    logic [63:0] below;                 // set where a lower bit of remaining is set
+    logic [63:0] lowest;
+
+    assign prefix[0] = {remaining[62:0], 1'b0};
+
+    for (genvar level = 0; level < 6; level++) begin : g_prefix
+        localparam int SPAN = 1 << level;
+        assign prefix[level+1] = prefix[level] | {prefix[level][63-SPAN:0], {SPAN{1'b0}}};
+    end
+
+    assign below = prefix[6];
+    assign lowest = remaining & ~below;
+    assign extract_any = |remaining;
+    assign extract_many = |(remaining & below);
+
+    always_comb begin
+        extract_index = '0;
+        for (int i = 0; i < 64; i++) begin
+            if (lowest[i]) begin
+                extract_index = extract_index | 6'(i);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remaining <= '0;
+        end else if (extract_clear) begin
+            remaining <= '0;
+        end else if (extract_load) begin
+            remaining <= unmasked;
+        end else if (extract_take) begin
+            remaining <= remaining & ~lowest;
+        end
+    end
+
+    // BIST COMPARE
+    assign bist_mismatch = bist_check & (read_word != {64{bist_expect}});
+
+endmodule
