@@ -345,7 +345,7 @@ Registers are 32 bits wide. Bits not listed read zero, and writes to them are ig
      - 0
      - bit 0 done, bit 1 fail, bits 27:16 failing macros (0 to 7 banks, 8 row counts, 9 and 10 column counts, 11 fail list)
 
-``SPARES``, ``BUDGET`` and ``keep_map`` are read when a region ends. A change during a region applies to that region. ``result_valid`` is set when a record has been sent and stays set until ``rst_n`` or a soft reset. The deciding subtree and its node count are zero for outcomes 1 and 2 and for an empty list.
+``SPARES``, ``BUDGET`` and ``keep_map`` are read when a region ends. A change during a region applies to that region. ``result_valid`` is set when a record has been sent and stays set until ``rst_n`` or a soft reset. The deciding subtree and its node count are zero for outcomes 1 and 2 and for an empty list. For outcome 3 they are subtree 7 and its node count.
 
 Resets
 ------

@@ -1,6 +1,6 @@
 // Pad ring, scan output multiplexers and the core.
 module ra_chip #(
-    parameter int LANES = 6
+    parameter int LANES = 4
 ) (
     input  logic        core_clk,
     input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Core of the redundancy analyzer: capture, map, analysis, search and control.
 module ra_core #(
-    parameter int LANES = 6
+    parameter int LANES = 4
 ) (
     input  logic        core_clk,
     input  logic        rst_n,

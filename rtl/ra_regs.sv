@@ -1,6 +1,6 @@
 // Register file behind the SPI port.
 module ra_regs #(
-    parameter int LANES = 6
+    parameter int LANES = 4
 ) (
     input  logic         clk,
     input  logic         rst_n,                // core_hard_rst_n

@@ -1,0 +1,218 @@
+Ondatra-RA verification
+=======================
+
+The chip is checked against a Python reference model that follows the interface specification step by step. The model builds the fail map and the counts of a region, marks the forced lines, extracts the fail list, runs the search cycle by cycle and forms the result record and the ``RESULT`` and ``SEARCH`` registers. The search unit bench and the top-level testbench read their expected values from case files that the model writes, so the RTL is compared with the model bit for bit.
+
+Reference model
+---------------
+
+The model is in ``model/`` and uses the Python 3.11 standard library only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/ra_model.py``
+     - Map, counts, must-repair, extraction, search, record and registers
+   * - ``model/fail_maps.py``
+     - Clustered fail maps, burn-in retests and march-test word streams
+   * - ``model/case_files.py``
+     - Writer and readers of both case formats
+   * - ``model/gen_cases.py``
+     - Generator of every file under ``tests/cases/search`` and ``tests/cases/bench``
+   * - ``model/test_model.py``
+     - Tests of the model and of the committed case files
+
+The model covers:
+
+- the region map as the OR of all words, with each count grown only by newly set cells, row counts saturating at 255 and column counts at 15
+- ``keep_map``, which keeps the map and counts for the next region
+- ``SPARES`` fields above 8 taken as 8
+- forced columns, then forced rows, each in ascending order, and outcome 1
+- extraction in row and column order, stopped as soon as N exceeds R'·C + C'·R (outcome 2), and the empty list (outcome 0)
+- the search with its cyclic sweep, the three fixed decisions of each subtree, backtracking one frame per cycle, the node budget and the choice over subtrees in numerical order
+- the result record, ``RESULT`` and ``SEARCH``
+
+The capture pipeline, FIFO, drops, SPI timing, resets and MBIST are not modelled. The testbench checks those from the specification itself.
+
+Search step by step
+~~~~~~~~~~~~~~~~~~~
+
+``run_subtree`` executes one loop pass per core cycle. Cycle 0 is the cycle in which the broadcast holds entry 0, and entry ``t mod N`` is on the broadcast in cycle t, whether the subtree screens or backtracks. With ``trace`` set, every push, switch, pop and dead end is logged with its cycle. ``search`` runs the subtrees in order and stops at the first one that does not end without a solution. That is equal to the lane-parallel search, because each subtree starts on entry 0.
+
+Fail maps
+---------
+
+Fail maps are drawn from the negative binomial yield model. The defect density of each region is drawn from a gamma distribution with clustering factor alpha, and the number of defects is Poisson at that density ("Modeling and Analyzing Yield, Burn-In and Reliability for Semiconductor Manufacturing: Overview", section 9.1.3, equation 9.3). The same gamma spread of density is given in "A Defect Model of Reliability", supplementary slides on clustering effects ("Defect Density Variation").
+
+We use alpha = 2 and a mean of 3 to 16 defects per region, depending on the case. Defects are placed around one or more cluster centres per region, with a spread of 24 rows and columns. Each defect fails a single cell, a pair, a small block, a row segment, a whole row, a column segment or a whole column. This signature mix is our own choice and does not come from the references.
+
+A retest after burn-in adds latent reliability defects to the same region, at the density drawn for its yield defects times a fixed ratio ("A Defect Model of Reliability", "Relationship Between Yield and Reliability Defect Densities"). The reference measures a ratio of about 0.01. We use 0.1, because at 0.01 nearly every retest in a short bench would add nothing. The retest sends every earlier fail again, so it also checks that repeated cells add nothing to the counts.
+
+The tester sends fail words in address order. For the workload, each word is sent once per read element of a march test, up and down in turn.
+
+Search unit cases
+-----------------
+
+Each file in ``tests/cases/search`` holds one call of ``ra_search``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``length N``
+     - list length
+   * - ``free R' C'``
+     - ``rows_free`` and ``columns_free``
+   * - ``budget B``
+     - node budget of each subtree
+   * - ``entry ROW COL``
+     - N lines, in list order
+   * - ``expect RESULT SUBTREE NODES LINES``
+     - ``result`` (0 solution, 1 none, 2 exhausted), ``subtree``, ``nodes``, ``line_count``
+   * - ``line TYPE ADDR``
+     - one frame per line, bottom first (type 0 row, 1 column)
+
+Lines starting with ``#`` are comments. The comments give the end of every subtree that was run, with its result, node count and the cycle of its last step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - What they test
+   * - ``single_entry``, ``single_entry_no_rows``, ``single_entry_no_spares``
+     - N = 1, with free lines, without a free row, and without any free line
+   * - ``two_entries_*``, ``three_entries_*``
+     - N = 2 and 3, the fixed decisions and the choice of the first subtree that solves
+   * - ``alternative_early_frame*``
+     - a repair found only after frame 3, the first frame that is not fixed, switches to its column (R4)
+   * - ``spares_2_2_*``
+     - spares 2 and 2 with six entries, solved in subtree 0, in subtree 4, after subtree 4, and not at all (R2)
+   * - ``backtrack_several_frames``, ``backtrack_long``, ``backtrack_unrepairable``
+     - three or more pops in a row, a solution after many nodes, and every subtree backtracking to its fixed frames
+   * - ``budget_exhausted_subtree_0``
+     - subtree 0 exhausts its budget while subtree 6 would solve
+   * - ``budget_zero``, ``budget_zero_no_rows``, ``budget_one_*``, ``budget_exact``
+     - budgets 0 and 1, and a budget equal to the nodes needed and one less
+   * - ``no_free_rows*``, ``no_free_columns*``
+     - R' = 0 or C' = 0, repairable and not
+   * - ``full_stack_plain``, ``full_stack_backtrack``
+     - all 16 frames, without and with backtracking
+   * - ``list_127``, ``list_128``
+     - the longest lists that a region can search at 8 and 8
+   * - ``list_255_exhausted``, ``list_256``
+     - lists up to the fail list size, which only the unit bench can apply
+   * - ``clustered_00`` to ``clustered_11``
+     - fail lists of clustered maps after must-repair, 7 solved, 3 unrepairable and 2 out of budget
+
+Note that a region never starts a search with R' = C' = 0 or with N above 128, because the bound stops it first. ``single_entry_no_spares`` and the lists above 128 entries test the unit alone.
+
+Region cases
+------------
+
+Each file in ``tests/cases/bench`` is a script for the top-level testbench, which resets the chip at the start of every file. The region number in the records counts from 0 in each file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Action
+   * - ``spares R C``
+     - SPI write of ``SPARES`` before the region
+   * - ``budget B``
+     - SPI write of ``BUDGET``
+   * - ``keep K``
+     - SPI write of ``CONTROL.keep_map``
+   * - ``word ROW COL DATA``
+     - fail beat (decimal row and word, hex data)
+   * - ``last ROW COL DATA``
+     - fail beat that also ends the region
+   * - ``end``
+     - end beat without a word
+   * - ``idle N``
+     - N idle ``fail_clk`` cycles
+   * - ``record B0 B1 ...``
+     - expected result record of the region just ended (hex bytes)
+   * - ``regs RESULT SEARCH``
+     - expected ``RESULT`` and ``SEARCH`` after that record (hex)
+
+Every region writes ``SPARES``, ``BUDGET`` and ``keep_map`` before its first word. The second line of each file gives its word count, its regions and the search cycles of all subtrees run one after the other, which bounds the search time at any lane count. The scripts expect ``STATUS.dropped`` low, so the testbench must send the next region only after the record has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Words
+     - Regions
+     - What it tests
+   * - ``workload.txt``
+     - 1943
+     - 4
+     - sustained capture with a beat in every bus cycle, from clustered maps sent in 7 to 10 march passes
+   * - ``virus.txt``
+     - 1600
+     - 8
+     - power virus, every word all ones in a new row and the next bank, 200 words per region with ``keep_map`` low
+   * - ``collisions.txt``
+     - 460
+     - 17
+     - the same row in other banks, the same 32-column word in other rows, and the same word twice, each with gaps of 0 to 3 cycles, plus interleaved rows and random words in a small window (R1)
+   * - ``forced.txt``
+     - 103
+     - 11
+     - forced columns and rows, a row forced through a fail on a forced column, C and C + 1 forced columns, R + 1 forced rows, spares 0, an empty region and ``SPARES`` written as 15
+   * - ``bound.txt``
+     - 556
+     - 5
+     - 129 and 128 isolated fails at 8 and 8, every fail on a forced line, and the bound after forced lines (R12)
+   * - ``budget.txt``
+     - 95
+     - 7
+     - budget exhausted in subtree 0 and the same map solved by subtree 3, budgets 0 and 1, and a region unrepairable after backtracking
+   * - ``search.txt``
+     - 70
+     - 6
+     - the alternative of frame 3 (R4), spares 2 and 2 with six entries solved by subtree 4 and later (R2), several pops in a row, and all 16 spares
+   * - ``burnin.txt``
+     - 342
+     - 9
+     - three devices tested with ``keep_map`` high and retested after burn-in, and a column forced only by the sum of three kept regions
+   * - ``saturation.txt``
+     - 97
+     - 8
+     - rows with 256 and 512 fails, columns with 16 and 32 fails, and the same sums reached across kept regions
+   * - ``clustered.txt``
+     - 144
+     - 10
+     - clustered maps with spares of 1 to 8, budgets of 300 and 4096 and random idle gaps
+
+The saturation cases are chosen so that a count that wraps instead of saturating would leave the line unforced, which changes the record. In the collision cases the counts sit at the spare limits, so a lost or doubled update moves a line across the limit and changes the forced lines or the list length.
+
+Running
+-------
+
+The case files are committed with the generator. To rebuild them, and to check that the committed files match the model:
+
+.. code-block:: sh
+
+   python3 -m model.gen_cases
+   python3 -m model.gen_cases --check
+   python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+The generator uses fixed seeds, so it writes the same files on every run. The tests need pytest. Without it, ``python3 -m model.test_model`` runs the same tests and stops at the first failure.
+
+The tests check the search against two hand traces, the budget rules, a brute-force repair check of 400 random lists, the counts, the forced lines, the bound, the record and registers, the map keeping, the mean and variance of the drawn defect counts, and that every committed case file is current and replays through the model. Each test was seen to fail once on a broken model or case file, by a script outside the repository that copies the model, breaks one line and runs the tests. Every test failed under at least one of 18 such changes, for example the fixed bits taken in the wrong order, a backtrack that never switches, the map cleared with ``keep_map`` high, and an edited record in a bench file.
+
+The RTL has not yet been run against these files, and the comparison at LANES 4, 6 and 8 (R2) belongs to the search unit simulation.
+
+Reading of the specification
+----------------------------
+
+Where the interface specification leaves a choice, the model takes the reading below. Each is covered by a case.
+
+- When all eight subtrees end without a solution (outcome 3), ``SEARCH`` reports subtree 7 and its own node count, because that choice does not depend on the lane count. The specification sets them to zero only for outcomes 1 and 2 and for an empty list.
+- A fixed decision whose resource is not free ends the subtree without a solution before the budget is checked, because the budget is checked only before a push or a switch that will happen (``budget_zero_no_rows``).
+- For outcome 2 the list length in ``RESULT`` is the bound plus one, where the extraction stopped. For outcome 1 it is zero, because no extraction runs.
+- A fail word with no bit set is a valid beat that changes nothing (``collisions.txt``).
