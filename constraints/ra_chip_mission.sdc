@@ -77,3 +77,8 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_c
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+
+# spi_cs_n also enters the core through a synchronizer, which only tells the
+# core that the port has been idle since reset. Its arrival already holds the
+# 16 ns input delay against spi_sclk, so the bound is one core period on top.
+set_max_delay 24.333 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]

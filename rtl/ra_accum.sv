@@ -53,6 +53,11 @@ module ra_accum (
     logic [8:0]  stage2_row;
     logic [3:0]  stage2_col;
     logic [31:0] stage2_data;
+    logic        stage2_row_hit;
+    logic        stage2_group_hit;
+    logic [31:0] stage2_forward;        // bits of the word two ahead, when it is the same word
+    logic [15:0] stage2_select;         // one-hot bank and half, for data bits 15:0
+    logic [15:0] stage2_select_n;       // inverted copy, for data bits 31:16
     logic        stage3_valid;
     logic [8:0]  stage3_row;
     logic [3:0]  stage3_col;
@@ -60,28 +65,37 @@ module ra_accum (
     logic [31:0] stage3_new;
     logic        stage3_forward_row;
     logic        stage3_forward_group;
-    logic        stage4_valid;
-    logic [8:0]  stage4_row;
-    logic [3:0]  stage4_col;
-    logic [31:0] stage4_data;
 
     // OLD BITS OF THE WORD
-    // Stage 4 holds the word issued two cycles earlier, whose writes land one
-    // cycle after this word's read. The three compares are kept apart because
-    // a row hit and a group hit are each possible without the other.
-    logic [63:0] selected_bank;
+    // The word in stage 3 reaches stage 4 when this word reaches stage 2, and
+    // its writes land one cycle after this word's read. The compares against
+    // it are made one stage early, between stages 1 and 3. A row hit and a
+    // group hit are each possible without the other, so they are kept apart.
+    logic [15:0] stage1_select;
+    logic        row_match;
+    logic        group_match;
     logic [31:0] selected_half;
-    logic        row_hit;
-    logic        group_hit;
-    logic        word_hit;
     logic [31:0] old_bits;
 
-    assign selected_bank = bank_read_word[64*stage2_col[3:1] +: 64];
-    assign selected_half = stage2_col[0] ? selected_bank[63:32] : selected_bank[31:0];
-    assign row_hit       = stage4_valid & (stage2_row == stage4_row);
-    assign group_hit     = stage4_valid & (stage2_col == stage4_col);
-    assign word_hit      = stage4_valid & (stage2_row == stage4_row) & (stage2_col == stage4_col);
-    assign old_bits      = selected_half | (word_hit ? stage4_data : 32'd0);
+    always_comb begin
+        stage1_select = '0;
+        stage1_select[stage1_col] = 1'b1;
+    end
+
+    assign row_match   = stage3_valid && stage1_row == stage3_row;
+    assign group_match = stage3_valid && stage1_col == stage3_col;
+
+    // The word select is spread over two registers of 16 loads each. The
+    // second copy is held inverted, because yosys merges identical flops.
+    always_comb begin
+        selected_half = '0;
+        for (int word = 0; word < 16; word++) begin
+            selected_half[15:0]  = selected_half[15:0] | (bank_read_word[32*word +: 16] & {16{stage2_select[word]}});
+            selected_half[31:16] = selected_half[31:16] | (bank_read_word[32*word+16 +: 16] & {16{!stage2_select_n[word]}});
+        end
+    end
+
+    assign old_bits = selected_half | stage2_forward;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -93,6 +107,11 @@ module ra_accum (
             stage2_row           <= '0;
             stage2_col           <= '0;
             stage2_data          <= '0;
+            stage2_row_hit       <= 1'b0;
+            stage2_group_hit     <= 1'b0;
+            stage2_forward       <= '0;
+            stage2_select        <= '0;
+            stage2_select_n      <= '1;
             stage3_valid         <= 1'b0;
             stage3_row           <= '0;
             stage3_col           <= '0;
@@ -100,10 +119,6 @@ module ra_accum (
             stage3_new           <= '0;
             stage3_forward_row   <= 1'b0;
             stage3_forward_group <= 1'b0;
-            stage4_valid         <= 1'b0;
-            stage4_row           <= '0;
-            stage4_col           <= '0;
-            stage4_data          <= '0;
         end else begin
             stage1_valid         <= issue;
             stage1_row           <= beat_row;
@@ -113,17 +128,18 @@ module ra_accum (
             stage2_row           <= stage1_row;
             stage2_col           <= stage1_col;
             stage2_data          <= stage1_data;
+            stage2_row_hit       <= row_match;
+            stage2_group_hit     <= group_match;
+            stage2_forward       <= row_match && group_match ? stage3_data : 32'd0;
+            stage2_select        <= stage1_select;
+            stage2_select_n      <= ~stage1_select;
             stage3_valid         <= stage2_valid;
             stage3_row           <= stage2_row;
             stage3_col           <= stage2_col;
             stage3_data          <= stage2_data;
             stage3_new           <= stage2_data & ~old_bits;
-            stage3_forward_row   <= row_hit;
-            stage3_forward_group <= group_hit;
-            stage4_valid         <= stage3_valid;
-            stage4_row           <= stage3_row;
-            stage4_col           <= stage3_col;
-            stage4_data          <= stage3_data;
+            stage3_forward_row   <= stage2_row_hit;
+            stage3_forward_group <= stage2_group_hit;
         end
     end
 
@@ -131,7 +147,10 @@ module ra_accum (
 
     // CLEAR SEQUENCE
     logic       clearing;
+    logic       clearing_next;
     logic [8:0] clear_address;
+
+    assign clearing_next = clear_start || (clearing && clear_address != 9'd511);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -140,11 +159,10 @@ module ra_accum (
             clear_done    <= 1'b0;
         end else begin
             clear_done <= clearing && clear_address == 9'd511;
+            clearing   <= clearing_next;
             if (clear_start) begin
-                clearing      <= 1'b1;
                 clear_address <= '0;
             end else if (clearing) begin
-                clearing      <= clear_address != 9'd511;
                 clear_address <= clear_address + 9'd1;
             end
         end
@@ -152,20 +170,37 @@ module ra_accum (
 
     // BANK ACCESS
     // Reads fall on one parity of the pop phase and writes on the other, so a
-    // bank never sees both in one cycle.
+    // bank never sees both in one cycle. The write enables, mask and data are
+    // registered from stage 2 and the next clear state, because each of them
+    // goes to all eight banks.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_write      <= '0;
+            bank_write_data <= 1'b1;
+            bank_write_mask <= '0;
+        end else begin
+            bank_write <= '0;
+            if (clearing_next) begin
+                bank_write      <= '1;
+                bank_write_data <= 1'b0;
+                bank_write_mask <= '1;
+            end else begin
+                bank_write[stage2_col[3:1]] <= stage2_valid;
+                bank_write_data             <= 1'b1;
+                bank_write_mask             <= stage2_col[0] ? {stage2_data, 32'd0} : {32'd0, stage2_data};
+            end
+        end
+    end
+
     always_comb begin
-        bank_read       = '0;
-        bank_write      = '0;
-        bank_write_data = 1'b1;
-        bank_write_mask = stage3_col[0] ? {stage3_data, 32'd0} : {32'd0, stage3_data};
-        bank_address    = stage3_valid ? stage3_row : beat_row;
-        bank_read[beat_col[3:1]]    = issue;
-        bank_write[stage3_col[3:1]] = stage3_valid;
+        bank_read                = '0;
+        bank_read[beat_col[3:1]] = issue;
         if (clearing) begin
-            bank_write      = '1;
-            bank_write_data = 1'b0;
-            bank_write_mask = '1;
-            bank_address    = clear_address;
+            bank_address = clear_address;
+        end else if (stage3_valid) begin
+            bank_address = stage3_row;
+        end else begin
+            bank_address = beat_row;
         end
     end
 

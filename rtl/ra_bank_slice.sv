@@ -86,51 +86,77 @@ module ra_bank_slice (
     end
 
     logic [63:0] unmasked;
-    assign unmasked = read_word & ~column_mask;
+    assign unmasked     = read_word & ~column_mask;
     assign row_has_fail = |unmasked;
 
     // LOWEST REMAINING FAIL
-    // The prefix OR is built in six levels, because a ripple chain through 64
-    // bits would not fit the extraction loop in one cycle.
+    // The slice keeps the lowest fail of its remaining bits in registers, so a
+    // take or a load from the must-repair unit only enables them. The next
+    // source is chosen locally: a slice with more than one fail left goes on
+    // with its own bits, and any other slice is empty after the take and
+    // loads the new row.
     logic [63:0] remaining;
+    logic [63:0] lowest;                // one-hot, lowest set bit of remaining
+    logic [63:0] source;
     logic [63:0] prefix [7];
-    logic [63:0] below;                 // set where a lower bit of remaining is set
-    logic [63:0] lowest;
+    logic [63:0] below;                 // set where a lower bit of source is set
+    logic [63:0] next_lowest;
+    logic [5:0]  next_index;
 
-    assign prefix[0] = {remaining[62:0], 1'b0};
+    assign source    = extract_many ? (remaining & ~lowest) : unmasked;
+    assign prefix[0] = {source[62:0], 1'b0};
 
     for (genvar level = 0; level < 6; level++) begin : g_prefix
         localparam int SPAN = 1 << level;
         assign prefix[level+1] = prefix[level] | {prefix[level][63-SPAN:0], {SPAN{1'b0}}};
     end
 
-    assign below = prefix[6];
-    assign lowest = remaining & ~below;
-    assign extract_any = |remaining;
-    assign extract_many = |(remaining & below);
+    assign below       = prefix[6];
+    assign next_lowest = source & ~below;
 
     always_comb begin
-        extract_index = '0;
+        next_index = '0;
         for (int i = 0; i < 64; i++) begin
-            if (lowest[i]) begin
-                extract_index = extract_index | 6'(i);
+            if (next_lowest[i]) begin
+                next_index = next_index | 6'(i);
             end
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            remaining <= '0;
-        end else if (extract_clear) begin
-            remaining <= '0;
-        end else if (extract_load) begin
-            remaining <= unmasked;
-        end else if (extract_take) begin
-            remaining <= remaining & ~lowest;
+            remaining     <= '0;
+            lowest        <= '0;
+            extract_any   <= 1'b0;
+            extract_many  <= 1'b0;
+            extract_index <= '0;
+        end else begin
+            assert (!(extract_load && extract_many));
+            if (extract_clear || (extract_take && !extract_many && !extract_load)) begin
+                remaining     <= '0;
+                lowest        <= '0;
+                extract_any   <= 1'b0;
+                extract_many  <= 1'b0;
+                extract_index <= '0;
+            end else if (extract_load || extract_take) begin
+                remaining     <= source;
+                lowest        <= next_lowest;
+                extract_any   <= |source;
+                extract_many  <= |(source & below);
+                extract_index <= next_index;
+            end
         end
     end
 
     // BIST COMPARE
-    assign bist_mismatch = bist_check & (read_word != {64{bist_expect}});
+    // The mismatch is registered here because the compare sites are spread
+    // over the die and ra_mbist takes it one cycle after bist_check.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_mismatch <= 1'b0;
+        end else begin
+            bist_mismatch <= bist_check & (read_word != {64{bist_expect}});
+        end
+    end
 
 endmodule

@@ -90,6 +90,20 @@ module ra_capture (
     logic             pop;
     logic             beat_present;
     logic [WIDTH-1:0] popped;
+    logic [7:0]       read_slot;        // one-hot slot select, low 24 bits of a beat
+    logic [7:0]       read_slot_n;      // inverted copy, high 23 bits of a beat
+    logic [WIDTH-1:0] head;
+
+    // The read pointer is decoded into one-hot registers, so the slot select
+    // does not start from a binary pointer with a hundred loads. The second
+    // copy is held inverted, because yosys merges identical flops.
+    always_comb begin
+        head = '0;
+        for (int i = 0; i < 8; i++) begin
+            head[23:0]       = head[23:0] | (slots[i][23:0] & {24{read_slot[i]}});
+            head[WIDTH-1:24] = head[WIDTH-1:24] | (slots[i][WIDTH-1:24] & {(WIDTH - 24){!read_slot_n[i]}});
+        end
+    end
 
     assign read_binary_next = read_binary + 4'd1;
     assign pop = !pop_phase && read_gray != write_gray_synced;
@@ -101,13 +115,17 @@ module ra_capture (
             read_gray    <= '0;
             beat_present <= 1'b0;
             popped       <= '0;
+            read_slot    <= 8'b0000_0001;
+            read_slot_n  <= 8'b1111_1110;
         end else begin
             pop_phase    <= !pop_phase;
             beat_present <= pop;
             if (pop) begin
-                popped      <= slots[read_binary[2:0]];
+                popped      <= head;
                 read_binary <= read_binary_next;
                 read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+                read_slot   <= {read_slot[6:0], read_slot[7]};
+                read_slot_n <= {read_slot_n[6:0], read_slot_n[7]};
             end
         end
     end

@@ -214,6 +214,8 @@ module ra_counter (
     end
 
     // BIST COMPARE
+    // The range condition is delayed to meet bist_check, and the mismatch is
+    // registered at the site, so it reaches ra_mbist one cycle after bist_check.
     logic [1:0] column_range_delay;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -224,8 +226,14 @@ module ra_counter (
         end
     end
 
-    assign bist_mismatch[0] = bist_check & (row_word != {16{bist_expect}});
-    assign bist_mismatch[1] = bist_check & column_range_delay[1] & (column_word[63:0] != {64{bist_expect}});
-    assign bist_mismatch[2] = bist_check & column_range_delay[1] & (column_word[127:64] != {64{bist_expect}});
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_mismatch <= '0;
+        end else begin
+            bist_mismatch[0] <= bist_check & (row_word != {16{bist_expect}});
+            bist_mismatch[1] <= bist_check & column_range_delay[1] & (column_word[63:0] != {64{bist_expect}});
+            bist_mismatch[2] <= bist_check & column_range_delay[1] & (column_word[127:64] != {64{bist_expect}});
+        end
+    end
 
 endmodule

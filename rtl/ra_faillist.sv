@@ -75,6 +75,12 @@ module ra_faillist (
         end
     end
 
-    assign bist_mismatch = bist_check & range_delay[1] & (read_entry != {32{bist_expect}});
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_mismatch <= 1'b0;
+        end else begin
+            bist_mismatch <= bist_check & range_delay[1] & (read_entry != {32{bist_expect}});
+        end
+    end
 
 endmodule

@@ -30,13 +30,16 @@ module ra_mbist (
         STAGE_DRAIN
     } stage_t;
 
-    // Mismatches of the last read arrive up to two cycles after its check.
-    localparam logic [1:0] DRAIN_CYCLES = 2'd3;
+    // The compare sites register their mismatch, and so does this unit, so a
+    // mismatch sent up to three cycles after the last check is seen here up to
+    // four cycles after it. The drain covers the check cycle and those four.
+    localparam logic [2:0] DRAIN_CYCLES = 3'd5;
 
-    stage_t     stage;
-    logic       stopped;
-    logic [1:0] drain_count;
-    logic       finish;
+    stage_t      stage;
+    logic        stopped;
+    logic [2:0]  drain_count;
+    logic        finish;
+    logic [11:0] mismatch_seen;
     logic [11:0] run_mask;
 
     // MARCH POSITION
@@ -66,7 +69,7 @@ module ra_mbist (
         if (!rst_n) begin
             stage       <= STAGE_IDLE;
             stopped     <= 1'b0;
-            drain_count <= 2'd0;
+            drain_count <= 3'd0;
             element     <= 3'd0;
             address     <= 9'd0;
             second      <= 1'b0;
@@ -115,8 +118,8 @@ module ra_mbist (
                     end
                 end
                 STAGE_DRAIN: begin
-                    drain_count <= drain_count - 2'd1;
-                    if (drain_count == 2'd1) begin
+                    drain_count <= drain_count - 3'd1;
+                    if (drain_count == 3'd1) begin
                         stage <= STAGE_IDLE;
                     end
                     if (mbist_stop) begin
@@ -130,12 +133,14 @@ module ra_mbist (
         end
     end
 
-    assign finish = stage == STAGE_DRAIN && drain_count == 2'd1;
+    assign finish = stage == STAGE_DRAIN && drain_count == 3'd1;
 
     // BIST BUS
     // bist_enable rises one idle cycle before the first access and falls one
-    // idle cycle after the last, as the macros require.
+    // idle cycle after the last, as the macros require. read_expect keeps the
+    // data of each read apart from bist_data, which drives every macro input.
     logic issue;
+    logic read_expect;
 
     assign issue = stage == STAGE_ISSUE && !mbist_stop;
 
@@ -147,6 +152,7 @@ module ra_mbist (
             bist_read          <= 1'b0;
             bist_address       <= 9'd0;
             bist_data          <= 1'b0;
+            read_expect        <= 1'b0;
         end else begin
             if (stage == STAGE_IDLE && mbist_start) begin
                 bist_enable <= 1'b1;
@@ -159,6 +165,9 @@ module ra_mbist (
             if (issue) begin
                 bist_address <= address;
                 bist_data    <= access_data;
+            end
+            if (issue && !access_write) begin
+                read_expect <= access_data;
             end
         end
     end
@@ -175,27 +184,37 @@ module ra_mbist (
             bist_expect  <= 1'b0;
         end else begin
             check_delay  <= bist_read;
-            expect_delay <= bist_data;
+            expect_delay <= read_expect;
             bist_check   <= check_delay;
             bist_expect  <= expect_delay;
         end
     end
 
     // FAILING MACROS OF THIS RUN
+    // bist_mismatch comes from registers beside the far macros and is
+    // registered here before any logic, so each way is one wire in a cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mismatch_seen <= 12'd0;
+        end else begin
+            mismatch_seen <= bist_mismatch;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run_mask <= 12'd0;
         end else if (stage == STAGE_IDLE && mbist_start) begin
             run_mask <= 12'd0;
         end else if (stage != STAGE_IDLE) begin
-            run_mask <= run_mask | bist_mismatch;
+            run_mask <= run_mask | mismatch_seen;
         end
     end
 
     // PINS AND RESULT
     logic run_fail;
 
-    assign run_fail = (run_mask | bist_mismatch) != 12'd0;
+    assign run_fail = (run_mask | mismatch_seen) != 12'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -217,7 +236,7 @@ module ra_mbist (
             bist_fail        <= run_fail;
             bist_result_done <= 1'b1;
             bist_result_fail <= run_fail;
-            bist_fail_mask   <= run_mask | bist_mismatch;
+            bist_fail_mask   <= run_mask | mismatch_seen;
         end else if (mbist_stop || (stage == STAGE_IDLE && mbist_start)) begin
             bist_done <= 1'b0;
             bist_fail <= 1'b0;

@@ -115,31 +115,26 @@ module ra_phase (
     assign map_ready = state == CAPTURE;
 
     // LINE SOURCES
-    // Each line takes two cycles, so a read port with one register stage is
-    // also served.
+    // A line is requested from registers and its value is taken two cycles
+    // later, so the forced line read and the search frame read may each have
+    // a register stage. The line store is written from registers as well.
     logic [4:0] forced_lines;
     logic [2:0] row_index;
     logic [3:0] frame_index;
+    logic [1:0] fill_source;            // 0 forced column, 1 forced row, 2 search frame
+    logic       fill_pending;           // a request waits for its value
+    logic [3:0] fill_line;
 
-    assign forced_lines = {1'b0, forced_column_count} + {1'b0, forced_row_count};
-    assign row_index    = fill_index[2:0] - forced_column_count[2:0];
-    assign frame_index  = fill_index[3:0] - forced_lines[3:0];
-
-    always_comb begin
-        forced_read_row   = fill_index >= {1'b0, forced_column_count};
-        forced_read_index = forced_read_row ? row_index : fill_index[2:0];
-        search_line_index = frame_index;
-        if (fill_index < {1'b0, forced_column_count}) begin
-            line_value = {1'b1, forced_read_address};
-        end else if (fill_index < forced_lines) begin
-            line_value = {1'b0, forced_read_address};
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forced_lines <= '0;
         end else begin
-            line_value = {search_line_column, search_line_address};
+            forced_lines <= {1'b0, forced_column_count} + {1'b0, forced_row_count};
         end
     end
 
-    assign line_write = state == FILL && fill_step;
-    assign line_index = fill_index[3:0];
+    assign row_index   = fill_index[2:0] - forced_column_count[2:0];
+    assign frame_index = fill_index[3:0] - forced_lines[3:0];
 
     // SEQUENCE
     always_ff @(posedge clk or negedge rst_n) begin
@@ -160,6 +155,15 @@ module ra_phase (
             nodes                <= '0;
             fill_index           <= '0;
             fill_step            <= 1'b0;
+            fill_source          <= '0;
+            fill_pending         <= 1'b0;
+            fill_line            <= '0;
+            forced_read_row      <= 1'b0;
+            forced_read_index    <= '0;
+            search_line_index    <= '0;
+            line_write           <= 1'b0;
+            line_index           <= '0;
+            line_value           <= '0;
             clear_start          <= 1'b0;
             mustrepair_start     <= 1'b0;
             search_start         <= 1'b0;
@@ -175,6 +179,7 @@ module ra_phase (
             report_done      <= 1'b0;
             mbist_start      <= 1'b0;
             mbist_stop       <= 1'b0;
+            line_write       <= 1'b0;
 
             if (report_done) begin
                 region <= region + 8'd1;
@@ -259,13 +264,38 @@ module ra_phase (
                 end
 
                 FILL: begin
-                    if (fill_index == line_count) begin
-                        result_start <= 1'b1;
-                        state        <= SEND;
-                    end else begin
-                        fill_step <= !fill_step;
-                        if (fill_step) begin
-                            fill_index <= fill_index + 5'd1;
+                    fill_step <= !fill_step;
+                    if (!fill_step) begin
+                        // value of the pending request
+                        line_write <= fill_pending;
+                        line_index <= fill_line;
+                        case (fill_source)
+                            2'd0:    line_value <= {1'b1, forced_read_address};
+                            2'd1:    line_value <= {1'b0, forced_read_address};
+                            default: line_value <= {search_line_column, search_line_address};
+                        endcase
+
+                        // next request
+                        if (fill_index != line_count) begin
+                            fill_pending      <= 1'b1;
+                            fill_line         <= fill_index[3:0];
+                            fill_index        <= fill_index + 5'd1;
+                            forced_read_row   <= fill_index >= {1'b0, forced_column_count};
+                            forced_read_index <= fill_index >= {1'b0, forced_column_count} ? row_index : fill_index[2:0];
+                            search_line_index <= frame_index;
+                            if (fill_index < {1'b0, forced_column_count}) begin
+                                fill_source <= 2'd0;
+                            end else if (fill_index < forced_lines) begin
+                                fill_source <= 2'd1;
+                            end else begin
+                                fill_source <= 2'd2;
+                            end
+                        end else begin
+                            fill_pending <= 1'b0;
+                            if (!fill_pending) begin
+                                result_start <= 1'b1;
+                                state        <= SEND;
+                            end
                         end
                     end
                 end

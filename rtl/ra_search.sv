@@ -56,12 +56,17 @@ module ra_search #(
     end
 
     // LIST SWEEP
-    // A read issued in cycle t returns in cycle t+2 and is broadcast in t+3.
-    // fetch_first marks cycle t+1 of a read of entry 0, which is when a lane
-    // must be dispatched to see that entry as its first.
+    // A read issued in cycle t returns in cycle t+2, is held in the broadcast
+    // stage in t+3 and is broadcast by the lanes in t+4. The lanes compare the
+    // stage against their frames one cycle ahead of the broadcast. first_ready
+    // marks cycle t+2 of a read of entry 0, which is when a lane must be
+    // dispatched to see that entry as its first.
     logic       fetch_first;
+    logic       first_ready;
     logic       fetch_valid;
     logic       list_valid;
+    logic [8:0] stage_row;
+    logic [8:0] stage_column;
     logic       decided;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -69,6 +74,7 @@ module ra_search #(
             list_read <= 1'b0;
             list_address <= '0;
             fetch_first <= 1'b0;
+            first_ready <= 1'b0;
             fetch_valid <= 1'b0;
             list_valid <= 1'b0;
         end else begin
@@ -82,8 +88,19 @@ module ra_search #(
             end
 
             fetch_first <= list_read && list_address == 8'd0 && !start;
+            first_ready <= fetch_first && !start;
             fetch_valid <= list_read && !start;
             list_valid <= fetch_valid && !start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_row <= '0;
+            stage_column <= '0;
+        end else if (list_valid) begin
+            stage_row <= list_row;
+            stage_column <= list_column;
         end
     end
 
@@ -110,9 +127,8 @@ module ra_search #(
             .rows_free    (spare_rows),
             .columns_free (spare_columns),
             .budget       (node_budget),
-            .list_valid   (list_valid),
-            .list_row     (list_row),
-            .list_column  (list_column),
+            .list_row     (stage_row),
+            .list_column  (stage_column),
             .finished     (lane_finished[i]),
             .outcome      (lane_outcome[i]),
             .nodes        (lane_nodes[i]),
@@ -165,7 +181,7 @@ module ra_search #(
     logic [3:0]       following_subtree;
     logic             opportunity;
 
-    assign opportunity = searching && fetch_first && !decided;
+    assign opportunity = searching && first_ready && !decided;
 
     always_comb begin
         free_total = '0;

@@ -163,7 +163,9 @@ module tb_control_mbist;
     // COMPARE SITES
     // A model of the datapath compare: the macro output is registered, compared
     // in the check cycle and the mismatch is registered. The small macros delay
-    // their address condition by two cycles.
+    // their address condition by two cycles. site_delay (1 to 3) sets how many
+    // cycles after the check the mismatch arrives, and last_fault adds a
+    // mismatch on the final check of a run only.
     logic [7:0][63:0] bank_hold;
     logic [15:0]      row_hold;
     logic [63:0]      column_hold_0;
@@ -172,6 +174,10 @@ module tb_control_mbist;
     logic [1:0]       in_64_delay;
     logic [1:0]       in_256_delay;
     logic [11:0]      mismatch_next;
+    logic [2:0][11:0] mismatch_pipe;
+    int               site_delay = 1;
+    logic [11:0]      last_fault = 12'd0;
+    int               check_count;
 
     always @(posedge core_clk) begin
         bank_hold     <= bank_read;
@@ -181,8 +187,13 @@ module tb_control_mbist;
         list_hold     <= list_read;
         in_64_delay   <= {in_64_delay[0], in_64};
         in_256_delay  <= {in_256_delay[0], in_256};
-        bist_mismatch <= rst_n ? mismatch_next : 12'd0;
+        mismatch_pipe <= rst_n ? {mismatch_pipe[1:0], mismatch_next} : '0;
+        if (bist_check) begin
+            check_count <= check_count + 1;
+        end
     end
+
+    assign bist_mismatch = mismatch_pipe[site_delay - 1];
 
     always_comb begin
         for (int b = 0; b < 8; b++) begin
@@ -192,6 +203,9 @@ module tb_control_mbist;
         mismatch_next[9]  = bist_check && in_64_delay[1] && column_hold_0 != {64{bist_expect}};
         mismatch_next[10] = bist_check && in_64_delay[1] && column_hold_1 != {64{bist_expect}};
         mismatch_next[11] = bist_check && in_256_delay[1] && list_hold != {32{bist_expect}};
+        if (bist_check && check_count == 2559) begin
+            mismatch_next = mismatch_next | last_fault;
+        end
     end
 
     // CHECK BOOKKEEPING
@@ -291,6 +305,7 @@ module tb_control_mbist;
         cycles = 0;
         access_count = 0;
         done_count = 0;
+        check_count = 0;
         @(negedge core_clk);
         mbist_start = 1'b1;
         @(negedge core_clk);
@@ -376,6 +391,20 @@ module tb_control_mbist;
         run_march(0, cycles);
         check_result(1'b0, 12'h000);
         end_case("march_stopped");
+
+        // The last check of the run is the latest a mismatch can be sent, and
+        // the sites may take up to three cycles to send it.
+        for (int delay = 1; delay <= 3; delay++) begin
+            begin_case();
+            site_delay = delay;
+            last_fault = 12'h021;
+            run_march(0, cycles);
+            last_fault = 12'd0;
+            check_result(1'b1, 12'h021);
+            stop_pins();
+            end_case($sformatf("march_last_read_mismatch_delay_%0d", delay));
+        end
+        site_delay = 1;
 
         if (errors == 0) begin
             $display("BENCH PASS");

@@ -467,6 +467,7 @@ module tb_datapath;
             for (int i = 0; i < forced_columns.size() && i < 8; i++) begin
                 #1 forced_read_row = 1'b0;
                 forced_read_index = 3'(i);
+                @(posedge clk);
                 #1;
                 if (int'(forced_read_address) != forced_columns[i]) begin
                     $display("ERROR: forced column %0d is %0d, model %0d", i, forced_read_address, forced_columns[i]);
@@ -477,6 +478,7 @@ module tb_datapath;
                 logic [15:0] row_entry;
                 #1 forced_read_row = 1'b1;
                 forced_read_index = 3'(i);
+                @(posedge clk);
                 #1;
                 if (int'(forced_read_address) != forced_rows[i]) begin
                     $display("ERROR: forced row %0d is %0d, model %0d", i, forced_read_address, forced_rows[i]);
@@ -566,14 +568,14 @@ module tb_datapath;
             @(posedge clk);
             #1 bist_check = 1'b1;
             bist_expect = 1'b1;
-            #1;
+            @(posedge clk);
+            #1 bist_check = 1'b0;
+            // the compare sites register their mismatch
             if (a == 2) seen = {list_mismatch, count_mismatch, bank_mismatch};
             else if ({list_mismatch, count_mismatch, bank_mismatch} != 12'd0) begin
                 $display("ERROR: BIST mismatch on a good word at %0d", a);
                 errors++;
             end
-            @(posedge clk);
-            #1 bist_check = 1'b0;
         end
         if (seen != 12'b1101_0000_1000) begin
             $display("ERROR: BIST mismatches %b", seen);

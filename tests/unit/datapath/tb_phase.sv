@@ -71,10 +71,9 @@ module tb_phase;
     endtask
 
     // STAND-INS
-    // The forced-line port answers at once, the search port one cycle late.
-    assign forced_read_address = forced_read_row ? 9'(100 + forced_read_index) : 9'(200 + forced_read_index);
-
+    // Both line ports answer one cycle late, as ra_mustrepair and ra_search do.
     always @(posedge clk) begin
+        forced_read_address <= forced_read_row ? 9'(100 + forced_read_index) : 9'(200 + forced_read_index);
         search_line_address <= 9'(300 + search_line_index);
         search_line_column  <= search_line_index[0];
     end
