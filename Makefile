@@ -1,0 +1,137 @@
+THREADS ?= 4
+BUILD := build/ra_chip
+STAMPS := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
+SETUP := flow/ra_chip/setup.tcl
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+DESIGN_JSON := $(wildcard design.json)
+SDC_FUNC ?= constraints/ra_chip_func.sdc
+SDC_FILES = $(wildcard $(dir $(SDC_FUNC))*.sdc)
+
+export BUILD_DIR := $(abspath $(BUILD))
+export SDC_FUNC
+export THREADS
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+
+.PHONY: all synth floorplan gpl place check-floorplan check-floorplan-bad clean FORCE
+all: place
+
+# STAMPS
+# A stage reruns when the content of its inputs changes. Each stamp holds a
+# hash of its files, of the setup sections that the stage reads and of the
+# stamp before it, and is rewritten only when that hash changes.
+define stamp
+	@mkdir -p $(@D) $(BUILD)/logs
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   for section in PATHS VIEWS $(SECTIONS); do \
+	       awk -v head="# $$section" '$$0 == head {keep = 1; next} /^# [A-Z]+$$/ {keep = 0} keep' $(SETUP); \
+	   done; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(STAMPS)/synth.sha: SECTIONS :=
+$(STAMPS)/synth.sha: flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON) FORCE
+	$(stamp)
+
+$(STAMPS)/floorplan.sha: SECTIONS := FLOORPLAN PADS SCAN PLACEMENT
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha flow/ra_chip/floorplan.tcl flow/ra_chip/pad.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(STAMPS)/macro.sha: SECTIONS := FLOORPLAN MACROS
+$(STAMPS)/macro.sha: $(STAMPS)/floorplan.sha flow/ra_chip/macro.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/scan.sha: SECTIONS := SCAN
+$(STAMPS)/scan.sha: $(STAMPS)/macro.sha flow/ra_chip/scan.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/pdn.sha: SECTIONS := GRID
+$(STAMPS)/pdn.sha: $(STAMPS)/scan.sha flow/ra_chip/pdn.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/gpl.sha: SECTIONS := SCAN PLACEMENT ROUTING
+$(STAMPS)/gpl.sha: $(STAMPS)/pdn.sha flow/ra_chip/place.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/resize.sha: SECTIONS := PLACEMENT ROUTING
+$(STAMPS)/resize.sha: $(STAMPS)/gpl.sha flow/ra_chip/place.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/detail.sha: SECTIONS := PLACEMENT ROUTING MACROS
+$(STAMPS)/detail.sha: $(STAMPS)/resize.sha flow/ra_chip/place.tcl FORCE
+	$(stamp)
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD)/logs
+	NETLIST=$(abspath $@).tmp REPORTS=$(abspath $(REPORTS)) \
+	SYNTH_LIB=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	PAD_LIB=$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	MACRO_LIBS="$(foreach size,512x64 512x16 64x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)" \
+	RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD_PS=8333 \
+	yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	mv $@.tmp $@
+	@cat $(REPORTS)/synth_cells.txt
+
+# FLOORPLAN, MACROS, SCAN SWAP AND GRID
+floorplan: $(BUILD)/2_4_pdn.odb
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha $(BUILD)/1_synth.v
+	NETLIST=$(abspath $(BUILD)/1_synth.v) $(OPENROAD) flow/ra_chip/floorplan.tcl > $(BUILD)/logs/2_1_floorplan.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/2_1_floorplan.log; exit 1; }
+
+$(BUILD)/2_2_macro.odb: $(STAMPS)/macro.sha $(BUILD)/2_1_floorplan.odb
+	$(OPENROAD) flow/ra_chip/macro.tcl > $(BUILD)/logs/2_2_macro.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/2_2_macro.log; exit 1; }
+
+$(BUILD)/2_3_scan.odb: $(STAMPS)/scan.sha $(BUILD)/2_2_macro.odb
+	$(OPENROAD) flow/ra_chip/scan.tcl > $(BUILD)/logs/2_3_scan.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/2_3_scan.log; exit 1; }
+
+$(BUILD)/2_4_pdn.odb: $(STAMPS)/pdn.sha $(BUILD)/2_3_scan.odb
+	$(OPENROAD) flow/ra_chip/pdn.tcl > $(BUILD)/logs/2_4_pdn.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/2_4_pdn.log; exit 1; }
+
+# PLACEMENT
+gpl: $(BUILD)/3_1_gpl.odb
+place: $(BUILD)/3_3_place.odb
+
+$(BUILD)/3_1_gpl.odb: $(STAMPS)/gpl.sha $(BUILD)/2_4_pdn.odb
+	STAGE=global $(OPENROAD) flow/ra_chip/place.tcl > $(BUILD)/logs/3_1_gpl.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/3_1_gpl.log; exit 1; }
+	@cat $(REPORTS)/3_1_gpl_timing.txt $(REPORTS)/3_1_gpl_utilization.txt
+
+$(BUILD)/3_2_resized.odb: $(STAMPS)/resize.sha $(BUILD)/3_1_gpl.odb
+	STAGE=resize $(OPENROAD) flow/ra_chip/place.tcl > $(BUILD)/logs/3_2_resized.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/3_2_resized.log; exit 1; }
+
+$(BUILD)/3_3_place.odb: $(STAMPS)/detail.sha $(BUILD)/3_2_resized.odb
+	STAGE=detail $(OPENROAD) flow/ra_chip/place.tcl > $(BUILD)/logs/3_3_place.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/3_3_place.log; exit 1; }
+	@cat $(REPORTS)/3_3_place_timing.txt $(REPORTS)/3_3_place_utilization.txt
+
+# FLOORPLAN AND SCAN CHECK
+# The bad case damages a copy of the placed design in memory; its target
+# passes only when the check fails and names every planted fault.
+PLACED ?= $(BUILD)/3_1_gpl.odb
+CHECK := LEGALIZED=$(if $(findstring 3_3_place,$(PLACED)),1,0) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED) $(BUILD)/2_3_scan.odb
+	START_DB=$(BUILD)/2_3_scan.odb PLACED_DB=$(PLACED) $(CHECK)
+
+check-floorplan-bad: $(PLACED) $(BUILD)/2_3_scan.odb
+	@if START_DB=$(BUILD)/2_3_scan.odb PLACED_DB=$(PLACED) DAMAGE=tests/cases/floorplan_bad/damage.tcl \
+	    $(CHECK) > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "the check passed a damaged design"; exit 1; fi
+	@for fault in $$(cat tests/cases/floorplan_bad/expected.txt); do \
+	    grep -q "FAIL $$fault" $(BUILD)/logs/check_floorplan_bad.log \
+	        || { echo "fault $$fault not reported"; exit 1; }; done
+	@echo "the check failed on every planted fault"
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,105 @@
+# PATHS
+set top ra_chip
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(BUILD_DIR)
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+foreach script [lsort [glob [file join $flow_dir lib *.tcl]]] {
+    source $script
+}
+
+# VIEWS
+set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set kit_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+
+set tech_lef [file join $platform_dir lef sg13g2_tech.lef]
+set cell_lefs [list \
+    [file join $platform_dir lef sg13g2_stdcell.lef] \
+    [file join $platform_dir lef sg13g2_io.lef] \
+    [file join $platform_dir lef bondpad_70x70.lef]]
+
+set macro_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# Liberty by corner: cells, pads and SRAMs
+set corner_files(slow) [list \
+    [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
+    [file join $platform_dir lib sg13g2_io_slow_1p08V_3p0V_125C.lib]]
+set corner_files(fast) [list \
+    [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
+    [file join $platform_dir lib sg13g2_io_fast_1p32V_3p6V_m40C.lib]]
+set corner_macro_suffix(slow) slow_1p08V_125C
+set corner_macro_suffix(fast) fast_1p32V_m55C
+
+set sdc_func $::env(SDC_FUNC)
+set_thread_count $::env(THREADS)
+
+# FLOORPLAN
+set die_size 2720.0                 ;# east fail pads south of the midline
+set pad_ring_offset 140.0           ;# bond pad and seal ring
+set bond_pad_size 70.0
+set pad_depth 180.0
+set core_utilization 0.53
+set core_ring_space 68.0            ;# between the pad ring and the core
+set site CoreSite
+set tie_separation 10.0
+
+# PADS
+set pad_pitch 80.0
+set io_fillers {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+set supply_pad_gap 2.0              ;# filler beside every supply pad
+
+# MACROS
+set macro_halo 40.0
+# The central channel carries the fail bus, the accumulator and every net
+# between channels A and B. At 150 um the first placement overflowed there
+# and over the stacked banks beside it.
+set bank_column_channel 230.0
+# Channels A and B each take the pins of four banks. Two 40 um halos leave
+# 120 um between the facing pin edges for the slices' read registers.
+set bank_channel 200.0
+set bank_back_gap 10.0              ;# banks 2 and 4 back to back
+set logic_band 160.0                ;# counter and must-repair below the north macros
+set north_macro_gap 80.0
+
+# GRID
+set ring_width 20.0
+set ring_spacing 5.0
+set ring_core_offset 8.0
+set strap_width 10.0
+set strap_pitch 100.0
+set rail_width 0.44
+set macro_stripe_width 2.0
+set macro_stripe_pitch 20.0
+set macro_stripe_offset 11.0
+
+# SCAN
+set scan_chain_count 8
+set scan_lockup_cell sg13g2_dllrq_1
+set sync_first_stage *stage1*
+set scan_lead_domains {*u_fail_clock_mux*}  ;# chains start at the fail bus pads
+array set scan_twin {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
+set dont_use_cells {
+    sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+}
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
