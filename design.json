@@ -30,20 +30,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "fail_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "spi_sclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "fail_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "spi_cs_n", "active": "high", "sync": false}
+    {
+      "port": "spi_cs_n",
+      "active": "high",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ra_chip_tb",
-    "files": ["tb/ra_tb_model.sv", "tb/ra_chip_tb.sv"],
+    "files": [
+      "tb/ra_tb_model.sv",
+      "tb/ra_chip_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": null,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=virus",
@@ -54,7 +79,8 @@
       "+test=softreset",
       "+test=drops",
       "+test=mbist",
-      "+test=resets",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=steps"
     ]
   },
@@ -67,7 +93,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/ra_chip/setup.tcl", "sdc": ["constraints/ra_chip_func.sdc"]},
-  "goal": {"figure": "capture_words_per_us", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ra_chip/setup.tcl",
+    "sdc": [
+      "constraints/ra_chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "capture_words_per_us",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1673 @@
+`timescale 1ns / 1ps
+
+module ra_chip_tb;
+
+  import ra_tb_model::*;
+
+  // PINS
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic fail_clk = 1'b0;
+  logic [31:0] fail_data = '0;
+  logic [8:0] fail_row = '0;
+  logic [3:0] fail_col = '0;
+  logic fail_valid = 1'b0;
+  logic fail_end = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_sclk = 1'b0;
+  logic spi_mosi = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic bist_mode = 1'b0;
+  wire spi_miso;
+  wire res_clk;
+  wire [7:0] res_data;
+  wire res_valid;
+  wire bist_done;
+  wire bist_fail;
+
+  ra_chip dut (
+      .core_clk  (core_clk),
+      .rst_n     (rst_n),
+      .fail_clk  (fail_clk),
+      .fail_data (fail_data),
+      .fail_row  (fail_row),
+      .fail_col  (fail_col),
+      .fail_valid(fail_valid),
+      .fail_end  (fail_end),
+      .spi_cs_n  (spi_cs_n),
+      .spi_sclk  (spi_sclk),
+      .spi_mosi  (spi_mosi),
+      .spi_miso  (spi_miso),
+      .res_clk   (res_clk),
+      .res_data  (res_data),
+      .res_valid (res_valid),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .bist_mode (bist_mode),
+      .bist_done (bist_done),
+      .bist_fail (bist_fail)
+  );
+
+  // REGISTERS
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
+  localparam logic [7:0] ADDRESS_SPARES = 8'h08;
+  localparam logic [7:0] ADDRESS_BUDGET = 8'h0C;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h10;
+  localparam logic [7:0] ADDRESS_DROPS = 8'h14;
+  localparam logic [7:0] ADDRESS_RESULT = 8'h18;
+  localparam logic [7:0] ADDRESS_SEARCH = 8'h1C;
+  localparam logic [7:0] ADDRESS_LINES = 8'h20;
+  localparam logic [7:0] ADDRESS_BIST = 8'h40;
+
+  localparam logic [7:0] COMMAND_WRITE = 8'h02;
+  localparam logic [7:0] COMMAND_READ = 8'h03;
+
+  localparam int PHASE_CLEAR = 0;
+  localparam int PHASE_CAPTURE = 1;
+  localparam int PHASE_MBIST = 5;
+
+  // RUN SETTINGS
+  string test_name = "";
+  int seed = 1;
+  int lanes_expected = 0;
+  real core_period = 8.333;
+  real fail_period = 20.0;
+  real spi_period = 40.0;
+  real launch_delay = 9.0;               // fail bus inputs valid 9 ns after the launching edge
+  real mosi_delay = 10.0;                // host changes spi_mosi inside the 16 ns input budget
+  real watchdog_us = 4000.0;
+  int errors = 0;
+
+  task automatic error(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns [%s]: %s", $realtime, test_name, message);
+  endtask
+
+  // CLOCKS
+  task automatic run_core_clock(input real start);
+    #(start);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  task automatic run_fail_clock(input real start);
+    #(start);
+    forever begin
+      #(fail_period / 2.0);
+      fail_clk = ~fail_clk;
+    end
+  endtask
+
+  real last_core_rise = -1.0;
+  real last_fail_rise = -1.0;
+  int fail_edges = 0;
+
+  always @(posedge core_clk) last_core_rise = $realtime;
+
+  always @(posedge fail_clk) begin
+    last_fail_rise = $realtime;
+    fail_edges++;
+  end
+
+  // RESET BOOKKEEPING
+  real last_reset_event = 0.0;
+  real rst_rise_time = 0.0;
+
+  task automatic mark_reset();
+    last_reset_event = $realtime;
+  endtask
+
+  always @(negedge rst_n) mark_reset();
+
+  // RESULT BUS MONITOR
+  localparam int RECORD_SLOTS = 512;
+  logic [7:0] record_bytes [RECORD_SLOTS][64];
+  int record_lengths [RECORD_SLOTS];
+  real record_start_times [RECORD_SLOTS];
+  real record_end_times [RECORD_SLOTS];
+  int records_seen = 0;
+  int records_used = 0;
+  logic [7:0] collecting [64];
+  int collecting_length = 0;
+  real collecting_start = 0.0;
+  real last_res_rise = -1.0;
+  real last_res_byte = -1.0;
+
+  always @(posedge res_clk) begin
+    if (last_core_rise != $realtime)
+      error("res_clk rose away from a rising core_clk edge");
+    if (!rst_n)
+      error("res_clk rose while rst_n is low");
+    if (last_res_rise >= 0.0 && last_reset_event < last_res_rise) begin
+      if ($realtime - last_res_rise > 2.0 * core_period + 0.01 ||
+          $realtime - last_res_rise < 2.0 * core_period - 0.01)
+        error($sformatf("res_clk period %0.3f ns, not twice the core period",
+                        $realtime - last_res_rise));
+    end
+    last_res_rise = $realtime;
+  end
+
+  // The outputs are sampled half a res_clk period after they launch. That is the
+  // value a tester sees at the next rising edge and avoids a race with the launch.
+  always @(negedge res_clk) begin
+    if (res_valid === 1'b1) begin
+      if (collecting_length == 0)
+        collecting_start = $realtime;
+      if (collecting_length < 64)
+        collecting[collecting_length] = res_data;
+      collecting_length++;
+      last_res_byte = $realtime;
+    end else begin
+      if (res_valid !== 1'b0 && rst_n)
+        error("res_valid is unknown");
+      if (collecting_length > 0) begin
+        int slot;
+        slot = records_seen % RECORD_SLOTS;
+        for (int index = 0; index < 64; index++)
+          record_bytes[slot][index] = collecting[index];
+        record_lengths[slot] = collecting_length;
+        record_start_times[slot] = collecting_start;
+        record_end_times[slot] = last_res_byte;
+        records_seen++;
+        collecting_length = 0;
+      end
+    end
+  end
+
+  // Result outputs may only move at a rising res_clk edge, except while rst_n
+  // resets them. The check runs a picosecond later because res_clk and the data
+  // update in the same time step.
+  always @(res_valid or res_data) begin
+    real change_time;
+    change_time = $realtime;
+    #0.001;
+    if (rst_n && last_res_rise != change_time && change_time - rst_rise_time > 0.01)
+      error($sformatf("res_valid or res_data changed at %0.3f ns, not at a rising res_clk edge",
+                      change_time));
+  end
+
+  // SPI HOST
+  bit spi_busy = 0;
+  real last_bit_time = 0.0;              // rising spi_sclk edge of the last frame's last edge
+
+  // one frame: edge_count rising edges of spi_sclk, then spi_cs_n rises cs_delay after the last one
+  task automatic spi_frame(input logic [7:0] command, input logic [7:0] address,
+                           input logic [31:0] data, input int edge_count, input real cs_delay,
+                           input real gap, output logic [31:0] read_data);
+    logic [95:0] bits;
+    real half;
+    half = spi_period / 2.0;
+    wait (!spi_busy);
+    spi_busy = 1;
+    bits = {command, address, (command == COMMAND_READ) ? 32'h0 : data, 48'h0};
+    if (edge_count > 48 && command != COMMAND_READ)
+      bits[47:0] = {$urandom, 16'(~$urandom)};
+    read_data = '0;
+
+    spi_mosi = bits[95];
+    spi_cs_n = 1'b0;
+    for (int edge_index = 1; edge_index <= edge_count; edge_index++) begin
+      #(half);
+      if (command == COMMAND_READ && edge_index >= 25 && edge_index <= 56)
+        read_data = {read_data[30:0], spi_miso};
+      else if (spi_miso !== 1'b0)
+        error($sformatf("spi_miso not low before rising edge %0d of a frame", edge_index));
+      spi_sclk = 1'b1;
+      last_bit_time = $realtime;
+      if (edge_index == edge_count)
+        break;
+      #(mosi_delay);
+      spi_mosi = bits[95 - edge_index];
+      #(half - mosi_delay);
+      spi_sclk = 1'b0;
+    end
+
+    if (cs_delay < half) begin
+      #(cs_delay);
+      spi_cs_n = 1'b1;
+      #(half - cs_delay);
+      spi_sclk = 1'b0;
+    end else begin
+      #(half);
+      spi_sclk = 1'b0;
+      #(cs_delay - half);
+      spi_cs_n = 1'b1;
+    end
+    spi_mosi = 1'b0;
+    #(gap);
+    spi_busy = 0;
+  endtask
+
+  task automatic spi_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_frame(COMMAND_WRITE, address, data, 48, 30.0, 50.0, unused);
+  endtask
+
+  task automatic spi_read(input logic [7:0] address, output logic [31:0] data);
+    spi_frame(COMMAND_READ, address, 32'h0, 56, 30.0, 50.0, data);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    spi_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      error($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                      what, address, value, expected, mask));
+  endtask
+
+  always @(posedge spi_miso)
+    if (spi_cs_n)
+      error("spi_miso high outside a frame");
+
+  // FAIL BUS
+  typedef struct packed {
+    logic valid;
+    logic last;
+    logic [8:0] row;
+    logic [3:0] word;
+    logic [31:0] data;
+  } beat_t;
+
+  beat_t beats [$];
+  int words_sent = 0;
+  real first_word_time = 0.0;
+  real last_word_time = 0.0;
+  bit log_words = 0;
+  real word_times [$];
+
+  // launch one beat on the next rising fail_clk edge
+  task automatic bus_beat(input beat_t beat);
+    @(posedge fail_clk);
+    #(launch_delay);
+    if (beat.valid || beat.last) begin
+      fail_valid = beat.valid;
+      fail_end = beat.last;
+      fail_row = beat.row;
+      fail_col = beat.word;
+      fail_data = beat.data;
+    end else begin
+      fail_valid = 1'b0;
+      fail_end = 1'b0;
+      fail_row = 9'($urandom);
+      fail_col = 4'($urandom);
+      fail_data = $urandom;
+    end
+    if (beat.valid) begin
+      if (words_sent == 0)
+        first_word_time = $realtime - launch_delay;
+      last_word_time = $realtime - launch_delay;
+      words_sent++;
+      if (log_words)
+        word_times.push_back($realtime - launch_delay);
+    end
+  endtask
+
+  function automatic beat_t make_beat(input bit valid, input bit last, input int row,
+                                      input int word, input logic [31:0] data);
+    beat_t beat;
+    beat.valid = valid;
+    beat.last = last;
+    beat.row = 9'(row);
+    beat.word = 4'(word);
+    beat.data = data;
+    return beat;
+  endfunction
+
+  function automatic beat_t idle_beat();
+    return make_beat(0, 0, 0, 0, 32'h0);
+  endfunction
+
+  task automatic bus_idle(input int count);
+    for (int index = 0; index < count; index++)
+      bus_beat(idle_beat());
+  endtask
+
+  task automatic flush_beats();
+    while (beats.size() > 0)
+      bus_beat(beats.pop_front());
+    bus_beat(idle_beat());
+  endtask
+
+  // EXPECTED STATE
+  int region_number = 0;
+  int spare_rows = 8;
+  int spare_columns = 8;
+  int budget = 4096;
+  bit keep_map = 0;
+  int drops_expected = 0;
+
+  task automatic queue_word(input int row, input int word, input logic [31:0] data, input bit last);
+    beats.push_back(make_beat(1, last, row, word, data));
+    apply_word(row, word, data);
+  endtask
+
+  task automatic queue_end();
+    beats.push_back(make_beat(0, 1, 0, 0, 32'h0));
+  endtask
+
+  task automatic set_spares(input int rows, input int columns);
+    spi_write(ADDRESS_SPARES, {20'h0, 4'(columns), 4'h0, 4'(rows)});
+    spare_rows = (rows > 8) ? 8 : rows;
+    spare_columns = (columns > 8) ? 8 : columns;
+  endtask
+
+  task automatic set_budget(input int value);
+    spi_write(ADDRESS_BUDGET, 32'(value));
+    budget = value & 16'hffff;
+  endtask
+
+  task automatic set_keep(input bit value);
+    spi_write(ADDRESS_CONTROL, {31'h0, value});
+    keep_map = value;
+  endtask
+
+  task automatic wait_record(output int slot, input real timeout_ns, input string what);
+    real start;
+    start = $realtime;
+    while (records_seen <= records_used && $realtime - start < timeout_ns)
+      #(20.0);
+    if (records_seen <= records_used) begin
+      error($sformatf("%s: no result record within %0.0f ns", what, timeout_ns));
+      slot = -1;
+      return;
+    end
+    slot = records_used % RECORD_SLOTS;
+    records_used++;
+  endtask
+
+  function automatic string record_text(input int slot);
+    string text;
+    text = "";
+    for (int index = 0; index < record_lengths[slot] && index < 64; index++)
+      text = {text, $sformatf(" %02h", record_bytes[slot][index])};
+    return text;
+  endfunction
+
+  function automatic string model_record_text(input bit dropped);
+    string text;
+    text = "";
+    for (int index = 0; index < record_length(); index++)
+      text = {text, $sformatf(" %02h", record_byte(index, region_number, dropped))};
+    return text;
+  endfunction
+
+  // compare a received record with the model's prediction for the current region
+  task automatic check_model_record(input int slot, input bit dropped, input string what);
+    bit same;
+    if (slot < 0)
+      return;
+    same = (record_lengths[slot] == record_length());
+    for (int index = 0; same && index < record_length(); index++)
+      if (record_bytes[slot][index] !== record_byte(index, region_number, dropped))
+        same = 0;
+    if (!same)
+      error($sformatf("%s: record%s, expected%s", what, record_text(slot),
+                      model_record_text(dropped)));
+  endtask
+
+  logic [7:0] expected_record [64];
+  int expected_length = 0;
+
+  task automatic expect_model_bytes(input bit dropped);
+    expected_length = record_length();
+    for (int index = 0; index < expected_length; index++)
+      expected_record[index] = record_byte(index, region_number, dropped);
+  endtask
+
+  // LINES against the expected record; halves beyond the line count are left open
+  task automatic check_lines(input string what);
+    int count;
+    count = expected_length >= 3 ? expected_record[2] : 0;
+    for (int pair = 0; 2 * pair < count && pair < 8; pair++) begin
+      logic [31:0] expected;
+      logic [31:0] mask;
+      expected = '0;
+      mask = 32'h0000_03ff;
+      expected[9:0] = {expected_record[3 + 4 * pair][7], expected_record[3 + 4 * pair][0],
+                       expected_record[4 + 4 * pair]};
+      if (2 * pair + 1 < count) begin
+        expected[25:16] = {expected_record[5 + 4 * pair][7], expected_record[5 + 4 * pair][0],
+                           expected_record[6 + 4 * pair]};
+        mask = 32'h03ff_03ff;
+      end
+      expect_register(ADDRESS_LINES + 8'(4 * pair), expected, mask, {what, " LINES"});
+    end
+  endtask
+
+  // wait for the region's record, compare it with the model and the registers
+  task automatic expect_model_region(input bit dropped, input string what);
+    int slot;
+    analyse(spare_rows, spare_columns, budget);
+    wait_record(slot, 2.0e6, what);
+    check_model_record(slot, dropped, what);
+    if (slot >= 0) begin
+      expect_register(ADDRESS_RESULT, result_register(), 32'hffff_ffff, {what, " RESULT"});
+      expect_register(ADDRESS_SEARCH, search_register(region_number), search_register_mask(),
+                      {what, " SEARCH"});
+      expect_register(ADDRESS_DROPS, 32'(drops_expected), 32'h0000_ffff, {what, " DROPS"});
+      expect_model_bytes(dropped);
+      check_lines(what);
+    end
+    region_number = (region_number + 1) % 256;
+    if (!keep_map)
+      clear_map();
+  endtask
+
+  task automatic wait_map_ready(input real timeout_ns, input string what);
+    logic [31:0] status;
+    real start;
+    start = $realtime;
+    forever begin
+      spi_read(ADDRESS_STATUS, status);
+      if (status[3]) begin
+        if (status[2:0] != 3'(PHASE_CAPTURE))
+          error($sformatf("%s: map_ready with phase %0d", what, status[2:0]));
+        break;
+      end
+      if ($realtime - start > timeout_ns) begin
+        error($sformatf("%s: map_ready not seen within %0.0f ns (STATUS 0x%08h)", what,
+                        timeout_ns, status));
+        break;
+      end
+    end
+  endtask
+
+  // chip reset with the bus idle, then wait for the first CLEAR
+  task automatic chip_reset(input real low_ns);
+    wait (!spi_busy);
+    rst_n = 1'b0;
+    fail_valid = 1'b0;
+    fail_end = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+    clear_map();
+    region_number = 0;
+    spare_rows = 8;
+    spare_columns = 8;
+    budget = 4096;
+    keep_map = 0;
+    drops_expected = 0;
+    records_used = records_seen;
+    wait_map_ready(20000.0, "after rst_n");
+  endtask
+
+  task automatic soft_reset();
+    spi_write(ADDRESS_CONTROL, {30'h0, 1'b1, keep_map});
+    mark_reset();
+    region_number = 0;
+    clear_map();
+  endtask
+
+  task automatic expect_no_stray_records(input string what);
+    #(20.0 * core_period);
+    if (records_seen != records_used)
+      error($sformatf("%s: %0d result record(s) nobody asked for", what, records_seen - records_used));
+    records_used = records_seen;
+  endtask
+
+  // probe region on an empty map, so any leftover fail shows in the record
+  task automatic probe_region(input string what);
+    queue_word(37, 3, 32'h0000_0100, 0);
+    queue_word(37, 9, 32'h8000_0000, 0);
+    queue_word(201, 3, 32'h0000_0100, 0);
+    queue_word(402, 14, 32'h0001_0000, 0);
+    queue_word(402, 1, 32'h0000_0001, 1);
+    flush_beats();
+  endtask
+
+  // CASE FILES
+  function automatic void split_line(input string line, ref string tokens [$]);
+    string current;
+    tokens.delete();
+    current = "";
+    for (int index = 0; index < line.len(); index++) begin
+      byte character;
+      character = line.getc(index);
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (current.len() > 0)
+          tokens.push_back(current);
+        current = "";
+      end else begin
+        current = {current, $sformatf("%c", character)};
+      end
+    end
+    if (current.len() > 0)
+      tokens.push_back(current);
+  endfunction
+
+  function automatic int parse_number(input string text);
+    if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X"))
+      return text.substr(2, text.len() - 1).atohex();
+    return text.atoi();
+  endfunction
+
+  // hex with x nibbles for fields that the specification leaves open
+  function automatic void parse_masked(input string text, output logic [31:0] value,
+                                       output logic [31:0] mask);
+    value = '0;
+    mask = '0;
+    for (int index = 0; index < text.len(); index++) begin
+      byte character;
+      string digit;
+      character = text.getc(index);
+      value = value << 4;
+      mask = mask << 4;
+      if (character != "x" && character != "X") begin
+        digit = $sformatf("%c", character);
+        value[3:0] = 4'(digit.atohex());
+        mask[3:0] = 4'hf;
+      end
+    end
+  endfunction
+
+  task automatic run_case_file(input string path);
+    int file;
+    int line_number;
+    string line;
+    string tokens [$];
+    string where;
+    bit region_open;
+    bit after_end;
+    int gap_words;
+    real last_gap_word_time;
+    int model_mismatches;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      error($sformatf("cannot open case file %s", path));
+      return;
+    end
+    $display("case file %s", path);
+    chip_reset(100.0);
+    line_number = 0;
+    after_end = 0;
+    gap_words = 0;
+    model_mismatches = 0;
+
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      split_line(line, tokens);
+      if (tokens.size() == 0 || tokens[0].getc(0) == "#")
+        continue;
+      where = $sformatf("%s:%0d", path, line_number);
+
+      case (tokens[0])
+        "spares": begin
+          flush_beats();
+          set_spares(parse_number(tokens[1]), parse_number(tokens[2]));
+        end
+        "budget": begin
+          flush_beats();
+          set_budget(parse_number(tokens[1]));
+        end
+        "keep": begin
+          flush_beats();
+          set_keep(1'(parse_number(tokens[1])));
+        end
+        "word", "last": begin
+          int row;
+          int word;
+          logic [31:0] data;
+          row = tokens[1].atoi();
+          word = tokens[2].atoi();
+          data = tokens[3].atohex();
+          beats.push_back(make_beat(1, tokens[0] == "last", row, word, data));
+          if (after_end)
+            gap_words++;
+          else
+            apply_word(row, word, data);
+          if (tokens[0] == "last")
+            after_end = 1;
+        end
+        "end": begin
+          beats.push_back(make_beat(0, 1, 0, 0, 32'h0));
+          after_end = 1;
+        end
+        "idle": begin
+          for (int index = 0; index < tokens[1].atoi(); index++)
+            beats.push_back(idle_beat());
+        end
+        "record": begin
+          int slot;
+          bit same;
+          bit dropped;
+          logic [7:0] expected [64];
+          int length;
+          flush_beats();
+          last_gap_word_time = last_word_time;
+          length = tokens.size() - 1;
+          for (int index = 0; index < length && index < 64; index++)
+            expected[index] = 8'(tokens[index + 1].atohex());
+          expected_record = expected;
+          expected_length = length;
+          wait_record(slot, 2.0e6, where);
+          if (slot >= 0) begin
+            same = (record_lengths[slot] == length);
+            for (int index = 0; same && index < length; index++)
+              if (record_bytes[slot][index] !== expected[index])
+                same = 0;
+            if (!same) begin
+              string text;
+              text = "";
+              for (int index = 0; index < length; index++)
+                text = {text, $sformatf(" %02h", expected[index])};
+              error($sformatf("%s: record%s, expected%s", where, record_text(slot), text));
+            end
+            if (gap_words > 0 && record_start_times[slot] < last_gap_word_time + 10.0 * fail_period)
+              error($sformatf("%s: words after the region end were still being sent when the record began",
+                              where));
+          end
+
+          // cross-check of the case against the bench model
+          dropped = (length > 1) ? expected[1][3] : 1'b0;
+          analyse(spare_rows, spare_columns, budget);
+          same = (length == record_length());
+          for (int index = 0; same && index < length; index++)
+            if (expected[index] !== record_byte(index, region_number, dropped))
+              same = 0;
+          if (!same) begin
+            model_mismatches++;
+            $display("NOTE %s: bench model predicts%s", where, model_record_text(dropped));
+          end
+
+          drops_expected += gap_words;
+          gap_words = 0;
+          after_end = 0;
+          expect_register(ADDRESS_DROPS, 32'(drops_expected), 32'h0000_ffff, {where, " DROPS"});
+          region_number = (region_number + 1) % 256;
+          if (!keep_map)
+            clear_map();
+        end
+        "regs": begin
+          logic [31:0] value;
+          logic [31:0] mask;
+          parse_masked(tokens[1], value, mask);
+          expect_register(ADDRESS_RESULT, value, mask, {where, " RESULT"});
+          parse_masked(tokens[2], value, mask);
+          expect_register(ADDRESS_SEARCH, value, mask, {where, " SEARCH"});
+          check_lines(where);
+        end
+        default: error($sformatf("%s: unknown keyword %s", where, tokens[0]));
+      endcase
+    end
+    flush_beats();
+    $fclose(file);
+    expect_no_stray_records(path);
+    if (model_mismatches > 0)
+      $display("NOTE %s: %0d record(s) differ from the bench model", path, model_mismatches);
+  endtask
+
+  task automatic run_case_list(input string default_list);
+    string list;
+    string name;
+    if (!$value$plusargs("cases=%s", list))
+      list = default_list;
+    if (list.len() == 0)
+      error("no case files given");
+    name = "";
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list.getc(index) == ",") begin
+        if (name.len() > 0)
+          run_case_file(name);
+        name = "";
+      end else begin
+        name = {name, $sformatf("%c", list.getc(index))};
+      end
+    end
+  endtask
+
+  // WORKLOAD
+  real burst_time = 0.0;
+  int burst_words = 0;
+
+  task automatic timed_burst();
+    real start;
+    int words_before;
+    start = -1.0;
+    words_before = words_sent;
+    while (beats.size() > 0) begin
+      beat_t beat;
+      beat = beats.pop_front();
+      bus_beat(beat);
+      if (beat.valid && start < 0.0)
+        start = last_word_time;
+    end
+    bus_beat(idle_beat());
+    burst_words += words_sent - words_before;
+    burst_time += last_word_time - start + fail_period;
+  endtask
+
+  task automatic print_rate();
+    if (burst_time > 0.0)
+      $display("FIGURE capture_words_per_us %0.2f", burst_words / (burst_time / 1000.0));
+  endtask
+
+  task automatic test_workload();
+    int defect_rows [4];
+    int defect_columns [3];
+    int isolated [8][2];
+
+    chip_reset(100.0);
+    for (int index = 0; index < 4; index++)
+      defect_rows[index] = 16 + 117 * index + $urandom_range(0, 40);
+    for (int index = 0; index < 3; index++)
+      defect_columns[index] = 40 + 150 * index + $urandom_range(0, 60);
+    for (int index = 0; index < 8; index++) begin
+      isolated[index][0] = 480 + 3 * index;
+      isolated[index][1] = 505 - 61 * index;
+    end
+
+    // first pass, kept for a retest
+    set_keep(1);
+    words_sent = 0;
+    for (int index = 0; index < 3072; index++) begin
+      int kind;
+      kind = $urandom_range(0, 99);
+      if (kind < 55) begin
+        queue_word(defect_rows[$urandom_range(0, 3)], $urandom_range(0, 15),
+                   $urandom & $urandom & $urandom, 0);
+      end else if (kind < 95) begin
+        int column;
+        column = defect_columns[$urandom_range(0, 2)];
+        queue_word($urandom_range(0, 470), column / 32, 32'h1 << (column % 32), 0);
+      end else begin
+        int pick;
+        pick = $urandom_range(0, 3);
+        queue_word(isolated[pick][0], isolated[pick][1] / 32, 32'h1 << (isolated[pick][1] % 32), 0);
+      end
+    end
+    queue_word(defect_rows[0], 0, 32'h1, 1);
+    burst_time = 0.0;
+    burst_words = 0;
+    timed_burst();
+    expect_model_region(0, "workload first pass");
+
+    // retest adds to the same map
+    set_keep(0);
+    for (int index = 0; index < 1023; index++) begin
+      int kind;
+      kind = $urandom_range(0, 99);
+      if (kind < 50) begin
+        queue_word(defect_rows[$urandom_range(0, 3)], $urandom_range(0, 15), $urandom & $urandom, 0);
+      end else if (kind < 97) begin
+        int column;
+        column = defect_columns[$urandom_range(0, 2)];
+        queue_word($urandom_range(0, 470), column / 32, 32'h1 << (column % 32), 0);
+      end else begin
+        int pick;
+        pick = $urandom_range(4, 7);
+        queue_word(isolated[pick][0], isolated[pick][1] / 32, 32'h1 << (isolated[pick][1] % 32), 0);
+      end
+    end
+    queue_word(defect_rows[1], 15, 32'h8000_0000, 1);
+    timed_burst();
+    expect_model_region(0, "workload retest");
+    print_rate();
+
+    // a region straight after a cleared one starts empty
+    probe_region("workload probe");
+    expect_model_region(0, "workload probe");
+    expect_no_stray_records("workload");
+  endtask
+
+  // POWER VIRUS
+  task automatic test_virus();
+    chip_reset(100.0);
+    burst_time = 0.0;
+    burst_words = 0;
+    for (int region = 0; region < 12; region++) begin
+      for (int index = 0; index < 24; index++) begin
+        int bank;
+        bank = (index + region) % 8;
+        queue_word($urandom_range(0, 511), 2 * bank + (index / 8) % 2, 32'hffff_ffff, index == 23);
+      end
+      timed_burst();
+      expect_model_region(0, $sformatf("virus region %0d", region));
+    end
+    print_rate();
+    expect_no_stray_records("virus");
+  endtask
+
+  // SPI PORT
+  function automatic logic [31:0] spares_value(input logic [31:0] written);
+    logic [3:0] rows;
+    logic [3:0] columns;
+    rows = (written[3:0] > 8) ? 4'd8 : written[3:0];
+    columns = (written[11:8] > 8) ? 4'd8 : written[11:8];
+    return {20'h0, columns, 4'h0, rows};
+  endfunction
+
+  task automatic check_id(input string what);
+    logic [31:0] value;
+    spi_read(ADDRESS_ID, value);
+    if (value[31:4] != 28'h5241_000)
+      error($sformatf("%s: ID 0x%08h", what, value));
+    if (lanes_expected != 0 && value[3:0] != 4'(lanes_expected))
+      error($sformatf("%s: ID gives %0d lanes, expected %0d", what, value[3:0], lanes_expected));
+    if (lanes_expected == 0 && (value[3:0] < 4 || value[3:0] > 8))
+      error($sformatf("%s: ID gives %0d lanes", what, value[3:0]));
+  endtask
+
+  task automatic check_reset_values(input string what);
+    check_id(what);
+    expect_register(ADDRESS_CONTROL, 32'h0, 32'hffff_ffff, {what, " CONTROL"});
+    expect_register(ADDRESS_SPARES, 32'h0808, 32'hffff_ffff, {what, " SPARES"});
+    expect_register(ADDRESS_BUDGET, 32'h1000, 32'hffff_ffff, {what, " BUDGET"});
+    expect_register(ADDRESS_RESULT, 32'h0, 32'hffff_ffff, {what, " RESULT"});
+    expect_register(ADDRESS_SEARCH, 32'h0, 32'hffff_ffff, {what, " SEARCH"});
+    expect_register(ADDRESS_BIST, 32'h0, 32'hffff_ffff, {what, " BIST"});
+    for (int index = 0; index < 8; index++)
+      expect_register(ADDRESS_LINES + 8'(4 * index), 32'h0, 32'hffff_ffff, {what, " LINES"});
+  endtask
+
+  task automatic test_spi();
+    logic [31:0] value;
+    logic [31:0] unused;
+
+    chip_reset(100.0);
+    check_reset_values("after power-up");
+    expect_register(ADDRESS_STATUS, 32'h09, 32'hffff_ffff, "idle STATUS");
+    expect_register(ADDRESS_DROPS, 32'h0, 32'hffff_ffff, "idle DROPS");
+    expect_register(8'h44, 32'h0, 32'hffff_ffff, "unlisted 0x44");
+    expect_register(8'hFC, 32'h0, 32'hffff_ffff, "unlisted 0xFC");
+
+    // back to back at 25 MHz with the minimum gap
+    for (int index = 0; index < 24; index++) begin
+      logic [31:0] data;
+      data = $urandom;
+      case (index % 3)
+        0: begin
+          spi_write(ADDRESS_SPARES, data);
+          expect_register(ADDRESS_SPARES, spares_value(data), 32'hffff_ffff, "SPARES write and read");
+        end
+        1: begin
+          spi_write(ADDRESS_BUDGET, data);
+          expect_register(ADDRESS_BUDGET, {16'h0, data[15:0]}, 32'hffff_ffff, "BUDGET write and read");
+        end
+        default: begin
+          data[1] = 1'b0;
+          spi_write(ADDRESS_CONTROL, data);
+          expect_register(ADDRESS_CONTROL, {31'h0, data[0]}, 32'hffff_ffff, "CONTROL write and read");
+          check_id("between writes");
+        end
+      endcase
+    end
+
+    // writes that must not land
+    spi_write(ADDRESS_SPARES, 32'h0000_0305);
+    spi_write(ADDRESS_BUDGET, 32'h0000_0077);
+    spi_write(ADDRESS_CONTROL, 32'h0);
+    spi_write(ADDRESS_ID, 32'hffff_ffff);
+    spi_write(ADDRESS_STATUS, 32'hffff_ffff);
+    spi_write(ADDRESS_RESULT, 32'hffff_ffff);
+    spi_write(ADDRESS_SEARCH, 32'hffff_ffff);
+    spi_write(ADDRESS_LINES, 32'hffff_ffff);
+    spi_write(ADDRESS_BIST, 32'hffff_ffff);
+    spi_write(8'h44, 32'hffff_ffff);
+    spi_frame(8'h01, ADDRESS_SPARES, 32'h0000_0101, 48, 30.0, 50.0, unused);
+    spi_frame(8'h82, ADDRESS_SPARES, 32'h0000_0202, 48, 30.0, 50.0, unused);
+    spi_frame(8'h0B, ADDRESS_SPARES, 32'h0000_0404, 56, 30.0, 50.0, unused);
+    for (int edge_count = 1; edge_count < 48; edge_count += 5)
+      spi_frame(COMMAND_WRITE, ADDRESS_SPARES, 32'h0000_0606, edge_count, 30.0, 50.0, unused);
+    spi_frame(COMMAND_WRITE, ADDRESS_SPARES, 32'h0000_0606, 47, 39.0, 50.0, unused);
+    check_id("after ignored writes");
+    expect_register(ADDRESS_SPARES, 32'h0305, 32'hffff_ffff, "SPARES after ignored frames");
+    expect_register(ADDRESS_STATUS, 32'h09, 32'hffff_ffff, "STATUS after writes to read-only registers");
+    expect_register(ADDRESS_RESULT, 32'h0, 32'hffff_ffff, "RESULT after a write");
+    expect_register(ADDRESS_BIST, 32'h0, 32'hffff_ffff, "BIST after a write");
+    expect_register(8'h44, 32'h0, 32'hffff_ffff, "unlisted after a write");
+
+    // bits after the last data bit
+    spi_frame(COMMAND_WRITE, ADDRESS_BUDGET, 32'h0000_1234, 64, 30.0, 50.0, unused);
+    expect_register(ADDRESS_BUDGET, 32'h1234, 32'hffff_ffff, "write with trailing bits");
+    spi_frame(COMMAND_READ, ADDRESS_BUDGET, 32'h0, 70, 30.0, 50.0, value);
+    if (value != 32'h1234)
+      error($sformatf("long read returned 0x%08h", value));
+    spi_frame(COMMAND_READ, ADDRESS_BUDGET, 32'h0, 40, 30.0, 50.0, value);
+
+    // spi_cs_n rising right after the last bit, then a second write to the same register
+    for (int index = 0; index < 6; index++) begin
+      real delays [6] = '{0.5, 1.0, 3.0, 10.0, 19.5, 25.0};
+      spi_frame(COMMAND_WRITE, ADDRESS_BUDGET, 32'h0000_0a00 + index, 48, delays[index], 50.0, unused);
+      expect_register(ADDRESS_BUDGET, 32'h0a00 + index, 32'hffff_ffff, "write ended right after its last bit");
+      spi_frame(COMMAND_WRITE, ADDRESS_SPARES, 32'h0000_0101, 48, delays[index], 50.0, unused);
+      spi_write(ADDRESS_SPARES, 32'h0000_0202);
+      expect_register(ADDRESS_SPARES, 32'h0202, 32'hffff_ffff, "two writes in frame order");
+    end
+
+    // soft reset reads back as zero, keep_map in the same write is applied
+    spi_write(ADDRESS_CONTROL, 32'h3);
+    mark_reset();
+    expect_register(ADDRESS_CONTROL, 32'h1, 32'hffff_ffff, "CONTROL after soft reset with keep_map");
+    wait_map_ready(20000.0, "after soft reset");
+    keep_map = 1;
+    set_keep(0);
+
+    // first frame after rst_n, spi_cs_n falling 60 ns or more after the rise
+    for (int index = 0; index < 4; index++) begin
+      real delays [4] = '{60.0, 61.0, 67.0, 79.0};
+      rst_n = 1'b0;
+      #(100.0);
+      rst_n = 1'b1;
+      rst_rise_time = $realtime;
+      #(delays[index]);
+      spi_write(ADDRESS_SPARES, 32'h0000_0300 + index);
+      expect_register(ADDRESS_SPARES, 32'h0300 + index, 32'hffff_ffff, "first frame after rst_n");
+    end
+    wait_map_ready(20000.0, "after rst_n");
+
+    // a frame that starts during rst_n low is ignored
+    for (int index = 0; index < 5; index++) begin
+      real offsets [5] = '{-50.0, -5.0, 5.0, 30.0, 700.0};
+      fork
+        begin
+          rst_n = 1'b0;
+          #(100.0);
+          spi_frame(COMMAND_WRITE, ADDRESS_SPARES, 32'h0000_0404, 48, 30.0, 50.0, unused);
+        end
+        begin
+          #(100.0 + 0.5 + offsets[index] + 50.0);
+          rst_n = 1'b1;
+          rst_rise_time = $realtime;
+        end
+      join
+      expect_register(ADDRESS_SPARES, 32'h0808, 32'hffff_ffff, "frame started during rst_n low");
+    end
+    wait_map_ready(20000.0, "after rst_n");
+    fork
+      begin
+        rst_n = 1'b0;
+        #(100.0);
+        spi_frame(COMMAND_READ, ADDRESS_ID, 32'h0, 56, 30.0, 50.0, value);
+        if (value != 32'h0)
+          error($sformatf("read started during rst_n low returned 0x%08h", value));
+      end
+      begin
+        #(180.0);
+        rst_n = 1'b1;
+        rst_rise_time = $realtime;
+      end
+    join
+    wait_map_ready(20000.0, "after rst_n");
+    expect_no_stray_records("spi");
+  endtask
+
+  // SOFT RESET AT EVERY FILL LEVEL
+  bit stream_on = 0;
+
+  task automatic stream_words(input int gap_every);
+    int count;
+    count = 0;
+    while (stream_on) begin
+      count++;
+      if (gap_every > 0 && count % gap_every == 0)
+        bus_beat(idle_beat());
+      else
+        bus_beat(make_beat(1, 0, $urandom_range(0, 511), $urandom_range(0, 15), $urandom));
+    end
+    bus_beat(idle_beat());
+  endtask
+
+  task automatic test_softreset();
+    chip_reset(100.0);
+    log_words = 1;
+    for (int step = 0; step < 18; step++) begin
+      int lower;
+      int upper;
+      real effect_end;
+      real earliest;
+      logic [31:0] drops;
+
+      word_times.delete();
+      stream_on = 1;
+      fork
+        stream_words(step % 3 == 0 ? 0 : 2 + step % 4);
+        begin
+          repeat (20 + step) @(posedge fail_clk);
+          #(1.3 * step);
+          soft_reset();
+          repeat (100) @(posedge fail_clk);
+          stream_on = 0;
+        end
+      join
+
+      // words launched after the write took effect are lost and must be counted;
+      // words that had left the FIFO before it went into the old map
+      effect_end = last_bit_time + 8.0 * core_period + 0.01;
+      earliest = last_bit_time - 12.0 * fail_period;
+      lower = 0;
+      upper = 0;
+      foreach (word_times[index]) begin
+        if (word_times[index] >= effect_end)
+          lower++;
+        if (word_times[index] >= earliest)
+          upper++;
+      end
+      wait_map_ready(20000.0, $sformatf("soft reset step %0d", step));
+      spi_read(ADDRESS_DROPS, drops);
+      if (drops < lower || drops > upper)
+        error($sformatf("soft reset step %0d: DROPS %0d, expected %0d to %0d", step, drops, lower, upper));
+      expect_register(ADDRESS_STATUS, 32'h19, 32'hffff_ffff, "STATUS after soft reset in traffic");
+      drops_expected = drops;
+      probe_region($sformatf("soft reset step %0d", step));
+      expect_model_region(1, $sformatf("probe after soft reset step %0d", step));
+      spi_write(ADDRESS_DROPS, 32'h0);
+      drops_expected = 0;
+    end
+    log_words = 0;
+
+    // soft reset across the region flow, with a kept map that the CLEAR must remove
+    for (int step = 0; step < 12; step++) begin
+      int slot;
+      int interrupted;
+      set_keep(1);
+      for (int index = 0; index < 12; index++)
+        queue_word(50 + index, index, 32'h0000_0f0f << (index % 4), index == 11);
+      analyse(spare_rows, spare_columns, budget);
+      interrupted = region_number;
+      flush_beats();
+      #(step * 750.0 + $urandom_range(0, 40));
+      soft_reset();
+      wait_map_ready(20000.0, $sformatf("soft reset %0d during the region flow", step));
+      // a record may be complete or cut short, but never anything else
+      if (records_seen > records_used) begin
+        slot = records_used % RECORD_SLOTS;
+        records_used = records_seen;
+        for (int index = 0; index < record_lengths[slot]; index++)
+          if (index >= record_length() ||
+              record_bytes[slot][index] !== record_byte(index, interrupted, 0))
+            error($sformatf("soft reset %0d: record%s is not a prefix of the expected one", step,
+                            record_text(slot)));
+      end
+      region_number = 0;
+      clear_map();
+      probe_region($sformatf("soft reset %0d in the flow", step));
+      expect_model_region(0, $sformatf("probe after soft reset %0d in the flow", step));
+    end
+    set_keep(0);
+    expect_no_stray_records("softreset");
+  endtask
+
+  // DROPS
+  // Beats already queued belong to the next region and are not in the model yet.
+  // They go out as soon as the record ends, before any register is read.
+  task automatic expect_region_send_next(input bit dropped, input string what);
+    int slot;
+    beat_t next [$];
+    analyse(spare_rows, spare_columns, budget);
+    next = beats;
+    beats.delete();
+    wait_record(slot, 2.0e6, what);
+    foreach (next[index])
+      beats.push_back(next[index]);
+    flush_beats();
+    check_model_record(slot, dropped, what);
+    region_number = (region_number + 1) % 256;
+    if (!keep_map)
+      clear_map();
+    foreach (next[index])
+      if (next[index].valid)
+        apply_word(next[index].row, next[index].word, next[index].data);
+    expect_register(ADDRESS_DROPS, 32'(drops_expected), 32'hffff_ffff, {what, " DROPS"});
+  endtask
+
+  task automatic check_gap_words_early(input string what);
+    if (records_seen > records_used &&
+        record_start_times[records_used % RECORD_SLOTS] < last_word_time + 10.0 * fail_period)
+      error($sformatf("%s: the record began while words behind the region end were still sent", what));
+  endtask
+
+  task automatic test_drops();
+    chip_reset(100.0);
+
+    // words behind the region end are dropped
+    for (int index = 0; index < 30; index++)
+      queue_word(10 + index, index % 16, 32'h1 << index, index == 29);
+    for (int index = 0; index < 40; index++)
+      beats.push_back(make_beat(1, 0, 300, 5, 32'hffff_ffff));
+    flush_beats();
+    check_gap_words_early("words during analysis");
+    drops_expected = 40;
+
+    // the next region goes out straight after the record
+    for (int index = 0; index < 60; index++)
+      beats.push_back(make_beat(1, index == 59, 100 + index, 15 - index % 16,
+                                32'h8000_0001 >> (index % 3)));
+    expect_region_send_next(0, "region followed by words during analysis");
+    expect_model_region(1, "region sent straight after a record");
+    expect_register(ADDRESS_STATUS, 32'h99, 32'hffff_ffff, "STATUS after two records");
+
+    spi_write(ADDRESS_DROPS, 32'hdead_beef);
+    drops_expected = 0;
+    expect_register(ADDRESS_DROPS, 32'h0, 32'hffff_ffff, "DROPS after clear");
+    expect_register(ADDRESS_STATUS, 32'h89, 32'hffff_ffff, "STATUS after DROPS clear");
+
+    // words and an end beat during analysis and CLEAR; the CLEAR alone lasts 512 core cycles
+    for (int index = 0; index < 8; index++)
+      queue_word(20 * index, 2 * index, 32'h0000_00ff, index == 7);
+    for (int index = 0; index < 200; index++)
+      beats.push_back(make_beat(1, 0, index, index % 16, 32'h5555_5555));
+    beats.push_back(make_beat(0, 1, 0, 0, 32'h0));
+    flush_beats();
+    check_gap_words_early("words during analysis and CLEAR");
+    drops_expected = 200;
+    expect_model_region(0, "region followed by words during analysis and CLEAR");
+    #(6000.0);
+    if (records_seen != records_used)
+      error("a dropped end beat produced a record");
+
+    // kept map, with the next region sent straight after the record
+    set_keep(1);
+    for (int index = 0; index < 20; index++)
+      queue_word(400, index % 16, 32'h0000_0003, index == 19);
+    for (int index = 0; index < 10; index++)
+      beats.push_back(make_beat(1, 0, 401, 7, 32'hffff_ffff));
+    flush_beats();
+    check_gap_words_early("words behind a kept region");
+    drops_expected += 10;
+    for (int index = 0; index < 20; index++)
+      beats.push_back(make_beat(1, index == 19, 402, index % 16, 32'h0000_000c));
+    expect_region_send_next(1, "kept region with words behind it");
+    expect_model_region(1, "retest sent straight after a kept region");
+    set_keep(0);
+    probe_region("drops probe");
+    expect_model_region(1, "drops probe");
+    expect_no_stray_records("drops");
+  endtask
+
+  // MEMORY BIST
+  task automatic test_mbist();
+    logic [31:0] value;
+    real start;
+    real cycles;
+    int words_before;
+
+    chip_reset(100.0);
+
+    // MBIST from idle
+    #($urandom_range(0, 9) * 1.1);
+    bist_mode = 1'b1;
+    start = $realtime;
+    spi_read(ADDRESS_STATUS, value);
+    spi_read(ADDRESS_STATUS, value);
+    if (value[2:0] != 3'(PHASE_MBIST))
+      error($sformatf("MBIST from idle: phase %0d", value[2:0]));
+    for (int index = 0; index < 50; index++)
+      beats.push_back(make_beat(1, 0, index, index % 16, 32'hffff_ffff));
+    flush_beats();
+    drops_expected = 50;
+    while (bist_done !== 1'b1 && $realtime - start < 8000.0 * core_period)
+      #(core_period / 4.0);
+    cycles = ($realtime - start) / core_period;
+    if (bist_done !== 1'b1)
+      error("bist_done did not rise");
+    else if (cycles < 5120.0 || cycles > 5632.0)
+      error($sformatf("MBIST took %0.1f core cycles", cycles));
+    if (bist_fail !== 1'b0)
+      error("bist_fail high on fault-free macros");
+    expect_register(ADDRESS_BIST, 32'h1, 32'hffff_ffff, "BIST after a run");
+    expect_register(ADDRESS_STATUS, 32'h35, 32'h0000_00ff, "STATUS after a run");
+    expect_register(ADDRESS_DROPS, 32'd50, 32'hffff_ffff, "DROPS after words during MBIST");
+    #(1000.0);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      error("bist_done and bist_fail did not hold");
+    bist_mode = 1'b0;
+    #(10.0 * core_period);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      error("bist_done and bist_fail did not fall with bist_mode");
+    wait_map_ready(20000.0, "after MBIST");
+    expect_register(ADDRESS_BIST, 32'h1, 32'hffff_ffff, "BIST after bist_mode fell");
+    spi_write(ADDRESS_DROPS, 32'h0);
+    drops_expected = 0;
+
+    // MBIST requested during a kept region waits for its record
+    set_keep(1);
+    for (int index = 0; index < 40; index++)
+      queue_word(60 + index % 9, index % 16, 32'h0101_0101 << (index % 8), 0);
+    flush_beats();
+    bist_mode = 1'b1;
+    start = $realtime;
+    for (int index = 0; index < 40; index++)
+      queue_word(200 + index % 5, (index * 7) % 16, 32'h0000_0010, index == 39);
+    flush_beats();
+    expect_model_region(0, "region with MBIST requested inside it");
+    spi_read(ADDRESS_STATUS, value);
+    if (value[2:0] != 3'(PHASE_MBIST))
+      error($sformatf("MBIST after a record: phase %0d", value[2:0]));
+    while (bist_done !== 1'b1 && $realtime - start < 40000.0 * core_period)
+      #(core_period);
+    if (bist_done !== 1'b1)
+      error("bist_done did not rise after the record");
+    bist_mode = 1'b0;
+    wait_map_ready(20000.0, "after MBIST behind a record");
+    clear_map();
+    probe_region("after MBIST");
+    expect_model_region(0, "first region after MBIST starts from an empty map");
+    expect_register(ADDRESS_STATUS, 32'h89, 32'hffff_ffff, "STATUS after MBIST and a region");
+
+    // bist_mode falls during the run
+    bist_mode = 1'b1;
+    #(2000.0 * core_period);
+    spi_read(ADDRESS_STATUS, value);
+    if (value[2:0] != 3'(PHASE_MBIST))
+      error($sformatf("MBIST run: phase %0d", value[2:0]));
+    bist_mode = 1'b0;
+    #(10.0 * core_period);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      error("bist pins high after a stopped run");
+    wait_map_ready(20000.0, "after a stopped MBIST run");
+    clear_map();
+    set_keep(0);
+    probe_region("after stopped MBIST");
+    expect_model_region(0, "region after a stopped MBIST run");
+    expect_no_stray_records("mbist");
+  endtask
+
+  // RESETS FROM RANDOM STATES
+  task automatic random_traffic(input int words);
+    for (int index = 0; index < words; index++) begin
+      if ($urandom_range(0, 9) == 0)
+        beats.push_back(idle_beat());
+      beats.push_back(make_beat(1, $urandom_range(0, 30) == 0, $urandom_range(0, 511),
+                                $urandom_range(0, 15), $urandom & $urandom));
+    end
+    flush_beats();
+  endtask
+
+  task automatic random_config();
+    spi_write(ADDRESS_SPARES, $urandom);
+    spi_write(ADDRESS_BUDGET, $urandom_range(0, 200));
+    spi_write(ADDRESS_CONTROL, $urandom_range(0, 1));
+  endtask
+
+  // Words launched from the second rising fail_clk edge after rst_n rises are
+  // sampled from the third on, so they are dropped and counted until map_ready.
+  real second_edge_time = 0.0;
+
+  task automatic note_second_edge();
+    @(posedge fail_clk);
+    @(posedge fail_clk);
+    second_edge_time = $realtime;
+  endtask
+
+  function automatic int words_from_second_edge();
+    int count;
+    count = 0;
+    foreach (word_times[index])
+      if (word_times[index] > second_edge_time - 0.5)
+        count++;
+    return count;
+  endfunction
+
+  // rst_n held low for low_ns from now, moved off any fail_clk edge
+  task automatic pulse_rst_n(input real low_ns);
+    real phase;
+    phase = $realtime + low_ns - last_fail_rise;
+    while (phase >= fail_period)
+      phase -= fail_period;
+    if (phase < 0.5 || phase > fail_period - 0.5)
+      low_ns += 1.0;
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+  endtask
+
+  task automatic after_rst_n();
+    clear_map();
+    region_number = 0;
+    spare_rows = 8;
+    spare_columns = 8;
+    budget = 4096;
+    keep_map = 0;
+    drops_expected = 0;
+    records_used = records_seen;
+  endtask
+
+  // rst_n at its minimum length in the middle of traffic, checked from the first cycle after it
+  task automatic reset_in_traffic(input string what, input bit with_frame);
+    logic [31:0] value;
+    real rise;
+
+    word_times.delete();
+    log_words = 1;
+    stream_on = 1;
+    fork
+      stream_words(0);
+      begin
+        repeat ($urandom_range(5, 40)) @(posedge fail_clk);
+        #($urandom_range(0, 199) * 0.1);
+        if (with_frame)
+          fork
+            spi_write(ADDRESS_SPARES, 32'h0000_0101);
+          join_none
+        #($urandom_range(0, 1500) * 1.0);
+        pulse_rst_n(100.0);
+        rise = $realtime;
+        note_second_edge();
+        repeat (30) @(posedge fail_clk);
+        stream_on = 0;
+      end
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        if (!with_frame) begin
+          #(60.0);
+          spi_read(ADDRESS_STATUS, value);
+          if (value[3] || value[2:0] != 3'(PHASE_CLEAR))
+            error($sformatf("%s: STATUS 0x%08h in the first frame after rst_n", what, value));
+        end
+      end
+    join
+    log_words = 0;
+    wait (!spi_busy);
+    after_rst_n();
+    wait_map_ready(20000.0, what);
+    spi_read(ADDRESS_DROPS, value);
+    if (value != 32'(words_from_second_edge()))
+      error($sformatf("%s: DROPS %0d after the reset, expected %0d", what, value,
+                      words_from_second_edge()));
+    check_reset_values(what);
+    spi_write(ADDRESS_DROPS, 32'h0);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] unused;
+    launch_delay = 1.0 + $urandom_range(0, 80) * 0.1;
+    chip_reset(100.0);
+    probe_region("power-up probe");
+    expect_model_region(0, "first region after power-up");
+
+    for (int round = 0; round < 6; round++) begin
+      int kind;
+      string what;
+      kind = (round + seed) % 4;
+      random_config();
+      random_traffic($urandom_range(10, 120));
+      what = $sformatf("reset round %0d kind %0d", round, kind);
+      case (kind)
+        0: reset_in_traffic({what, " rst_n alone"}, 0);
+        1: reset_in_traffic({what, " rst_n with a frame"}, 1);
+        2: begin
+          // soft reset alone in traffic, then a frame in the first cycle after it
+          stream_on = 1;
+          fork
+            stream_words(3);
+            begin
+              #($urandom_range(0, 2000) * 1.0);
+              spi_write(ADDRESS_CONTROL, 32'h2);
+              mark_reset();
+              #(200.0);
+              stream_on = 0;
+            end
+          join
+          check_id({what, " first frame after soft reset"});
+          region_number = 0;
+          records_used = records_seen;
+          wait_map_ready(20000.0, what);
+          spi_write(ADDRESS_DROPS, 32'h0);
+          drops_expected = 0;
+          spi_read(ADDRESS_SPARES, unused);
+          spare_rows = unused[3:0];
+          spare_columns = unused[11:8];
+          spi_read(ADDRESS_BUDGET, unused);
+          budget = unused[15:0];
+          set_keep(0);
+          clear_map();
+        end
+        default: begin
+          // spi_cs_n high in mid-frame alone, then a frame after the minimum gap
+          spi_write(ADDRESS_SPARES, 32'h0000_0808);
+          fork
+            random_traffic(40);
+            begin
+              spi_frame(COMMAND_WRITE, ADDRESS_SPARES, 32'h0000_0202, $urandom_range(1, 47), 30.0,
+                        50.0, unused);
+              spi_write(ADDRESS_BUDGET, 32'h0000_0100);
+            end
+          join
+          expect_register(ADDRESS_SPARES, 32'h0808, 32'hffff_ffff, {what, " cut frame"});
+          expect_register(ADDRESS_BUDGET, 32'h0100, 32'hffff_ffff, {what, " frame after the cut one"});
+          rst_n = 1'b0;
+          #(100.0);
+          rst_n = 1'b1;
+          rst_rise_time = $realtime;
+          clear_map();
+          region_number = 0;
+          records_used = records_seen;
+          wait_map_ready(20000.0, what);
+          spi_write(ADDRESS_DROPS, 32'h0);
+          spare_rows = 8;
+          spare_columns = 8;
+          budget = 4096;
+          keep_map = 0;
+          drops_expected = 0;
+        end
+      endcase
+      if (budget == 0)
+        set_budget(64);
+      probe_region(what);
+      expect_model_region(0, {what, " probe"});
+    end
+
+    // all three together: a soft reset, a cut frame and rst_n at its minimum
+    stream_on = 1;
+    fork
+      stream_words(0);
+      begin
+        spi_write(ADDRESS_CONTROL, 32'h2);
+        fork
+          spi_frame(COMMAND_WRITE, ADDRESS_BUDGET, 32'h0000_0033, 20, 30.0, 50.0, unused);
+        join_none
+        #(3.0 * core_period);
+        rst_n = 1'b0;
+        #(100.0);
+        rst_n = 1'b1;
+        rst_rise_time = $realtime;
+        wait (!spi_busy);
+        #(500.0);
+        stream_on = 0;
+      end
+    join
+    clear_map();
+    region_number = 0;
+    records_used = records_seen;
+    wait_map_ready(20000.0, "resets together");
+    check_reset_values("resets together");
+    spi_write(ADDRESS_DROPS, 32'h0);
+    spare_rows = 8;
+    spare_columns = 8;
+    budget = 4096;
+    keep_map = 0;
+    drops_expected = 0;
+    probe_region("resets together");
+    expect_model_region(0, "probe after resets together");
+    expect_no_stray_records("resets");
+  endtask
+
+  // RESET EDGES STEPPED ACROSS CLOCK TRANSFERS
+  task automatic test_steps();
+    logic [31:0] value;
+    logic [31:0] unused;
+
+    chip_reset(100.0);
+
+    // rst_n rising at each point of a fail_clk period, with a word on every beat
+    for (int step = 0; step < 10; step++) begin
+      real rise;
+      word_times.delete();
+      log_words = 1;
+      stream_on = 1;
+      fork
+        stream_words(0);
+        begin
+          @(posedge fail_clk);
+          #(5.0);
+          rst_n = 1'b0;
+          #(100.0 + 0.7 + 2.0 * step);
+          rst_n = 1'b1;
+          rise = $realtime;
+          rst_rise_time = rise;
+          note_second_edge();
+          repeat (30) @(posedge fail_clk);
+          stream_on = 0;
+        end
+        begin
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          #(0.4);
+          spi_read(ADDRESS_STATUS, value);
+          if (value[3])
+            error($sformatf("rst_n step %0d: map_ready in the first frame", step));
+        end
+        begin
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          @(posedge res_clk);
+          if ($realtime - rise > 4.0 * core_period + 0.01)
+            error($sformatf("rst_n step %0d: res_clk started %0.3f ns after rst_n", step,
+                            $realtime - rise));
+        end
+      join
+      log_words = 0;
+      after_rst_n();
+      wait_map_ready(20000.0, $sformatf("rst_n step %0d", step));
+      spi_read(ADDRESS_DROPS, value);
+      if (value != 32'(words_from_second_edge()))
+        error($sformatf("rst_n step %0d: DROPS %0d, expected %0d", step, value,
+                        words_from_second_edge()));
+      spi_write(ADDRESS_DROPS, 32'h0);
+    end
+
+    // map_ready within 530 core cycles of rst_n
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+    #(530.0 * core_period - 15.0 * spi_period);
+    expect_register(ADDRESS_STATUS, 32'h09, 32'h0000_000f, "map_ready 530 core cycles after rst_n");
+    spi_write(ADDRESS_DROPS, 32'h0);
+
+    // rst_n rising across the first SPI bits of a frame that began in reset
+    for (int step = 0; step < 12; step++) begin
+      fork
+        begin
+          rst_n = 1'b0;
+          #(100.0);
+          spi_frame(COMMAND_WRITE, ADDRESS_SPARES, 32'h0000_0404, 48, 30.0, 50.0, unused);
+        end
+        begin
+          #(100.0 + 0.5 + 3.5 * step);
+          rst_n = 1'b1;
+          rst_rise_time = $realtime;
+        end
+      join
+      expect_register(ADDRESS_SPARES, 32'h0808, 32'hffff_ffff,
+                      $sformatf("frame begun in reset, rst_n step %0d", step));
+    end
+
+    // spi_cs_n falling across an SPI bit, 60 ns or more after rst_n rises
+    for (int step = 0; step < 12; step++) begin
+      rst_n = 1'b0;
+      #(100.0);
+      rst_n = 1'b1;
+      rst_rise_time = $realtime;
+      #(60.0 + 3.5 * step);
+      spi_write(ADDRESS_SPARES, 32'h0000_0100 + step % 9);
+      expect_register(ADDRESS_SPARES, 32'h0100 + step % 9, 32'hffff_ffff,
+                      $sformatf("frame after rst_n, step %0d", step));
+    end
+
+    // spi_cs_n rising across the last bit of a write
+    for (int step = 0; step < 12; step++) begin
+      logic [31:0] data;
+      data = 32'h0000_0500 + step;
+      spi_write(ADDRESS_BUDGET, 32'h0000_0001);
+      if (step < 6) begin
+        spi_frame(COMMAND_WRITE, ADDRESS_BUDGET, data, 47, 15.0 + 4.0 * step, 50.0, unused);
+        expect_register(ADDRESS_BUDGET, 32'h1, 32'hffff_ffff, $sformatf("frame cut at step %0d", step));
+      end else begin
+        spi_frame(COMMAND_WRITE, ADDRESS_BUDGET, data, 48, 0.3 + 3.7 * (step - 6), 50.0, unused);
+        expect_register(ADDRESS_BUDGET, data, 32'hffff_ffff, $sformatf("frame ended at step %0d", step));
+      end
+    end
+
+    wait_map_ready(20000.0, "steps");
+    spi_write(ADDRESS_DROPS, 32'h0);
+    clear_map();
+    region_number = 0;
+    spare_rows = 8;
+    spare_columns = 8;
+    budget = 1;
+    keep_map = 0;
+    drops_expected = 0;
+    records_used = records_seen;
+    set_spares(8, 8);
+    set_budget(4096);
+    probe_region("steps probe");
+    expect_model_region(0, "steps probe");
+    expect_no_stray_records("steps");
+  endtask
+
+  // MAIN
+  initial begin
+    real core_start;
+    real fail_start;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes_expected));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($urandom(seed));
+
+    core_start = $urandom_range(0, 999) * 0.004;
+    fail_start = $urandom_range(0, 999) * 0.009 + 0.37;
+    fork
+      run_core_clock(core_start);
+      run_fail_clock(fail_start);
+      begin
+        #(watchdog_us * 1000.0);
+        $display("BENCH FAIL [%s]: watchdog at %0.0f us", test_name, watchdog_us);
+        $finish;
+      end
+    join_none
+
+    $display("run %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "virus": test_virus();
+      "collisions":
+        run_case_list({"tests/cases/bench_hand/collisions.txt,tests/cases/bench/collisions.txt,",
+                       "tests/cases/bench/saturation.txt"});
+      "search":
+        run_case_list({"tests/cases/bench_hand/search.txt,tests/cases/bench/search.txt,",
+                       "tests/cases/bench/bound.txt,tests/cases/bench/budget.txt"});
+      "cases":
+        run_case_list({"tests/cases/bench/forced.txt,tests/cases/bench/clustered.txt,",
+                       "tests/cases/bench/burnin.txt,tests/cases/bench/workload.txt,",
+                       "tests/cases/bench/virus.txt"});
+      "spi": test_spi();
+      "softreset": test_softreset();
+      "drops": test_drops();
+      "mbist": test_mbist();
+      "resets": test_resets();
+      "steps": test_steps();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d error(s) in %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
