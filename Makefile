@@ -16,7 +16,8 @@ export SDC_FUNC
 export THREADS
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan gpl place check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan gpl place check-floorplan check-floorplan-bad clean FORCE \
+	cases cases-check model-test unit-tests lanes function early ci
 all: place
 
 # STAMPS
@@ -132,6 +133,48 @@ check-floorplan-bad: $(PLACED) $(BUILD)/2_3_scan.odb
 	    grep -q "FAIL $$fault" $(BUILD)/logs/check_floorplan_bad.log \
 	        || { echo "fault $$fault not reported"; exit 1; }; done
 	@echo "the check failed on every planted fault"
+
+# MODEL AND CASES
+cases:
+	python3 -m model.gen_cases
+
+cases-check:
+	python3 -m model.gen_cases --check
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# UNIT BENCHES AND THE LANE COUNTS
+unit-tests:
+	tests/unit/search/run.sh
+	tests/unit/datapath/run.sh
+	tests/unit/control/run.sh
+
+lanes:
+	tests/lanes/run.sh
+
+# SIGN-OFF
+# Each run of signoff empties its folder, so every group has its own.
+SIGNOFF := signoff run signoff/ra_chip.toml
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: $(BUILD)/3_1_gpl.odb
+	$(SIGNOFF) --early $(BUILD)/3_1_gpl.odb --out build/signoff/early
+
+# CI
+# The README's test command. Every check runs, and the last line counts them.
+ci:
+	scripts/run_checks.sh build/ci \
+	    model-test 'make model-test' \
+	    cases-check 'make cases-check' \
+	    unit-tests 'make unit-tests' \
+	    function 'make function' \
+	    gpl 'make gpl THREADS=$(THREADS)' \
+	    floorplan 'make check-floorplan THREADS=$(THREADS)' \
+	    floorplan-bad 'make check-floorplan-bad THREADS=$(THREADS)' \
+	    early 'make early THREADS=$(THREADS)'
 
 clean:
 	rm -rf $(BUILD)

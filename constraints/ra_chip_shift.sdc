@@ -23,7 +23,7 @@ set_load 10.0 [all_outputs]
 # TESTER PORTS
 # Scan data enters on fail_data[7:0] and leaves on res_data[7:0]. Every other
 # port that a pattern can drive or strobe gets the same tester budget.
-set tester_inputs [get_ports {fail_data[*] fail_row[*] fail_col[*] fail_valid fail_end spi_mosi scan_en}]
+set tester_inputs [get_ports {fail_data[*] fail_row[*] fail_col[*] fail_valid fail_end spi_mosi spi_cs_n scan_en}]
 set_input_delay -clock core_clk -max 16.0 $tester_inputs
 set_input_delay -clock core_clk -min 0.0 $tester_inputs
 

@@ -63,7 +63,7 @@ Units
 
 Wrappers hide the kit's cells: ``ra_sram_512x64``, ``ra_sram_512x16``, ``ra_sram_64x64`` and ``ra_sram_256x32`` (with ``ra_sram_guard``), ``ra_clock_gate``, ``ra_sync`` and ``ra_clock_mux``. Every SRAM wrapper ties A_DLY high, clocks A_BIST_CLK from the same net as A_CLK, and holds A_MEN, A_BIST_EN and A_BIST_MEN low while ``test_mode`` is high.
 
-LANES is the sizing parameter of ``ra_core`` (4 to 8, planned 6).
+LANES is the sizing parameter of ``ra_chip`` and ``ra_core`` (4 to 8, planned 6). We set it to 4 from the first synthesis, which counted 32,321 logic cells at 4 lanes, about 37,300 at 6 and 43,157 at 8, so 4 lies nearest the planned 31,000. Each lane costs about 2,700 cells. After the timing fixes of the first placement the count at 4 lanes is 35,519 (run place-2).
 
 Resets inside the core
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -206,12 +206,14 @@ The entry in the broadcast register is screened by every lane in the same cycle.
 Fail list
 ~~~~~~~~~
 
+``ra_mustrepair`` first scans the 512 row counts for forced rows, so R' is final before the extraction starts, and then sweeps the unforced rows. Each bank slice keeps its remaining fails and the lowest of them in registers, and ``ra_mustrepair`` picks the lowest bank from those registered flags. The extraction therefore takes one fail every two cycles, and no path crosses the core twice in a cycle. The forced-line read port has one register stage.
+
 ``ra_faillist`` holds one entry per word: row in bits 8:0 and column in bits 24:16. ``ra_mustrepair`` writes it with ``write``, ``write_address``, ``write_row`` and ``write_column``. ``ra_search`` reads it with a latency of two cycles: the macro's output is registered beside the macro.
 
 Memory BIST
 ~~~~~~~~~~~
 
-``ra_mbist`` drives one BIST bus to all twelve macros: ``bist_enable`` (A_BIST_EN), ``bist_memory_enable``, ``bist_write``, ``bist_read``, ``bist_address`` (9 bits), ``bist_data`` (one bit, written to every bit of the word), and, two cycles after each read, ``bist_check`` with ``bist_expect``. A macro with fewer than 512 words takes part only where the address lies below its depth, and its compare site delays that condition by two cycles. Each compare site sends ``bist_mismatch`` for one cycle when a checked word differs from ``bist_expect`` in any bit. Macros are numbered 0 to 7 for the banks, 8 for the row counts, 9 and 10 for the column counts and 11 for the fail list.
+``ra_mbist`` drives one BIST bus to all twelve macros: ``bist_enable`` (A_BIST_EN), ``bist_memory_enable``, ``bist_write``, ``bist_read``, ``bist_address`` (9 bits), ``bist_data`` (one bit, written to every bit of the word), and, two cycles after each read, ``bist_check`` with ``bist_expect``. A macro with fewer than 512 words takes part only where the address lies below its depth, and its compare site delays that condition by two cycles. Each compare site registers its result and sends ``bist_mismatch`` for one cycle, one cycle after ``bist_check``, when a checked word differs from ``bist_expect`` in any bit. ``ra_mbist`` registers it again on arrival and counts mismatches up to three cycles after the last check, so each direction crosses the die in a cycle of its own. Macros are numbered 0 to 7 for the banks, 8 for the row counts, 9 and 10 for the column counts and 11 for the fail list.
 
 Result, registers and MBIST control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,56 @@
+# Ondatra-RA
+
+Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing board, one part per test site. It captures the fail stream of a 512 x 512 repair region at the bus's full rate into a bitmap of eight SRAM banks, counts the new fails of every row and column, marks the lines that must be repaired, and searches for a repair with up to eight spare rows and eight spare columns on four branch-and-bound lanes. The result goes out as a record on an 8-bit result bus and into registers behind an SPI port. The chip is one flat block, `ra_chip`, in IHP SG13G2 with 85 pads, 12 SRAM macros and about 35,500 logic cells, at a 120 MHz core clock.
+
+![Placed layout (run place-2)](runs/placed.png)
+
+The design is **not signed off**. It has been placed, not yet clock-tree built, routed or streamed to GDS.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.241 ns after detailed placement, ideal clock | place-2 |
+| Hold at the fast corner | met | not run (no clock tree) | |
+| Capture rate | 49.5 words/us at least | 50.00 words/us (workload and virus runs) | testbench, RTL |
+| Logic cells | about 31,000 | 35,519 at LANES 4 | place-2 synthesis |
+| Starting utilization | 53% | 54.0% at the floorplan, 55.5% placed | place-2 |
+| Die | pinout of the previous part | 2,720 x 2,720 um, east fail pads south of the midline | place-2 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | not run (no clock tree) | |
+| Static IR drop at 1.25 times the virus power | 2% (1.6% at 1.0 times) | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `ra_chip` |
+| `tb/` | self-checking top-level testbench |
+| `model/` | Python reference model and the case generator |
+| `tests/` | unit benches, the LANES run, generated and hand-written cases |
+| `constraints/` | SDC for the modes func, mbist and shift |
+| `flow/` | the Tcl flow library and the block's scripts, run by `make` |
+| `scripts/` | the floorplan and scan check and the check runner |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | interface, plan, constraints, verification and design review |
+| `runs/` | run table, run records and the layout picture |
+
+## Tools
+
+The project needs the `signoff` command, which is the sign-off of record: only `SIGNOFF PASS` signs the design off. It also needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit under `$PDK_ROOT` and OpenROAD-flow-scripts' platform files under `$FLOW_HOME`, plus Python 3 with pytest. `.ci/run` installs the packages that are not part of the image.
+
+## Test command
+
+```
+make ci
+```
+
+This runs the model tests, the check that the committed cases equal the model's, the unit benches, `signoff run signoff/ra_chip.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
+
+Other targets: `make place` runs the flow through detailed placement, `make lanes` runs the search cases at LANES 4 and 8, and `make cases` regenerates the case files.
+
+## Status
+
+- The RTL, the testbench, the model and the flow through detailed placement are in place. Timing after placement is within 5% of the period at the slow corner.
+- Open: clock tree, routing, GDS, the full sign-off run, the scan shift and four-state reset simulations, clock insertion and skew, and the IR analysis. Items that fail today stand in `signoff/pending` with their figures.
+- The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
