@@ -190,6 +190,52 @@ Every region writes ``SPARES``, ``BUDGET`` and ``keep_map`` before its first wor
 
 The saturation cases are chosen so that a count that wraps instead of saturating would leave the line unforced, which changes the record. In the collision cases the counts sit at the spare limits, so a lost or doubled update moves a line across the limit and changes the forced lines or the list length.
 
+Top-level testbench
+-------------------
+
+``tb/ra_chip_tb.sv`` drives ``ra_chip`` at its pads, written from the interface document alone. It generates the three clocks at random start phases, resets the chip at the start of every case file, reads the case files of ``tests/cases/`` and checks every result record byte by byte and the registers after it. ``tb/ra_tb_model.sv`` is a second model of the map, the counts and the search, used by the runs that make their own traffic. Every run has a watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - about 4,100 words at a beat every fail_clk cycle, a retest with the map kept, then an empty map; prints ``FIGURE capture_words_per_us``
+   * - ``test=virus``
+     - 12 short regions of all-ones words, each in another bank, with the map cleared between them; prints the same figure and gives the activity for power
+   * - ``test=collisions``
+     - R1: back-to-back words to one row, one word group and one word, with and without gaps, and saturating counts
+   * - ``test=search``
+     - R2, R4 and R12, budget exhaustion and every outcome
+   * - ``test=cases``
+     - the generated forced, clustered, burn-in, workload and virus files
+   * - ``test=spi``
+     - R3 and R5, S2: frames back to back at 25 MHz, ignored frames, a write whose ``spi_cs_n`` rises at once, frames after and during ``rst_n``
+   * - ``test=softreset``
+     - R6 and S3: soft resets stepped across the traffic and across the region flow, with the drops counted
+   * - ``test=drops``
+     - R8: a region straight after a record, words during analysis and CLEAR
+   * - ``test=mbist``
+     - R11: a run from idle, a request during a region, ``bist_mode`` falling mid-run, and the CLEAR after it (S1)
+   * - ``test=resets`` (seeds 1 and 2)
+     - each reset alone and together at its minimum length in mid-traffic, from random states, and the first access after each
+   * - ``test=steps``
+     - ``rst_n`` rising across a fail_clk cycle and an SPI bit, ``spi_cs_n`` across the last bit of a write
+
+In the sign-off command's run of lock, design, bench, coverage and mutants, all twelve runs pass and take 4.2 s of simulation together. The capture rate is 50.0 words per microsecond. Coverage is 98.9% of lines and 97.7% of branches. The mutant runs catch 26 of 30 drawn mutants (86.7%) and 16 of 20 in control logic (80%), so both bars are met. These survivors still need better tests:
+
+- ``ra_faillist``: ``bist_range`` stuck at 0, and ``read_enable`` of the fail list macro stuck at 1.
+- ``ra_sram_512x16``: ``bist_address[0]`` inverted at the row macro.
+- ``ra_mustrepair``: ``overflow`` stuck at 0 in the fetch condition.
+- ``ra_lane``: the frame row address written on every screening cycle (``screen && free[i]`` stuck at 1).
+- ``ra_bank_slice``: ``mask_half`` inverted in slice 4, and the load condition of ``lowest`` inverted in slice 5.
+- ``ra_result``: ``start`` inverted for the header status.
+
+Known limits of the bench: a loss of one or two words around a soft reset can hide inside the window that the pins allow, DROPS saturation and a failing MBIST are not exercised at the top (the MBIST unit bench injects faults), and scan mode is not run here. The Verilator build of the bench takes about 14 minutes, nearly all of it in C++ compilation of the testbench's inlined tasks.
+
+The search unit bench (``tests/unit/search/run.sh``) runs all search cases at LANES 4, 5, 6, 7 and 8 with equal results, which covers R2 at the unit. ``tests/lanes/run.sh`` repeats the top-level search runs at LANES 4 and 8 but has not been run yet, because its two builds take about 30 minutes.
+
 Running
 -------
 
