@@ -17,7 +17,7 @@ export THREADS
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
 .PHONY: all synth floorplan gpl place check-floorplan check-floorplan-bad clean FORCE \
-	cases cases-check model-test unit-tests lanes function early ci
+	cases cases-check model-test unit-tests lanes function early ci reset-x scan-shift
 all: place
 
 # STAMPS
@@ -162,6 +162,13 @@ function:
 
 early: $(BUILD)/3_1_gpl.odb
 	$(SIGNOFF) --early $(BUILD)/3_1_gpl.odb --out build/signoff/early
+
+# FOUR-STATE RESET AND SCAN SHIFT SIMULATIONS
+reset-x: $(BUILD)/1_synth.v
+	scripts/reset_x.sh
+
+scan-shift: $(BUILD)/3_3_place.odb
+	scripts/scan_shift.sh
 
 # CI
 # The README's test command. Every check runs, and the last line counts them.

@@ -52,5 +52,6 @@ Other targets: `make place` runs the flow through detailed placement, `make lane
 ## Status
 
 - The RTL, the testbench, the model and the flow through detailed placement are in place. Timing after placement is within 5% of the period at the slow corner.
-- Open: clock tree, routing, GDS, the full sign-off run, the scan shift and four-state reset simulations, clock insertion and skew, and the IR analysis. Items that fail today stand in `signoff/pending` with their figures.
+- Own checks outside the sign-off command: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed) and `make scan-shift` (0011 and random patterns through all eight chains of the placed netlist, macro enables low while shifting: 29 passed, 0 failed). Both ran on the place-2 databases and each was seen to fail on a damaged netlist. They are not part of `make ci` yet.
+- Open: clock tree, routing, GDS, the full sign-off run, clock insertion and skew, and the IR analysis. Items that fail today stand in `signoff/pending` with their figures.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
