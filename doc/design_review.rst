@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work started, by re
      - Spares 2 and 2 with a six-entry list. A lane that joins the sweep late branches on other fails first, so the result depends on the number of lanes.
      - serious
      - Every subtree starts when the broadcast holds entry 0, and the result follows the subtrees in order.
-     - search unit bench at LANES 4 to 8 and bench run ``test=search``; ``tests/lanes/run.sh`` at LANES 4 and 8 (not run yet)
+     - search unit bench at LANES 4 to 8 and bench run ``test=search``; ``tests/lanes/run.sh`` at LANES 4 and 8
    * - R3
      - SPI read at 25 MHz with ``spi_miso`` launched on the falling edge leaves 4 ns for two pads and a flop. The read handshake also needs more than 20 ns.
      - serious

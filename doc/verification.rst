@@ -234,7 +234,7 @@ In the sign-off command's run of lock, design, bench, coverage and mutants, all 
 
 Known limits of the bench: a loss of one or two words around a soft reset can hide inside the window that the pins allow, DROPS saturation and a failing MBIST are not exercised at the top (the MBIST unit bench injects faults), and scan mode is not run here. The Verilator build of the bench takes about 14 minutes, nearly all of it in C++ compilation of the testbench's inlined tasks.
 
-The search unit bench (``tests/unit/search/run.sh``) runs all search cases at LANES 4, 5, 6, 7 and 8 with equal results, which covers R2 at the unit. ``tests/lanes/run.sh`` repeats the top-level search runs at LANES 4 and 8 but has not been run yet, because its two builds take about 30 minutes.
+The search unit bench (``tests/unit/search/run.sh``) runs all search cases at LANES 4, 5, 6, 7 and 8 with equal results, which covers R2 at the unit. ``tests/lanes/run.sh`` (``make lanes``) repeats the top-level search and collision runs at LANES 4 and 8. All four runs passed. It stays outside CI because its two builds take about 30 minutes.
 
 Running
 -------
