@@ -3,7 +3,9 @@ BUILD := build/ra_chip
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 SETUP := flow/ra_chip/setup.tcl
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+# The clock procedures serve only the tree and later stages.
+CLOCK_LIB := flow/lib/clocks.tcl
+FLOW_LIB := $(filter-out $(CLOCK_LIB),$(sort $(wildcard flow/lib/*.tcl)))
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -16,7 +18,7 @@ export SDC_FUNC
 export THREADS
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan gpl place check-floorplan check-floorplan-bad clean FORCE \
+.PHONY: all synth floorplan gpl place cts grt route final check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes function early ci reset-x scan-shift
 all: place
 
@@ -63,6 +65,26 @@ $(STAMPS)/resize.sha: $(STAMPS)/gpl.sha flow/ra_chip/place.tcl FORCE
 
 $(STAMPS)/detail.sha: SECTIONS := PLACEMENT ROUTING MACROS
 $(STAMPS)/detail.sha: $(STAMPS)/resize.sha flow/ra_chip/place.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/tree.sha: SECTIONS := PLACEMENT CLOCK ROUTING
+$(STAMPS)/tree.sha: $(STAMPS)/detail.sha flow/ra_chip/clock.tcl $(CLOCK_LIB) FORCE
+	$(stamp)
+
+$(STAMPS)/cts.sha: SECTIONS := PLACEMENT CLOCK ROUTING
+$(STAMPS)/cts.sha: $(STAMPS)/tree.sha flow/ra_chip/clock.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/grt.sha: SECTIONS := CLOCK ROUTING
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha flow/ra_chip/route.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/route.sha: SECTIONS := ROUTING FINISH
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha flow/ra_chip/route.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/final.sha: SECTIONS := FINISH
+$(STAMPS)/final.sha: $(STAMPS)/route.sha flow/ra_chip/route.tcl FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -115,6 +137,41 @@ $(BUILD)/3_3_place.odb: $(STAMPS)/detail.sha $(BUILD)/3_2_resized.odb
 	STAGE=detail $(OPENROAD) flow/ra_chip/place.tcl > $(BUILD)/logs/3_3_place.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/3_3_place.log; exit 1; }
 	@cat $(REPORTS)/3_3_place_timing.txt $(REPORTS)/3_3_place_utilization.txt
+
+# CLOCK TREE
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_1_tree.odb: $(STAMPS)/tree.sha $(BUILD)/3_3_place.odb
+	STAGE=tree $(OPENROAD) flow/ra_chip/clock.tcl > $(BUILD)/logs/4_1_tree.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/4_1_tree.log; exit 1; }
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha $(BUILD)/4_1_tree.odb
+	STAGE=repair $(OPENROAD) flow/ra_chip/clock.tcl > $(BUILD)/logs/4_2_repair.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/4_2_repair.log; exit 1; }
+	STAGE=result_hold $(OPENROAD) flow/ra_chip/clock.tcl > $(BUILD)/logs/4_3_result_hold.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/4_3_result_hold.log; exit 1; }
+	STAGE=report $(OPENROAD) flow/ra_chip/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
+	@cat $(REPORTS)/4_cts_timing.txt $(REPORTS)/4_cts_result_hold.txt
+
+# ROUTING
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha $(BUILD)/4_cts.odb
+	STAGE=global $(OPENROAD) flow/ra_chip/route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/5_1_grt.log; exit 1; }
+	@cat $(REPORTS)/5_1_grt_timing.txt $(REPORTS)/5_1_grt_utilization.txt
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha $(BUILD)/5_1_grt.odb
+	STAGE=detail $(OPENROAD) flow/ra_chip/route.tcl > $(BUILD)/logs/5_2_route.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/5_2_route.log; exit 1; }
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/final.sha $(BUILD)/5_2_route.odb
+	STAGE=final $(OPENROAD) flow/ra_chip/route.tcl > $(BUILD)/logs/6_final.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
+	@cat $(REPORTS)/6_final_timing.txt $(REPORTS)/6_final_utilization.txt
 
 # FLOORPLAN AND SCAN CHECK
 # The bad case damages a copy of the placed design in memory; its target
@@ -185,3 +242,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/ra_chip/gds.mk

@@ -27,10 +27,10 @@ proc read_views {} {
     }
 }
 
-proc read_timing {} {
+proc read_timing {{corners {slow fast}}} {
     global corner_files corner_macro_suffix macro_masters platform_dir
-    define_corners slow fast
-    foreach corner {slow fast} {
+    define_corners {*}$corners
+    foreach corner $corners {
         foreach lib $corner_files($corner) {
             read_liberty -corner $corner $lib
         }
@@ -55,12 +55,20 @@ proc read_constraints {sdc} {
     }
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {corners {slow fast}}} {
     global sdc_func
     read_db $odb
-    read_timing
+    read_timing $corners
     read_parasitics_model
     read_constraints $sdc_func
+}
+
+# With both corners loaded, OpenSTA gives the forwarded res_clk a latency that
+# mixes them, which shows hold misses of several nanoseconds at the result
+# pads that a single corner does not have. Those ports are left out of hold
+# repair in such sessions and repaired in a session with the fast corner alone.
+proc hold_ports_apart {} {
+    set_false_path -hold -to [get_ports {res_data[*] res_valid}]
 }
 
 proc save_stage {name} {

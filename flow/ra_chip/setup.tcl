@@ -100,6 +100,27 @@ set dont_use_cells {
     sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 }
 
+# CLOCK
+# The trunk leaves the core_clk pad southwards into the north logic band,
+# runs west along it and then south down the central channel to the root,
+# which lies near the centroid of the core_clk sinks.
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_bend_y 2130.0
+set clock_root {1360.0 1475.0}
+set clock_trunk_step 320.0
+# The tree builder skips a net that a buffer of its own list drives, so the
+# trunk's cell stays out of that list.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_leaf_size 8                   ;# the kit's fanout limit
+set clock_leaf_diameter 60.0
+set clock_buffer_distance 200.0
+set macro_clock_pins A*CLK
+set macro_clock_lead 0.2
+set hold_margin 0.05
+
 # ROUTING
 set signal_layers Metal2-Metal5
 set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# FINISH
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,0 +1,225 @@
+# A chain of buffers placed at the given points, from the driver to the
+# loads. insert_buffer puts each buffer just ahead of the loads, so the chain
+# is built from the last point back, and the loads keep their net.
+proc build_clock_trunk {net_name points cell prefix} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set index [llength $points]
+    foreach point [lreverse $points] {
+        incr index -1
+        insert_buffer -net [$net getName] -buffer_cell $cell -location $point \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+        set buffer [[$net getFirstOutput] getInst]
+        $buffer setPlacementStatus FIRM
+        set net [[$buffer findITerm A] getNet]
+    }
+    return $net_name
+}
+
+# Trunk points every step along a path that runs south from the start, then
+# west or east to the root's x, then south or north to the root.
+proc trunk_points {start corner root step} {
+    set points {}
+    set path [list $start $corner [list [lindex $root 0] [lindex $corner 1]] $root]
+    set travelled 0.0
+    set next $step
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        while {$next <= $travelled + $length + 1e-6} {
+            set fraction [expr {($next - $travelled) / max($length, 1e-6)}]
+            lappend points [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+            set next [expr {$next + $step}]
+        }
+        set travelled [expr {$travelled + $length}]
+    }
+    if {[llength $points] == 0 || [lindex $points end] ne $root} {
+        lappend points $root
+    }
+    return $points
+}
+
+# Latest rising arrival of a clock at a pin, in ns.
+proc clock_arrival {pin_name clock} {
+    sta::worst_slack_cmd max
+    set pin [get_pins $pin_name]
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set found ""
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "\\m$clock \\^" [$path tag]] && ($found eq "" || [$path arrival] > $found)} {
+            set found [$path arrival]
+        }
+    }
+    $paths finish
+    if {$found eq ""} {
+        error "$clock does not reach $pin_name"
+    }
+    return [sta::time_sta_ui $found]
+}
+
+proc iterm_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc mean_register_arrival {iterms clock} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [clock_arrival [iterm_name $iterm] $clock]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+# Every net of a tree, from its root down through the tree's buffers.
+proc tree_nets {root_net} {
+    set found {}
+    set queue [list [[ord::get_db_block] findNet $root_net]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Register clock pins on a net and below it, through buffers only.
+proc tree_registers {net_name} {
+    set registers {}
+    foreach net [tree_nets $net_name] {
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ![string match sg13g2_buf* [$master getName]] &&
+                ![string match sg13g2_slgcp* [$master getName]] &&
+                [string match *CLK [[$iterm getMTerm] getName]] && ![$master isBlock]} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return $registers
+}
+
+# A buffer left without loads goes, and so does its parent once it has none.
+proc remove_empty_branch {net} {
+    while {[llength [$net getITerms]] == 1} {
+        set buffer [[$net getFirstOutput] getInst]
+        if {![string match clkbuf* [$buffer getName]]} {
+            return
+        }
+        set upper [[$buffer findITerm A] getNet]
+        lappend ::removed_clock_nets [$net getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
+# Moves a clock pin to the net of the tree whose arrival is nearest to the
+# target, among nets with room under the fanout limit. A driver far from the
+# pin costs the wire's delay, counted at 0.02 ns per 100 um as read on the
+# first tree, and a small penalty for the extra wire.
+proc move_clock_pin {iterm nets arrivals target max_fanout} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [iterm_location $iterm] x y
+    set best ""
+    foreach net $nets arrival $arrivals {
+        if {[$net getName] eq [[$iterm getNet] getName]} {
+            set loads [expr {[llength [$net getITerms]] - 2}]
+        } else {
+            set loads [expr {[llength [$net getITerms]] - 1}]
+        }
+        if {$loads >= $max_fanout} {
+            continue
+        }
+        lassign [iterm_location [$net getFirstOutput]] driver_x driver_y
+        set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+        set cost [expr {abs($arrival + 0.0002 * $distance - $target) + 0.0001 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $arrival $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "no clock net with room for [iterm_name $iterm]"
+    }
+    lassign $best cost net arrival distance
+    set old [$iterm getNet]
+    if {[$old getName] ne [$net getName]} {
+        $iterm disconnect
+        $iterm connect $net
+        remove_empty_branch $old
+    }
+    return [format "%s: target %.3f ns, on %s at %.3f ns, %.0f um away" \
+        [iterm_name $iterm] $target [$net getName] $arrival $distance]
+}
+
+# Clock gates are moved up the tree by the latency of the tree below them, and
+# macro clock pins to the given lead ahead of the mean register arrival.
+proc balance_clock_pins {root_net clock macro_pin_pattern macro_lead max_fanout} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set registers [tree_registers $root_net]
+    set mean [mean_register_arrival $registers $clock]
+    set moves {}
+    set gates {}
+    set macro_pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq "sg13g2_slgcp_1"} {
+            lappend gates $inst
+        } elseif {[$master isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[string match $macro_pin_pattern [[$iterm getMTerm] getName]]} {
+                    lappend macro_pins $iterm
+                }
+            }
+        }
+    }
+    set targets {}
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        set below [mean_register_arrival [tree_registers [[[$gate findITerm GCLK] getNet] getName]] $clock]
+        set at [clock_arrival [iterm_name $clock_pin] $clock]
+        lappend targets $clock_pin [expr {$at - ($below - $mean)}]
+    }
+    foreach iterm $macro_pins {
+        lappend targets $iterm [expr {$mean - $macro_lead}]
+    }
+    # Arrivals are taken once, since a moved pin changes them only slightly.
+    set ::removed_clock_nets {}
+    set nets [tree_nets $root_net]
+    set names {}
+    set arrivals {}
+    foreach net $nets {
+        lappend names [$net getName]
+        lappend arrivals [clock_arrival [iterm_name [$net getFirstOutput]] $clock]
+    }
+    foreach {iterm target} $targets {
+        lappend moves [move_clock_pin $iterm $nets $arrivals $target $max_fanout]
+        set kept_nets {}
+        set kept_names {}
+        set kept_arrivals {}
+        foreach net $nets name $names arrival $arrivals {
+            if {$name ni $::removed_clock_nets} {
+                lappend kept_nets $net
+                lappend kept_names $name
+                lappend kept_arrivals $arrival
+            }
+        }
+        set nets $kept_nets
+        set names $kept_names
+        set arrivals $kept_arrivals
+    }
+    return [linsert $moves 0 [format "mean register arrival %.3f ns over %d registers" $mean [llength $registers]]]
+}
