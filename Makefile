@@ -75,11 +75,11 @@ $(STAMPS)/cts.sha: SECTIONS := PLACEMENT CLOCK ROUTING
 $(STAMPS)/cts.sha: $(STAMPS)/tree.sha flow/ra_chip/clock.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/grt.sha: SECTIONS := CLOCK ROUTING
+$(STAMPS)/grt.sha: SECTIONS := CLOCK ROUTING CONGESTION REPAIR
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha flow/ra_chip/route.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/route.sha: SECTIONS := ROUTING FINISH
+$(STAMPS)/route.sha: SECTIONS := ROUTING CONGESTION FINISH
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha flow/ra_chip/route.tcl FORCE
 	$(stamp)
 

@@ -114,3 +114,18 @@ reason = "every domain reset comes straight from rst_n in test mode, and the tes
 # The virus run sets the supply current that the IR limit is stated at.
 [power]
 workload = "test=virus"
+
+# The five core supply pairs feed the ring through the pad ring's own rails,
+# which the database does not hold. Each pad is a source at the TopMetal2
+# stubs beside it (north and south: its own stub into the ring).
+sources.VDD = [
+    ["TopMetal2", 1270.0, 320.0], ["TopMetal2", 2260.0, 2400.0],
+    ["TopMetal2", 2400.0, 1372.5], ["TopMetal2", 2400.0, 1542.5],
+    ["TopMetal2", 320.0, 911.0], ["TopMetal2", 320.0, 1097.0],
+    ["TopMetal2", 320.0, 2120.0], ["TopMetal2", 320.0, 2306.0],
+]
+sources.VSS = [
+    ["TopMetal2", 1360.0, 340.0], ["TopMetal2", 2169.0, 2380.0],
+    ["TopMetal2", 2380.0, 1756.5], ["TopMetal2", 340.0, 1123.5],
+    ["TopMetal2", 340.0, 2223.0],
+]

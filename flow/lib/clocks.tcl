@@ -223,3 +223,29 @@ proc balance_clock_pins {root_net clock macro_pin_pattern macro_lead max_fanout}
     }
     return [linsert $moves 0 [format "mean register arrival %.3f ns over %d registers" $mean [llength $registers]]]
 }
+
+# Delay cells go in front of an output pad, one at a time, until the port's
+# hold slack reaches the margin.
+proc delay_port_for_hold {port cell margin max_cells} {
+    set block [ord::get_db_block]
+    set pad [$block findInst [pad_of_port $port]]
+    set pin [$pad findITerm c2p]
+    set added 0
+    while {1} {
+        set ends [find_timing_paths -path_delay min -to [get_ports $port]]
+        set slack [get_property [lindex $ends 0] slack]
+        if {$slack >= $margin || $added >= $max_cells} {
+            break
+        }
+        set net [[$pin getNet] getName]
+        lassign [iterm_location $pin] x y
+        set dbu [$block getDbUnitsPerMicron]
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, [$core xMin] + 5000), [$core xMax] - 5000) / double($dbu)}]
+        set y [expr {min(max($y, [$core yMin] + 5000), [$core yMax] - 5000) / double($dbu)}]
+        set name hold_[string map {[ _ ] _} $port]_$added
+        insert_buffer -net $net -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name $name
+        incr added
+    }
+    return [format "%s: %d delay cells, hold slack %.3f ns" $port $added $slack]
+}

@@ -67,8 +67,11 @@ switch $::env(STAGE) {
         set_routing_layers -signal $signal_layers
         set block [ord::get_db_block]
 
-        # TIMING REPAIR
+        # ELECTRICAL AND TIMING REPAIR
+        # The reset and select fanout trees get their slew repaired again
+        # once the tree's buffers stand beside them.
         estimate_parasitics -placement
+        repair_design
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin
 
@@ -100,15 +103,26 @@ switch $::env(STAGE) {
         set block [ord::get_db_block]
 
         # RESULT BUS HOLD
-        # The result pads must change after res_clk at the fast corner, so
-        # their paths get delay cells here, with this corner alone.
+        # The result pads fall faster than they rise, so a byte must leave
+        # its pad after res_clk at the fast corner. Each path gets delay cells
+        # beside its pad, counted with this corner alone.
         estimate_parasitics -placement
-        repair_timing -hold -hold_margin $hold_margin
+        set out [open [file join $report_dir 4_cts_result_delays.txt] w]
+        set ports {}
+        foreach port [get_ports {res_data[*] res_valid}] {
+            lappend ports [get_full_name $port]
+        }
+        foreach port [lsort -dictionary $ports] {
+            estimate_parasitics -placement
+            puts $out [delay_port_for_hold $port $result_delay_cell $hold_margin 12]
+        }
+        close $out
         detailed_placement
         global_connect
         check_placement -verbose
+        set result_ports [get_ports {res_data[*] res_valid}]
         tee -file [file join $report_dir 4_cts_result_hold.txt] \
-            {report_checks -path_delay min -to [get_ports {res_data[*] res_valid}] -digits 3}
+            [list report_checks -path_delay min -to $result_ports -digits 3]
         save_stage 4_cts
     }
     report {

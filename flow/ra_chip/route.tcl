@@ -1,14 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 proc load_routing_stage {odb} {
-    global dont_use_cells signal_layers route_layer_adjustment sdc_func
+    global dont_use_cells signal_layers grt_layer_adjustment sdc_func
     set ::clock_tree_built 1
     load_stage $odb
     set_propagated_clock [all_clocks]
     hold_ports_apart
     set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $signal_layers
-    foreach {layer adjustment} $route_layer_adjustment {
+    foreach {layer adjustment} $grt_layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
@@ -26,8 +26,10 @@ switch $::env(STAGE) {
         global_connect
         check_placement
 
-        # TIMING REPAIR
+        # ELECTRICAL AND TIMING REPAIR
         estimate_parasitics -global_routing
+        set_max_transition $repair_max_slew [current_design]
+        repair_design
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin
         detailed_placement

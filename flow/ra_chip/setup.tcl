@@ -117,6 +117,7 @@ set clock_buffer_distance 200.0
 set macro_clock_pins A*CLK
 set macro_clock_lead 0.2
 set hold_margin 0.05
+set result_delay_cell sg13g2_dlygate4sd3_1
 
 # ROUTING
 set signal_layers Metal2-Metal5
@@ -124,3 +125,15 @@ set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # FINISH
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# CONGESTION
+# Every net between the bank channels crosses the central channel upright.
+# With the placement's reserve on Metal2 and Metal4 that channel overflowed,
+# so from global routing on the router keeps less of each layer back.
+set grt_layer_adjustment {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+
+# REPAIR
+# The reset and select fanout trees came out of repair_design as chains of
+# small buffers with 1.5 ns edges, which cost the reset release its cycle.
+# A tighter transition limit for repair alone makes them stronger.
+set repair_max_slew 0.75
