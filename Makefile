@@ -19,7 +19,8 @@ export THREADS
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
 .PHONY: all synth floorplan gpl place cts grt route final check-floorplan check-floorplan-bad clean FORCE \
-	cases cases-check model-test unit-tests lanes function early ci reset-x scan-shift
+	cases cases-check model-test unit-tests lanes function early ci reset-x scan-shift \
+	clock-report clock-report-bad signoff
 all: place
 
 # STAMPS
@@ -224,8 +225,35 @@ early: $(BUILD)/3_1_gpl.odb
 reset-x: $(BUILD)/1_synth.v
 	scripts/reset_x.sh
 
-scan-shift: $(BUILD)/3_3_place.odb
-	scripts/scan_shift.sh
+scan-shift: $(BUILD)/6_final.odb
+	PLACED_DB=$(BUILD)/6_final.odb scripts/scan_shift.sh
+
+# CLOCK INSERTION AND SKEW
+# core_clk at the slow corner, from the final database with the parasitics
+# that sign-off extracted.
+clock-report: $(BUILD)/6_final.odb
+	CLOCK_DB=$(BUILD)/6_final.odb $(if $(wildcard build/signoff/full/parasitics/*slow*.spef),SPEF=$(firstword $(wildcard build/signoff/full/parasitics/*slow*.spef))) \
+	    $(OPENROAD) scripts/clock_report.tcl
+
+# The bad case delays one register's clock in memory; its target passes only
+# when the report fails on skew.
+clock-report-bad: $(BUILD)/6_final.odb
+	@if CLOCK_DB=$(BUILD)/6_final.odb DAMAGE=tests/cases/clock_bad/damage.tcl \
+	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_bad.log 2>&1; then \
+	    echo "the report passed a damaged tree"; exit 1; fi
+	@grep -q "FAIL skew" $(BUILD)/logs/clock_report_bad.log || { echo "skew not reported"; exit 1; }
+	@echo "the report failed on the delayed clock"
+
+# FULL SIGN-OFF
+# The chip from a clean checkout to GDS, the sign-off command on it and the
+# own checks that the command does not make. Its failures are the next work.
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
+	scripts/run_checks.sh build/signoff/own \
+	    signoff '$(SIGNOFF) --out build/signoff/full' \
+	    reset-x 'make reset-x' \
+	    scan-shift 'make scan-shift THREADS=$(THREADS)' \
+	    clock-report 'make clock-report THREADS=$(THREADS)' \
+	    floorplan 'make check-floorplan PLACED=$(BUILD)/3_3_place.odb THREADS=$(THREADS)'
 
 # CI
 # The README's test command. Every check runs, and the last line counts them.

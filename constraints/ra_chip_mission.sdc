@@ -21,26 +21,19 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# PORT BUDGETS
-# Once the tree is built, port delays count from the register nearest the
-# mean clock arrival, as the tester's budget is stated at the registers.
-source /opt/signoff/sdc.tcl
-
 # FAIL BUS
-set fail_clock [at_mean_arrival fail_clk]
 set fail_inputs [get_ports {fail_data[*] fail_row[*] fail_col[*] fail_valid fail_end}]
-set_input_delay {*}$fail_clock -max 9.0 $fail_inputs
-set_input_delay {*}$fail_clock -min 0.0 $fail_inputs
+set_input_delay -clock fail_clk -max 9.0 $fail_inputs
+set_input_delay -clock fail_clk -min 0.0 $fail_inputs
 
 # SPI PORT
 # spi_cs_n releases the frame logic's reset when it falls, half a period ahead
 # of the first rising spi_sclk, so it is timed as an SPI input and the release
 # is checked as recovery at that edge.
-set spi_clock [at_mean_arrival spi_sclk]
-set_input_delay {*}$spi_clock -max 16.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$spi_clock -max 16.0 [get_ports spi_miso]
-set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max 16.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sclk -max 16.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # RESULT BUS
 set result_outputs [get_ports {res_data[*] res_valid}]

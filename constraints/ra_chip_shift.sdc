@@ -22,17 +22,14 @@ set_load 10.0 [all_outputs]
 
 # TESTER PORTS
 # Scan data enters on fail_data[7:0] and leaves on res_data[7:0]. Every other
-# port that a pattern can drive or strobe gets the same tester budget, counted
-# from the register nearest the mean clock arrival once the tree is built.
-source /opt/signoff/sdc.tcl
-set tester_clock [at_mean_arrival core_clk]
+# port that a pattern can drive or strobe gets the same tester budget.
 set tester_inputs [get_ports {fail_data[*] fail_row[*] fail_col[*] fail_valid fail_end spi_mosi spi_cs_n scan_en}]
-set_input_delay {*}$tester_clock -max 16.0 $tester_inputs
-set_input_delay {*}$tester_clock -min 0.0 $tester_inputs
+set_input_delay -clock core_clk -max 16.0 $tester_inputs
+set_input_delay -clock core_clk -min 0.0 $tester_inputs
 
 set tester_outputs [get_ports {res_data[*] res_valid spi_miso bist_done bist_fail}]
-set_output_delay {*}$tester_clock -max 16.0 $tester_outputs
-set_output_delay {*}$tester_clock -min 0.0 $tester_outputs
+set_output_delay -clock core_clk -max 16.0 $tester_outputs
+set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
 # RESET AND STRAPS
 # rst_n reaches every register directly here. The tester holds it high through

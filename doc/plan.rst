@@ -272,9 +272,13 @@ The macros need 0.5 to 1.2 ns of hold on A_DIN, A_BM and A_ADDR at the slow corn
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the north-east corner, far from the banks in the south half. A trunk of large buffers runs from the pad to a tree root at the die centre, and the tree builder works below it with a fanout of 8 at most. The insertion budget from the pad is 0.4 ns for the pad, 1.2 ns for the trunk and 1.5 ns for the tree, 3.1 ns against the 3.5 ns limit. Of the 0.6 ns skew limit, 0.2 ns goes to the macros' lead and 0.4 ns to the spread among registers.
+``core_clk`` enters at the north-east corner, far from the banks in the south half. A trunk of six ``sg13g2_buf_16`` runs from the pad south into the north logic band, west along it and south down the central channel to the tree root at (1360, 1475) um, near the centroid of the ``core_clk`` sinks. The tree builder works below the root with ``sg13g2_buf_4`` and ``sg13g2_buf_8``, leaf clusters of 8 sinks at most and 60 um across, and a buffer every 200 um on long branches. The trunk's cell stays out of the tree builder's list, because the builder skips a net that one of its own buffers drives. The insertion budget from the pad is 0.4 ns for the pad, 1.2 ns for the trunk and 1.5 ns for the tree, 3.1 ns against the 3.5 ns limit. Of the 0.6 ns skew limit, 0.2 ns goes to the macros' lead and 0.4 ns to the spread among registers.
+
+The four lane clock gates and the fail and SPI clock multiplexers each get a tree of their own. A gated branch is late by the latency of the gate and its tree, so after the trees are built each gate's clock pin is moved to the net of the ``core_clk`` tree whose arrival is earlier by that latency. Each macro clock pin is moved in the same way to the net whose arrival lies 0.2 ns before the mean register arrival. The choice counts 0.02 ns per 100 um of extra wire to the pin.
 
 The fail and SPI domains have their own small trees behind ``ra_clock_mux``. In test mode both carry ``core_clk``, and their insertion must then match the core tree within the hold margin of the shift and capture paths between domains.
+
+The result pads fall faster than they rise, so each ``res_data`` and ``res_valid`` path gets ``sg13g2_dlygate4sd3_1`` cells beside its pad until it leaves after ``res_clk`` at the fast corner with 0.05 ns to spare. These are counted in a session with the fast corner alone, because with both corners loaded OpenSTA mixes the corners in the forwarded clock's latency and shows a hold miss of several nanoseconds that neither corner has.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
