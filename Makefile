@@ -20,7 +20,7 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
 .PHONY: all synth floorplan gpl place cts grt route final check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes function early ci reset-x scan-shift \
-	clock-report clock-report-bad signoff
+	clock-report clock-report-bad scan-shift-bad signoff
 all: place
 
 # STAMPS
@@ -227,6 +227,11 @@ reset-x: $(BUILD)/1_synth.v
 
 scan-shift: $(BUILD)/6_final.odb
 	PLACED_DB=$(BUILD)/6_final.odb scripts/scan_shift.sh
+
+# The bad cases cut chain 0 and swap two scan inputs of chain 3; each must
+# fail its own chain alone.
+scan-shift-bad: $(BUILD)/6_final.odb
+	PLACED_DB=$(BUILD)/6_final.odb tests/scan_shift/bad_cases.sh
 
 # CLOCK INSERTION AND SKEW
 # core_clk at the slow corner, from the final database with the parasitics
