@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work started, by re
      - In scan shift the reset synchronizers sit in the chains, and a 0011 pattern clears every flop of their domain.
      - serious
      - In test mode each domain reset comes straight from ``rst_n``, and ``spi_cs_n`` and the soft reset are blocked.
-     - scan shift simulation of all eight chains (not built yet)
+     - scan shift simulation of all eight chains (``make scan-shift``, 29 passed on the clock-tree database)
    * - R8
      - A CLEAR after the report lets the next region start before the map is empty, and 205 words are lost unrecorded.
      - serious
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work started, by re
      - ``res_data`` leaves its pad 0.3 ns before ``res_clk`` at the fast corner, since the pads fall faster than they rise.
      - serious
      - Delay cells on each ``res_data`` and ``res_valid`` path, so each leaves after ``res_clk`` at every corner.
-     - output hold and setup of ``res_*`` at slow and fast at 10 pF (not run yet)
+     - five or six ``sg13g2_dlygate4sd3_1`` a pad give 0.08 to 0.29 ns of hold at fast after the tree (run route-1); the routed figures are sign-off's timing
    * - R10
      - The macros need 0.5 to 1.2 ns of input hold at slow, which a register beside the pin does not give.
      - serious
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work started, by re
      - Shift data reaches the BIST enables and writes the macros, and entering MBIST during a search leaves A_MEN high before A_BIST_EN rises.
      - minor
      - The wrappers hold the enables low in test mode, and MBIST starts only from an idle core with A_MEN low around every change of A_BIST_EN.
-     - assertions in ``ra_sram_guard`` during bench run ``test=mbist``; scan shift simulation (not built yet)
+     - assertions in ``ra_sram_guard`` during bench run ``test=mbist``; scan shift simulation checks the macro enables stay low (``make scan-shift``)
    * - R12
      - 129 isolated fails with eight and eight spares spend the whole budget, and an empty list leaves the sweep nothing to count.
      - minor
@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before design work started, by re
      - A 0.5 ns lead of the macro clocks leaves 0.1 ns of the 0.6 ns skew limit for all other spread.
      - minor
      - The lead is about 0.2 ns, and delay cells cover the rest of the macros' input hold.
-     - clock insertion and skew script after the tree (not built yet)
+     - ``make clock-report``: macro leads of -0.05 to 0.29 ns after the tree (run route-1)
    * - S5
      - The shift SDC fixed ``scan_en`` at 1, so capture paths between the test-clocked domains were timed in no mode.
      - serious

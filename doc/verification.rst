@@ -207,7 +207,7 @@ Top-level testbench
    * - ``test=collisions``
      - R1: back-to-back words to one row, one word group and one word, with and without gaps, and saturating counts
    * - ``test=search``
-     - R2, R4 and R12, budget exhaustion and every outcome
+     - R2, R4 and R12, budget exhaustion and every outcome, the column masks and fail takes of every bank, and subtrees 1 to 3 deciding
    * - ``test=cases``
      - the generated forced, clustered, burn-in, workload and virus files
    * - ``test=spi``
@@ -223,18 +223,88 @@ Top-level testbench
    * - ``test=steps``
      - ``rst_n`` rising across a fail_clk cycle and an SPI bit, ``spi_cs_n`` across the last bit of a write
 
-In the sign-off command's run of lock, design, bench, coverage and mutants, all twelve runs pass and take 4.2 s of simulation together. The capture rate is 50.0 words per microsecond. Coverage is 98.9% of lines and 97.7% of branches. The mutant runs catch 26 of 30 drawn mutants (86.7%) and 16 of 20 in control logic (80%), so both bars are met. These survivors still need better tests:
+In the sign-off command's run of lock, design, bench, coverage and mutants, all twelve runs pass and take 6.0 s of simulation together. The capture rate is 50.0 words per microsecond. Coverage is 98.9% of lines and 97.7% of branches. The mutant runs catch 26 of 30 drawn mutants (86.7%) and 19 of 20 in control logic (95%), so both bars are met.
 
-- ``ra_faillist``: ``bist_range`` stuck at 0, and ``read_enable`` of the fail list macro stuck at 1.
-- ``ra_sram_512x16``: ``bist_address[0]`` inverted at the row macro.
-- ``ra_mustrepair``: ``overflow`` stuck at 0 in the fetch condition.
-- ``ra_lane``: the frame row address written on every screening cycle (``screen && free[i]`` stuck at 1).
-- ``ra_bank_slice``: ``mask_half`` inverted in slice 4, and the load condition of ``lowest`` inverted in slice 5.
-- ``ra_result``: ``start`` inverted for the header status.
+The search run also reads two hand case files, written against survivors of an earlier run. Each was seen to catch its mutant both in the sign-off run and in a copy of the RTL with the mutant put in by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case file
+     - What it tests
+     - Mutant it catches
+   * - ``bench_hand/extraction.txt``
+     - forced columns in the low and in the high half of every bank, each with a fail at the same place in the other half, and in every bank a row of three fails that sits in the read register while an earlier row is extracted, with only columns left for the search
+     - ``mask_half`` inverted in slice 4 (outcome 2 instead of a repair), and the load condition of ``lowest`` inverted in slice 5 (column 331 lost and column 330 listed twice)
+   * - ``bench_hand/subtrees.txt``
+     - subtrees 1, 2 and 3, each the only one with a repair, ending with row frames up to frame 6
+     - ``screen && free[i]`` stuck at 1 for the row address of frame 6 in lane 1 (outcome 3 instead of the repair of subtree 1)
+
+The other five survivors change nothing that the pins or registers can show, so we have no test for them at the top:
+
+- ``ra_faillist``: ``bist_range`` stuck at 0. The fail list then takes no part in MBIST and its mismatches are masked. With fault-free macros every read matches anyway, and the old entries that MBIST would have overwritten are written again before any search reads them. Only a faulty fail list macro would show the difference.
+- ``ra_faillist``: ``read_enable`` of the fail list macro stuck at 1. A write then also drives the macro output, but no search read is in flight while the must-repair unit writes the list, and the search takes each entry two cycles after its own read.
+- ``ra_sram_512x16``: ``bist_address[0]`` inverted at the row macro. March C- then visits the row macro's words in swapped pairs, which a fault-free macro cannot tell from the true order, and the CLEAR after MBIST writes every row again.
+- ``ra_mustrepair``: ``overflow`` stuck at 0 in ``fetch_work``. In the one cycle in which an overflowed sweep leaves for FLAGS, a load or a rewind can still be issued. The slices load once more and are cleared in the next cycle, and the extraction row and read address are set again before the next sweep uses them.
+- ``ra_result``: ``start`` inverted for the header status. The status byte then follows ``outcome`` and ``region_dropped`` in every cycle but the start. ``ra_phase`` sets both before it starts the record and holds them until the record has ended, so the byte that is sent is the same.
 
 Known limits of the bench: a loss of one or two words around a soft reset can hide inside the window that the pins allow, DROPS saturation and a failing MBIST are not exercised at the top (the MBIST unit bench injects faults), and scan mode is not run here. The Verilator build of the bench takes about 14 minutes, nearly all of it in C++ compilation of the testbench's inlined tasks.
 
 The search unit bench (``tests/unit/search/run.sh``) runs all search cases at LANES 4, 5, 6, 7 and 8 with equal results, which covers R2 at the unit. ``tests/lanes/run.sh`` (``make lanes``) repeats the top-level search and collision runs at LANES 4 and 8. All four runs passed. It stays outside CI because its two builds take about 30 minutes.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.sh`` (``make scan-shift``) writes the gate netlist of the final database and simulates it in Icarus with the kit's cell models. ``PLACED_DB`` selects another database, and ``NETLIST`` hands in a netlist that is simulated as it is. With ``test_mode`` and ``scan_en`` high, the bench shifts all eight chains from core_clk at 25 MHz, in on ``fail_data[7:0]`` and out on ``res_data[7:0]``. Every chain gets eight ones, a 0011 pattern and a random section, and must be exactly as long as the scan report lists it. A lockup latch adds no stage, because it passes its bit on while its launching clock is low. The enables of all twelve macros (``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN``) must stay low for the whole shift.
+
+The kit's flop models switch Q in zero time. The clock buffers carry no delay in this simulation either, but every buffer level adds a delta cycle, so behind the clock tree a flop clocked a few deltas late samples the value that its neighbour has just taken. On the clock-tree database the check lost bits this way in chain 5. The script therefore simulates a copy of the cell models, written into its run folder, in which every flop and data latch switches Q 0.2 ns after its edge. The clock-gate latches keep zero delay. Any delay above zero orders the edges, and 0.2 ns is far below the 20 ns half period, so the lockup latches and the sampling point of the bench keep their cycle. The script fails if the copy does not delay every flop and latch model of the kit.
+
+Filler and antenna cells stay in the netlist, because the kit models them as empty cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Q delay
+     - Result
+     - Run time
+   * - placed (``3_3_place.odb``)
+     - 0.2 ns
+     - 29 passed, 0 failed
+     - 3 min 10 s
+   * - clock tree (``4_1_tree.odb``)
+     - none
+     - 27 passed, 2 failed (chain 5, 393 of 792 bits of the 0011 stream wrong)
+     - 2 min 33 s
+   * - clock tree (``4_1_tree.odb``)
+     - 0.2 ns
+     - 29 passed, 0 failed
+     - 3 min 35 s
+   * - hold repair (``4_cts.odb``) with 268,492 filler cells and one antenna cell added in memory
+     - 0.2 ns
+     - 29 passed, 0 failed
+     - 3 min 55 s
+
+Nearly all of the run time is simulation on one core. The build takes under 15 s.
+
+``tests/scan_shift/bad_cases.sh`` damages the database in memory through ``DAMAGE`` in ``scripts/write_netlist.tcl``, writes the netlist and hands it to the check in ``NETLIST``. The two cases run side by side, and each passes only when the check exits non-zero with both streams of the damaged chain failing and nothing else. On the clock-tree database both passed in 3 min 24 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Damage
+     - Check result
+   * - ``cut_chain``
+     - the scan input of the first flop of chain 0 disconnected from its pad
+     - chain 0 reads X on every bit of both streams, 27 passed, 2 failed
+   * - ``swap_scan_in``
+     - the scan inputs of flops 405 and 406 of chain 3 swapped, each flop on its own leaf buffer
+     - chain 3, 393 of 792 bits of the 0011 stream wrong, 27 passed, 2 failed
+
+A copy of the case script, given a damage that changes nothing and a wrong expected chain, failed both cases as it should.
+
+The final database has not been run yet, and the run above with filler cells stands in for it. The simulation checks the order and length of the chains and the macro enables, not the shift timing, which belongs to the timing sign-off. Only seed 1 has been run.
 
 Running
 -------

@@ -1648,7 +1648,8 @@ module ra_chip_tb;
         run_case_list({"tests/cases/bench_hand/collisions.txt,tests/cases/bench/collisions.txt,",
                        "tests/cases/bench/saturation.txt"});
       "search":
-        run_case_list({"tests/cases/bench_hand/search.txt,tests/cases/bench/search.txt,",
+        run_case_list({"tests/cases/bench_hand/search.txt,tests/cases/bench_hand/extraction.txt,",
+                       "tests/cases/bench_hand/subtrees.txt,tests/cases/bench/search.txt,",
                        "tests/cases/bench/bound.txt,tests/cases/bench/budget.txt"});
       "cases":
         run_case_list({"tests/cases/bench/forced.txt,tests/cases/bench/clustered.txt,",

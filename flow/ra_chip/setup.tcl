@@ -137,3 +137,4 @@ set grt_layer_adjustment {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 # small buffers with 1.5 ns edges, which cost the reset release its cycle.
 # A tighter transition limit for repair alone makes them stronger.
 set repair_max_slew 0.75
+set repair_max_fanout 8                 ;# the kit's limit
