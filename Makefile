@@ -3,9 +3,10 @@ BUILD := build/ra_chip
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 SETUP := flow/ra_chip/setup.tcl
-# The clock procedures serve only the tree and later stages.
+# The clock and routing procedures serve only their stages and later ones.
 CLOCK_LIB := flow/lib/clocks.tcl
-FLOW_LIB := $(filter-out $(CLOCK_LIB),$(sort $(wildcard flow/lib/*.tcl)))
+ROUTE_LIB := flow/lib/routing.tcl
+FLOW_LIB := $(filter-out $(CLOCK_LIB) $(ROUTE_LIB),$(sort $(wildcard flow/lib/*.tcl)))
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -73,15 +74,15 @@ $(STAMPS)/tree.sha: $(STAMPS)/detail.sha flow/ra_chip/clock.tcl $(CLOCK_LIB) FOR
 	$(stamp)
 
 $(STAMPS)/cts.sha: SECTIONS := PLACEMENT CLOCK ROUTING
-$(STAMPS)/cts.sha: $(STAMPS)/tree.sha flow/ra_chip/clock.tcl FORCE
+$(STAMPS)/cts.sha: $(STAMPS)/tree.sha flow/ra_chip/clock_repair.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/grt.sha: SECTIONS := CLOCK ROUTING CONGESTION REPAIR
-$(STAMPS)/grt.sha: $(STAMPS)/cts.sha flow/ra_chip/route.tcl FORCE
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha flow/ra_chip/global_route.tcl $(ROUTE_LIB) FORCE
 	$(stamp)
 
 $(STAMPS)/route.sha: SECTIONS := ROUTING CONGESTION FINISH
-$(STAMPS)/route.sha: $(STAMPS)/grt.sha flow/ra_chip/route.tcl FORCE
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha flow/ra_chip/route.tcl $(ROUTE_LIB) FORCE
 	$(stamp)
 
 $(STAMPS)/final.sha: SECTIONS := FINISH
@@ -143,15 +144,15 @@ $(BUILD)/3_3_place.odb: $(STAMPS)/detail.sha $(BUILD)/3_2_resized.odb
 cts: $(BUILD)/4_cts.odb
 
 $(BUILD)/4_1_tree.odb: $(STAMPS)/tree.sha $(BUILD)/3_3_place.odb
-	STAGE=tree $(OPENROAD) flow/ra_chip/clock.tcl > $(BUILD)/logs/4_1_tree.log 2>&1 \
+	$(OPENROAD) flow/ra_chip/clock.tcl > $(BUILD)/logs/4_1_tree.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/4_1_tree.log; exit 1; }
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha $(BUILD)/4_1_tree.odb
-	STAGE=repair $(OPENROAD) flow/ra_chip/clock.tcl > $(BUILD)/logs/4_2_repair.log 2>&1 \
+	STAGE=repair $(OPENROAD) flow/ra_chip/clock_repair.tcl > $(BUILD)/logs/4_2_repair.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/4_2_repair.log; exit 1; }
-	STAGE=result_hold $(OPENROAD) flow/ra_chip/clock.tcl > $(BUILD)/logs/4_3_result_hold.log 2>&1 \
+	STAGE=result_hold $(OPENROAD) flow/ra_chip/clock_repair.tcl > $(BUILD)/logs/4_3_result_hold.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/4_3_result_hold.log; exit 1; }
-	STAGE=report $(OPENROAD) flow/ra_chip/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 \
+	STAGE=report $(OPENROAD) flow/ra_chip/clock_repair.tcl > $(BUILD)/logs/4_cts.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
 	@cat $(REPORTS)/4_cts_timing.txt $(REPORTS)/4_cts_result_hold.txt
 
@@ -161,7 +162,7 @@ route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha $(BUILD)/4_cts.odb
-	STAGE=global $(OPENROAD) flow/ra_chip/route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 \
+	$(OPENROAD) flow/ra_chip/global_route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/5_1_grt.log; exit 1; }
 	@cat $(REPORTS)/5_1_grt_timing.txt $(REPORTS)/5_1_grt_utilization.txt
 

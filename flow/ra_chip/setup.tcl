@@ -124,7 +124,7 @@ set signal_layers Metal2-Metal5
 set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # FINISH
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # CONGESTION
 # Every net between the bank channels crosses the central channel upright.

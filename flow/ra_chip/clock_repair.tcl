@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+switch $::env(STAGE) {
+    repair {
+        set ::clock_tree_built 1
+        load_stage [file join $build_dir 4_1_tree.odb]
+        set_propagated_clock [all_clocks]
+        hold_ports_apart
+        set_dont_use $dont_use_cells
+        set_routing_layers -signal $signal_layers
+        set block [ord::get_db_block]
+
+        # ELECTRICAL AND TIMING REPAIR
+        # The reset and select fanout trees get their slew repaired again
+        # once the tree's buffers stand beside them.
+        estimate_parasitics -placement
+        repair_design
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+        repair_timing -hold -hold_margin $hold_margin
+
+        # LEGALIZATION
+        # The trunk buffers went in at their points off the site grid, so
+        # they are legalized here with the rest and then held in place.
+        foreach inst [$block getInsts] {
+            if {[string match clock_trunk_* [$inst getName]]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[string match clock_trunk_* [$inst getName]]} {
+                $inst setPlacementStatus FIRM
+            }
+        }
+        global_connect
+        check_placement -verbose
+
+        save_stage 4_2_repair
+    }
+    result_hold {
+        set ::clock_tree_built 1
+        load_stage [file join $build_dir 4_2_repair.odb] fast
+        set_propagated_clock [all_clocks]
+        set_dont_use $dont_use_cells
+        set_routing_layers -signal $signal_layers
+        set block [ord::get_db_block]
+
+        # RESULT BUS HOLD
+        # The result pads fall faster than they rise, so a byte must leave
+        # its pad after res_clk at the fast corner. Each path gets delay cells
+        # beside its pad, counted with this corner alone.
+        estimate_parasitics -placement
+        set out [open [file join $report_dir 4_cts_result_delays.txt] w]
+        set ports {}
+        foreach port [get_ports {res_data[*] res_valid}] {
+            lappend ports [get_full_name $port]
+        }
+        foreach port [lsort -dictionary $ports] {
+            estimate_parasitics -placement
+            puts $out [delay_port_for_hold $port $result_delay_cell $hold_margin 12]
+        }
+        close $out
+        detailed_placement
+        global_connect
+        check_placement -verbose
+        set result_ports [get_ports {res_data[*] res_valid}]
+        tee -file [file join $report_dir 4_cts_result_hold.txt] \
+            [list report_checks -path_delay min -to $result_ports -digits 3]
+        save_stage 4_cts
+    }
+    report {
+        set ::clock_tree_built 1
+        load_stage [file join $build_dir 4_cts.odb]
+        set_propagated_clock [all_clocks]
+        hold_ports_apart
+        report_stage 4_cts
+    }
+}

@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_routing_stage [file join $build_dir 4_cts.odb]
+
+# ELECTRICAL REPAIR
+# The mission SDC holds scan_en, test_mode and bist_mode at 0, so
+# repair_design left their nets unbuffered (scan_en reaches 6,000
+# enables). They are released for this repair alone. It runs on
+# placement parasitics, since on global-route parasitics the reduction
+# of the 6,000-pin net alone took over ten minutes.
+estimate_parasitics -placement
+set_max_transition $repair_max_slew [current_design]
+set_max_fanout $repair_max_fanout [current_design]
+set held [get_ports {scan_en test_mode bist_mode}]
+unset_case_analysis $held
+repair_design
+set_case_analysis 0 $held
+
+# Hold is repaired here on placement parasitics. On global-route
+# parasitics each delay cell reroutes its nets, and 833 endpoints had
+# not been repaired after twenty minutes.
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+# GLOBAL ROUTE
+set congestion [file join $report_dir 5_1_grt_congestion.rpt]
+global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $congestion
+global_connect
+check_placement
+
+# ANTENNAS
+repair_antennas -ratio_margin 30 -iterations 3
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_timing_summary [file join $report_dir 5_1_grt_timing.txt]
+report_utilization [file join $report_dir 5_1_grt_utilization.txt]
+save_stage 5_1_grt
