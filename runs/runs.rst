@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty, ideal clocks and placement parasitics. Overflow is the global-route estimate after detailed placement.
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1 has the built tree and global-route parasitics, and its overflow is the global route's.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,17 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - not run
      - 701,425
      - 55.5%
+   * - route-1
+     - global routing
+     - 35,519
+     - -0.147
+     - -0.33
+     - -0.451
+     - 0
+     - not run
+     - 786,172
+     - 57.8%
 
-Records: ``place-1.rst`` and ``place-2.rst``. The layout picture of place-2 is ``placed.png``.
+Records: ``place-1.rst``, ``place-2.rst`` and ``route-1.rst``. The layout pictures are ``placed.png`` (place-2) and ``cts.png`` (route-1, after the clock tree).
 
-Hold is shown before any clock tree or hold repair, so it is not a sign-off figure.
+Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.

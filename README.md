@@ -2,21 +2,22 @@
 
 Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing board, one part per test site. It captures the fail stream of a 512 x 512 repair region at the bus's full rate into a bitmap of eight SRAM banks, counts the new fails of every row and column, marks the lines that must be repaired, and searches for a repair with up to eight spare rows and eight spare columns on four branch-and-bound lanes. The result goes out as a record on an 8-bit result bus and into registers behind an SPI port. The chip is one flat block, `ra_chip`, in IHP SG13G2 with 85 pads, 12 SRAM macros and about 35,500 logic cells, at a 120 MHz core clock.
 
-![Placed layout (run place-2)](runs/placed.png)
+![Layout after the clock tree (run route-1)](runs/cts.png)
 
-The design is **not signed off**. It has been placed, not yet clock-tree built, routed or streamed to GDS.
+The design is **not signed off**. The flow builds it through the clock tree and global routing. Detailed routing, the GDS and the full sign-off run have not been run yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.241 ns after detailed placement, ideal clock | place-2 |
-| Hold at the fast corner | met | not run (no clock tree) | |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.42 ns after the tree (reset release), placement parasitics | route-1 |
+| Hold at the fast corner | met | -0.047 ns after the tree, before routing; result pads 0.08 to 0.29 ns with their delay cells | route-1 |
 | Capture rate | 49.5 words/us at least | 50.00 words/us (workload and virus runs) | testbench, RTL |
-| Logic cells | about 31,000 | 35,519 at LANES 4 | place-2 synthesis |
-| Starting utilization | 53% | 54.0% at the floorplan, 55.5% placed | place-2 |
+| Logic cells | about 31,000 | 35,519 at LANES 4 in synthesis, 43,910 placed after the tree and repairs | place-2, route-1 |
+| Starting utilization | 53% | 54.0% at the floorplan, 56.6% after the tree | place-2, route-1 |
 | Die | pinout of the previous part | 2,720 x 2,720 um, east fail pads south of the midline | place-2 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | not run (no clock tree) | |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.70 ns (mean 3.36 ns), 0.92 ns: both missed | route-1 |
+| Global-route overflow | none | 0 | route-1 |
 | Static IR drop at 1.25 times the virus power | 2% (1.6% at 1.0 times) | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -47,11 +48,13 @@ make ci
 
 This runs the model tests, the check that the committed cases equal the model's, the unit benches, `signoff run signoff/ra_chip.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
 
-Other targets: `make place` runs the flow through detailed placement, `make lanes` runs the search cases at LANES 4 and 8, and `make cases` regenerates the case files.
+Other targets: `make place`, `make cts`, `make grt`, `make route` and `make final` run the flow to each stage, `make gds` streams the final database with seal ring and fill, and `make signoff` rebuilds the chip from a clean checkout and runs the sign-off command with the own checks below. `make lanes` runs the search cases at LANES 4 and 8, and `make cases` regenerates the case files.
+
+The chip is one flat level, so the sign-off command's timing is already flat timing, and no separate flat timing script exists.
 
 ## Status
 
-- The RTL, the testbench, the model and the flow through detailed placement are in place. Timing after placement is within 5% of the period at the slow corner.
-- Own checks outside the sign-off command: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed) and `make scan-shift` (0011 and random patterns through all eight chains of the placed netlist, macro enables low while shifting: 29 passed, 0 failed). Both ran on the place-2 databases and each was seen to fail on a damaged netlist. They are not part of `make ci` yet.
-- Open: clock tree, routing, GDS, the full sign-off run, clock insertion and skew, and the IR analysis. Items that fail today stand in `signoff/pending` with their figures.
+- The RTL, the testbench, the model and the flow through global routing are in place. Global routing has no overflow.
+- Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed, run place-2), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the clock-tree database, run route-1), `make clock-report` (core_clk insertion and skew at slow, macros counted apart: fails today, run route-1) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers). Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
+- Open: detailed routing, the GDS, the full sign-off run and the IR analysis, and the clock insertion and skew limits. Items that fail today stand in `signoff/pending` with their figures.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
