@@ -103,7 +103,25 @@ The stage that passed released the test nets for repair_design (2,706 buffers in
 
 Hold after global routing (-0.451 ns over both corners) was not repaired on global-route parasitics and is left to an ECO on the routed database.
 
+Detailed routing and GDS
+------------------------
+
+Fill cells (8, 4, 2 and 1 sites, 93,441 instances) went in before detailed routing. The router took 37 minutes on eight threads::
+
+    iteration   0: 25525    1: 9916    2: 9335    3: 342    4: 40
+    iteration   5: 30       8: 26      9: 11     11: 6     12: 0
+    [INFO ANT-0002] Found 47 net violations.
+    [INFO ANT-0001] Found 50 pin violations.
+
+Metal2 held 8,025 of the 9,335 markers after iteration 2, so the router's first passes fight the lower Metal2 reserve that cleared the global-route overflow. The final stage then reported, on the flow's own estimate and not on extracted parasitics::
+
+    worst slack max 0.187
+    tns max 0.000
+    worst slack min 0.033
+
+``make gds`` streamed, sealed and filled the routed database in 50 s. Its utilization figure (81.7%) counts the filler cells, so the logic figure remains the 57.8% after global routing.
+
 Not run yet
 -----------
 
-Detailed routing was started on this database at the end of the session and had not finished. Fill, GDS, the full sign-off and the IR analysis have not run.
+The 47 antenna nets after detailed routing are not repaired. The sign-off command, the kit's DRC, LVS and density, the IR analysis and the clock report on the routed database have not run. The routed database exists only on this machine, and ``make signoff`` will rebuild it.

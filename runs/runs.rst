@@ -37,16 +37,16 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 701,425
      - 55.5%
    * - route-1
-     - global routing
+     - detailed routing and GDS (global-route figures)
      - 35,519
      - -0.147
      - -0.33
      - -0.451
      - 0
-     - not run
+     - 0 router markers, 47 antenna nets; kit DRC not run
      - 786,172
      - 57.8%
 
-Records: ``place-1.rst``, ``place-2.rst`` and ``route-1.rst``. The layout pictures are ``placed.png`` (place-2) and ``cts.png`` (route-1, after the clock tree).
+Records: ``place-1.rst``, ``place-2.rst`` and ``route-1.rst``. The layout pictures are ``placed.png`` (place-2) and ``cts.png`` (route-1, after the clock tree) and ``final.png`` (route-1, routed).
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.

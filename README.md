@@ -4,7 +4,7 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Layout after the clock tree (run route-1)](runs/cts.png)
 
-The design is **not signed off**. The flow builds it through the clock tree and global routing. Detailed routing, the GDS and the full sign-off run have not been run yet.
+The design is **not signed off**. The flow builds it to a routed, filled GDS with seal ring (run route-1). The full sign-off run has not been run on it yet.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ The design is **not signed off**. The flow builds it through the clock tree and 
 | Clock insertion and skew | 3.5 ns, 0.6 ns | 3.70 ns (mean 3.36 ns), 0.92 ns: both missed | route-1 |
 | Global-route overflow | none | 0 | route-1 |
 | Static IR drop at 1.25 times the virus power | 2% (1.6% at 1.0 times) | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | router: 0 markers; 47 antenna nets unrepaired; kit DRC and LVS not run | route-1 |
 
 ## Repository
 
@@ -52,9 +52,13 @@ Other targets: `make place`, `make cts`, `make grt`, `make route` and `make fina
 
 The chip is one flat level, so the sign-off command's timing is already flat timing, and no separate flat timing script exists.
 
+## RTL freeze
+
+The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Coverage at freeze is 98.9% of lines and 97.7% of branches, and `make ci` checks coverage on every landing. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+
 ## Status
 
-- The RTL, the testbench, the model and the flow through global routing are in place. Global routing has no overflow.
+- The RTL, the testbench, the model and the flow to GDS are in place. Global routing has no overflow and detailed routing ends with no router marker (route-1).
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed, run place-2), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the clock-tree database, run route-1), `make clock-report` (core_clk insertion and skew at slow, macros counted apart: fails today, run route-1) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers). Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
-- Open: detailed routing, the GDS, the full sign-off run and the IR analysis, and the clock insertion and skew limits. Items that fail today stand in `signoff/pending` with their figures.
+- Open: antenna repair after routing, the full sign-off run with DRC, LVS and IR, routed hold, and the clock insertion and skew limits. Items that fail today stand in `signoff/pending` with their figures.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
