@@ -155,6 +155,8 @@ proc stitch_scan_chains {inputs outputs lockup_master tie_high_master first_stag
         incr start $length
     }
 
+    set chain_members [pair_first_stages $chain_members $first_stage_pattern]
+
     set report {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set members [lindex $chain_members $chain]
@@ -216,6 +218,87 @@ proc stitch_scan_chains {inputs outputs lockup_master tie_high_master first_stag
         lappend report [list $chain [llength $members] $lockups [[lindex $members end 3] getName]]
     }
     return $report
+}
+
+# A synchronizer's first stage may feed its second stage and nothing else,
+# so in a chain it is followed by that second stage: the second stage's scan
+# input then joins the net that its data input is on already. The second
+# stage trades places with the flop that stood there, so chain lengths stay
+# as they were.
+proc pair_first_stages {chain_members first_stage_pattern} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set position [dict create]
+        set chain 0
+        foreach members $chain_members {
+            set index 0
+            foreach entry $members {
+                dict set position [[lindex $entry 3] getName] [list $chain $index]
+                incr index
+            }
+            incr chain
+        }
+        set unpaired 0
+        set chain 0
+        foreach members $chain_members {
+            for {set index 0} {$index < [llength $members]} {incr index} {
+                set inst [lindex $members $index 3]
+                if {![string match $first_stage_pattern [$inst getName]]} {
+                    continue
+                }
+                set second [second_stage_of $inst]
+                if {$second eq ""} {
+                    error "synchronizer stage [$inst getName] drives no single scan flop"
+                }
+                lassign [dict get $position [$second getName]] other_chain other_index
+                if {$other_chain == $chain && $other_index == $index + 1} {
+                    continue
+                }
+                incr unpaired
+                if {$index + 1 == [llength $members]} {
+                    # A first stage at a chain's end moves one place up.
+                    set previous [lindex $members $index-1]
+                    lset members $index-1 [lindex $members $index]
+                    lset members $index $previous
+                    continue
+                }
+                set displaced [lindex $members $index+1]
+                if {$other_chain == $chain} {
+                    set moved [lindex $members $other_index]
+                } else {
+                    set moved [lindex $chain_members $other_chain $other_index]
+                }
+                lset members $index+1 $moved
+                if {$other_chain == $chain} {
+                    lset members $other_index $displaced
+                } else {
+                    lset chain_members $other_chain $other_index $displaced
+                }
+                dict set position [[lindex $moved 3] getName] [list $chain [expr {$index + 1}]]
+                dict set position [[lindex $displaced 3] getName] [list $other_chain $other_index]
+            }
+            lset chain_members $chain $members
+            incr chain
+        }
+        if {$unpaired == 0} {
+            return $chain_members
+        }
+    }
+    error "synchronizer first stages not paired with their second stages after $pass passes"
+}
+
+# The one scan flop whose data input a synchronizer's first stage drives.
+proc second_stage_of {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        return ""
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop [$iterm getInst]]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
 }
 
 proc flop_output_net {inst} {

@@ -84,7 +84,7 @@ set macro_stripe_offset 11.0
 # SCAN
 set scan_chain_count 8
 set scan_lockup_cell sg13g2_dllrq_1
-set sync_first_stage *stage1*
+set sync_first_stage *sync*.stage1_reg   ;# the two-flop synchronizers of ra_sync
 set scan_lead_domains {*u_fail_clock_mux*}  ;# chains start at the fail bus pads
 array set scan_twin {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
@@ -118,6 +118,8 @@ set macro_clock_pins A*CLK
 set macro_clock_lead 0.2
 set hold_margin 0.05
 set result_delay_cell sg13g2_dlygate4sd3_1
+# Tester inputs that the shift SDC times against core_clk at its pad.
+set shift_hold_inputs {fail_data[*] fail_row[*] fail_col[*] fail_valid fail_end spi_mosi spi_cs_n scan_en}
 
 # ROUTING
 set signal_layers Metal2-Metal5
@@ -125,6 +127,12 @@ set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# ECO
+# Repairs on the routed database read parasitics from the kit's extraction
+# rules. Each antenna round reruns the router's first passes.
+set rcx_rules [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+set routed_hold_margin 0.03
+set antenna_rounds 3
 
 # CONGESTION
 # Every net between the bank channels crosses the central channel upright.
