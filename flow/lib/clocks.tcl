@@ -224,16 +224,34 @@ proc balance_clock_pins {root_net clock macro_pin_pattern macro_lead max_fanout}
     return [linsert $moves 0 [format "mean register arrival %.3f ns over %d registers" $mean [llength $registers]]]
 }
 
-# Delay cells go in front of an output pad, one at a time, until the port's
-# hold slack reaches the margin.
-proc delay_port_for_hold {port cell margin max_cells} {
+# Delay cells go beside a pad, one at a time, until the port's hold slack
+# reaches the margin: in front of an output pad, or after an input pad, where
+# they delay every path from it alike. In shift mode the tester's inputs
+# count from the core_clk edge at its pad, which reaches the registers only
+# through the whole tree.
+proc delay_port_for_hold {port direction cell margin max_cells} {
     set block [ord::get_db_block]
     set pad [$block findInst [pad_of_port $port]]
-    set pin [$pad findITerm c2p]
+    if {$direction eq "output"} {
+        set pin [$pad findITerm c2p]
+        set paths [list -to [get_ports $port]]
+        set prefix hold
+    } else {
+        set pin [$pad findITerm p2c]
+        set paths [list -from [get_ports $port]]
+        set prefix shift_hold
+    }
     set added 0
+    set start ""
     while {1} {
-        set ends [find_timing_paths -path_delay min -to [get_ports $port]]
+        set ends [find_timing_paths -path_delay min {*}$paths]
+        if {[llength $ends] == 0} {
+            error "no hold path at $port"
+        }
         set slack [get_property [lindex $ends 0] slack]
+        if {$start eq ""} {
+            set start $slack
+        }
         if {$slack >= $margin || $added >= $max_cells} {
             break
         }
@@ -243,9 +261,54 @@ proc delay_port_for_hold {port cell margin max_cells} {
         set core [$block getCoreArea]
         set x [expr {min(max($x, [$core xMin] + 5000), [$core xMax] - 5000) / double($dbu)}]
         set y [expr {min(max($y, [$core yMin] + 5000), [$core yMax] - 5000) / double($dbu)}]
-        set name hold_[string map {[ _ ] _} $port]_$added
+        set name ${prefix}_[string map {[ _ ] _} $port]_$added
         insert_buffer -net $net -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name $name
         incr added
     }
-    return [format "%s: %d delay cells, hold slack %.3f ns" $port $added $slack]
+    return [format "%s: %d delay cells, hold slack %.3f ns before, %.3f ns after" $port $added $start $slack]
+}
+
+# A tree's top level can drive more buffers than the kit's fanout limit
+# (one SPI root drove 16). Such a net's loads are split by position into
+# groups under new buffers of the same cell, so every branch gains the same
+# stage.
+proc split_clock_fanout {nets max_fanout cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set report {}
+    foreach net $nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [iterm_location $iterm] x y
+                lappend loads [list [iterm_name $iterm] $x $y]
+            }
+        }
+        set count [llength $loads]
+        if {$count <= $max_fanout} {
+            continue
+        }
+        set groups [expr {($count + $max_fanout - 1) / $max_fanout}]
+        if {$groups > $max_fanout} {
+            error "clock net [$net getName] has $count loads, more than one stage can split"
+        }
+        set loads [lsort -real -index 1 $loads]
+        set size [expr {($count + $groups - 1) / $groups}]
+        set name [$net getName]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set sx 0.0
+            set sy 0.0
+            foreach member $members {
+                set sx [expr {$sx + [lindex $member 1]}]
+                set sy [expr {$sy + [lindex $member 2]}]
+            }
+            set location [list [expr {$sx / [llength $members] / $dbu}] [expr {$sy / [llength $members] / $dbu}]]
+            set buffer clksplit_${group}_[string map {. _ [ _ ] _} $name]
+            insert_buffer -net $name -buffer_cell $cell -load_pins [get_pins [lmap m $members {lindex $m 0}]] \
+                -location $location -buffer_name $buffer -net_name $buffer
+        }
+        lappend report "[$net getName]: $count loads split under $groups buffers"
+    }
+    return $report
 }

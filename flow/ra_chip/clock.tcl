@@ -39,6 +39,16 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_leaf_diameter \
     -macro_clustering_size 4 -macro_clustering_max_diameter 400 \
     -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load
+# The tree builder can give a tree's root more buffers than the fanout
+# limit allows.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[string match clknet_* [$net getName]] || [$net getName] in $tree_nets} {
+        lappend clock_nets $net
+    }
+}
+set splits [split_clock_fanout $clock_nets $clock_leaf_size [lindex $clock_buffers end]]
+puts "clock fanout splits: [join $splits {; }]"
 save_stage 4_1_tree_raw
 
 # GATES AND MACROS
