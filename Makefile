@@ -19,7 +19,7 @@ export SDC_FUNC
 export THREADS
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan gpl place cts grt route final check-floorplan check-floorplan-bad clean FORCE \
+.PHONY: all synth floorplan gpl place cts grt route repair final check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff
 all: place
@@ -73,7 +73,7 @@ $(STAMPS)/tree.sha: SECTIONS := PLACEMENT CLOCK ROUTING
 $(STAMPS)/tree.sha: $(STAMPS)/detail.sha flow/ra_chip/clock.tcl $(CLOCK_LIB) FORCE
 	$(stamp)
 
-$(STAMPS)/cts.sha: SECTIONS := PLACEMENT CLOCK ROUTING
+$(STAMPS)/cts.sha: SECTIONS := PLACEMENT CLOCK ROUTING REPAIR
 $(STAMPS)/cts.sha: $(STAMPS)/tree.sha flow/ra_chip/clock_repair.tcl FORCE
 	$(stamp)
 
@@ -85,8 +85,12 @@ $(STAMPS)/route.sha: SECTIONS := ROUTING CONGESTION FINISH
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha flow/ra_chip/route.tcl $(ROUTE_LIB) FORCE
 	$(stamp)
 
+$(STAMPS)/repair.sha: SECTIONS := ROUTING CONGESTION FINISH ECO
+$(STAMPS)/repair.sha: $(STAMPS)/route.sha flow/ra_chip/route.tcl $(ROUTE_LIB) FORCE
+	$(stamp)
+
 $(STAMPS)/final.sha: SECTIONS := FINISH
-$(STAMPS)/final.sha: $(STAMPS)/route.sha flow/ra_chip/route.tcl FORCE
+$(STAMPS)/final.sha: $(STAMPS)/repair.sha flow/ra_chip/route.tcl FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -152,6 +156,8 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha $(BUILD)/4_1_tree.odb
 	    || { tail -20 $(BUILD)/logs/4_2_repair.log; exit 1; }
 	STAGE=result_hold $(OPENROAD) flow/ra_chip/clock_repair.tcl > $(BUILD)/logs/4_3_result_hold.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/4_3_result_hold.log; exit 1; }
+	STAGE=shift_hold $(OPENROAD) flow/ra_chip/clock_repair.tcl > $(BUILD)/logs/4_4_shift_hold.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/4_4_shift_hold.log; exit 1; }
 	STAGE=report $(OPENROAD) flow/ra_chip/clock_repair.tcl > $(BUILD)/logs/4_cts.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
 	@cat $(REPORTS)/4_cts_timing.txt $(REPORTS)/4_cts_result_hold.txt
@@ -170,7 +176,14 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha $(BUILD)/5_1_grt.odb
 	STAGE=detail $(OPENROAD) flow/ra_chip/route.tcl > $(BUILD)/logs/5_2_route.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/5_2_route.log; exit 1; }
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/final.sha $(BUILD)/5_2_route.odb
+repair: $(BUILD)/5_3_repair.odb
+
+$(BUILD)/5_3_repair.odb: $(STAMPS)/repair.sha $(BUILD)/5_2_route.odb
+	STAGE=repair $(OPENROAD) flow/ra_chip/route.tcl > $(BUILD)/logs/5_3_repair.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/5_3_repair.log; exit 1; }
+	@cat $(REPORTS)/5_3_before_timing.txt $(REPORTS)/5_3_repair_timing.txt
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/final.sha $(BUILD)/5_3_repair.odb
 	STAGE=final $(OPENROAD) flow/ra_chip/route.tcl > $(BUILD)/logs/6_final.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
 	@cat $(REPORTS)/6_final_timing.txt $(REPORTS)/6_final_utilization.txt
@@ -256,6 +269,7 @@ clock-report-bad: $(BUILD)/6_final.odb
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
 	scripts/run_checks.sh build/signoff/own \
 	    signoff '$(SIGNOFF) --out build/signoff/full' \
+	    power-search 'signoff run signoff/ra_chip_search.toml --only power --out build/signoff/power_search' \
 	    reset-x 'make reset-x' \
 	    scan-shift 'make scan-shift THREADS=$(THREADS)' \
 	    clock-report 'make clock-report THREADS=$(THREADS)' \

@@ -36,6 +36,7 @@ proc report_timing_summary {file} {
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > [file rootname $file]_paths.txt
 }
 
+# Pads, bond pads, I/O fillers and the core's filler cells are left out.
 proc report_utilization {file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -45,6 +46,7 @@ proc report_utilization {file} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isPad] || [$master getType] eq "CORNER" || [string match sg13g2_Filler* [$master getName]] ||
+            [string match sg13g2_fill_* [$master getName]] ||
             [string match bondpad* [$master getName]]} {
             continue
         }

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 load_routing_stage [file join $build_dir 4_cts.odb]
 
 # ELECTRICAL REPAIR
+# The clock tree stage ran this repair once; it runs again here after hold
+# repair and legalization have moved cells.
 # The mission SDC holds scan_en, test_mode and bist_mode at 0, so
 # repair_design left their nets unbuffered (scan_en reaches 6,000
 # enables). They are released for this repair alone. It runs on
@@ -28,7 +30,12 @@ set congestion [file join $report_dir 5_1_grt_congestion.rpt]
 global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose
 
 # TIMING REPAIR
+# Nets that the router takes round a full channel come out several times
+# longer than placed (route-1: 2-pin nets of 1.8 mm across the central
+# channel, 4.9 ns edges after extraction), so slew and load are repaired
+# again on the routes before timing.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 global_route -start_incremental
@@ -37,7 +44,10 @@ global_connect
 check_placement
 
 # ANTENNAS
-repair_antennas -ratio_margin 30 -iterations 3
+# Diodes only: in run route-2 the repair also moved 259 route segments up a
+# layer (jumpers), and detailed routing then stalled at about 650 markers,
+# nearly all Metal4 shorts.
+repair_antennas -ratio_margin 30 -iterations 3 -diode_only
 global_connect
 check_placement
 

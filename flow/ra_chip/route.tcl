@@ -29,8 +29,50 @@ switch $::env(STAGE) {
         check_antennas -report_file [file join $report_dir 5_2_route_antennas.rpt]
         save_stage 5_2_route
     }
-    final {
+    repair {
+        # ROUTED REPAIR
+        # Setup and hold are repaired on parasitics extracted from the
+        # routed wires. Only new and resized cells move, and only the nets
+        # that they touch are routed again.
         load_routing_stage [file join $build_dir 5_2_route.odb]
+        # Setup repair only resizes and swaps pins: with the stored routes
+        # loaded, buffering, unbuffering and cloning build a net from its
+        # global route, and each stopped on a net whose guides did not reach
+        # every pin.
+        remove_fillers
+        set snapshot [routed_snapshot]
+        global_route -start_incremental
+        extract_routed 5_3_before
+        report_timing_summary [file join $report_dir 5_3_before_timing.txt]
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+            -skip_buffering -skip_buffer_removal -skip_gate_cloning
+        repair_timing -hold -hold_margin $routed_hold_margin
+        place_changed $snapshot
+        puts "routed repair: [llength [changed_nets $snapshot]] nets changed"
+        global_route -end_incremental
+
+        # An incremental detailed route on the old wires stopped on
+        # non-orthogonal wires at the changed nets' pins, so the whole
+        # design is routed again along its guides.
+        puts "routed repair: [destroy_signal_wires] nets unrouted"
+        detailed_route -output_drc [file join $report_dir 5_3_repair_drc.rpt] -verbose 1
+
+        # ANTENNAS
+        # Long nets that global routing judged safe can break the ratio in
+        # their detailed wires; the last rounds are repaired here.
+        set left [repair_routed_antennas [file join $report_dir 5_3_repair_antennas.rpt] $antenna_rounds]
+        puts "antenna nets left: $left"
+
+        filler_placement $fill_cells
+        global_connect
+        check_placement
+        extract_routed 5_3_after
+        report_timing_summary [file join $report_dir 5_3_repair_timing.txt]
+        save_stage 5_3_repair
+    }
+    final {
+        load_routing_stage [file join $build_dir 5_3_repair.odb]
+        puts "signal ports moved to Metal5: [ports_to_layer Metal5]"
         global_connect
         foreach net {VDD VSS IOVDD IOVSS} {
             check_power_grid -net $net
