@@ -278,7 +278,28 @@ The four lane clock gates and the fail and SPI clock multiplexers each get a tre
 
 The fail and SPI domains have their own small trees behind ``ra_clock_mux``. In test mode both carry ``core_clk``, and their insertion must then match the core tree within the hold margin of the shift and capture paths between domains.
 
+The tree builder can give a small tree's root more buffers than the kit's fanout limit of 8 (the SPI tree's root drove 16 in run route-1). After the trees are built, such a net's loads are split by position under two or more ``sg13g2_buf_8``, so each branch gains the same stage.
+
 The result pads fall faster than they rise, so each ``res_data`` and ``res_valid`` path gets ``sg13g2_dlygate4sd3_1`` cells beside its pad until it leaves after ``res_clk`` at the fast corner with 0.05 ns to spare. These are counted in a session with the fast corner alone, because with both corners loaded OpenSTA mixes the corners in the forwarded clock's latency and shows a hold miss of several nanoseconds that neither corner has.
+
+Scan shift hold
+~~~~~~~~~~~~~~~
+
+In shift mode the tester's inputs change up to 0 ns after the ``core_clk`` edge at its pad, and every register sees that edge only after the trunk and the tree, about 3.6 ns later at the slow corner. Run route-1 missed hold on 4,765 endpoints in shift (spi_cs_n by 3.04 ns, scan_en at the scan enables by 2.14 ns). The clock tree stage therefore loads the shift SDC with both corners and puts ``sg13g2_dlygate4sd3_1`` cells after each tester input pad until every path from it meets hold with 0.05 ns to spare. Placed there, the cells delay every path from the pad alike, and the 40 ns shift period and the 9 ns fail-bus budget leave room for them. The scan_en tree is buffered before this, with its case analysis released, so the delays are counted on the buffered tree.
+
+A synchronizer's first stage may feed its second stage and nothing else. In a chain it is therefore followed by that second stage, whose scan input then joins the net that its data input already uses. In route-1 the fail-domain reset synchronizer's first stage fed a lockup latch, which the crossing check rejects.
+
+Routing and routed repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every upright net between the bank columns crosses the 230 um central channel, and in route-1 the global router kept it free of overflow by taking some two-pin nets round through the east or west edge of the core. One such net ran 1.8 mm for a 0.5 mm connection and carried 0.52 pF, which gave a 4.9 ns edge and the worst setup path (-1.53 ns at slow after extraction). The flow's layer capacitances, from the platform's correlation, read Metal5 at about half of what extraction gives in this dense routing, so the global-route timing showed only -0.15 ns. We now repair slew and load again on the global routes before timing repair.
+
+After detailed routing, a repair stage works on parasitics extracted with the kit's OpenRCX rules, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off corners are. On route-1's routed database this gave the sign-off figures exactly (WNS -1.531 ns, TNS -64.59 ns, hold -0.331 ns at slow). The stage repairs setup and then hold with a 0.03 ns margin, legalizes only the new and resized cells, removes the wires of every net whose pins changed and routes those nets again incrementally. Antenna repair follows in up to three rounds, each with its own detailed route, and fill cells go back last.
+
+GDS and metal fill
+~~~~~~~~~~~~~~~~~~
+
+The GDS is streamed from the final DEF with the kit's cell layouts, the kit's seal ring on the die edge and our own fill in 200 um tiles. Fill keeps 1 um from wires on every metal but Metal2, to limit the coupling that extraction from the database does not see. In run route-1 the kit's density rules failed on Metal2 alone at 29.1% over the chip (35% minimum) and below 25% in seven 800 um windows of the north logic, and on Metal5 in seven windows over the banks. The upright routing leaves few gaps wide enough for fill, and the I/O cells, a quarter of the die, draw 0 to 11% of Metal2. Metal2 fill therefore comes to 0.45 um of the wires, ends with 1 um squares on four shifted grids, and goes into the I/O cells around their own Metal2. Metal5 is filled over the SRAMs, which draw nothing on it. On route-1's layout this gave 40.4% of Metal2 over the chip and at least 27% in every 400 um tile of the core (own count from the GDS).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -25,6 +25,8 @@ NO_METAL_FILL = 160
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
 
+MACRO_PREFIX = "RM_IHPSG13"     # the kit's SRAMs
+PAD_PREFIXES = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")
 ROW_CELL_HEIGHT = 5.0           # cells taller or wider than this are blocks
 ROW_CELL_WIDTH = 60.0
 TILE = 200.0
@@ -44,21 +46,24 @@ def parse_arguments():
 # Sizes in um. A pattern is placed on a global grid, so tiles agree at their
 # borders. Small patterns go into what the large ones leave.
 class Pattern:
-    def __init__(self, width, height, pitch_x, pitch_y):
+    def __init__(self, width, height, pitch_x, pitch_y, shift_x=0.0, shift_y=0.0):
         self.width = width
         self.height = height
         self.pitch_x = pitch_x
         self.pitch_y = pitch_y
+        self.shift_x = shift_x
+        self.shift_y = shift_y
 
 
 class Stage:
-    def __init__(self, name, shapes, keepouts, patterns, block_margin, avoid_rows):
+    def __init__(self, name, shapes, keepouts, patterns, block_margin, avoid_rows, transparent=()):
         self.name = name
         self.shapes = shapes                # (layer, datatype, inset) drawn per pattern box
         self.keepouts = keepouts            # (layer, datatype, distance)
         self.patterns = patterns
         self.block_margin = block_margin
         self.avoid_rows = avoid_rows
+        self.transparent = transparent      # "macros", "pads": their shapes are read, not their outline
         if avoid_rows and max(distance for _, _, distance in keepouts) > block_margin:
             raise ValueError(f"{name}: the row margin must cover every keep-out distance")
 
@@ -82,16 +87,28 @@ def build_stages():
         2.0, True))
 
     # Metal fill keeps 1 um from wires, more than the rule's 0.42, to limit
-    # the coupling that extraction from the database does not see.
+    # the coupling that extraction from the database does not see. Metal2
+    # carries the upright routing at a 0.48 um pitch and came out at 29%
+    # over the chip against the 35% minimum. Its fill comes to 0.45 um of
+    # the wires, ends with 1 um squares and goes into the I/O cells, which
+    # draw 0 to 11% of Metal2. The SRAMs draw nothing on Metal5, so Metal5 is
+    # filled over them.
     for name, layer in METALS.items():
-        keepouts = [(layer, 0, 1.0), (layer, NOFILL, 0.0), (layer, SLIT, 0.42),
+        spacing = 0.45 if name == "Metal2" else 1.0
+        keepouts = [(layer, 0, spacing), (layer, NOFILL, 0.0), (layer, SLIT, 0.42),
                     (TRANS, 0, 1.0), (NO_METAL_FILL, 0, 0.0)]
+        patterns = [Pattern(3.0, 3.0, 4.2, 4.2), Pattern(1.2, 1.2, 1.8, 1.8)]
+        if name == "Metal2":
+            # Narrow gaps between upright wires take 1 um squares on four
+            # grids shifted by half a pitch.
+            for shift_x, shift_y in ((0.0, 0.0), (0.725, 0.0), (0.0, 0.725), (0.725, 0.725)):
+                patterns.append(Pattern(1.0, 1.0, 1.45, 1.45, shift_x, shift_y))
         stages.append(Stage(
             name,
             [(layer, FILL, 0.0)],
             keepouts,
-            [Pattern(3.0, 3.0, 4.2, 4.2), Pattern(1.2, 1.2, 1.8, 1.8)],
-            2.0, name == "Metal1"))
+            patterns,
+            2.0, name == "Metal1", {"Metal2": ("pads",), "Metal5": ("macros",)}.get(name, ())))
 
     for name, layer in TOP_METALS.items():
         keepouts = [(layer, 0, 3.5), (layer, NOFILL, 0.0), (layer, SLIT, 3.0),
@@ -115,6 +132,8 @@ outlines = None                 # instance boxes, indexed for queries by tile
 interior = None
 block_cells = None
 row_cells = None
+macro_cells = None
+pad_cells = None
 stages = build_stages()
 
 
@@ -123,14 +142,18 @@ def micron(value):
 
 
 def classify_instances():
-    global outlines, block_cells, row_cells
+    global outlines, block_cells, row_cells, macro_cells, pad_cells
     outlines = db.Layout()
     outlines.dbu = layout.dbu
     holder = outlines.create_cell("outlines")
     rows = holder.shapes(outlines.layer(0, 0))
     blocks = holder.shapes(outlines.layer(1, 0))
+    macros = holder.shapes(outlines.layer(2, 0))
+    pads = holder.shapes(outlines.layer(3, 0))
     block_cells = set()
     row_cells = set()
+    macro_cells = set()
+    pad_cells = set()
     for instance in top.each_inst():
         cell = instance.cell
         if cell.name.startswith("VIA_"):
@@ -141,6 +164,12 @@ def classify_instances():
                 raise SystemExit(f"fill: row cell {cell.name} is not flat")
             rows.insert(box)
             row_cells.add(cell.cell_index())
+        elif cell.name.startswith(MACRO_PREFIX):
+            macros.insert(box)
+            macro_cells.add(cell.cell_index())
+        elif cell.name.startswith(PAD_PREFIXES):
+            pads.insert(box)
+            pad_cells.add(cell.cell_index())
         else:
             blocks.insert(box)
             block_cells.add(cell.cell_index())
@@ -160,13 +189,23 @@ def seal_interior():
     return inside.sized(-micron(5.0))
 
 
-def shapes_near(layer, datatype, box, skip_rows):
+def shapes_near(layer, datatype, box, skip_rows, transparent):
     index = layout.find_layer(layer, datatype)
     if index is None:
         return db.Region()
     iterator = db.RecursiveShapeIterator(layout, top, index, box, True)
-    iterator.max_depth = 1
-    iterator.unselect_cells(list(block_cells | row_cells) if skip_rows else list(block_cells))
+    skipped = set(block_cells)
+    if skip_rows:
+        skipped |= row_cells
+    if "macros" not in transparent:
+        skipped |= macro_cells
+    if "pads" not in transparent:
+        skipped |= pad_cells
+    # SRAM and I/O layouts are hierarchical, so they are walked to the
+    # bottom where they are read.
+    if not transparent:
+        iterator.max_depth = 1
+    iterator.unselect_cells(list(skipped))
     return db.Region(iterator)
 
 
@@ -195,10 +234,14 @@ def fill_tile(tile):
         for layer, datatype, distance in stage.keepouts:
             # Where rows are kept out, their margin covers every keep-out
             # distance, so the row cells' own shapes are not read.
-            found = shapes_near(layer, datatype, grab, stage.avoid_rows)
+            found = shapes_near(layer, datatype, grab, stage.avoid_rows, stage.transparent)
             if not found.is_empty():
                 keepout += found.sized(micron(distance)) if distance > 0 else found
         keepout += outlines_near(1, grab).sized(micron(stage.block_margin))
+        if "macros" not in stage.transparent:
+            keepout += outlines_near(2, grab).sized(micron(stage.block_margin))
+        if "pads" not in stage.transparent:
+            keepout += outlines_near(3, grab).sized(micron(stage.block_margin))
         if stage.avoid_rows:
             keepout += outlines_near(0, grab).sized(micron(stage.block_margin))
         allowed -= keepout
@@ -213,8 +256,9 @@ def fill_tile(tile):
             gap = db.Vector(row_step.x - box.width(), column_step.y - box.height())
             remaining = db.Region()
             unfilled = db.Region()
+            origin = db.Point(micron(pattern.shift_x), micron(pattern.shift_y))
             holder.fill_region(allowed, marker.cell_index(), box, row_step, column_step,
-                               db.Point(0, 0), remaining, gap, unfilled)
+                               origin, remaining, gap, unfilled)
             # fill_region places arrays of the marker cell
             for instance in holder.each_inst():
                 for trans in instance.cell_inst.each_trans():
