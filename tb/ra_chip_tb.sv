@@ -153,8 +153,11 @@ module ra_chip_tb;
 
   // The outputs are sampled half a res_clk period after they launch. That is the
   // value a tester sees at the next rising edge and avoids a race with the launch.
+  // A fall while rst_n is low comes from the reset, not from the divider, so it
+  // takes no byte. At power-up that fall is the first core_clk edge, while
+  // res_valid and res_data still hold their power-up values.
   always @(negedge res_clk) begin
-    if (res_valid === 1'b1) begin
+    if (rst_n === 1'b1 && res_valid === 1'b1) begin
       if (collecting_length == 0)
         collecting_start = $realtime;
       if (collecting_length < 64)
