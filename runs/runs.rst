@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1 has the built tree and global-route parasitics, and its overflow is the global route's.
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1, route-2 and route-2b have the built tree and global-route parasitics, and their overflow is the global route's. signoff-1 gives the sign-off command's figures on route-1's routed layout, with extracted parasitics; its logic cell count is the command's own count of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,37 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 786,172
      - 57.8%
 
-Records: ``place-1.rst``, ``place-2.rst`` and ``route-1.rst``. The layout pictures are ``placed.png`` (place-2) and ``cts.png`` (route-1, after the clock tree) and ``final.png`` (route-1, routed).
+   * - signoff-1
+     - sign-off command on route-1's final database and GDS
+     - 35,598
+     - -1.531 (extracted)
+     - -64.59
+     - -0.331 (func, slow); -3.045 in shift
+     - 0
+     - density only (Metal2 29.05%, 14 windows); 47 antenna nets; LVS clean
+     - 786,172
+     - 57.8%
+   * - route-2
+     - detailed routing stopped at 652 markers (global-route figures)
+     - 35,598
+     - -0.632
+     - -3.2
+     - -1.161
+     - 0
+     - not run
+     - 800,276 (4_cts: 786,141)
+     - 58.2%
+   * - route-2b
+     - detailed routing stopped at 315 markers (global-route figures)
+     - 35,598
+     - -0.270
+     - -0.905
+     - -0.573
+     - 0
+     - not run
+     - 802,954
+     - 58.2%
+
+Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst`` and ``route-2.rst`` (route-2 and route-2b). The layout pictures are ``placed.png`` (place-2) and ``cts.png`` (route-1, after the clock tree) and ``final.png`` (route-1, routed).
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.

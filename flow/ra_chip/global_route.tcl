@@ -44,9 +44,9 @@ global_connect
 check_placement
 
 # ANTENNAS
-# Diodes only: in run route-2 the repair also moved 259 route segments up a
-# layer (jumpers), and detailed routing then stalled at about 650 markers,
-# nearly all Metal4 shorts.
+# Diodes only: in run route-2 the repair also put in 259 jumpers, and
+# detailed routing stalled at about 650 markers, nearly all Metal4 shorts.
+# Without jumpers it still stalled, at 315 (route-2b).
 repair_antennas -ratio_margin 30 -iterations 3 -diode_only
 global_connect
 check_placement

@@ -4,22 +4,22 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Layout after the clock tree (run route-1)](runs/cts.png)
 
-The design is **not signed off**. The flow builds it to a routed, filled GDS with seal ring (run route-1). The full sign-off run has not been run on it yet.
+The design is **not signed off**. The flow builds it to a routed, filled GDS with seal ring (run route-1), and the sign-off command has run on that layout (signoff-1, `runs/signoff-1.rst`). The fixes that run called for are in the flow, but their run (route-2) has not yet reached a routed database.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.42 ns after the tree (reset release), placement parasitics | route-1 |
-| Hold at the fast corner | met | -0.047 ns after the tree, before routing; result pads 0.08 to 0.29 ns with their delay cells | route-1 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -1.531 ns after extraction (127 endpoints, detoured nets); -0.220 ns after the tree in route-2, placement parasitics | signoff-1, route-2 |
+| Hold, every corner | met | -0.331 ns at slow in func; -3.045 ns in shift at the tester inputs (delay cells added in route-2) | signoff-1 |
 | Capture rate | 49.5 words/us at least | 50.00 words/us (workload and virus runs) | testbench, RTL |
-| Logic cells | about 31,000 | 35,519 at LANES 4 in synthesis, 43,910 placed after the tree and repairs | place-2, route-1 |
-| Starting utilization | 53% | 54.0% at the floorplan, 56.6% after the tree | place-2, route-1 |
+| Logic cells | about 31,000 | 35,598 in synthesis, 47,035 placed after the tree and repairs | signoff-1, route-2 |
+| Starting utilization | 53% | 54.2% at the floorplan, 57.8% after the tree | route-2 |
 | Die | pinout of the previous part | 2,720 x 2,720 um, east fail pads south of the midline | place-2 |
 | Clock insertion and skew | 3.5 ns, 0.6 ns | 3.70 ns (mean 3.36 ns), 0.92 ns: both missed | route-1 |
-| Global-route overflow | none | 0 | route-1 |
-| Static IR drop at 1.25 times the virus power | 2% (1.6% at 1.0 times) | not run | |
-| DRC, LVS, antennas | clean | router: 0 markers; 47 antenna nets unrepaired; kit DRC and LVS not run | route-1 |
+| Global-route overflow | none | 0 | route-1, route-2 |
+| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.21% at the power virus (54.75 mW); VSS not analysed (feed points corrected since) | signoff-1 |
+| DRC, LVS, antennas | clean | LVS clean; DRC: Metal2 and Metal5 density only; 47 antenna nets | signoff-1 |
 
 ## Repository
 
@@ -48,7 +48,7 @@ make ci
 
 This runs the model tests, the check that the committed cases equal the model's, the unit benches, `signoff run signoff/ra_chip.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
 
-Other targets: `make place`, `make cts`, `make grt`, `make route` and `make final` run the flow to each stage, `make gds` streams the final database with seal ring and fill, and `make signoff` rebuilds the chip from a clean checkout and runs the sign-off command with the own checks below. `make lanes` runs the search cases at LANES 4 and 8, and `make cases` regenerates the case files.
+Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair` and `make final` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics), `make gds` streams the final database with seal ring and fill, and `make signoff` rebuilds the chip from a clean checkout and runs the sign-off command with the own checks below. `make lanes` runs the search cases at LANES 4 and 8, and `make cases` regenerates the case files.
 
 The chip is one flat level, so the sign-off command's timing is already flat timing, and no separate flat timing script exists.
 
@@ -60,5 +60,7 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 
 - The RTL, the testbench, the model and the flow to GDS are in place. Global routing has no overflow and detailed routing ends with no router marker (route-1).
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed, run place-2), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the clock-tree database, run route-1), `make clock-report` (core_clk insertion and skew at slow, macros counted apart: fails today, run route-1) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers). Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
-- Open: antenna repair after routing, the full sign-off run with DRC, LVS and IR, routed hold, and the clock insertion and skew limits. Items that fail today stand in `signoff/pending` with their figures.
+- The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-1.png`).
+- Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
+- Open: a routed database from route-2 (its detailed routing stalled on Metal4 shorts, see `runs/route-2.rst`), the routed repair stage's first full run, one `make signoff` run end to end, the RTL comparison (`rtl`, 1,126 registers without a proved match), and the clock insertion and skew limits. Items that fail today stand in `signoff/pending` with their figures.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
