@@ -299,7 +299,7 @@ After detailed routing, a repair stage works on parasitics extracted with the ki
 GDS and metal fill
 ~~~~~~~~~~~~~~~~~~
 
-The GDS is streamed from the final DEF with the kit's cell layouts, the kit's seal ring on the die edge and our own fill in 200 um tiles. Fill keeps 1 um from wires on every metal but Metal2, to limit the coupling that extraction from the database does not see. In run route-1 the kit's density rules failed on Metal2 alone at 29.1% over the chip (35% minimum) and below 25% in seven 800 um windows of the north logic, and on Metal5 in seven windows over the banks. The upright routing leaves few gaps wide enough for fill, and the I/O cells, a quarter of the die, draw 0 to 11% of Metal2. Metal2 fill therefore comes to 0.45 um of the wires, ends with 1 um squares on four shifted grids, and goes into the I/O cells around their own Metal2. Metal5 is filled over the SRAMs, which draw nothing on it. On route-1's layout this gave 40.4% of Metal2 over the chip and at least 27% in every 400 um tile of the core (own count from the GDS).
+The GDS is streamed from the final DEF with the kit's cell layouts, the kit's seal ring on the die edge and our own fill in 200 um tiles. Fill keeps 1 um from wires on every metal but Metal2, to limit the coupling that extraction from the database does not see. In run route-1 the kit's density rules failed on Metal2 alone at 29.1% over the chip (35% minimum) and below 25% in seven 800 um windows of the north logic, and on Metal5 in seven windows over the banks. The upright routing leaves few gaps wide enough for fill, and the I/O cells, a quarter of the die, draw 0 to 11% of Metal2. Metal2 fill therefore comes to 0.45 um of the wires, ends with 1 um squares on four shifted grids, and goes into the I/O cells around their own Metal2. Metal5 is filled over the SRAMs, which draw nothing on it. On route-1's layout this gave 40.4% of Metal2 over the chip and at least 27% in every 400 um tile of the core (own count from the GDS), and Metal5 49.4% (the kit's density deck). The kit's main deck, run on that GDS outside the sign-off command, flagged nothing in the fill tables. It flagged only ``metal1_pin_Offgrid`` inside the SRAM layouts and the recommended pad exit rule ``Pad.fR``, with 470 markers on Metal2 against 85 on each of Metal3 to Metal5, so the Metal2 fill in the I/O cells adds some of those.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
