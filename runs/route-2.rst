@@ -71,4 +71,20 @@ Route-1 had no jumpers, so route-2b repaired antennas with diodes only. It went 
     Metal Spacing       20     15
     Short              279      1
 
-The jumpers account for about half of the markers, but the rest are still Metal4 shorts that route-1 did not have. The marker report of a nine-pass run from route-2b's global route will place them. Until the cause is known, no routed database, routed repair or sign-off run exists for route-2.
+The jumpers account for about half of the markers, but the rest are still Metal4 shorts that route-1 did not have.
+
+Cause
+-----
+
+A nine-pass detailed route from route-2b's global route, with the filler cells placed as in the flow, ended at 339 markers and wrote their report. Nearly all are shorts on Metal4 between five nets and VDD, VSS or the bank SRAMs of slices 2 and 3::
+
+     54   srcs: net:VSS net:net36680
+     46   srcs: net:VSS net:net36626
+     36   srcs: net:VDD net:net36659
+     35   srcs: net:VSS net:net36675
+     31   srcs: net:VSS net:net36660
+     12   srcs: inst:u_core.g_slice[2].u_slice.u_bank.u_macro net:net36626
+
+Each of the five is a two-pin net between ``wire`` buffers that the new repair on the global routes put in. ``net36626`` runs from ``wire36628`` at (761, 737) um, just below a bank, to ``wire36627`` at (414, 1126) um on the west edge, and its markers lie on Metal4 at x = 759 to 765 um over y = 792 to 972 um, straight over the SRAM. The SRAMs' supply pins run upright on Metal4 over the whole macro, and the global router evidently still counts Metal4 capacity there, since it sends these nets across the banks where no track is free. Route-1 had no such buffers, and its long nets went round the banks.
+
+The next step is to keep the global router off Metal4 over the SRAMs (a full reserve on that layer over each macro) and to judge it at global routing by the nets that cross a macro on Metal4. Until then no routed database, routed repair or sign-off run exists for route-2.
