@@ -85,6 +85,28 @@ A nine-pass detailed route from route-2b's global route, with the filler cells p
      31   srcs: net:VSS net:net36660
      12   srcs: inst:u_core.g_slice[2].u_slice.u_bank.u_macro net:net36626
 
-Each of the five is a two-pin net between ``wire`` buffers that the new repair on the global routes put in. ``net36626`` runs from ``wire36628`` at (761, 737) um, just below a bank, to ``wire36627`` at (414, 1126) um on the west edge, and its markers lie on Metal4 at x = 759 to 765 um over y = 792 to 972 um, straight over the SRAM. The SRAMs' supply pins run upright on Metal4 over the whole macro, and the global router evidently still counts Metal4 capacity there, since it sends these nets across the banks where no track is free. Route-1 had no such buffers, and its long nets went round the banks.
+Each of the five is a two-pin net between ``wire`` buffers that the new repair on the global routes put in. ``net36626`` joins ``wire36628`` at (761, 737) um, just below the bank of slice 2, to ``wire36627`` at (414, 1126) um on the west edge. Its guides run from the west end only to (766, 975) um, the top edge of that bank, so they miss the driver's pin by 240 um, and the router could only reach it straight across the SRAM, whose supply pins run upright on Metal4. The repair had put the buffer in the 13 um gap between the banks of slices 2 and 4, and legalization then moved it below the bank. The stage started incremental routing after that legalization, so no net that it moved was routed again. In route-2b's global-route database, 548 nets have a pin that none of their guides reaches, each at a ``wire`` buffer (own check on the guides). Route-1 had no repair on the global routes, and its setup repair moved few cells.
 
-The next step is to keep the global router off Metal4 over the SRAMs (a full reserve on that layer over each macro) and to judge it at global routing by the nets that cross a macro on Metal4. Until then no routed database, routed repair or sign-off run exists for route-2.
+The stage now starts incremental routing before legalization, as the routed repair stage already did. Its result is judged below at global routing by the same guide check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (5_1_grt, global-route parasitics)
+     - route-2b
+     - route-2c, incremental routing before legalization
+   * - Nets with a pin outside their guides
+     - 548
+     - 0
+   * - Antenna violations found, diodes
+     - 414, 843
+     - 279, 537
+   * - WNS, TNS at slow
+     - -0.270 ns, -0.905 ns
+     - -0.718 ns, -4.0 ns
+   * - Hold, both corners, result pads apart
+     - -0.573 ns
+     - -1.169 ns
+
+route-2c reads worse, because the moved buffers' nets now carry their real routes. The routed repair stage is meant to take that up on extracted parasitics. Detailed routing of route-2c was started in a scratch folder at the end of the session and is not part of this record.
+

@@ -37,8 +37,12 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion -verb
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+# Incremental routing starts before legalization, so that the nets of
+# cells that it moves are routed again. Started after it (route-2), a
+# repair buffer moved 240 um across a bank kept its old guides, and detailed
+# routing shorted its net over the SRAM's Metal4 supply pins.
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 global_connect
 check_placement
