@@ -62,5 +62,5 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed, run place-2), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the clock-tree database, run route-1), `make clock-report` (core_clk insertion and skew at slow, macros counted apart: fails today, run route-1) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers). Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
 - The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-1.png`).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
-- Open: a routed database from route-2 (its detailed routing stalled on Metal4 shorts where buffers from the repair on global routes sent five nets across two bank SRAMs' Metal4 supply pins, see `runs/route-2.rst`), the routed repair stage's first full run, one `make signoff` run end to end, the RTL comparison (`rtl`, 1,126 registers without a proved match), and the clock insertion and skew limits. Items that fail today stand in `signoff/pending` with their figures.
+- Open: a routed database from route-2. Its detailed routing stalled on Metal4 shorts over two bank SRAMs, because the global route stage legalized its repair buffers before it started incremental routing and 548 nets kept guides that missed a pin. The order is corrected and judged at global routing (route-2c: no such net), but detailed routing has not yet run on it (`runs/route-2.rst`). Also open: the routed repair stage's first full run, one `make signoff` run end to end, the RTL comparison (`rtl`, 1,126 registers without a proved match), and the clock insertion and skew limits. Items that fail today stand in `signoff/pending` with their figures.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
