@@ -108,5 +108,5 @@ The stage now starts incremental routing before legalization, as the routed repa
      - -0.573 ns
      - -1.169 ns
 
-route-2c reads worse, because the moved buffers' nets now carry their real routes. The routed repair stage is meant to take that up on extracted parasitics. Detailed routing of route-2c was started in a scratch folder at the end of the session and is not part of this record.
+route-2c reads worse, because the moved buffers' nets now carry their real routes. The routed repair stage is meant to take that up on extracted parasitics. Detailed routing of route-2c ran in a scratch folder with eight threads and the flow's filler cells, limited to twelve passes. Its first nine passes went 25,736, 9,314, 8,740, 333, 50, 31, 28, 27 and 27 markers, with no Metal4 short left (the 27 are Metal2 spacing and Metal3 shorts). It had not ended when the run was stopped, and no database was saved.
 
