@@ -266,9 +266,12 @@ clock-report-bad: $(BUILD)/6_final.odb
 # FULL SIGN-OFF
 # The chip from a clean checkout to GDS, the sign-off command on it and the
 # own checks that the command does not make. Its failures are the next work.
+# RECORD=--record writes the run's figures to runs/signoff.csv. Only the
+# verdict SIGNOFF PASS passes, since an open verdict also exits with 0.
+RECORD ?=
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
 	scripts/run_checks.sh build/signoff/own \
-	    signoff '$(SIGNOFF) --out build/signoff/full' \
+	    signoff '$(SIGNOFF) $(RECORD) --out build/signoff/full | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"' \
 	    power-search 'signoff run signoff/ra_chip_search.toml --only power --out build/signoff/power_search' \
 	    reset-x 'make reset-x' \
 	    scan-shift 'make scan-shift THREADS=$(THREADS)' \

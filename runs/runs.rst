@@ -77,7 +77,17 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - not run
      - 802,954
      - 58.2%
+   * - route-3
+     - GDS through the routed repair stage (global-route figures)
+     - 35,598
+     - -0.718 (-1.853 extracted after the repair stage's reroute)
+     - -4.0
+     - -1.169
+     - 0
+     - 0 router markers, 0 antenna nets; kit DRC not run yet
+     - 804,828
+     - 58.3%
 
-Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst`` and ``route-2.rst`` (route-2 and route-2b). The layout pictures are ``placed.png`` (place-2) and ``cts.png`` (route-1, after the clock tree) and ``final.png`` (route-1, routed).
+Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b) and ``route-3.rst``. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed) and ``final-route-3.png`` (route-3, routed).
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.

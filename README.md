@@ -2,9 +2,9 @@
 
 Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing board, one part per test site. It captures the fail stream of a 512 x 512 repair region at the bus's full rate into a bitmap of eight SRAM banks, counts the new fails of every row and column, marks the lines that must be repaired, and searches for a repair with up to eight spare rows and eight spare columns on four branch-and-bound lanes. The result goes out as a record on an 8-bit result bus and into registers behind an SPI port. The chip is one flat block, `ra_chip`, in IHP SG13G2 with 85 pads, 12 SRAM macros and about 35,500 logic cells, at a 120 MHz core clock.
 
-![Layout after the clock tree (run route-1)](runs/cts.png)
+![Routed layout (run route-3)](runs/final-route-3.png)
 
-The design is **not signed off**. The flow builds it to a routed, filled GDS with seal ring (run route-1), and the sign-off command has run on that layout (signoff-1, `runs/signoff-1.rst`). The fixes that run called for are in the flow, but their run (route-2) has not yet reached a routed database.
+The design is **not signed off**. The flow builds it to a routed, filled GDS with seal ring (run route-1), and the sign-off command has run on that layout (signoff-1, `runs/signoff-1.rst`). The fixes that run called for are in the flow, and their run (route-3, `runs/route-3.rst`) has reached a routed, filled GDS through the routed repair stage. The sign-off command has not yet finished a full run on route-3.
 
 ## Targets and results
 
@@ -17,9 +17,9 @@ The design is **not signed off**. The flow builds it to a routed, filled GDS wit
 | Starting utilization | 53% | 54.2% at the floorplan, 57.8% after the tree | route-2 |
 | Die | pinout of the previous part | 2,720 x 2,720 um, east fail pads south of the midline | place-2 |
 | Clock insertion and skew | 3.5 ns, 0.6 ns | 3.70 ns (mean 3.36 ns), 0.92 ns: both missed | route-1 |
-| Global-route overflow | none | 0 | route-1, route-2 |
+| Global-route overflow | none | 0 | route-1, route-2, route-3 |
 | Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.21% at the power virus (54.75 mW); VSS not analysed (feed points corrected since) | signoff-1 |
-| DRC, LVS, antennas | clean | LVS clean; DRC: Metal2 and Metal5 density only; 47 antenna nets | signoff-1 |
+| DRC, LVS, antennas | clean | LVS clean; DRC: Metal2 and Metal5 density only; 47 antenna nets (signoff-1). route-3: no router marker and no antenna net after the repair stage (kit decks not run yet) | signoff-1, route-3 |
 
 ## Repository
 
@@ -62,5 +62,5 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed, run place-2), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the clock-tree database, run route-1), `make clock-report` (core_clk insertion and skew at slow, macros counted apart: fails today, run route-1) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers). Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
 - The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-1.png`).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
-- Open: a routed database from route-2. Its detailed routing stalled on Metal4 shorts over two bank SRAMs, because the global route stage legalized its repair buffers before it started incremental routing and 548 nets kept guides that missed a pin. The order is corrected and judged at global routing (route-2c: no such net), but detailed routing has not yet run on it (`runs/route-2.rst`). Also open: the routed repair stage's first full run, one `make signoff` run end to end, the RTL comparison (`rtl`, 1,126 registers without a proved match), and the clock insertion and skew limits. Items that fail today stand in `signoff/pending` with their figures.
+- Open: the sign-off command's full run on route-3 (its antenna, crossings and equivalence checks passed in a run that was stopped before DRC), and the repair stage's own extraction after rerouting, which reads WNS -1.853 ns and TNS -226.2 ns against -1.633 ns and -18.79 ns before it, cause not yet known (`runs/route-3.rst`). Also open: the RTL comparison (`rtl`, 1,126 registers without a proved match in signoff-1; the cause is a pair of always-equal flops in each bank slice that synthesis merges and drops, and keeping flops through the generic synthesis passes passed the check on a floorplan database, not yet in the flow), and the clock insertion and skew limits (3.70 ns and 0.925 ns on route-3's tree). Items that fail today stand in `signoff/pending` with their figures.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
