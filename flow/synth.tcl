@@ -32,7 +32,12 @@ yosys proc
 chformal -remove
 
 # GENERIC SYNTHESIS
+# Flops are kept through the generic passes, because a merged flop leaves its
+# RTL register without a partner in the sign-off comparison with the RTL. The
+# attribute is dropped afterwards, so that unused flops can still be removed.
+setattr -set keep 1 {t:$*dff*}
 synth -top $top -flatten
+setattr -unset keep {t:$_*DFF*}
 
 # Flops are renamed after their outputs before mapping, so that equivalence
 # and the scan scripts see the RTL register names.
