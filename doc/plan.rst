@@ -274,7 +274,12 @@ Clock tree
 
 ``core_clk`` enters at the north-east corner, far from the banks in the south half. A trunk of six ``sg13g2_buf_16`` runs from the pad south into the north logic band, west along it and south down the central channel to the tree root at (1360, 1475) um, near the centroid of the ``core_clk`` sinks. The tree builder works below the root with ``sg13g2_buf_4`` and ``sg13g2_buf_8``, leaf clusters of 8 sinks at most and 60 um across, and a buffer every 200 um on long branches. The trunk's cell stays out of the tree builder's list, because the builder skips a net that one of its own buffers drives. The insertion budget from the pad is 0.4 ns for the pad, 1.2 ns for the trunk and 1.5 ns for the tree, 3.1 ns against the 3.5 ns limit. Of the 0.6 ns skew limit, 0.2 ns goes to the macros' lead and 0.4 ns to the spread among registers.
 
-The four lane clock gates and the fail and SPI clock multiplexers each get a tree of their own. A gated branch is late by the latency of the gate and its tree, so after the trees are built each gate's clock pin is moved to the net of the ``core_clk`` tree whose arrival is earlier by that latency. Each macro clock pin is moved in the same way to the net whose arrival lies 0.2 ns before the mean register arrival. The choice counts 0.02 ns per 100 um of extra wire to the pin.
+One tree builder run over the whole root net spread an H-tree evenly over its 4,100 sinks and over the banks and channels between them, which pulled leaf buffers 600 to 800 um away from their drivers. On route-3's tree that gave 3.70 ns insertion and 0.925 ns skew (``make clock-report``, placement parasitics), both over their limits. The tree is therefore built in regions:
+
+* The registers on the root net are split by position into regions of about 250 (k-means on their clock pins, seeded farthest first, so that a run repeats), each under a tap ``sg13g2_buf_16`` placed at the region's register nearest its centre. Each lane gate's registers are split the same way.
+* Chains of ``sg13g2_buf_16``, one every 320 um, run from the root to the taps, at most 6 from the root (which keeps two places for the test multiplexers) and 8 from any other driver; beyond that the taps are grouped under hub buffers. Each lane gate drives its chains through a ``sg13g2_buf_16`` beside it, since the gate's own output is weak. The tree builder then works on each tap's net alone.
+* Each early tap gets ``sg13g2_buf_2`` cells ahead of it, counted at 0.12 ns each, until it reaches the latest tap of its net. Padding an early branch costs no insertion.
+* Each lane gate's clock pin goes to a trunk or chain net no later than its target, and delay cells ahead of the pin bring its registers' mean to the mean of the root's registers. Each macro clock pin is moved to the net whose arrival lies 0.2 ns before the mean register arrival, counting 0.02 ns per 100 um of extra wire. The nets between delay cells take no pin, because a long wire on their small driver delays the rest of the chain: on the first padded tree a lane gate placed on one made its region 0.25 ns late and the tree missed both limits (3.503 ns and 0.657 ns).
 
 The fail and SPI domains have their own small trees behind ``ra_clock_mux``. In test mode both carry ``core_clk``, and their insertion must then match the core tree within the hold margin of the shift and capture paths between domains.
 

@@ -87,7 +87,7 @@ proc tree_nets {root_net} {
         lappend found $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]]} {
+            if {[$iterm isInputSignal] && [string match clk* [$inst getName]]} {
                 lappend queue [[$inst findITerm X] getNet]
             }
         }
@@ -102,6 +102,7 @@ proc tree_registers {net_name} {
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
             if {[$iterm isInputSignal] && ![string match sg13g2_buf* [$master getName]] &&
+                ![string match sg13g2_dlygate* [$master getName]] &&
                 ![string match sg13g2_slgcp* [$master getName]] &&
                 [string match *CLK [[$iterm getMTerm] getName]] && ![$master isBlock]} {
                 lappend registers $iterm
@@ -115,7 +116,7 @@ proc tree_registers {net_name} {
 proc remove_empty_branch {net} {
     while {[llength [$net getITerms]] == 1} {
         set buffer [[$net getFirstOutput] getInst]
-        if {![string match clkbuf* [$buffer getName]]} {
+        if {![string match clk* [$buffer getName]]} {
             return
         }
         set upper [[$buffer findITerm A] getNet]
@@ -130,12 +131,12 @@ proc remove_empty_branch {net} {
 # target, among nets with room under the fanout limit. A driver far from the
 # pin costs the wire's delay, counted at 0.02 ns per 100 um as read on the
 # first tree, and a small penalty for the extra wire.
-proc move_clock_pin {iterm nets arrivals target max_fanout} {
+proc move_clock_pin {iterm nets arrivals target max_fanout {early 0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [iterm_location $iterm] x y
     set best ""
     foreach net $nets arrival $arrivals {
-        if {[$net getName] eq [[$iterm getNet] getName]} {
+        if {[$iterm getNet] ne "NULL" && [$net getName] eq [[$iterm getNet] getName]} {
             set loads [expr {[llength [$net getITerms]] - 2}]
         } else {
             set loads [expr {[llength [$net getITerms]] - 1}]
@@ -145,6 +146,9 @@ proc move_clock_pin {iterm nets arrivals target max_fanout} {
         }
         lassign [iterm_location [$net getFirstOutput]] driver_x driver_y
         set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+        if {$early && $arrival + 0.0002 * $distance > $target} {
+            continue
+        }
         set cost [expr {abs($arrival + 0.0002 * $distance - $target) + 0.0001 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $arrival $distance]
@@ -155,7 +159,9 @@ proc move_clock_pin {iterm nets arrivals target max_fanout} {
     }
     lassign $best cost net arrival distance
     set old [$iterm getNet]
-    if {[$old getName] ne [$net getName]} {
+    if {$old eq "NULL" || $old eq ""} {
+        $iterm connect $net
+    } elseif {[$old getName] ne [$net getName]} {
         $iterm disconnect
         $iterm connect $net
         remove_empty_branch $old
@@ -166,7 +172,7 @@ proc move_clock_pin {iterm nets arrivals target max_fanout} {
 
 # Clock gates are moved up the tree by the latency of the tree below them, and
 # macro clock pins to the given lead ahead of the mean register arrival.
-proc balance_clock_pins {root_net clock macro_pin_pattern macro_lead max_fanout} {
+proc balance_clock_pins {root_net clock macro_pin_pattern macro_lead max_fanout {extra_nets {}}} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
     set registers [tree_registers $root_net]
@@ -180,7 +186,9 @@ proc balance_clock_pins {root_net clock macro_pin_pattern macro_lead max_fanout}
             lappend gates $inst
         } elseif {[$master isBlock]} {
             foreach iterm [$inst getITerms] {
-                if {[string match $macro_pin_pattern [[$iterm getMTerm] getName]]} {
+                if {[string match $macro_pin_pattern [[$iterm getMTerm] getName]] &&
+                    ([$iterm getNet] eq "NULL" || [$iterm getNet] eq "" ||
+                     [string match clk* [[$iterm getNet] getName]] || [[$iterm getNet] getName] eq $root_net)} {
                     lappend macro_pins $iterm
                 }
             }
@@ -198,7 +206,15 @@ proc balance_clock_pins {root_net clock macro_pin_pattern macro_lead max_fanout}
     }
     # Arrivals are taken once, since a moved pin changes them only slightly.
     set ::removed_clock_nets {}
-    set nets [tree_nets $root_net]
+    # A delay cell's net takes no pin: a long wire on its small driver
+    # delays the rest of the chain and every register below it (a lane gate
+    # on one cost its region 0.25 ns on the first padded tree).
+    set nets {}
+    foreach net [concat $extra_nets [tree_nets $root_net]] {
+        if {![string match clkpad_* [[[$net getFirstOutput] getInst] getName]]} {
+            lappend nets $net
+        }
+    }
     set names {}
     set arrivals {}
     foreach net $nets {
@@ -206,7 +222,8 @@ proc balance_clock_pins {root_net clock macro_pin_pattern macro_lead max_fanout}
         lappend arrivals [clock_arrival [iterm_name [$net getFirstOutput]] $clock]
     }
     foreach {iterm target} $targets {
-        lappend moves [move_clock_pin $iterm $nets $arrivals $target $max_fanout]
+        set early [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]
+        lappend moves [move_clock_pin $iterm $nets $arrivals $target $max_fanout $early]
         set kept_nets {}
         set kept_names {}
         set kept_arrivals {}
@@ -310,5 +327,298 @@ proc split_clock_fanout {nets max_fanout cell} {
         }
         lappend report "[$net getName]: $count loads split under $groups buffers"
     }
+    return $report
+}
+
+# REGIONS
+# The tree builder spreads an H-tree evenly over its net's sinks, and over
+# the banks and channels that pulled leaf buffers 600 to 800 um away from
+# their drivers. A large net is therefore split into compact groups of
+# registers, each under a tap buffer of its own, and the builder works on
+# the taps' nets.
+
+proc register_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] &&
+            ![string match sg13g2_slgcp* [$master getName]] &&
+            ![string match *clock_mux* [$inst getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Groups points {x y} into at most count groups with Lloyd's k-means. Seeds
+# are taken farthest first, so the grouping does not change between runs.
+proc cluster_points {points count} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    set centers [list [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]]
+    set seeds {}
+    while {[llength $seeds] < $count} {
+        set far -1.0
+        set pick ""
+        foreach point $points {
+            set near ""
+            foreach center [concat $centers $seeds] {
+                set d [expr {abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1])}]
+                if {$near eq "" || $d < $near} {
+                    set near $d
+                }
+            }
+            if {$near > $far} {
+                set far $near
+                set pick $point
+            }
+        }
+        lappend seeds $pick
+    }
+    set centers $seeds
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat [llength $centers] {}]
+        set index 0
+        foreach point $points {
+            set best 0
+            set near ""
+            set c 0
+            foreach center $centers {
+                set d [expr {abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1])}]
+                if {$near eq "" || $d < $near} {
+                    set near $d
+                    set best $c
+                }
+                incr c
+            }
+            lset members $best [concat [lindex $members $best] $index]
+            incr index
+        }
+        set centers {}
+        set groups {}
+        foreach group $members {
+            if {[llength $group] == 0} {
+                continue
+            }
+            set sx 0.0
+            set sy 0.0
+            foreach i $group {
+                set sx [expr {$sx + [lindex $points $i 0]}]
+                set sy [expr {$sy + [lindex $points $i 1]}]
+            }
+            lappend centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
+# Splits the registers of a net into groups of about size and puts a tap
+# buffer over each group, at the register nearest the group's centre so that
+# it stands among standard cells. Returns the taps' nets.
+proc split_clock_regions {net_name size cell prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sinks [register_sinks [$block findNet $net_name]]
+    set points [lmap iterm $sinks {iterm_location $iterm}]
+    set count [expr {max(1, int(round([llength $sinks] / double($size))))}]
+    set nets {}
+    set index 0
+    foreach group [cluster_points $points $count] {
+        set sx 0.0
+        set sy 0.0
+        foreach i $group {
+            set sx [expr {$sx + [lindex $points $i 0]}]
+            set sy [expr {$sy + [lindex $points $i 1]}]
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        set near ""
+        foreach i $group {
+            set d [expr {abs([lindex $points $i 0] - $cx) + abs([lindex $points $i 1] - $cy)}]
+            if {$near eq "" || $d < $near} {
+                set near $d
+                set spot [lindex $points $i]
+            }
+        }
+        set name ${prefix}_$index
+        insert_buffer -net $net_name -buffer_cell $cell \
+            -load_pins [lmap i $group {get_pins [iterm_name [lindex $sinks $i]]}] \
+            -location [list [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}]] \
+            -buffer_name $name -net_name $name
+        lappend nets [[lindex $sinks [lindex $group 0]] getNet]
+        incr index
+    }
+    return [lmap net $nets {$net getName}]
+}
+
+# A point inside a macro or its margin is moved out over the nearest edge.
+proc clear_of_macros {x y margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] / double($dbu) - $margin}]
+        set y1 [expr {[$box yMin] / double($dbu) - $margin}]
+        set x2 [expr {[$box xMax] / double($dbu) + $margin}]
+        set y2 [expr {[$box yMax] / double($dbu) + $margin}]
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+# Repeaters every step from a point to one load pin, upright first and then
+# across, which keeps them in the central channel and the bank channels.
+proc build_clock_chain {from iterm cell step prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $from x1 y1
+    lassign [iterm_location $iterm] x2 y2
+    set x2 [expr {$x2 / double($dbu)}]
+    set y2 [expr {$y2 / double($dbu)}]
+    set length [expr {abs($y2 - $y1) + abs($x2 - $x1)}]
+    set points {}
+    for {set at $step} {$at < $length - 0.5 * $step} {set at [expr {$at + $step}]} {
+        if {$at <= abs($y2 - $y1)} {
+            set point [list $x1 [expr {$y1 + ($y2 > $y1 ? $at : -$at)}]]
+        } else {
+            set across [expr {$at - abs($y2 - $y1)}]
+            set point [list [expr {$x1 + ($x2 > $x1 ? $across : -$across)}] $y2]
+        }
+        lappend points [clear_of_macros {*}$point 10.0]
+    }
+    set index [llength $points]
+    foreach point [lreverse $points] {
+        incr index -1
+        set name ${prefix}_$index
+        insert_buffer -net [[$iterm getNet] getName] -buffer_cell $cell -load_pins [get_pins [iterm_name $iterm]] \
+            -location $point -buffer_name $name -net_name $name
+        set iterm [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    }
+    return [llength $points]
+}
+
+# Drives the tap buffers on a net from its driver at most fanout at a time.
+# Taps beyond that are grouped, and each group gets a hub buffer at its tap
+# nearest the driver, reached by a chain and feeding the group in turn.
+proc distribute_clock {net_name taps from fanout cell step prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $from fx fy
+    set points {}
+    foreach tap $taps {
+        lassign [iterm_location [$tap findITerm A]] x y
+        lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {[llength $taps] <= $fanout} {
+        set index 0
+        foreach tap $taps {
+            build_clock_chain $from [$tap findITerm A] $cell $step ${prefix}_$index
+            incr index
+        }
+        return
+    }
+    set index 0
+    foreach group [cluster_points $points $fanout] {
+        set near ""
+        foreach i $group {
+            set d [expr {abs([lindex $points $i 0] - $fx) + abs([lindex $points $i 1] - $fy)}]
+            if {$near eq "" || $d < $near} {
+                set near $d
+                set spot [lindex $points $i]
+            }
+        }
+        set members [lmap i $group {lindex $taps $i}]
+        set hub ${prefix}_$index
+        if {[llength $members] == 1} {
+            build_clock_chain $from [[lindex $members 0] findITerm A] $cell $step $hub
+        } else {
+            insert_buffer -net $net_name -buffer_cell $cell \
+                -load_pins [lmap tap $members {get_pins [iterm_name [$tap findITerm A]]}] \
+                -location $spot -buffer_name $hub -net_name $hub
+            set buffer [[[[[lindex $members 0] findITerm A] getNet] getFirstOutput] getInst]
+            build_clock_chain $from [$buffer findITerm A] $cell $step ${hub}_in
+            distribute_clock [[[$buffer findITerm X] getNet] getName] $members $spot $fanout $cell $step $hub
+        }
+        incr index
+    }
+}
+
+# Mean arrival of the registers below a tap.
+proc tap_arrival {tap clock} {
+    set net [[$tap findITerm X] getNet]
+    return [mean_register_arrival [tree_registers [$net getName]] $clock]
+}
+
+# Delay cells go ahead of each early tap to bring its registers up to the
+# latest tap of the same net. The count comes from the given delay per
+# cell, and a second pass adds one cell where half a cell is still missing.
+proc pad_clock_taps {taps clock cell delay max_cells} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set starts [lmap tap $taps {tap_arrival $tap $clock}]
+    set target [tcl::mathfunc::max {*}$starts]
+    set counts {}
+    foreach tap $taps start $starts {
+        set count [expr {min($max_cells, int(round(($target - $start) / $delay)))}]
+        pad_before_tap $tap $cell $count 0
+        lappend counts $count
+    }
+    estimate_parasitics -placement
+    set report {}
+    foreach tap $taps start $starts count $counts {
+        set arrival [tap_arrival $tap $clock]
+        if {$target - $arrival > 0.5 * $delay && $count < $max_cells} {
+            pad_before_tap $tap $cell 1 $count
+            incr count
+        }
+        lappend report [format "%s: %d delay cells, %.3f ns before, target %.3f ns" [$tap getName] $count $start $target]
+    }
+    estimate_parasitics -placement
+    return $report
+}
+
+proc pad_before_tap {tap cell count first} {
+    pad_clock_pin [$tap findITerm A] $cell $count $first
+}
+
+proc pad_clock_pin {pin cell count first} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set inst [$pin getInst]
+    set term [$pin getMTerm]
+    for {set i $first} {$i < $first + $count} {incr i} {
+        set pin [$inst findITerm [$term getName]]
+        set name clkpad_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_$i
+        insert_buffer -net [[$pin getNet] getName] -buffer_cell $cell -load_pins [get_pins [iterm_name $pin]] \
+            -location [lmap v [iterm_location $pin] {expr {$v / double($dbu)}}] \
+            -buffer_name $name -net_name $name
+    }
+}
+
+# A lane gate sits on a net no later than its target, and delay cells ahead
+# of its clock pin bring its registers' mean up to the root's.
+proc pad_clock_gates {root_net gates clock cell delay max_cells} {
+    set mean [mean_register_arrival [tree_registers $root_net] $clock]
+    set report {}
+    foreach gate $gates {
+        set net [[[$gate findITerm GCLK] getNet] getName]
+        set start [mean_register_arrival [tree_registers $net] $clock]
+        set count [expr {max(0, min($max_cells, int(round(($mean - $start) / $delay))))}]
+        pad_clock_pin [$gate findITerm CLK] $cell $count 0
+        lappend report [format "%s: %d delay cells, %.3f ns before, root mean %.3f ns" [$gate getName] $count $start $mean]
+    }
+    estimate_parasitics -placement
     return $report
 }

@@ -114,6 +114,9 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_leaf_size 8                   ;# the kit's fanout limit
 set clock_leaf_diameter 60.0
 set clock_buffer_distance 200.0
+set clock_region_size 250                ;# registers under one tap
+set clock_pad_cell sg13g2_buf_2
+set clock_pad_delay 0.12               ;# per cell, as read on the first padded tree
 set macro_clock_pins A*CLK
 set macro_clock_lead 0.2
 set hold_margin 0.05
