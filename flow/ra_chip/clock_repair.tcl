@@ -103,6 +103,16 @@ switch $::env(STAGE) {
             flush $out
         }
         close $out
+
+        # SHIFT MODE REGISTER HOLD
+        # In shift mode core_clk also clocks the fail and SPI domains through
+        # their test multiplexers, and those trees are not balanced with the
+        # core tree, so scan and capture paths between the domains can miss
+        # hold (signoff on route-3: 2 endpoints, -0.134 ns at fast). They are
+        # repaired here with the func margin, which the paths inside the core
+        # tree already meet from the func repair. In func these paths are
+        # clock crossings under an 8.333 ns maximum delay.
+        repair_timing -hold -hold_margin $hold_margin
         detailed_placement
         global_connect
         check_placement -verbose
