@@ -181,7 +181,7 @@ repair: $(BUILD)/5_3_repair.odb
 $(BUILD)/5_3_repair.odb: $(STAMPS)/repair.sha $(BUILD)/5_2_route.odb
 	STAGE=repair $(OPENROAD) flow/ra_chip/route.tcl > $(BUILD)/logs/5_3_repair.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/5_3_repair.log; exit 1; }
-	@cat $(REPORTS)/5_3_before_timing.txt $(REPORTS)/5_3_repair_timing.txt
+	@cat $(REPORTS)/5_3_before_timing.txt
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/final.sha $(BUILD)/5_3_repair.odb
 	STAGE=final $(OPENROAD) flow/ra_chip/route.tcl > $(BUILD)/logs/6_final.log 2>&1 \

@@ -63,11 +63,15 @@ switch $::env(STAGE) {
         set left [repair_routed_antennas [file join $report_dir 5_3_repair_antennas.rpt] $antenna_rounds]
         puts "antenna nets left: $left"
 
+        # The database is saved without a second extraction: extraction
+        # drops the router's patches (route-3 lost them, and sign-off's DRC
+        # found 41,390 Metal2 areas under the minimum), and a second
+        # extraction in one session read WNS -1.853 ns where a fresh session
+        # and sign-off read -0.754 ns. The final stage reports the extracted
+        # timing in a session of its own.
         filler_placement $fill_cells
         global_connect
         check_placement
-        extract_routed 5_3_after
-        report_timing_summary [file join $report_dir 5_3_repair_timing.txt]
         save_stage 5_3_repair
     }
     final {
@@ -79,10 +83,15 @@ switch $::env(STAGE) {
         }
         check_supply_pins
 
-        estimate_parasitics -global_routing
-        report_stage 6_final
         save_stage 6_final
         write_def [file join $build_dir 6_final.def]
         write_verilog -remove_cells $fill_cells [file join $build_dir 6_final.v]
+
+        # Extraction comes after every output is written, since it drops the
+        # router's patches from the database in memory.
+        extract_routed 6_final
+        report_timing_summary [file join $report_dir 6_final_timing.txt]
+        report_utilization [file join $report_dir 6_final_utilization.txt]
+        report_picture [file join $report_dir 6_final.png]
     }
 }
