@@ -137,10 +137,13 @@ module ra_chip_tb;
   real last_res_rise = -1.0;
   real last_res_byte = -1.0;
 
+  // A rise at time 0 is the power-up value of the divider's flop appearing
+  // (the gate-level runs start every flop at 1 or at random), not an edge
+  // that the divider makes, so it is not judged.
   always @(posedge res_clk) begin
-    if (last_core_rise != $realtime)
+    if ($realtime > 0.0 && last_core_rise != $realtime)
       error("res_clk rose away from a rising core_clk edge");
-    if (!rst_n)
+    if ($realtime > 0.0 && !rst_n)
       error("res_clk rose while rst_n is low");
     if (last_res_rise >= 0.0 && last_reset_event < last_res_rise) begin
       if ($realtime - last_res_rise > 2.0 * core_period + 0.01 ||
