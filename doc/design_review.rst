@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work started, by re
      - SPI read at 25 MHz with ``spi_miso`` launched on the falling edge leaves 4 ns for two pads and a flop. The read handshake also needs more than 20 ns.
      - serious
      - ``spi_miso`` changes on the rising edge at which the host samples the previous bit, and reads carry a dummy byte.
-     - bench run ``test=spi``; ``spi_miso`` timing at slow and fast (not run yet)
+     - bench run ``test=spi``; ``spi_miso`` timing in ``signoff`` run signoff-2 (route-3): setup slack 17.14 ns at slow and 21.00 ns at fast, hold slack 5.44 ns at slow and 2.04 ns at fast
    * - R4
      - A frame holds only its chosen line, so after a dead end the lane cannot form the alternative and spends its budget.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work started, by re
      - The macros need 0.5 to 1.2 ns of input hold at slow, which a register beside the pin does not give.
      - serious
      - Macro clock pins lead their registers, with a delay cell per pin for the rest (see S4 for the size of the lead).
-     - routed timing with hold met on every macro pin (not run yet)
+     - routed timing in ``signoff`` run signoff-2 (route-3): hold met on every macro pin at every corner, worst 0.007 ns at fast (``A_BM[33]`` of bank 0) and 0.069 ns at slow
    * - R11
      - Shift data reaches the BIST enables and writes the macros, and entering MBIST during a search leaves A_MEN high before A_BIST_EN rises.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work started, by re
      - A CLEAR of all eight banks per cycle draws about 77 mW, ten times the capture power, and sets the virus. Metal5 over the banks cannot be added by ECO once buses are routed there.
      - minor
      - The CLEAR rate is specified (eight banks per cycle) and the frozen grid sizes Metal5 over the banks for it.
-     - IR run on the frozen design with the virus workload (not run yet)
+     - ``signoff`` run signoff-2 (route-3), power virus at 54.79 mW: static drop VDD 0.163% (1.95 mV), VSS 0.212% (2.54 mV), limit 1.6%
    * - S1
      - Nothing clears the map after power-up, a reset or an aborted MBIST run, so the next device's words are ORed into old fails and not counted as new.
      - serious
@@ -106,6 +106,6 @@ The plan was reviewed against the requirements before design work started, by re
      - The shift SDC fixed ``scan_en`` at 1, so capture paths between the test-clocked domains were timed in no mode.
      - serious
      - The shift mode leaves ``scan_en`` free, so shift and capture paths are both timed on the 40 ns clock.
-     - ``signoff`` timing of mode ``shift`` (not run yet)
+     - ``signoff`` timing of mode ``shift`` in run signoff-2 (route-3): setup met (11.33 ns at slow); hold missed on 2 endpoints by up to 0.134 ns at fast, a capture path from the fail domain into the core (``slots`` to ``popped``), which the clock stage now repairs in shift mode (not rerun yet)
 
 The review also checked, without a fault, the sustained rate of one word every two cycles, the writes within five cycles of the pop, the one-word forwarding distance, area and utilization, the fail bus input budget, the row-count cycle and the clock insertion estimate.

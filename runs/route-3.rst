@@ -68,3 +68,8 @@ Open
 ----
 
 The stage's own extraction after the reroute reads far worse than before it (TNS -226.2 ns against -18.79 ns), and the cause is not known yet. Its worst path (``u_core.g_slice[3].u_slice.extract_many_reg``, -1.853 ns) passes through a chain of 19 ``rebuffer`` cells left by the global route stage's repair, and the second worst (``u_core.u_phase.line_value[4]_reg``, -1.732 ns) starts 0.72 ns later on the clock than it ends. The second extraction runs in the same session as the first, after ``adjust_rc`` has been applied, which has not yet been ruled out. The sign-off command's own timing of this layout is the figure that counts, and its full run had not finished at the time of writing. In that run the antenna and crossings checks found nothing to fail, and equivalence with the synthesized netlist passed.
+
+Later finding
+-------------
+
+The second extraction in one session was the cause. A fresh session that loads ``5_3_repair.odb`` and extracts once reads WNS -0.754 ns, TNS -5.156 ns and hold +0.019 ns, which is what sign-off found (signoff-2); a second extraction in that same session reads -1.853 ns and -226.2 ns again. Sign-off also found that the stage's extraction before saving had dropped the router's patches (41,390 Metal2 areas under the minimum). The repair stage now saves without a second extraction, and the final stage extracts after writing its outputs.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1, route-2 and route-2b have the built tree and global-route parasitics, and their overflow is the global route's. signoff-1 gives the sign-off command's figures on route-1's routed layout, with extracted parasitics; its logic cell count is the command's own count of the synthesized netlist.
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1, route-2 and route-2b have the built tree and global-route parasitics, and their overflow is the global route's. signoff-1 and signoff-2 give the sign-off command's figures on route-1's and route-3's routed layouts, with extracted parasitics; their logic cell count is the command's own count of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -80,14 +80,24 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
    * - route-3
      - GDS through the routed repair stage (global-route figures)
      - 35,598
-     - -0.718 (-1.853 extracted after the repair stage's reroute)
+     - -0.718 (-0.754 extracted in signoff-2; the repair stage's -1.853 came from a second extraction in one session)
      - -4.0
      - -1.169
      - 0
      - 0 router markers, 0 antenna nets; kit DRC not run yet
      - 804,828
      - 58.3%
+   * - signoff-2
+     - sign-off command on route-3's final database and GDS, every check
+     - 35,598
+     - -0.754 (extracted, 33 endpoints)
+     - -5.156
+     - -0.0008 (func, fast); -0.134 in shift
+     - 0
+     - density met; 49,265 markers, nearly all minimum metal area (patches dropped by the repair stage's extraction); 0 antenna nets; LVS clean
+     - 804,828
+     - 58.3%
 
-Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b) and ``route-3.rst``. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed) and ``final-route-3.png`` (route-3, routed).
+Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst`` and ``signoff-2.rst``. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed) and ``final-route-3.png`` (route-3, routed).
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.

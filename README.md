@@ -4,22 +4,22 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Routed layout (run route-3)](runs/final-route-3.png)
 
-The design is **not signed off**. The flow builds it to a routed, filled GDS with seal ring (run route-1), and the sign-off command has run on that layout (signoff-1, `runs/signoff-1.rst`). The fixes that run called for are in the flow, and their run (route-3, `runs/route-3.rst`) has reached a routed, filled GDS through the routed repair stage. The sign-off command has not yet finished a full run on route-3.
+The design is **not signed off**. The flow builds it to a routed, filled GDS with seal ring, and the sign-off command has made a full run on route-3's layout (signoff-2, `runs/signoff-2.rst`): 21 checks pass, and IR drop, LVS, antennas, crossings, equivalence and power are met. The misses it found have their fixes in the flow (synthesis, clock tree, shift-mode hold, the repair stage's save, the bench), and their layout, route-4, is being built; until its sign-off run, the figures below are route-3's.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -1.531 ns after extraction (127 endpoints, detoured nets); -0.220 ns after the tree in route-2, placement parasitics | signoff-1, route-2 |
-| Hold, every corner | met | -0.331 ns at slow in func; -3.045 ns in shift at the tester inputs (delay cells added in route-2) | signoff-1 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.754 ns extracted, 33 endpoints, TNS -5.156 ns | signoff-2 |
+| Hold, every corner | met | func -0.0008 ns at fast (1 endpoint); shift -0.134 ns at fast (2 endpoints) | signoff-2 |
 | Capture rate | 49.5 words/us at least | 50.00 words/us (workload and virus runs) | testbench, RTL |
-| Logic cells | about 31,000 | 35,598 in synthesis, 47,035 placed after the tree and repairs | signoff-1, route-2 |
-| Starting utilization | 53% | 54.2% at the floorplan, 57.8% after the tree | route-2 |
+| Logic cells | about 31,000 | 35,598 in synthesis, 48,459 in the final layout with the tree, repairs and delay cells | signoff-2, route-3 |
+| Starting utilization | 53% | 54.2% at the floorplan, 58.3% in the final layout | route-2, route-3 |
 | Die | pinout of the previous part | 2,720 x 2,720 um, east fail pads south of the midline | place-2 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.70 ns (mean 3.36 ns), 0.92 ns: both missed | route-1 |
-| Global-route overflow | none | 0 | route-1, route-2, route-3 |
-| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.21% at the power virus (54.75 mW); VSS not analysed (feed points corrected since) | signoff-1 |
-| DRC, LVS, antennas | clean | LVS clean; DRC: Metal2 and Metal5 density only; 47 antenna nets (signoff-1). route-3: no router marker and no antenna net after the repair stage (kit decks not run yet) | signoff-1, route-3 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | route-3: 4.212 ns and 1.322 ns with sign-off's slow parasitics (3.70 ns and 0.925 ns on its tree database), missed; the tree in regions reads 3.197 ns and 0.327 ns on route-4's tree database, placement parasitics | signoff-2, route-4 (tree stage) |
+| Global-route overflow | none | 0 | route-1 to route-3 |
+| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.163% (1.95 mV), VSS 0.212% (2.54 mV) at the power virus (54.79 mW) | signoff-2 |
+| DRC, LVS, antennas | clean | LVS clean, no antenna net, density met; 49,265 DRC markers, nearly all minimum metal area from patches that the repair stage dropped (fixed in the flow since) | signoff-2 |
 
 ## Repository
 
@@ -59,8 +59,8 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 ## Status
 
 - The RTL, the testbench, the model and the flow to GDS are in place. Global routing has no overflow and detailed routing ends with no router marker (route-1).
-- Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed, run place-2), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the clock-tree database, run route-1), `make clock-report` (core_clk insertion and skew at slow, macros counted apart: fails today, run route-1) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers). Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
-- The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-1.png`).
+- Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the final database), `make clock-report` (core_clk insertion and skew at slow with sign-off's parasitics, macros counted apart: failed, 4.212 ns and 1.322 ns) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers: passed), all in run signoff-2 on route-3. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
+- The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-3.png`, signoff-2).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
-- Open: the sign-off command's full run on route-3 (its antenna, crossings and equivalence checks passed in a run that was stopped before DRC), and the repair stage's own extraction after rerouting, which reads WNS -1.853 ns and TNS -226.2 ns against -1.633 ns and -18.79 ns before it, cause not yet known (`runs/route-3.rst`). Also open: the RTL comparison (`rtl`, 1,126 registers without a proved match in signoff-1; the cause is a pair of always-equal flops in each bank slice that synthesis merges and drops, and keeping flops through the generic synthesis passes passed the check on a floorplan database, not yet in the flow), and the clock insertion and skew limits (3.70 ns and 0.925 ns on route-3's tree). Items that fail today stand in `signoff/pending` with their figures.
+- Open: every miss of signoff-2 stands in `signoff/pending` with its figure: setup -0.754 ns on 33 endpoints and small hold misses in func and shift, DRC and routing minimum-area markers from the patches that route-3's repair stage dropped, 47 slew and 2 capacitance pins, 5 fail-domain clock pins over the typical slew limit, the RTL comparison, and clock insertion and skew on the routed layout (4.212 ns and 1.322 ns with sign-off's slow parasitics, against 3.5 ns and 0.6 ns). The fixes are in the flow and wait for route-4's sign-off run.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
