@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work started, by re
      - The macros need 0.5 to 1.2 ns of input hold at slow, which a register beside the pin does not give.
      - serious
      - Macro clock pins lead their registers, with a delay cell per pin for the rest (see S4 for the size of the lead).
-     - routed timing in ``signoff`` run signoff-2 (route-3): hold met on every macro pin at every corner, worst 0.007 ns at fast (``A_BM[33]`` of bank 0) and 0.069 ns at slow
+     - routed timing in ``signoff`` run signoff-2 (route-3): hold met on every macro pin at every corner, worst 0.007 ns at fast (``A_BM[33]`` of bank 0) and 0.069 ns at slow; signoff-3 (route-4): worst 0.032 ns at fast and 0.110 ns at slow
    * - R11
      - Shift data reaches the BIST enables and writes the macros, and entering MBIST during a search leaves A_MEN high before A_BIST_EN rises.
      - minor
@@ -106,6 +106,6 @@ The plan was reviewed against the requirements before design work started, by re
      - The shift SDC fixed ``scan_en`` at 1, so capture paths between the test-clocked domains were timed in no mode.
      - serious
      - The shift mode leaves ``scan_en`` free, so shift and capture paths are both timed on the 40 ns clock.
-     - ``signoff`` timing of mode ``shift`` in run signoff-2 (route-3): setup met (11.33 ns at slow); hold missed on 2 endpoints by up to 0.134 ns at fast, a capture path from the fail domain into the core (``slots`` to ``popped``), which the clock stage now repairs in shift mode (not rerun yet)
+     - ``signoff`` timing of mode ``shift``: in signoff-2 (route-3) hold missed on 2 endpoints by up to 0.134 ns, a capture path from the fail domain into the core; the clock stage now repairs hold in shift mode, and in signoff-3 (route-4) shift meets setup (11.24 ns at slow) and hold (0.024 ns at fast)
 
 The review also checked, without a fault, the sustained rate of one word every two cycles, the writes within five cycles of the pop, the one-word forwarding distance, area and utilization, the fail bus input budget, the row-count cycle and the clock insertion estimate.

@@ -250,7 +250,7 @@ The other five survivors change nothing that the pins or registers can show, so 
 
 Known limits of the bench: a loss of one or two words around a soft reset can hide inside the window that the pins allow, DROPS saturation and a failing MBIST are not exercised at the top (the MBIST unit bench injects faults), and scan mode is not run here. The Verilator build of the bench takes about 14 minutes, nearly all of it in C++ compilation of the testbench's inlined tasks.
 
-The sign-off command also runs the bench on the synthesized and the final netlists, from three random starts and from all ones (signoff-1, on route-1's netlist). Every run from a random start passed, and every run from all ones failed on a one-byte record before the first region. ``rst_n`` is low from time 0 without a falling edge, so the core's reset reaches its flops only through the synchronizers, after the first ``core_clk`` edge. At that edge the ``res_clk`` divider toggles from its power-up 1 to 0 while ``res_valid`` and ``res_data`` still hold ones, and the bench took that byte. A tester ignores the result bus while ``rst_n`` is low, and the bench now takes no byte then. With the change, the twelve runs from all ones pass on the synthesized and the final netlist and on the RTL (Verilator, own runs), the random starts of both netlists still pass, and the sign-off bench passes 17 of 17. The sign-off command's gate-level check has not been repeated.
+The sign-off command also runs the bench on the synthesized and the final netlists, from three random starts and from all ones (signoff-1, on route-1's netlist). Every run from a random start passed, and every run from all ones failed on a one-byte record before the first region. ``rst_n`` is low from time 0 without a falling edge, so the core's reset reaches its flops only through the synchronizers, after the first ``core_clk`` edge. At that edge the ``res_clk`` divider toggles from its power-up 1 to 0 while ``res_valid`` and ``res_data`` still hold ones, and the bench took that byte. A tester ignores the result bus while ``rst_n`` is low, and the bench now takes no byte then. With the change, the twelve runs from all ones pass on the synthesized and the final netlist and on the RTL (Verilator, own runs), the random starts of both netlists still pass, and the sign-off bench passes 17 of 17. In the sign-off command's full run on route-3 (signoff-2) the twelve runs from all ones failed again, each at time 0: from the all-ones start the divider's flop shows its power-up 1 at time 0, and the bench's ``res_clk`` monitor judged that as an edge away from ``core_clk`` and inside reset. The monitor now leaves out a rise at time 0 and judges every later rise as before. With it, the command's gate-level check (``--only gatesim``, own output folder) passed 24 of 24 runs on route-3's netlists, and ``make function`` passed bench, coverage and mutants with the same survivors.
 
 Two weaknesses came out of those runs and are not fixed. RTL runs from random starts (not part of sign-off) fail with seeds 1 and 3, because the bench flags ``res_clk`` rising while ``rst_n`` is low at that same first edge; a falling edge of ``rst_n`` at time 0 would likely cure it, and has not been tried. In RTL runs from all ones, 26 assertions fire at that first edge while ``rst_n`` is low (``ra_accum``, ``ra_bank_slice``, ``ra_lane``, ``ra_search`` and ``ra_sram_guard``), and none later.
 

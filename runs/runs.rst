@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1, route-2 and route-2b have the built tree and global-route parasitics, and their overflow is the global route's. signoff-1 and signoff-2 give the sign-off command's figures on route-1's and route-3's routed layouts, with extracted parasitics; their logic cell count is the command's own count of the synthesized netlist.
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1, route-2 and route-2b have the built tree and global-route parasitics, and their overflow is the global route's. signoff-1, signoff-2 and signoff-3 give the sign-off command's figures on route-1's, route-3's and route-4's routed layouts, with extracted parasitics; their logic cell count is the command's own count of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,27 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - density met; 49,265 markers, nearly all minimum metal area (patches dropped by the repair stage's extraction); 0 antenna nets; LVS clean
      - 804,828
      - 58.3%
+   * - route-4
+     - rebuilt from synthesis to GDS (final stage's own extraction)
+     - 35,583
+     - -0.602
+     - -9.555
+     - +0.015
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 805,223
+     - 58.3%
+   * - signoff-3
+     - sign-off command on route-4, in two parts (DRC apart)
+     - 35,555
+     - -0.602 (extracted, 26 endpoints)
+     - -9.554
+     - +0.005 (every mode and corner)
+     - 0
+     - routing clean, 0 antenna nets, LVS clean; kit DRC: see signoff-3.rst
+     - 805,223
+     - 58.3%
 
-Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst`` and ``signoff-2.rst``. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed) and ``final-route-3.png`` (route-3, routed).
+Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst`` and ``signoff-3.rst``. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed) and ``final-route-4.png`` (route-4, routed).
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.

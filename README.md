@@ -2,24 +2,24 @@
 
 Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing board, one part per test site. It captures the fail stream of a 512 x 512 repair region at the bus's full rate into a bitmap of eight SRAM banks, counts the new fails of every row and column, marks the lines that must be repaired, and searches for a repair with up to eight spare rows and eight spare columns on four branch-and-bound lanes. The result goes out as a record on an 8-bit result bus and into registers behind an SPI port. The chip is one flat block, `ra_chip`, in IHP SG13G2 with 85 pads, 12 SRAM macros and about 35,500 logic cells, at a 120 MHz core clock.
 
-![Routed layout (run route-3)](runs/final-route-3.png)
+![Routed layout (run route-4)](runs/final-route-4.png)
 
-The design is **not signed off**. The flow builds it to a routed, filled GDS with seal ring, and the sign-off command has made a full run on route-3's layout (signoff-2, `runs/signoff-2.rst`): 21 checks pass, and IR drop, LVS, antennas, crossings, equivalence and power are met. The misses it found have their fixes in the flow (synthesis, clock tree, shift-mode hold, the repair stage's save, the bench), and their layout, route-4, is being built; until its sign-off run, the figures below are route-3's.
+The design is **not signed off**. The flow builds it from a clean checkout to a routed, filled GDS with seal ring (route-4, `runs/route-4.rst`). The sign-off command's last full run in one session was on route-3 (signoff-2, `runs/signoff-2.rst`); its misses were fixed in the flow, and the command's run on route-4 (signoff-3, `runs/signoff-3.rst`, in two parts) leaves setup on 26 endpoints and slew and capacitance pins open. Items that fail today stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.754 ns extracted, 33 endpoints, TNS -5.156 ns | signoff-2 |
-| Hold, every corner | met | func -0.0008 ns at fast (1 endpoint); shift -0.134 ns at fast (2 endpoints) | signoff-2 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.602 ns extracted, 26 endpoints, TNS -9.554 ns: missed | signoff-3 |
+| Hold, every corner | met | met in func, mbist and shift (worst +0.005 ns at fast) | signoff-3 |
 | Capture rate | 49.5 words/us at least | 50.00 words/us (workload and virus runs) | testbench, RTL |
-| Logic cells | about 31,000 | 35,598 in synthesis, 48,459 in the final layout with the tree, repairs and delay cells | signoff-2, route-3 |
-| Starting utilization | 53% | 54.2% at the floorplan, 58.3% in the final layout | route-2, route-3 |
+| Logic cells | about 31,000 | 35,555 in synthesis (the command's count), 48,303 in the final layout with the tree, repairs and delay cells | signoff-3, route-4 |
+| Starting utilization | 53% | 55.5% after placement, 58.3% in the final layout | route-4 |
 | Die | pinout of the previous part | 2,720 x 2,720 um, east fail pads south of the midline | place-2 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | route-3: 4.212 ns and 1.322 ns with sign-off's slow parasitics (3.70 ns and 0.925 ns on its tree database), missed; the tree in regions reads 3.197 ns and 0.327 ns on route-4's tree database, placement parasitics | signoff-2, route-4 (tree stage) |
-| Global-route overflow | none | 0 | route-1 to route-3 |
-| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.163% (1.95 mV), VSS 0.212% (2.54 mV) at the power virus (54.79 mW) | signoff-2 |
-| DRC, LVS, antennas | clean | LVS clean, no antenna net, density met; 49,265 DRC markers, nearly all minimum metal area from patches that the repair stage dropped (fixed in the flow since) | signoff-2 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.459 ns and 0.565 ns with the command's slow parasitics; macro leads 0.053 to 0.272 ns | route-4 (`make clock-report`) |
+| Global-route overflow | none | 0 | route-1 to route-4 |
+| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.154% (1.85 mV), VSS 0.183% (2.20 mV) at the power virus (54.62 mW; search phase 52.48 mW) | signoff-3 |
+| DRC, LVS, antennas | clean | LVS clean, no antenna net, no router or routing-check marker; the kit's DRC deck on route-4: see `runs/signoff-3.rst` (route-3: density met, minimum-area markers from dropped patches, since fixed) | signoff-3, signoff-2 |
 
 ## Repository
 
@@ -58,9 +58,10 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 
 ## Status
 
-- The RTL, the testbench, the model and the flow to GDS are in place. Global routing has no overflow and detailed routing ends with no router marker (route-1).
-- Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the final database), `make clock-report` (core_clk insertion and skew at slow with sign-off's parasitics, macros counted apart: failed, 4.212 ns and 1.322 ns) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers: passed), all in run signoff-2 on route-3. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
-- The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-3.png`, signoff-2).
+- The RTL, the testbench, the model and the flow to GDS are in place. Global routing has no overflow and detailed routing ends with no router marker (route-1 to route-4).
+- Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the final database), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart: passed, 3.459 ns and 0.565 ns) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers: passed), all on route-4. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
+- The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-4.png`, signoff-3).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
-- Open: every miss of signoff-2 stands in `signoff/pending` with its figure: setup -0.754 ns on 33 endpoints and small hold misses in func and shift, DRC and routing minimum-area markers from the patches that route-3's repair stage dropped, 47 slew and 2 capacitance pins, 5 fail-domain clock pins over the typical slew limit, the RTL comparison, and clock insertion and skew on the routed layout (4.212 ns and 1.322 ns with sign-off's slow parasitics, against 3.5 ns and 0.6 ns). The fixes are in the flow and wait for route-4's sign-off run.
+- Open (signoff-3, route-4): setup -0.602 ns on 26 endpoints, bank read registers into the must-repair unit; 65 slew pins over at slow (bank write-mask pins) and 3 macro outputs over their capacitance limit; the kit's DRC result on route-4 as recorded in `runs/signoff-3.rst`.
+- The repair stage's second extraction in one session read wrong figures (route-3), and extraction drops the router's patches; the repair stage now saves without it, and the final stage extracts after writing its outputs.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
