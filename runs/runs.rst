@@ -114,7 +114,7 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - -9.554
      - +0.005 (every mode and corner)
      - 0
-     - routing clean, 0 antenna nets, LVS clean; kit DRC: see signoff-3.rst
+     - routing clean, 0 antenna nets, LVS clean; kit DRC not finished
      - 805,223
      - 58.3%
 

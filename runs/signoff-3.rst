@@ -46,3 +46,13 @@ Results
 Own checks beside it: ``make scan-shift`` 29 passed, 0 failed (final database); ``make reset-x`` 28 passed, 0 failed; ``make check-floorplan`` passed; ``make clock-report`` with the command's slow-corner parasitics passed: insertion 3.459 ns, skew 0.565 ns, macro leads 0.053 to 0.272 ns.
 
 The rows of ``signoff/pending`` under which nothing failed (rtl, routing, clocks, and the clock insertion and skew rows of the own report) are removed.
+
+DRC
+---
+
+The ``--only drc`` part had not finished when this record was written: the kit's deck part ``extra0`` was still running after 95 minutes, and the stop ended it. The command has given no DRC verdict on route-4. The marker files of the deck parts that had finished were counted by their items:
+
+- front, wells, density, extra1 to extra5: no markers;
+- back: 919, the same count that signoff-2 reported and did not count, where a bond pad meets its I/O cell inside black boxes (Pad.fR rules).
+
+These counts are not the command's judgement, and route-4's DRC stays open until a full run ends.

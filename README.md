@@ -19,7 +19,7 @@ The design is **not signed off**. The flow builds it from a clean checkout to a 
 | Clock insertion and skew | 3.5 ns, 0.6 ns | 3.459 ns and 0.565 ns with the command's slow parasitics; macro leads 0.053 to 0.272 ns | route-4 (`make clock-report`) |
 | Global-route overflow | none | 0 | route-1 to route-4 |
 | Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.154% (1.85 mV), VSS 0.183% (2.20 mV) at the power virus (54.62 mW; search phase 52.48 mW) | signoff-3 |
-| DRC, LVS, antennas | clean | LVS clean, no antenna net, no router or routing-check marker; the kit's DRC deck on route-4: see `runs/signoff-3.rst` (route-3: density met, minimum-area markers from dropped patches, since fixed) | signoff-3, signoff-2 |
+| DRC, LVS, antennas | clean | LVS clean, no antenna net, no router or routing-check marker; the kit's DRC deck on route-4 did not finish (see `runs/signoff-3.rst`) (route-3: density met, minimum-area markers from dropped patches, since fixed) | signoff-3, signoff-2 |
 
 ## Repository
 
@@ -62,6 +62,6 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the final database), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart: passed, 3.459 ns and 0.565 ns) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers: passed), all on route-4. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
 - The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-4.png`, signoff-3).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
-- Open (signoff-3, route-4): setup -0.602 ns on 26 endpoints, bank read registers into the must-repair unit; 65 slew pins over at slow (bank write-mask pins) and 3 macro outputs over their capacitance limit; the kit's DRC result on route-4 as recorded in `runs/signoff-3.rst`.
+- Open (signoff-3, route-4): setup -0.602 ns on 26 endpoints, bank read registers into the must-repair unit; 65 slew pins over at slow (bank write-mask pins) and 3 macro outputs over their capacitance limit; the kit's DRC on route-4, whose run did not finish (`runs/signoff-3.rst`).
 - The repair stage's second extraction in one session read wrong figures (route-3), and extraction drops the router's patches; the repair stage now saves without it, and the final stage extracts after writing its outputs.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
