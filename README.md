@@ -4,22 +4,22 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Routed layout (run route-4)](runs/final-route-4.png)
 
-The design is **not signed off**. The flow builds it from a clean checkout to a routed, filled GDS with seal ring (route-4, `runs/route-4.rst`). The sign-off command's last full run in one session was on route-3 (signoff-2, `runs/signoff-2.rst`); its misses were fixed in the flow, and the command's run on route-4 (signoff-3, `runs/signoff-3.rst`, in two parts) leaves setup on 26 endpoints and slew and capacitance pins open. Items that fail today stand in `signoff/pending` with their figures.
+The design is **not signed off**. The flow builds it from a clean checkout to a routed, filled GDS with seal ring (route-4, `runs/route-4.rst`). `make signoff` on route-4 (signoff-4, `runs/signoff-4.rst`) ran every check in one session: all pass but setup on 26 endpoints and the slew and capacitance pins, which are open. Items that fail today stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.602 ns extracted, 26 endpoints, TNS -9.554 ns: missed | signoff-3 |
-| Hold, every corner | met | met in func, mbist and shift (worst +0.005 ns at fast) | signoff-3 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.602 ns extracted, 26 endpoints, TNS -9.554 ns: missed | signoff-4 |
+| Hold, every corner | met | met in func, mbist and shift (worst +0.005 ns at fast) | signoff-4 |
 | Capture rate | 49.5 words/us at least | 50.00 words/us (workload and virus runs) | testbench, RTL |
-| Logic cells | about 31,000 | 35,555 in synthesis (the command's count), 48,303 in the final layout with the tree, repairs and delay cells | signoff-3, route-4 |
+| Logic cells | about 31,000 | 35,555 in synthesis (the command's count), 48,303 in the final layout with the tree, repairs and delay cells | signoff-4, route-4 |
 | Starting utilization | 53% | 55.5% after placement, 58.3% in the final layout | route-4 |
 | Die | pinout of the previous part | 2,720 x 2,720 um, east fail pads south of the midline | place-2 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.459 ns and 0.565 ns with the command's slow parasitics; macro leads 0.053 to 0.272 ns | route-4 (`make clock-report`) |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.459 ns and 0.565 ns with the command's slow parasitics; macro leads 0.053 to 0.272 ns | signoff-4 (`make clock-report` on route-4) |
 | Global-route overflow | none | 0 | route-1 to route-4 |
-| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.154% (1.85 mV), VSS 0.183% (2.20 mV) at the power virus (54.62 mW; search phase 52.48 mW) | signoff-3 |
-| DRC, LVS, antennas | clean | LVS clean, no antenna net, no router or routing-check marker; the kit's DRC deck on route-4 did not finish (see `runs/signoff-3.rst`) (route-3: density met, minimum-area markers from dropped patches, since fixed) | signoff-3, signoff-2 |
+| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.154% (1.85 mV), VSS 0.183% (2.20 mV) at the power virus (54.62 mW; search phase 52.48 mW) | signoff-4 |
+| DRC, LVS, antennas | clean | the kit's DRC and density rules clean outside black boxes (919 markers inside them, where a bond pad meets its I/O cell, not counted by the command), LVS clean, no antenna net, no routing-check marker | signoff-4 |
 
 ## Repository
 
@@ -62,6 +62,6 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the final database), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart: passed, 3.459 ns and 0.565 ns) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers: passed), all on route-4. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
 - The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-4.png`, signoff-3).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
-- Open (signoff-3, route-4): setup -0.602 ns on 26 endpoints, bank read registers into the must-repair unit; 65 slew pins over at slow (bank write-mask pins) and 3 macro outputs over their capacitance limit; the kit's DRC on route-4, whose run did not finish (`runs/signoff-3.rst`).
+- `make signoff` on route-4 (signoff-4, one run with every check): the kit's DRC and density rules are clean outside the black boxes, and every check passes but two. Open: setup -0.602 ns on 26 endpoints, bank read registers into the must-repair unit; 65 slew pins over at slow (bank write-mask pins) and 3 macro outputs over their capacitance limit (`runs/signoff-4.rst`).
 - The repair stage's second extraction in one session read wrong figures (route-3), and extraction drops the router's patches; the repair stage now saves without it, and the final stage extracts after writing its outputs.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
