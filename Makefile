@@ -19,7 +19,7 @@ export SDC_FUNC
 export THREADS
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth floorplan gpl place cts grt route repair final check-floorplan check-floorplan-bad clean FORCE \
+.PHONY: all synth floorplan gpl place cts grt route repair final eco check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff
 all: place
@@ -91,6 +91,10 @@ $(STAMPS)/repair.sha: $(STAMPS)/route.sha flow/ra_chip/route.tcl $(ROUTE_LIB) FO
 
 $(STAMPS)/final.sha: SECTIONS := FINISH
 $(STAMPS)/final.sha: $(STAMPS)/repair.sha flow/ra_chip/route.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/eco.sha: SECTIONS := MACROS ROUTING CONGESTION FINISH ECO CLOSURE
+$(STAMPS)/eco.sha: $(STAMPS)/final.sha flow/ra_chip/eco.tcl $(ROUTE_LIB) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -188,6 +192,27 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/final.sha $(BUILD)/5_3_re
 	    || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
 	@cat $(REPORTS)/6_final_timing.txt $(REPORTS)/6_final_utilization.txt
 
+# ECO
+# The last setup and electrical misses, repaired on the finished database in
+# two rounds. Each round extracts in one session and repairs and routes in
+# the next.
+eco: $(BUILD)/7_eco.odb
+
+define eco_round
+	ECO_IN=$(1) STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/$(2)_extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(2)_extract.log; exit 1; }
+	ECO_IN=$(1) ECO_OUT=$(2) STAGE=repair $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
+	rm -f $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef
+	@cat $(REPORTS)/$(2)_before_timing.txt; head -1 $(REPORTS)/$(2)_before_electrical.txt
+	@cat $(REPORTS)/$(2)_timing.txt; head -1 $(REPORTS)/$(2)_electrical.txt
+endef
+
+$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BUILD)/6_final.odb
+	$(call eco_round,6_final,7_1_eco)
+	$(call eco_round,7_1_eco,7_eco)
+	@cat $(REPORTS)/7_eco_utilization.txt
+
 # FLOORPLAN AND SCAN CHECK
 # The bad case damages a copy of the placed design in memory; its target
 # passes only when the check fails and names every planted fault.
@@ -239,25 +264,25 @@ early: $(BUILD)/3_1_gpl.odb
 reset-x: $(BUILD)/1_synth.v
 	scripts/reset_x.sh
 
-scan-shift: $(BUILD)/6_final.odb
-	PLACED_DB=$(BUILD)/6_final.odb scripts/scan_shift.sh
+scan-shift: $(BUILD)/7_eco.odb
+	PLACED_DB=$(BUILD)/7_eco.odb scripts/scan_shift.sh
 
 # The bad cases cut chain 0 and swap two scan inputs of chain 3; each must
 # fail its own chain alone.
-scan-shift-bad: $(BUILD)/6_final.odb
-	PLACED_DB=$(BUILD)/6_final.odb tests/scan_shift/bad_cases.sh
+scan-shift-bad: $(BUILD)/7_eco.odb
+	PLACED_DB=$(BUILD)/7_eco.odb tests/scan_shift/bad_cases.sh
 
 # CLOCK INSERTION AND SKEW
 # core_clk at the slow corner, from the final database with the parasitics
 # that sign-off extracted.
-clock-report: $(BUILD)/6_final.odb
-	CLOCK_DB=$(BUILD)/6_final.odb $(if $(wildcard build/signoff/full/parasitics/*slow*.spef),SPEF=$(firstword $(wildcard build/signoff/full/parasitics/*slow*.spef))) \
+clock-report: $(BUILD)/7_eco.odb
+	CLOCK_DB=$(BUILD)/7_eco.odb $(if $(wildcard build/signoff/full/parasitics/*slow*.spef),SPEF=$(firstword $(wildcard build/signoff/full/parasitics/*slow*.spef))) \
 	    $(OPENROAD) scripts/clock_report.tcl
 
 # The bad case delays one register's clock in memory; its target passes only
 # when the report fails on skew.
-clock-report-bad: $(BUILD)/6_final.odb
-	@if CLOCK_DB=$(BUILD)/6_final.odb DAMAGE=tests/cases/clock_bad/damage.tcl \
+clock-report-bad: $(BUILD)/7_eco.odb
+	@if CLOCK_DB=$(BUILD)/7_eco.odb DAMAGE=tests/cases/clock_bad/damage.tcl \
 	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_bad.log 2>&1; then \
 	    echo "the report passed a damaged tree"; exit 1; fi
 	@grep -q "FAIL skew" $(BUILD)/logs/clock_report_bad.log || { echo "skew not reported"; exit 1; }
@@ -269,7 +294,7 @@ clock-report-bad: $(BUILD)/6_final.odb
 # RECORD=--record writes the run's figures to runs/signoff.csv. Only the
 # verdict SIGNOFF PASS passes, since an open verdict also exits with 0.
 RECORD ?=
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
+signoff: $(BUILD)/7_eco.gds $(BUILD)/7_eco.odb
 	scripts/run_checks.sh build/signoff/own \
 	    signoff '$(SIGNOFF) $(RECORD) --out build/signoff/full | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"' \
 	    power-search 'signoff run signoff/ra_chip_search.toml --only power --out build/signoff/power_search' \

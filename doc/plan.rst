@@ -301,6 +301,19 @@ Every upright net between the bank columns crosses the 230 um central channel, a
 
 After detailed routing, a repair stage works on parasitics extracted with the kit's OpenRCX rules, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off corners are. On route-1's routed database this gave the sign-off figures exactly (WNS -1.531 ns, TNS -64.59 ns, hold -0.331 ns at slow). The stage repairs setup and then hold with a 0.03 ns margin, legalizes only the new and resized cells, removes the wires of every net whose pins changed and routes those nets again incrementally. Antenna repair follows in up to three rounds, each with its own detailed route, and fill cells go back last.
 
+ECO on the finished database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed repair stage only resizes cells and swaps pins, and route-4 left it with setup -0.602 ns at slow on 26 endpoints and 68 pins over their slew or load limit (own extraction, which matched signoff-3's figures). A first try ran the resizer's electrical and setup repair with buffering on the finished database. It reported setup met at +0.044 ns, but extraction after routing read -0.569 ns with the same worst path. The resizer judges each net that it changes on a placement estimate, which on this layout reads a long net's wire capacitance about a quarter lower than extraction (median of 400 nets over 80 um), and it placed repair buffers on Steiner points over the SRAMs that legalization then moved up to 250 um. That try cut the electrical misses only to 40.
+
+The ECO stage (``make eco``) therefore buffers by rule and measures on the routed result. It runs in rounds on the final stage's database. In each round one session extracts parasitics with the flow's scaling and writes them to files. A second session reads those files, so that extraction never runs in a session that saves the database, and then makes three edits:
+
+- A macro input over its slew limit is fed by a long wire: a ``sg13g2_buf_4`` just outside the macro's halo, level with the pin, takes that net's pins on that macro.
+- A macro output over its load limit drives such a buffer, which takes the whole net.
+- On the worst path to each endpoint within 0.05 ns of failing, a gate or register whose output edge is slower than 0.5 ns gets a buffer beside it that takes its whole net. Buffers, delay cells, pads and macros are left as they are.
+
+Hold is then repaired with the routed repair's margin. Only the new cells are legalized. Only the nets whose pins changed lose their wires, the router draws them again with every other wire in place, and antenna rounds and fill cells follow as in the repair stage. The first round's buffers leave other paths the worst, so the stage runs two rounds. The GDS, the own checks and the sign-off command read the ECO's database (``7_eco``).
+
 GDS and metal fill
 ~~~~~~~~~~~~~~~~~~
 

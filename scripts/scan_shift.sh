@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-placed_db=${PLACED_DB:-$root/build/ra_chip/6_final.odb}
+placed_db=${PLACED_DB:-$root/build/ra_chip/7_eco.odb}
 chain_report=${CHAIN_REPORT:-$root/build/ra_chip/reports/scan_chains.txt}
 sim_dir=${SIM_DIR:-$root/build/sims/scan_shift}
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/ra_chip/1_synth.v"
-odb = "build/ra_chip/6_final.odb"
-gds = "build/ra_chip/6_final.gds"
+odb = "build/ra_chip/7_eco.odb"
+gds = "build/ra_chip/7_eco.gds"
 
 # MODES
 [[mode]]

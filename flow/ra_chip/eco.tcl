@@ -1,5 +1,253 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# No ECO has been written yet. The power-virus ECO will work on the frozen
-# database and add TopMetal straps, vias and clock buffers only.
-error "no ECO stage yet"
+# ECO ON THE ROUTED DATABASE
+# The last setup and electrical misses of the finished database are repaired
+# here, on parasitics extracted from its wires. Only new and resized cells
+# move, and only the nets that they touch lose their wires and are routed
+# again; every other wire stays as the final stage saved it.
+#
+# Extraction drops the router's patches from the database in memory, so the
+# parasitics are extracted in a session of their own (STAGE=extract) and the
+# repair session reads them from files. A round reads the database ECO_IN and
+# writes ECO_OUT; the Makefile runs two rounds, since the first round's
+# buffers leave other paths the worst.
+
+# Which nets of the loaded design break a slew or capacitance limit at the
+# slow corner. Pad pins are left out: the pads' own limits lie below any
+# board load, and sign-off judges them apart.
+proc electrical_misses {} {
+    set pins {}
+    foreach kind {max_slew max_capacitance} {
+        tee -quiet -variable ::eco_check [list report_check_types -$kind -violators -corner slow]
+        foreach line [split $::eco_check \n] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]
+                && ![string match u_pad_* $pin]} {
+                lappend pins $kind:$pin
+            }
+        }
+    }
+    return $pins
+}
+
+proc report_eco {name} {
+    global report_dir
+    report_timing_summary [file join $report_dir ${name}_timing.txt]
+    set misses [electrical_misses]
+    set out [open [file join $report_dir ${name}_electrical.txt] w]
+    puts $out "electrical misses at slow, pads left out: [llength $misses]"
+    foreach miss $misses {
+        puts $out $miss
+    }
+    close $out
+    puts "$name: [llength $misses] electrical misses"
+}
+
+# The point just outside a macro's halo, level with one of its pins, on the
+# side of the macro's edge nearest to that pin.
+proc beside_macro_pin {iterm} {
+    global macro_halo
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2000.0}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2000.0}]
+    set box [[$iterm getInst] getBBox]
+    set step [expr {$macro_halo + 3.0}]
+    set sides [list \
+        [list [expr {$x - [$box xMin] / 1000.0}] [expr {[$box xMin] / 1000.0 - $step}] $y] \
+        [list [expr {[$box xMax] / 1000.0 - $x}] [expr {[$box xMax] / 1000.0 + $step}] $y] \
+        [list [expr {$y - [$box yMin] / 1000.0}] $x [expr {[$box yMin] / 1000.0 - $step}]] \
+        [list [expr {[$box yMax] / 1000.0 - $y}] $x [expr {[$box yMax] / 1000.0 + $step}]]]
+    return [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
+}
+
+proc is_macro_pin {pin_name} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    return [[[$iterm getInst] getMaster] isBlock]
+}
+
+# SLEW AT MACRO INPUTS
+# A macro input over its slew limit is fed by a long wire. A buffer beside
+# the macro takes the net's pins on that macro, so that the long wire ends
+# on the buffer's input, whose limit is the cells' 2.5 ns.
+proc buffer_macro_inputs {pins cell} {
+    set groups [dict create]
+    foreach pin_name $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        dict lappend groups "[[$iterm getNet] getName] [[$iterm getInst] getName]" $pin_name
+    }
+    dict for {key names} $groups {
+        set xs {}
+        set ys {}
+        set loads {}
+        foreach pin_name $names {
+            set pin [get_pins $pin_name]
+            lappend loads $pin
+            lassign [beside_macro_pin [sta::sta_to_db_pin $pin]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_slew -net_name eco_slew_net
+    }
+    return [dict size $groups]
+}
+
+# LOAD ON MACRO OUTPUTS
+# A macro output over its capacitance limit drives a buffer beside the
+# macro, and the buffer drives the net.
+proc buffer_macro_outputs {pins cell} {
+    set count 0
+    foreach pin_name $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] \
+            -location [beside_macro_pin $iterm] -buffer_name eco_load -net_name eco_load_net
+        incr count
+    }
+    return $count
+}
+
+# SETUP
+# On the worst path to each endpoint under the margin, a gate or register
+# whose output edge is slower than slew_limit drives a long net: it gets a
+# buffer beside it that takes the whole net. Buffers, delay cells and
+# pads and macros are left as they are.
+proc buffer_slow_gates {margin slew_limit cell} {
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $margin -corner slow] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$master isPad] || [string match sg13g2_buf_* [$master getName]]
+                || [string match sg13g2_dlygate* [$master getName]]} {
+                continue
+            }
+            if {[get_property $pin slew_max] > $slew_limit} {
+                dict set drivers [get_full_name $pin] $iterm
+            }
+        }
+    }
+    dict for {name iterm} $drivers {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        puts "eco: buffer after $name ([format %.3f [get_property [get_pins $name] slew_max]] ns)"
+        insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -location [list $x $y] \
+            -buffer_name eco_setup -net_name eco_setup_net
+    }
+    return [dict size $drivers]
+}
+
+# Nets whose wires are destroyed, so that the router draws them again.
+proc destroy_wires_of {net_names} {
+    set block [ord::get_db_block]
+    set wires {}
+    foreach name $net_names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && $net ne ""} {
+            lappend wires [$net getWire]
+        }
+    }
+    set wires [lsearch -all -inline -not -exact $wires NULL]
+    foreach wire $wires {
+        odb::dbWire_destroy $wire
+    }
+    return [llength $wires]
+}
+
+set eco_in $::env(ECO_IN)
+set spef_slow [file join $build_dir ${eco_in}_slow.spef]
+set spef_fast [file join $build_dir ${eco_in}_fast.spef]
+
+switch $::env(STAGE) {
+    extract {
+        # Capacitance times 1.12 at slow and 0.88 at fast, as in the flow's
+        # other extractions and the sign-off corners.
+        load_routing_stage [file join $build_dir $eco_in.odb]
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rcx_rules
+        adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+        write_spef $spef_slow.tmp
+        adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+        write_spef $spef_fast.tmp
+        file rename -force $spef_slow.tmp $spef_slow
+        file rename -force $spef_fast.tmp $spef_fast
+    }
+    repair {
+        set eco_out $::env(ECO_OUT)
+        load_routing_stage [file join $build_dir $eco_in.odb]
+        remove_fillers
+        set snapshot [routed_snapshot]
+        global_route -start_incremental
+        # Nets that the repair changes are estimated from placement. Set
+        # before incremental routing starts, the estimate stopped it
+        # (EST-0104).
+        estimate_parasitics -placement
+        read_spef -corner slow $spef_slow
+        read_spef -corner fast $spef_fast
+        report_eco ${eco_out}_before
+
+        # ELECTRICAL
+        set misses [electrical_misses]
+        set slew_pins {}
+        set load_pins {}
+        foreach miss $misses {
+            lassign [split $miss :] kind pin
+            if {![is_macro_pin $pin]} {
+                continue
+            }
+            if {$kind eq "max_slew"} {
+                lappend slew_pins $pin
+            } else {
+                lappend load_pins $pin
+            }
+        }
+        puts "eco: [buffer_macro_inputs $slew_pins $eco_buffer_cell] buffers at macro inputs"
+        puts "eco: [buffer_macro_outputs $load_pins $eco_buffer_cell] buffers at macro outputs"
+
+        # SETUP AND HOLD
+        puts "eco: [buffer_slow_gates $eco_setup_margin $eco_gate_slew $eco_buffer_cell] buffers after slow gates"
+        repair_timing -hold -hold_margin $routed_hold_margin
+
+        place_changed $snapshot
+        set changed [changed_nets $snapshot]
+        puts "eco: [llength $changed] nets changed, [destroy_wires_of $changed] wires destroyed"
+        global_route -end_incremental
+        detailed_route -output_drc [file join $report_dir ${eco_out}_drc.rpt] -verbose 1
+        set left [repair_routed_antennas [file join $report_dir ${eco_out}_antennas.rpt] $antenna_rounds]
+        puts "antenna nets left: $left"
+
+        filler_placement $fill_cells
+        global_connect
+        check_placement
+        foreach net {VDD VSS IOVDD IOVSS} {
+            check_power_grid -net $net
+        }
+        check_supply_pins
+
+        save_stage $eco_out
+        write_def [file join $build_dir $eco_out.def]
+        write_verilog -remove_cells $fill_cells [file join $build_dir $eco_out.v]
+
+        # Extraction comes after every output is written, since it drops the
+        # router's patches from the database in memory.
+        extract_routed $eco_out
+        report_eco $eco_out
+        report_utilization [file join $report_dir ${eco_out}_utilization.txt]
+        report_picture [file join $report_dir $eco_out.png]
+    }
+}

@@ -19,43 +19,43 @@ GDS_CELLS := $(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach name,$(GDS_SRAMS),$(GDS_KIT)/sg13g2_sram/gds/$(name).gds)
 
 .PHONY: gds drc-kit
-gds: $(BUILD)/6_final.gds
+gds: $(BUILD)/7_eco.gds
 
 # SEAL RING
 # The ring's outer boundary (EdgeSeal.boundary) is the die area, which the
 # density rules take as the chip area.
-$(BUILD)/sealring.gds: $(BUILD)/6_final.def
+$(BUILD)/sealring.gds: $(BUILD)/7_eco.def
 	@mkdir -p $(BUILD)/logs
 	set -- $$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units, ($$8 - $$4) / units, $$3 / units, $$4 / units; exit}' $<) && \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
 		-r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
 		-rd width=$$1 -rd height=$$2 -rd offset_x=$$3 -rd offset_y=$$4 \
-		-rd output=$(abspath $(@:.gds=.tmp.gds)) > $(BUILD)/logs/6_sealring.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/6_sealring.log; exit 1; }
+		-rd output=$(abspath $(@:.gds=.tmp.gds)) > $(BUILD)/logs/7_sealring.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/7_sealring.log; exit 1; }
 	test -s $(@:.gds=.tmp.gds)
 	mv $(@:.gds=.tmp.gds) $@
 
 # STREAM
-$(BUILD)/6_1_stream.gds: $(BUILD)/6_final.def $(BUILD)/sealring.gds flow/klayout/stream.py
+$(BUILD)/7_1_stream.gds: $(BUILD)/7_eco.def $(BUILD)/sealring.gds flow/klayout/stream.py
 	$(PYTHON_EXE) flow/klayout/stream.py --def $< --top $(GDS_TOP) --out $@ \
 		--seal $(BUILD)/sealring.gds \
 		--tech $(KLAYOUT_TECH)/tech/sg13g2.lyt --map $(KLAYOUT_TECH)/tech/sg13g2.map \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-		> $(BUILD)/logs/6_1_stream.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/logs/6_1_stream.log; exit 1; }
-	@tail -1 $(BUILD)/logs/6_1_stream.log
+		> $(BUILD)/logs/7_1_stream.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/logs/7_1_stream.log; exit 1; }
+	@tail -1 $(BUILD)/logs/7_1_stream.log
 
 # FILL
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/6_1_stream.gds flow/klayout/fill.py
-	$(PYTHON_EXE) flow/klayout/fill.py --in $(BUILD)/6_1_stream.gds --out $(@:.gds=.tmp.gds) \
+$(BUILD)/7_eco.gds: $(BUILD)/7_eco.def $(BUILD)/7_1_stream.gds flow/klayout/fill.py
+	$(PYTHON_EXE) flow/klayout/fill.py --in $(BUILD)/7_1_stream.gds --out $(@:.gds=.tmp.gds) \
 		--top $(GDS_TOP) --jobs $(THREADS) \
-		> $(BUILD)/logs/6_2_fill.log 2>&1 || { tail -20 $(BUILD)/logs/6_2_fill.log; exit 1; }
+		> $(BUILD)/logs/7_2_fill.log 2>&1 || { tail -20 $(BUILD)/logs/7_2_fill.log; exit 1; }
 	mv $(@:.gds=.tmp.gds) $@
-	@cat $(BUILD)/logs/6_2_fill.log
+	@cat $(BUILD)/logs/7_2_fill.log
 
 # KIT DRC
 # For development only: sign-off runs its own DRC on the same file. The main
 # rules and the density rules run apart, and either one's markers fail.
-drc-kit: $(BUILD)/6_final.gds
+drc-kit: $(BUILD)/7_eco.gds
 	rm -rf $(BUILD)/drc_kit
 	mkdir -p $(BUILD)/drc_kit
 	$(PYTHON_EXE) $(KLAYOUT_TECH)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=$(GDS_TOP) \

@@ -149,3 +149,12 @@ set grt_layer_adjustment {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 # A tighter transition limit for repair alone makes them stronger.
 set repair_max_slew 0.75
 set repair_max_fanout 8                 ;# the kit's limit
+# CLOSURE
+# The ECO on the finished database buffers by rule and measures on the
+# routed result, since the resizer's placement estimate of a changed net read
+# 0.6 ns of setup as repaired that extraction then found unchanged. A gate on
+# a failing path whose output edge is slower than eco_gate_slew gets a buffer
+# beside it.
+set eco_buffer_cell sg13g2_buf_4
+set eco_setup_margin 0.05
+set eco_gate_slew 0.5

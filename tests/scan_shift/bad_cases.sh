@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-placed_db=${PLACED_DB:-$root/build/ra_chip/6_final.odb}
+placed_db=${PLACED_DB:-$root/build/ra_chip/7_eco.odb}
 work_dir=${SIM_DIR:-$root/build/sims/scan_shift_bad}
 cases="cut_chain:0 swap_scan_in:3"
 
