@@ -312,7 +312,7 @@ The ECO stage (``make eco``) therefore buffers by rule and measures on the route
 - A macro output over its load limit drives such a buffer, which takes the whole net.
 - On the worst path to each endpoint within 0.05 ns of failing, a gate or register whose output edge is slower than 0.5 ns gets a buffer beside it that takes its whole net. Buffers, delay cells, pads and macros are left as they are.
 
-Hold is then repaired with the routed repair's margin. Only the new cells are legalized. Only the nets whose pins changed lose their wires, the router draws them again with every other wire in place, and antenna rounds and fill cells follow as in the repair stage. The first round's buffers leave other paths the worst, so the stage runs two rounds. The GDS, the own checks and the sign-off command read the ECO's database (``7_eco``).
+Hold is then repaired with the routed repair's margin. Only the new cells are legalized. Only the nets whose pins changed lose their wires, the router draws them again with every other wire in place, and antenna rounds and fill cells follow as in the repair stage. The first round's buffers leave other paths the worst, so the stage runs two rounds. The GDS, the own checks and the sign-off command read the ECO's database (``7_eco``). On route-4 the first round took setup from -0.602 ns to -0.224 ns and the electrical misses from 68 to 4, and the second to +0.066 ns and none (route-5, own extraction); the sign-off command then read the same +0.066 ns and no slew or capacitance pin over its limit at any corner (signoff-5). The electrical rule reads the slow corner only, which covered typical and fast on this layout.
 
 GDS and metal fill
 ~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1, route-2 and route-2b have the built tree and global-route parasitics, and their overflow is the global route's. signoff-1 to signoff-4 give the sign-off command's figures on route-1's, route-3's and route-4's routed layouts (signoff-3 and signoff-4 both on route-4), with extracted parasitics; their logic cell count is the command's own count of the synthesized netlist.
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1, route-2 and route-2b have the built tree and global-route parasitics, and their overflow is the global route's. route-5 is route-4 after the ECO stage. signoff-1 to signoff-5 give the sign-off command's figures on route-1's, route-3's, route-4's and route-5's routed layouts (signoff-3 and signoff-4 both on route-4), with extracted parasitics; their logic cell count is the command's own count of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,27 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - kit DRC and density clean outside black boxes, routing clean, 0 antenna nets, LVS clean
      - 805,223
      - 58.3%
+   * - route-5
+     - ECO stage on route-4, two rounds (flow's own extraction)
+     - 35,583
+     - +0.066
+     - 0
+     - +0.036
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 806,223
+     - 58.3%
+   * - signoff-5
+     - make signoff on route-5, one run with every check
+     - 35,555
+     - +0.066 (extracted)
+     - 0
+     - +0.010 (every mode and corner)
+     - 0
+     - kit DRC and density clean outside black boxes, routing clean, 0 antenna nets, LVS clean; no slew or capacitance pin over
+     - 806,223
+     - 58.3%
 
-Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst`` and ``signoff-4.rst``. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed) and ``final-route-4.png`` (route-4, routed).
+Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst`` and ``signoff-5.rst``. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed), ``final-route-4.png`` (route-4, routed) and ``final-route-5.png`` (route-5, after the ECO).
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.

@@ -2,24 +2,24 @@
 
 Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing board, one part per test site. It captures the fail stream of a 512 x 512 repair region at the bus's full rate into a bitmap of eight SRAM banks, counts the new fails of every row and column, marks the lines that must be repaired, and searches for a repair with up to eight spare rows and eight spare columns on four branch-and-bound lanes. The result goes out as a record on an 8-bit result bus and into registers behind an SPI port. The chip is one flat block, `ra_chip`, in IHP SG13G2 with 85 pads, 12 SRAM macros and about 35,500 logic cells, at a 120 MHz core clock.
 
-![Routed layout (run route-4)](runs/final-route-4.png)
+![Routed layout after the ECO (run route-5)](runs/final-route-5.png)
 
-The design is **not signed off**. The flow builds it from a clean checkout to a routed, filled GDS with seal ring (route-4, `runs/route-4.rst`). `make signoff` on route-4 (signoff-4, `runs/signoff-4.rst`) ran every check in one session: all pass but setup on 26 endpoints and the slew and capacitance pins, which are open. Items that fail today stand in `signoff/pending` with their figures.
+The design is **not signed off**: no run has yet printed `SIGNOFF PASS`. The flow builds it from a clean checkout to a routed, filled GDS with seal ring, and an ECO stage buffers the last setup and electrical misses on the finished database (route-5, `runs/route-5.rst`). `make signoff` on route-5 (signoff-5, `runs/signoff-5.rst`) ran every check in one session, and every check item passed; the verdict was `SIGNOFF FAIL` only because the pending rows for slack and electrical had nothing left under them. Those rows are removed, `signoff/pending` is empty, and `--only slack,electrical` then passed both. The next full run is the one that can sign the design off.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS -0.602 ns extracted, 26 endpoints, TNS -9.554 ns: missed | signoff-4 |
-| Hold, every corner | met | met in func, mbist and shift (worst +0.005 ns at fast) | signoff-4 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS +0.066 ns extracted, TNS 0: met | signoff-5 |
+| Hold, every corner | met | met in func, mbist and shift (worst +0.010 ns, `res_valid` output hold at fast) | signoff-5 |
 | Capture rate | 49.5 words/us at least | 50.00 words/us (workload and virus runs) | testbench, RTL |
-| Logic cells | about 31,000 | 35,555 in synthesis (the command's count), 48,303 in the final layout with the tree, repairs and delay cells | signoff-4, route-4 |
-| Starting utilization | 53% | 55.5% after placement, 58.3% in the final layout | route-4 |
+| Logic cells | about 31,000 | 35,555 in synthesis (the command's count), 48,375 in the final layout with the tree, repairs, delay cells and ECO buffers | signoff-5 |
+| Starting utilization | 53% | 55.5% after placement, 58.3% in the final layout | route-4, signoff-5 |
 | Die | pinout of the previous part | 2,720 x 2,720 um, east fail pads south of the midline | place-2 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.459 ns and 0.565 ns with the command's slow parasitics; macro leads 0.053 to 0.272 ns | signoff-4 (`make clock-report` on route-4) |
-| Global-route overflow | none | 0 | route-1 to route-4 |
-| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.154% (1.85 mV), VSS 0.183% (2.20 mV) at the power virus (54.62 mW; search phase 52.48 mW) | signoff-4 |
-| DRC, LVS, antennas | clean | the kit's DRC and density rules clean outside black boxes (919 markers inside them, where a bond pad meets its I/O cell, not counted by the command), LVS clean, no antenna net, no routing-check marker | signoff-4 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.460 ns and 0.566 ns with the command's slow parasitics; macro leads 0.050 to 0.273 ns | signoff-5 (`make clock-report` on route-5) |
+| Global-route overflow | none | 0 | route-1 to route-5 |
+| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.155% (1.86 mV), VSS 0.183% (2.20 mV) at the power virus (54.62 mW; search phase 52.49 mW) | signoff-5 |
+| DRC, LVS, antennas | clean | the kit's DRC and density rules clean outside black boxes (919 markers inside them, where a bond pad meets its I/O cell, not counted by the command), LVS clean, no antenna net, no routing-check marker | signoff-5 |
 
 ## Repository
 
@@ -58,10 +58,10 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 
 ## Status
 
-- The RTL, the testbench, the model and the flow to GDS are in place. Global routing has no overflow and detailed routing ends with no router marker (route-1 to route-4).
-- Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the final database), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart: passed, 3.459 ns and 0.565 ns) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers: passed), all on route-4. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
-- The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-4.png`, signoff-3).
+- The RTL, the testbench, the model and the flow to GDS are in place. Global routing has no overflow and detailed routing ends with no router marker (route-1 to route-5).
+- Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset: 28 passed, 0 failed), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low: 29 passed on the final database), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart: passed, 3.460 ns and 0.566 ns) and `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers: passed), all on route-5 (signoff-5). Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, and a damaged netlist for reset-x).
+- The search-phase power is run by `signoff run signoff/ra_chip_search.toml --only power`, a configuration that differs from the main one only in its power workload; the main one signs off on the power virus. The drop map of a run is drawn by `scripts/drop_map.py` from its `ir/VDD.voltage.csv` (`runs/ir-route-5.png`, signoff-5).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
-- `make signoff` on route-4 (signoff-4, one run with every check): the kit's DRC and density rules are clean outside the black boxes, and every check passes but two. Open: setup -0.602 ns on 26 endpoints, bank read registers into the must-repair unit; 65 slew pins over at slow (bank write-mask pins) and 3 macro outputs over their capacitance limit (`runs/signoff-4.rst`).
+- `make signoff` on route-4 (signoff-4) left setup -0.602 ns on 26 endpoints and 68 slew and capacitance pins open. The ECO stage (`make eco`, two rounds, route-5) closed both: signoff-5 passes every slack and electrical item in every mode at every corner. The resizer's own buffering on the routed database was tried first and did not serve, since it judged changed nets on placement estimates (`runs/route-5.rst`).
 - The repair stage's second extraction in one session read wrong figures (route-3), and extraction drops the router's patches; the repair stage now saves without it, and the final stage extracts after writing its outputs.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size itself and allows 1.5 times it. The limit is kept as locked.
