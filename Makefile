@@ -99,12 +99,20 @@ $(STAMPS)/eco.sha: SECTIONS := MACROS ROUTING CONGESTION FINISH ECO CLOSURE
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha flow/ra_chip/eco.tcl $(ROUTE_LIB) FORCE
 	$(stamp)
 
-# The IR ECO also stamps the power file and the pad points that set its map.
-# IR_POWER is the per-instance power of a sign-off power run on 7_eco.
+# The IR ECO also stamps the power file, and the pad points and the macro
+# addition that set its map, as read from the sign-off configurations (so
+# that a comment there does not redo the stage). IR_POWER is the
+# per-instance power of a sign-off power run on 7_eco.
 IR_POWER ?= build/signoff/full/power/instances.tsv
+$(STAMPS)/ir_power.txt: scripts/power_sources.py FORCE
+	@mkdir -p $(@D)
+	@set -e; { printf 'IR_SOURCES '; python3 scripts/power_sources.py signoff/ra_chip.common.toml; \
+	    printf 'IR_MACRO_MW '; python3 scripts/power_sources.py --macro-mw signoff/ra_chip_ir.toml; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+
 $(STAMPS)/ir_eco.sha: SECTIONS := GRID ROUTING CONGESTION FINISH ECO
 $(STAMPS)/ir_eco.sha: $(STAMPS)/eco.sha $(BUILD)/7_eco.odb flow/ra_chip/ir_eco.tcl flow/ra_chip/ir_drop.tcl \
-	flow/ra_chip/eco.tcl $(ROUTE_LIB) $(IR_POWER) signoff/ra_chip.common.toml scripts/power_sources.py FORCE
+	flow/ra_chip/eco.tcl $(ROUTE_LIB) $(IR_POWER) $(STAMPS)/ir_power.txt FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -230,9 +238,11 @@ $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BU
 ir-eco: $(BUILD)/8_ir_eco.odb
 
 IR_SOURCES = $(shell python3 scripts/power_sources.py signoff/ra_chip.common.toml)
+# The power that the IR configuration adds to each bank, as the command does.
+IR_MACRO_MW = $(shell python3 scripts/power_sources.py --macro-mw signoff/ra_chip_ir.toml)
 
 define ir_drop
-	IR_DB=$(BUILD)/$(1).odb IR_NAME=$(1) IR_POWER=$(IR_POWER) IR_SOURCES="$(IR_SOURCES)" \
+	IR_DB=$(BUILD)/$(1).odb IR_NAME=$(1) IR_POWER=$(IR_POWER) IR_SOURCES="$(IR_SOURCES)" IR_MACRO_MW="$(IR_MACRO_MW)" \
 	    $(OPENROAD) flow/ra_chip/ir_drop.tcl > $(BUILD)/logs/$(1)_drop.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(1)_drop.log; exit 1; }
 	@cat $(REPORTS)/$(1)_drop.txt
@@ -245,16 +255,23 @@ $(BUILD)/8_ir_eco.odb $(BUILD)/8_ir_eco.def $(BUILD)/8_ir_eco.v &: $(STAMPS)/ir_
 	$(call ir_drop,8_ir_eco)
 	@cat $(REPORTS)/8_ir_eco_edits.txt
 
-# The bad cases give the measurement the power file of another design and
-# one with no instance; each passes only when the measurement refuses it.
+# The bad cases give the measurement the power file of another design, one
+# with no instance, and a macro addition for a master that the layout does
+# not hold; each passes only when the measurement refuses it.
 ir-drop-bad: $(BUILD)/7_eco.odb
 	@for power in tests/cases/ir_bad/*.tsv; do \
-	    if IR_DB=$(BUILD)/7_eco.odb IR_NAME=ir_bad IR_POWER=$$power IR_SOURCES="$(IR_SOURCES)" \
+	    if IR_DB=$(BUILD)/7_eco.odb IR_NAME=ir_bad IR_POWER=$$power IR_SOURCES="$(IR_SOURCES)" IR_MACRO_MW="$(IR_MACRO_MW)" \
 	        $(OPENROAD) flow/ra_chip/ir_drop.tcl > $(BUILD)/logs/ir_drop_bad.log 2>&1; then \
 	        echo "the measurement took $$power"; exit 1; fi; \
 	    grep -q "does not fit this layout" $(BUILD)/logs/ir_drop_bad.log || { echo "$$power: the mismatch was not reported"; exit 1; }; \
 	    echo "the measurement refused $$power"; \
 	done
+	@if IR_DB=$(BUILD)/7_eco.odb IR_NAME=ir_bad IR_POWER=$(IR_POWER) IR_SOURCES="$(IR_SOURCES)" IR_MACRO_MW="RM_IHPSG13_1P_1024x64_c2_bm_bist 2.07" \
+	    $(OPENROAD) flow/ra_chip/ir_drop.tcl > $(BUILD)/logs/ir_drop_bad.log 2>&1; then \
+	    echo "the measurement took a macro addition for a master that the layout does not hold"; exit 1; fi; \
+	grep -q "no instance of RM_IHPSG13_1P_1024x64_c2_bm_bist" $(BUILD)/logs/ir_drop_bad.log \
+	    || { echo "the missing macro master was not reported"; exit 1; }; \
+	echo "the measurement refused a macro addition for a master that the layout does not hold"
 
 # FLOORPLAN AND SCAN CHECK
 # The bad case damages a copy of the placed design in memory; its target

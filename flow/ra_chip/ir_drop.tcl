@@ -46,6 +46,29 @@ if {[dict size $power] == 0 || $matched < 0.95 * [dict size $power]} {
     error "ir_drop: the power file does not fit this layout"
 }
 
+# MACRO ADDITION
+# The sign-off configuration adds power to each instance of some macro
+# masters ([power] macro_mw: the banks' CLEAR writes, which the power file
+# counts too low). IR_MACRO_MW holds MASTER MW pairs; the sign-off command's
+# drop includes the addition, so this map does too. A master with no
+# instance in the layout is an error.
+foreach {master mw} [expr {[info exists ::env(IR_MACRO_MW)] ? $::env(IR_MACRO_MW) : ""}] {
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set plain [string map {\\ {}} [$inst getName]]
+        set watts [expr {([dict exists $power $plain] ? [dict get $power $plain] : 0.0) + $mw * 1e-3}]
+        set_pdnsim_inst_power -inst [$inst getName] -power $watts
+        incr added
+    }
+    if {$added == 0} {
+        error "ir_drop: no instance of $master for its macro addition"
+    }
+    puts "ir_drop: $mw mW added to each of $added instances of $master"
+}
+
 # SOURCES
 # The pad ring's rails are not in the database, so each net's pins give way
 # to the net's own wire within 10 um of each pad point.
