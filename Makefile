@@ -365,6 +365,8 @@ IR_TITLE ?= virus-window
 IR_WORKLOAD ?= virus
 IR_STAGE ?= before
 IR_SCALE_MV ?= 2.5
+# the database whose macros, pads and straps the maps draw
+IR_ODB ?= $(BUILD)/7_eco.odb
 # clock cells by name, then the south bank rows, the channels and the bands
 IR_REGIONS ?= --group 'trunk=clock_trunk_*' --group 'taps=clktap_*' --group 'chains=clkchain_*' \
     --group 'leaves=clkbuf_*' --group 'banks=u_core.g_slice*.u_macro' \
@@ -373,7 +375,7 @@ IR_REGIONS ?= --group 'trunk=clock_trunk_*' --group 'taps=clktap_*' --group 'cha
     --area 'band_below_counters=388,1571,2332,1731' --area 'north_band=388,1923,2332,2332'
 drop-maps:
 	@mkdir -p $(BUILD)/ir
-	ODB=$(BUILD)/7_eco.odb OUT=$(BUILD)/ir/layout.csv openroad -threads 1 -no_init -exit \
+	ODB=$(IR_ODB) OUT=$(BUILD)/ir/layout.csv openroad -threads 1 -no_init -exit \
 	    scripts/ir_layout.tcl > $(BUILD)/ir/layout.log 2>&1
 	for net in VDD VSS; do \
 	    python3 scripts/drop_map.py $(IR_RUN)/ir/$$net.voltage.csv --scale-mv $(IR_SCALE_MV) \
