@@ -1,9 +1,9 @@
 name,figure,value
 ra_chip,bench_capture_words_per_us,50
-ra_chip,bench_heaviest_record_ns,1.2291e+06
-ra_chip,bench_heaviest_region_end_ns,1.1947e+06
-ra_chip,bench_virus_end_ns,169945
-ra_chip,bench_virus_start_ns,7017.2
+ra_chip,bench_heaviest_record_ns,1.22926e+06
+ra_chip,bench_heaviest_region_end_ns,1.19488e+06
+ra_chip,bench_virus_end_ns,170145
+ra_chip,bench_virus_start_ns,7157.2
 ra_chip,cell_area_um2,806151
 ra_chip,core_area_um2,3.77704e+06
 ra_chip,die_area_um2,7.3984e+06
@@ -13,7 +13,7 @@ ra_chip,hold_slack_ns,0.010088
 ra_chip,max_delays_ns,72.666
 ra_chip,multicycles,3
 ra_chip,period_ns,8.333
-ra_chip,power_mw,71.3603
+ra_chip,power_mw,71.3541
 ra_chip,setup_slack_ns,0.073741
 ra_chip,synth_cells,35555
 ra_chip,timed_endpoints,66940
