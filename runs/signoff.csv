@@ -18,3 +18,22 @@ ra_chip,setup_slack_ns,0.073741
 ra_chip,synth_cells,35555
 ra_chip,timed_endpoints,66940
 ra_chip,wire_length_um,4.85685e+06
+ra_chip_ir,bench_capture_words_per_us,50
+ra_chip_ir,bench_heaviest_record_ns,1.22926e+06
+ra_chip_ir,bench_heaviest_region_end_ns,1.19488e+06
+ra_chip_ir,bench_virus_end_ns,170145
+ra_chip_ir,bench_virus_start_ns,7157.2
+ra_chip_ir,cell_area_um2,806151
+ra_chip_ir,core_area_um2,3.77704e+06
+ra_chip_ir,die_area_um2,7.3984e+06
+ra_chip_ir,excepted_endpoints,13472
+ra_chip_ir,exceptions,25
+ra_chip_ir,hold_slack_ns,0.01007
+ra_chip_ir,max_delays_ns,72.666
+ra_chip_ir,multicycles,3
+ra_chip_ir,period_ns,8.333
+ra_chip_ir,power_mw,71.356
+ra_chip_ir,setup_slack_ns,0.075726
+ra_chip_ir,synth_cells,35555
+ra_chip_ir,timed_endpoints,66940
+ra_chip_ir,wire_length_um,4.85724e+06

@@ -23,9 +23,10 @@ reason = "the IR ECO adds supply straps and via stacks and reroutes the signal n
 # The drop of the worse rail no worse than the frozen layout's on the same
 # workload (VSS 2.56 mV in run virus-banks on route-5, and in signoff-6 on
 # route-6), and the ECO no larger than its plan of changes: no cell added,
-# removed, resized or moved. Of the rerouted nets, 95 lay in the way of a new
-# via stack and lost their wires; the router's repair passes redrew 85 of
-# their neighbours.
+# removed, resized or moved. Of the 129 rerouted nets in run ir-eco-3, 51 lay
+# in the way of the VSS strap's via stacks and lost their wires; the router's
+# repair passes redrew 78 of their neighbours. The limit of 180 is the count
+# of runs ir-eco-1 and ir-eco-2, which also added a VDD strap.
 [[goal]]
 figure = "ir_drop_mv"
 max = 2.56
