@@ -329,15 +329,15 @@ A CLEAR writes all eight banks in every cycle. At the Liberty's typical write en
 IR ECO on the power virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frozen grid meets the drop limit by a wide margin. On the power virus (54.62 mW) signoff-5 read 1.86 mV (0.155%) on VDD and 2.20 mV (0.183%) on VSS, against 19.2 mV. Windowed runs of the same layout read 54.80 mW for the virus and 65.22 mW for the search phase, with the worst rail at 2.20 and 2.40 mV and the worst points in the same places (runs virus-window and search-window). On route-6, with the banks' CLEAR writes added (71.31 mW over the virus window with the bench of bench-1), the frozen layout reads 2.26 mV (0.188%) on VDD and 2.56 mV (0.214%) on VSS (signoff-7), and after the IR ECO 2.21 mV (0.185%) and 2.10 mV (0.175%) (run ir-eco-2); the search phase reads 65.22 mW over its window (power-search beside signoff-8). The IR ECO is therefore not needed to meet the limit. It removes the two local peaks of the map, and it keeps the frozen design as it is: RTL, scripts and ``7_eco`` are unchanged, and the ECO writes ``8_ir_eco`` from a copy.
+The frozen grid meets the drop limit by a wide margin. On the power virus (54.62 mW) signoff-5 read 1.86 mV (0.155%) on VDD and 2.20 mV (0.183%) on VSS, against 19.2 mV. Windowed runs of the same layout read 54.80 mW for the virus and 65.22 mW for the search phase, with the worst rail at 2.20 and 2.40 mV and the worst points in the same places (runs virus-window and search-window). On route-6, with the banks' CLEAR writes added (71.31 mW over the virus window with the bench of bench-1), the frozen layout reads 2.26 mV (0.188%) on VDD and 2.56 mV (0.214%) on VSS (signoff-7), and signoff-9 reads the same at 71.35 mW. After the IR ECO it reads 2.26 mV (0.188%) and 2.10 mV (0.175%) (run ir-eco-3); the search phase reads 65.22 mW over its window (power-search beside signoff-8). The IR ECO is therefore not needed to meet the limit. It removes the local peak of the VSS map, and it keeps the frozen design as it is: RTL, scripts and ``7_eco`` are unchanged, and the ECO writes ``8_ir_eco`` from a copy.
 
-Both peaks lie in the central channel, away from the banks:
+The maps without the banks' addition showed two peaks in the central channel, away from the banks. With it (run ir-eco-3) only the VSS peak stands out of its map; the VDD drop is broad over the bank rows, its worst point only 1.15 times its 99th percentile:
 
 - VSS peaks at the west end of a row at (1285, 1554) um. That rail segment starts at the channel's edge, and the VSS strap west of it lies over the bank beside the channel, so the rail end is fed from the east only, 47 um away. Two ``sg13g2_buf_16`` of the core_clk tree (a tap and a chain buffer) sit on that rail end.
-- VDD peaks at (1548, 1686) um, midway between two VDD straps and beside two ``sg13g2_buf_8`` leaf drivers.
+- VDD's worst point lies at (1548, 1686) um, midway between two VDD straps and beside two ``sg13g2_buf_8`` leaf drivers, 2.26 mV against 1.96 mV at the map's 99th percentile.
 
-The stage (``make ir-eco``) measures each rail in a session of its own, with every instance at its power from a sign-off power run (``IR_POWER``) and the pads at the sign-off configuration's points. On 7_eco this measurement gives signoff-5's figures exactly. A rail's worst point counts as a hot spot when it lies above 1.2 times the rail's 99th percentile. Over each hot spot we add a TopMetal1 strap of the core grid's width (10 um) from the rail's nearest TopMetal2 strap, joined to it by the core grid's TopVia2 array. The strap keeps 3 um from every other TopMetal1 shape and lies within 30 um of the hot spot. Each rail of the net within 20 um of the hot spot gets the core grid's via stack from Metal1 to TopMetal1, unless another supply shape lies within 1 um of its landing. Signal nets within 0.3 um of a new stack lose their wires and are routed again incrementally. Antenna repair and fill cells follow only if a rerouted net breaks the antenna rule. On route-5 (run ir-eco-1) two straps with eight stacks took VDD from 1.86 to 1.75 mV and VSS from 2.20 to 1.71 mV. The router redrew 180 signal nets and no cell changed. The worst setup and hold slack stayed as signed off, and one register hold path lost 27 ps at the fast corner.
+The stage (``make ir-eco``) measures each rail in a session of its own, with every instance at its power from a sign-off power run (``IR_POWER``), the banks' addition of ``[power] macro_mw`` on top, and the pads at the sign-off configuration's points. On 7_eco this measurement gives the command's figures (signoff-5 before the addition existed; signoff-9 and ir-eco-3 with it). Runs ir-eco-1 and ir-eco-2 measured without the addition, and so also strapped the VDD point. A rail's worst point counts as a hot spot when it lies above 1.2 times the rail's 99th percentile. Over each hot spot we add a TopMetal1 strap of the core grid's width (10 um) from the rail's nearest TopMetal2 strap, joined to it by the core grid's TopVia2 array. The strap keeps 3 um from every other TopMetal1 shape and lies within 30 um of the hot spot. Each rail of the net within 20 um of the hot spot gets the core grid's via stack from Metal1 to TopMetal1, unless another supply shape lies within 1 um of its landing. Signal nets within 0.3 um of a new stack lose their wires and are routed again incrementally. Antenna repair and fill cells follow only if a rerouted net breaks the antenna rule. On route-5 (run ir-eco-1) two straps with eight stacks took VDD from 1.86 to 1.75 mV and VSS from 2.20 to 1.71 mV. The router redrew 180 signal nets and no cell changed. The worst setup and hold slack stayed as signed off, and one register hold path lost 27 ps at the fast corner. On route-6 (run ir-eco-3) the VSS strap with five stacks took VSS from 2.56 to 2.10 mV and left VDD at 2.26 mV; 129 signal nets were redrawn and no cell changed.
 
 We add no Metal5 stripe. Over every bank, Metal5 holds the macro grid's stripes (19% of the area) and no signal wire. No clock buffer is moved either: the VSS strap's stacks feed the rail end under the two tree buffers directly, and a move would cost part of the 40 ps left under the 3.5 ns insertion limit.
 
-The IR ECO signs off with its own configuration, ``signoff/ra_chip_ir.toml``, which shares the common configuration and the locked limits with the frozen design's. Its ``[frozen]`` table starts at ``7_eco`` and keeps ports, pins, pin order, outline, logic, netlist, placement, base layers and the clock tree, and its goals hold the worse rail's drop to signoff-5's 2.197 mV and the ECO to no changed cell and at most 180 rerouted nets. ``make signoff-ir`` runs it with the own checks: scan shift and clock insertion and skew on ``8_ir_eco`` (the latter with that run's parasitics), and the floorplan check on the placement, which the ECO leaves as it is.
+The IR ECO signs off with its own configuration, ``signoff/ra_chip_ir.toml``, which shares the common configuration and the locked limits with the frozen design's. Its ``[frozen]`` table starts at ``7_eco`` and keeps ports, pins, pin order, outline, logic, netlist, placement, base layers and the clock tree, and its goals hold the worse rail's drop to the frozen layout's 2.56 mV and the ECO to no changed cell and at most 180 rerouted nets. ``make signoff-ir`` runs it with the own checks: scan shift and clock insertion and skew on ``8_ir_eco`` (the latter with that run's parasitics), and the floorplan check on the placement, which the ECO leaves as it is.

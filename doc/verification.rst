@@ -304,7 +304,8 @@ Mutant score of the current bench
 
 - CI run on fe99907 (bench of bench-1, macro fault runs in ``make starts`` only): 25 of 30 over all modules (83.3%, at least 85: failed) and the control group passed. A sixth survivor over all modules, 25, sets ``region_started`` inverted in ``ra_phase``, so that a region's first fail word leaves the flag low and a rising ``bist_mode`` starts MBIST in the middle of the region. ``test=mbist`` raised ``bist_mode`` inside a region and sent the rest of its words at once, so the bus was never idle while the core could leave. It now waits 200 core cycles with the bus idle after ``bist_mode`` rises, and checks that the phase is still CAPTURE and ``bist_done`` low. On the flattened RTL of that CI run the mutant failed the run ("MBIST requested inside a region: phase 5 before its end"), and the run passed without it.
 - signoff-7 (b0dcc78, release bars, main bench only): 26 of 30 over all modules (86.7%) and 19 of 20 in control logic (95%). Survivors 17, 20, 21 and 30 over all modules and 101 in control logic, described below.
-- signoff-8 (1fcd8a6, extra bench counted): not finished when this was written.
+- signoff-8 (1fcd8a6, extra bench counted): not finished.
+- signoff-9 (2f2c10f, record run, extra bench counted): 28 of 30 over all modules (93.3%) and 19 of 20 in control logic (95%); by the main bench alone, which binds at a release, 26 of 30 (86.7%) and 95%. Survivors 21 and 30 over all modules and 101 in control logic. The same scores in the IR configuration's record run (ir-eco-3).
 
 signoff-5 left six survivors, four over all modules and two in control logic, that changed nothing the main bench could show at the pins or registers. The macro fault runs of the extra bench catch two of them, which the command counts except at a release. Each was put by hand into a copy of the RTL and run with ``tests/starts/run.sh`` from seed 1 and from all ones (bench-1), and both failed their runs again on the flattened RTL of the CI run on fe99907 with the sites bound into the kit's models (mutants 17 and 20 there):
 
@@ -470,9 +471,10 @@ The measurement fails when fewer than 95% of the power file's instances are foun
 
 Weaknesses that stand:
 
-- The map is only as good as the power file. The IR ECO's map used the virus averaged over the whole run, while the windowed runs read up to 65.22 mW (search phase).
+- The map is only as good as the power file. The banks' addition is an estimate from the Liberty's single write energy (design plan, "Power grid and IR drop").
+- The hot-spot rule (a peak over 1.2 times the rail's 99th percentile) is a fixed ratio: on route-6 the VDD map's peak stood at 1.240 without the banks' power and at 1.154 with it, so a small change of the power file decides whether VDD gets a strap.
 - The pads' own current and the pad ring's rails are left out, as in sign-off.
-- The stage's test for nets in a new via stack's way takes every wire as 0.8 um wide, every via as a 0.8 um square and every patch as a 2 um square, and keeps them 0.3 um from the stack, so it clears more nets than strictly needed. The router also redrew 85 nets that the stage did not clear, and the stage neither lists nor times them. Sign-off's frozen check counts them (180 in all in ir-eco-1), and its timing is the only check of the change.
+- The stage's test for nets in a new via stack's way takes every wire as 0.8 um wide, every via as a 0.8 um square and every patch as a 2 um square, and keeps them 0.3 um from the stack, so it clears more nets than strictly needed. The router also redrew nets that the stage did not clear (85 in ir-eco-1, 78 in ir-eco-3), and the stage neither lists nor times them. Sign-off's frozen check counts them (180 in all in ir-eco-1, 129 in ir-eco-3), and its timing is the only check of the change.
 
 Running
 -------

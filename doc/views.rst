@@ -1,7 +1,7 @@
 Ondatra-RA hand-off views
 =========================
 
-The hand-off views describe the finished ``ra_chip`` to the tools that place, time and check it at the next level. ``make views`` writes them into ``build/views/`` from the database of the final stage, which ``VIEWS_STAGE`` names. The default is ``8_ir_eco``, the IR ECO stage (run views-2 on route-6), and ``VIEWS_STAGE=7_eco`` takes the frozen design's (run views-1 on route-5). Nothing under ``build/views/`` is committed.
+The hand-off views describe the finished ``ra_chip`` to the tools that place, time and check it at the next level. ``make views`` writes them into ``build/views/`` from the database of the final stage, which ``VIEWS_STAGE`` names. The default is ``8_ir_eco``, the IR ECO stage (run views-3 on route-6, after views-2 of the earlier ECO), and ``VIEWS_STAGE=7_eco`` takes the frozen design's (run views-1 on route-5). Nothing under ``build/views/`` is committed.
 
 .. list-table::
    :header-rows: 1

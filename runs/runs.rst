@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1, route-2 and route-2b have the built tree and global-route parasitics, and their overflow is the global route's. route-5 is route-4 after the ECO stage. signoff-1 to signoff-7 give the sign-off command's figures on route-1's, route-3's, route-4's, route-5's and route-6's routed layouts (signoff-3 and signoff-4 both on route-4, signoff-6 and signoff-7 both on route-6), with extracted parasitics; their logic cell count is the command's own count of the synthesized netlist.
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) in mode func, with 5% derate and 0.25 ns setup uncertainty. The place runs have ideal clocks and placement parasitics, and their overflow is the global-route estimate after detailed placement. route-1, route-2 and route-2b have the built tree and global-route parasitics, and their overflow is the global route's. route-5 is route-4 after the ECO stage. signoff-1 to signoff-9 give the sign-off command's figures on route-1's, route-3's, route-4's, route-5's and route-6's routed layouts (signoff-3 and signoff-4 both on route-4, signoff-6 to signoff-9 on route-6), with extracted parasitics; their logic cell count is the command's own count of the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +198,28 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - as signoff-7; 0 cells changed, 174 nets rerouted; drop VDD 2.21 mV (0.185%), VSS 2.10 mV (0.175%)
      - 806,151
      - 58.3%
+   * - signoff-9
+     - ``make signoff RECORD=--record`` on route-6 at 2f2c10f (IR branch with the scripts of 4ce66ab): SIGNOFF PASS for ``ra_chip``, 29 passed, and every own check
+     - 35,555
+     - +0.074 (extracted)
+     - 0
+     - +0.010 (every mode and corner)
+     - 0
+     - kit DRC with the extra rules and density clean outside black boxes, LVS clean, no slew or capacitance pin over; drop VDD 0.188%, VSS 0.214% at 71.35 mW
+     - 806,151
+     - 58.3%
+   * - ir-eco-3
+     - IR ECO on route-6 with the banks' power in its map (``8_ir_eco``, VSS strap only), in the IR branch of signoff-9, ``ra_chip_ir.toml --record``: SIGNOFF PASS, 30 passed
+     - 35,555
+     - +0.076 (extracted)
+     - 0
+     - +0.010 (every mode and corner)
+     - 0
+     - as signoff-9; 0 cells changed, 129 nets rerouted; drop VDD 2.26 mV (0.188%), VSS 2.10 mV (0.175%)
+     - 806,151
+     - 58.3%
 
-Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``, ``ir-virus.rst`` (virus-window, search-window and virus-banks), ``ir-eco-1.rst``, ``route-6.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``ir-eco-2.rst``, ``views-2.rst`` (hand-off views of ir-eco-2) and ``signoff-8.rst`` (the record run at 1fcd8a6, not finished). ``bench-1.rst`` records the testbench runs on the frozen RTL, which change no layout figure. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed), ``final-route-4.png`` (route-4, routed), ``final-route-5.png`` (route-5, after the ECO) and ``final-route-6.png`` (route-6). The drop maps of virus-window are ``ir-virus-vdd-before.png`` and ``ir-virus-vss-before.png``, and those after the IR ECO ``ir-virus-vdd-after.png`` and ``ir-virus-vss-after.png`` (ir-eco-1). On route-6 the maps after the IR ECO are ``ir-route6-vdd-after.png`` and ``ir-route6-vss-after.png`` (ir-eco-2).
+Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``, ``ir-virus.rst`` (virus-window, search-window and virus-banks), ``ir-eco-1.rst``, ``route-6.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``ir-eco-2.rst``, ``views-2.rst`` (hand-off views of ir-eco-2) ``signoff-8.rst`` (the record run at 1fcd8a6, not finished), ``signoff-9.rst`` (the record run of both configurations), ``ir-eco-3.rst`` and ``views-3.rst`` (hand-off views of ir-eco-3). ``bench-1.rst`` records the testbench runs on the frozen RTL, which change no layout figure. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed), ``final-route-4.png`` (route-4, routed), ``final-route-5.png`` (route-5, after the ECO) and ``final-route-6.png`` (route-6). The drop maps of virus-window are ``ir-virus-vdd-before.png`` and ``ir-virus-vss-before.png``, and those after the IR ECO ``ir-virus-vdd-after.png`` and ``ir-virus-vss-after.png`` (ir-eco-1). On route-6 the maps before the IR ECO are ``ir-route6-vdd-before.png`` and ``ir-route6-vss-before.png`` (signoff-9), and after it ``ir-route6-vdd-after.png`` and ``ir-route6-vss-after.png`` (ir-eco-3; the maps of ir-eco-2 were replaced).
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.
 
