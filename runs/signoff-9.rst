@@ -50,3 +50,8 @@ IR branch
 Power check 34 min (71.354 mW), IR ECO 16 min, ``ra_chip_ir.toml`` with ``--record`` 2 h 42 min (9,710 s): ``SIGNOFF PASS ra_chip_ir: 30 passed; not applicable: rebuilt, levels, faults, record``, goals 8 of 8, with its figures in ``ir-eco-3.rst``. Own checks on ``8_ir_eco``, 4 passed: ``make scan-shift`` 29 passed, 0 failed; ``make clock-report`` with that run's slow parasitics 3.467 ns and 0.574 ns (mean 3.196 ns); ``make check-floorplan`` passed.
 
 Drop maps of this run's frozen database: ``ir-route6-vdd-before.png`` and ``ir-route6-vss-before.png``.
+
+GDS rule after this run
+-----------------------
+
+The seal ring, stream and fill rules followed their inputs' dates until this run. They now follow a stamp with the content hash of the DEF, the stream and fill scripts and the kit's views (``build/ra_chip/stamps/7_gds.sha`` and ``8_gds.sha``). On a copy of this run's build folder in a clone with the new rule, the first ``make build/ra_chip/7_eco.gds`` wrote the stamp and streamed the GDS again; KLayout's layout comparison found it identical to the GDS that this run signed off. A second ``make`` did nothing, nor did one after touching the scripts and the DEF; a changed fill script redid the stream and fill.

@@ -26,10 +26,18 @@ gds: $(BUILD)/7_eco.gds
 # prefix of its intermediate files and logs, $(3) its seal ring's file. The
 # ring's outer boundary (EdgeSeal.boundary) is the die area, which the
 # density rules take as the chip area.
+#
+# The three steps follow one stamp with the content hash of the DEF, the
+# scripts and the kit's views, so that they are redone when that content
+# changes, not when a file's date does.
 define gds_rules
-$(BUILD)/$(3): $(BUILD)/$(1).def
+$(STAMPS)/$(2)_gds.sha: SECTIONS :=
+$(STAMPS)/$(2)_gds.sha: $(BUILD)/$(1).def flow/klayout/stream.py flow/klayout/fill.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$$(stamp)
+
+$(BUILD)/$(3): $(STAMPS)/$(2)_gds.sha
 	@mkdir -p $(BUILD)/logs
-	set -- $$$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$$$4} /^DIEAREA/ {print ($$$$7 - $$$$3) / units, ($$$$8 - $$$$4) / units, $$$$3 / units, $$$$4 / units; exit}' $$<) && \
+	set -- $$$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$$$4} /^DIEAREA/ {print ($$$$7 - $$$$3) / units, ($$$$8 - $$$$4) / units, $$$$3 / units, $$$$4 / units; exit}' $(BUILD)/$(1).def) && \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
 		-r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
 		-rd width=$$$$1 -rd height=$$$$2 -rd offset_x=$$$$3 -rd offset_y=$$$$4 \
@@ -38,15 +46,15 @@ $(BUILD)/$(3): $(BUILD)/$(1).def
 	test -s $$(@:.gds=.tmp.gds)
 	mv $$(@:.gds=.tmp.gds) $$@
 
-$(BUILD)/$(2)_1_stream.gds: $(BUILD)/$(1).def $(BUILD)/$(3) flow/klayout/stream.py
-	$(PYTHON_EXE) flow/klayout/stream.py --def $$< --top $(GDS_TOP) --out $$@ \
+$(BUILD)/$(2)_1_stream.gds: $(STAMPS)/$(2)_gds.sha $(BUILD)/$(3)
+	$(PYTHON_EXE) flow/klayout/stream.py --def $(BUILD)/$(1).def --top $(GDS_TOP) --out $$@ \
 		--seal $(BUILD)/$(3) \
 		--tech $(KLAYOUT_TECH)/tech/sg13g2.lyt --map $(KLAYOUT_TECH)/tech/sg13g2.map \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 		> $(BUILD)/logs/$(2)_1_stream.log 2>&1 || { rm -f $$@; tail -20 $(BUILD)/logs/$(2)_1_stream.log; exit 1; }
 	@tail -1 $(BUILD)/logs/$(2)_1_stream.log
 
-$(BUILD)/$(1).gds: $(BUILD)/$(1).def $(BUILD)/$(2)_1_stream.gds flow/klayout/fill.py
+$(BUILD)/$(1).gds: $(STAMPS)/$(2)_gds.sha $(BUILD)/$(2)_1_stream.gds
 	$(PYTHON_EXE) flow/klayout/fill.py --in $(BUILD)/$(2)_1_stream.gds --out $$(@:.gds=.tmp.gds) \
 		--top $(GDS_TOP) --jobs $$(THREADS) \
 		> $(BUILD)/logs/$(2)_2_fill.log 2>&1 || { tail -20 $(BUILD)/logs/$(2)_2_fill.log; exit 1; }

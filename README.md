@@ -4,45 +4,45 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Routed layout (run route-6)](runs/final-route-6.png)
 
-`ra_chip` is signed off by the sign-off command on route-6, the chip rebuilt from an empty build folder (`runs/route-6.rst`): **`SIGNOFF PASS`** in signoff-6 (configuration of 6b7d48c), with the locked limits unchanged, an empty `signoff/pending`, and every own check passing. With the bench of bench-1 and the release bars (signoff-7, b0dcc78) every check passed but the record comparison, whose figures the bench's corrected heaviest-region timing changed; signoff-8, the record run at 1fcd8a6, had not finished when this was written (`runs/signoff-8.rst`). The IR ECO on the same layout (`8_ir_eco`, run ir-eco-2) passed every check of its own configuration. Release 1.0 is not made: the release bars compare a run's figures with `runs/signoff.csv`, which still holds signoff-6's figures and no row for the IR ECO's configuration (see Open).
+`ra_chip` is signed off by the sign-off command on route-6, the chip rebuilt from an empty build folder (`runs/route-6.rst`): **`SIGNOFF PASS`** for `ra_chip` and for its IR ECO `ra_chip_ir` in signoff-9, `make signoff RECORD=--record` at 2f2c10f (the IR branch with the scripts of 4ce66ab), with the locked limits unchanged, an empty `signoff/pending`, and every own check passing (`runs/signoff-9.rst`, `runs/ir-eco-3.rst`). RELEASE_LINE
 
 ## Targets and results
 
-The figures come from route-6, the chip rebuilt from an empty build folder, and from signoff-7, the sign-off command on it with the release bars and the bench of bench-1 (b0dcc78, `runs/route-6.rst` and `runs/signoff-7.rst`), unless the run column names another. signoff-6 gave the same layout figures with the bench before bench-1.
+The figures come from route-6, the chip rebuilt from an empty build folder, and from signoff-9, the sign-off command on it with the bench of bench-1 and the record written (`runs/route-6.rst` and `runs/signoff-9.rst`), unless the run column names another. signoff-6 and signoff-7 gave the same layout figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS +0.074 ns extracted, TNS 0 in func and mbist; +3.088 ns at typical, +4.796 ns at fast | signoff-7 |
-| Hold, every corner | met | met in func, mbist and shift (worst +0.010 ns, `res_valid` output hold at fast; registers +0.032 ns) | signoff-7 |
-| Slew, capacitance, fanout | the kit's limits | no pin over in any mode at any corner | signoff-7 |
-| Capture rate | 49.5 words/us at least | 50.0 words/us | signoff-7 (bench) |
-| Logic cells | about 31,000 | 35,555 in synthesis (the command's count), 48,370 in the final layout with the tree, repairs, delay cells and ECO buffers | signoff-7 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS +0.074 ns extracted, TNS 0 in func and mbist; +3.088 ns at typical, +4.796 ns at fast | signoff-9 |
+| Hold, every corner | met | met in func, mbist and shift (worst +0.010 ns, `res_valid` output hold at fast; registers +0.032 ns) | signoff-9 |
+| Slew, capacitance, fanout | the kit's limits | no pin over in any mode at any corner | signoff-9 |
+| Capture rate | 49.5 words/us at least | 50.0 words/us | signoff-9 (bench) |
+| Logic cells | about 31,000 | 35,555 in synthesis (the command's count), 48,370 in the final layout with the tree, repairs, delay cells and ECO buffers | signoff-9 |
 | Starting utilization | 53% | 55.5% after placement, 58.3% in the final layout | route-6 |
-| Die | at most 7,398,400 um2 | 2,720 x 2,720 um, 7,398,400 um2 | signoff-7 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.459 ns and 0.566 ns with the command's slow parasitics; macro leads 0.051 to 0.273 ns | `make clock-report` on route-6, beside signoff-8 |
+| Die | at most 7,398,400 um2 | 2,720 x 2,720 um, 7,398,400 um2 | signoff-9 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.459 ns and 0.566 ns with the command's slow parasitics; macro leads 0.051 to 0.273 ns. After the IR ECO 3.467 ns and 0.574 ns | `make clock-report` in signoff-9 and ir-eco-3 |
 | Global-route overflow | none | 0 | route-6 |
-| Power | | 71.31 mW on the power virus over its window, with 2.07 mW a bank added for the CLEAR writes (an estimate); search phase 65.22 mW over its window | signoff-7; power-search beside signoff-8 |
-| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.188% (2.26 mV), VSS 0.214% (2.56 mV) at 1.0 times the virus; 0.235% and 0.267% at 1.25 times by linear scaling. After the IR ECO: VDD 0.185% (2.21 mV), VSS 0.175% (2.10 mV) | signoff-7; ir-eco-2 |
-| DRC, LVS, antennas | clean | the kit's DRC and density rules clean outside black boxes (919 markers inside them, where a bond pad meets its I/O cell, not counted by the command), LVS 26 of 26, no antenna net, no routing-check marker | signoff-7 |
-| Coverage | | 98.85% of lines, 97.88% of branches | signoff-7 |
+| Power | | 71.35 mW on the power virus over its window, with 2.07 mW a bank added for the CLEAR writes (an estimate); search phase 65.22 mW over its window | signoff-9 and its power-search |
+| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 0.188% (2.26 mV), VSS 0.214% (2.56 mV) at 1.0 times the virus; 0.235% and 0.267% at 1.25 times by linear scaling. After the IR ECO: VDD 0.188% (2.26 mV), VSS 0.175% (2.10 mV) | signoff-9; ir-eco-3 |
+| DRC, LVS, antennas | clean | the kit's DRC with its extra rules and density rules clean outside black boxes (919 markers inside them, where a bond pad meets its I/O cell, not counted by the command), LVS 26 of 26, no antenna net, no routing-check marker; the same on the IR ECO's GDS | signoff-9; ir-eco-3 |
+| Coverage | | 98.85% of lines, 97.88% of branches | signoff-9 |
 
 ## Closed and open
 
 Closed:
 
 - Setup, hold, slew and load at every corner in every mode, after the ECO stage buffers the last misses on the finished database at the slow, typical and fast corners (route-6).
-- DRC, LVS, antennas, the grid, power and static IR drop on the power virus, counted over its sustained window (signoff-6, signoff-7).
-- Own checks: `make reset-x`, `make scan-shift`, `make clock-report`, `make check-floorplan`, power-search and `make power-window-check`, all passing on route-6 beside signoff-8.
-- The bench's macro fault runs, an extra bench whose fault sites are bound into the kit's macro models, count in the command's mutant score; at a release, where an extra bench does not count, the main bench caught 26 of 30 (signoff-7). The score with the extra bench was not reached in signoff-8.
-- The IR ECO (`make ir-eco`, run ir-eco-2 on route-6): a TopMetal1 strap with via stacks over each rail's drop peak in the central channel, 174 rerouted signal nets and no changed cell. The worst drop went from 2.26 to 2.21 mV on VDD and from 2.56 to 2.10 mV on VSS, against 19.2 mV, and every check of `signoff/ra_chip_ir.toml` passed but the release's record comparison. The frozen grid already met the limit by a wide margin.
-- The hand-off views from the IR ECO's database (`make views`, run views-2) and the integration note.
+- DRC with the kit's extra rules, LVS, antennas, the grid, power and static IR drop on the power virus, counted over its sustained window (signoff-9).
+- Own checks: `make reset-x`, `make scan-shift`, `make clock-report`, `make check-floorplan`, power-search and `make power-window-check`, all passing in signoff-9, and scan shift, clock report and floorplan on the IR ECO's database.
+- The bench's macro fault runs, an extra bench whose fault sites are bound into the kit's macro models, count in the command's mutant score: 28 of 30 (93.3%) with them, 26 of 30 (86.7%) by the main bench alone, which is what binds at a release (signoff-9).
+- The IR ECO (`make ir-eco`, run ir-eco-3 on route-6): its drop map now counts the banks' addition as the command does, and so finds only the VSS peak in the central channel, where it adds a TopMetal1 strap with five via stacks; 129 signal nets rerouted and no changed cell. The worst drop went from 2.56 to 2.10 mV on VSS and stayed at 2.26 mV on VDD, against 19.2 mV, and `signoff/ra_chip_ir.toml` printed `SIGNOFF PASS`. The frozen grid already met the limit by a wide margin.
+- The hand-off views from the IR ECO's database (`make views`, run views-3) and the integration note.
+- The drop maps of both rails before and after the IR ECO on one scale (`runs/ir-route6-*-before.png`, `-after.png`).
 
 Open:
 
-- Release 1.0: a whole record run of `signoff/ra_chip.toml` (signoff-8 did not finish) and one of `signoff run signoff/ra_chip_ir.toml --record` to write the IR configuration's record (the command takes `--record` and `--release` in runs of their own), then `make signoff RELEASE=--release` for both configurations. `make signoff RECORD=--record` now records both.
+OPEN_RELEASE
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
-- `make signoff` last ran as signoff-7, with the release bars and the old record.
 - Weaknesses of the bench, the views and the integration figures are listed in `doc/verification.rst`, "Ondatra-RA hand-off views" and "Ondatra-RA chip integration".
 
 ## Hand-off views
@@ -59,7 +59,7 @@ Open:
 | Timing models, one session a corner | `ra_chip_slow.lib`, `ra_chip_typ.lib`, `ra_chip_fast.lib` | slow, typical, fast, mode func | `make build/views/ra_chip_slow.lib` and so on |
 | Constraints | `ra_chip_func.sdc`, `ra_chip_mbist.sdc`, `ra_chip_shift.sdc` | func, mbist, shift | `make build/views/ra_chip_func.sdc` and so on |
 
-The views were last written and checked from route-6's IR ECO database (run views-2).
+The views were last written and checked from route-6's IR ECO database (run views-3).
 
 ## Repository
 
@@ -102,7 +102,7 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart), `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers), power-search and `make power-window-check`. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, `make power-window-bad`, and a damaged netlist for reset-x).
 - Power is counted over each workload's sustained phase, whose bounds the bench prints as FIGURE lines: the virus from its first fail word to its last CLEAR, and the search phase over the SEARCH of its longest region. The command weighs a bank write as if the bank's enable and write enable were independent, and so counts a third of the CLEAR writes. The main configuration adds the difference, 2.07 mW a bank from the Liberty's write energy, and signs off on the virus; `signoff/ra_chip_search.toml`, which differs only in its power workload, gives the search figure (`runs/ir-virus.rst`).
-- `make drop-maps` draws the drop maps of both rails of a run on a fixed scale, with the pads, macros and worst point, and lists the worst instances with the straps around them (`runs/ir-virus-*-before.png` and `-after.png`).
+- `make drop-maps` draws the drop maps of both rails of a run on a fixed scale, with the pads, macros and worst point, and lists the worst instances with the straps around them (`runs/ir-route6-*-before.png` and `-after.png` on route-6).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
 - The ECO stage buffers the last setup and electrical misses by rule and measures on extracted parasitics. The resizer's own buffering on the routed database judged changed nets on placement estimates and did not serve (`runs/route-5.rst`).
 - Extraction drops the router's patches from the database in memory, so no stage saves a database after extracting in the same session.
