@@ -306,6 +306,7 @@ Mutant score of the current bench
 - signoff-7 (b0dcc78, release bars, main bench only): 26 of 30 over all modules (86.7%) and 19 of 20 in control logic (95%). Survivors 17, 20, 21 and 30 over all modules and 101 in control logic, described below.
 - signoff-8 (1fcd8a6, extra bench counted): not finished.
 - signoff-9 (2f2c10f, record run, extra bench counted): 28 of 30 over all modules (93.3%) and 19 of 20 in control logic (95%); by the main bench alone, which binds at a release, 26 of 30 (86.7%) and 95%. Survivors 21 and 30 over all modules and 101 in control logic. The same scores in the IR configuration's record run (ir-eco-3).
+- release-1 (release bars, both configurations): 26 of 30 (86.7%) and 19 of 20 (95%) by the main bench; survivors 17, 20, 21, 30 and 101.
 
 signoff-5 left six survivors, four over all modules and two in control logic, that changed nothing the main bench could show at the pins or registers. The macro fault runs of the extra bench catch two of them, which the command counts except at a release. Each was put by hand into a copy of the RTL and run with ``tests/starts/run.sh`` from seed 1 and from all ones (bench-1), and both failed their runs again on the flattened RTL of the CI run on fe99907 with the sites bound into the kit's models (mutants 17 and 20 there):
 

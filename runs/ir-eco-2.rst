@@ -80,3 +80,5 @@ Not run or open
 
 - The record of ``ra_chip_ir`` and a release run that passes it.
 - The kit's extra DRC rules on ``8_ir_eco.gds`` (ir-eco-1 ran them on route-5's IR ECO, with no marker counted).
+
+Later finding: the cause of the lower measurement is the banks' addition, which the stage left out (``ir-eco-3.rst``). With it, the VDD peak is no hot spot by the stage's rule, so this run's VDD strap was not called for by the corrected map.

@@ -4,7 +4,7 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Routed layout (run route-6)](runs/final-route-6.png)
 
-`ra_chip` is signed off by the sign-off command on route-6, the chip rebuilt from an empty build folder (`runs/route-6.rst`): **`SIGNOFF PASS`** for `ra_chip` and for its IR ECO `ra_chip_ir` in signoff-9, `make signoff RECORD=--record` at 2f2c10f (the IR branch with the scripts of 4ce66ab), with the locked limits unchanged, an empty `signoff/pending`, and every own check passing (`runs/signoff-9.rst`, `runs/ir-eco-3.rst`). RELEASE_LINE
+`ra_chip` is signed off by the sign-off command on route-6, the chip rebuilt from an empty build folder (`runs/route-6.rst`): **`SIGNOFF PASS`** for `ra_chip` and for its IR ECO `ra_chip_ir` in signoff-9, `make signoff RECORD=--record` at 2f2c10f (the IR branch with the scripts of 4ce66ab), with the locked limits unchanged, an empty `signoff/pending`, and every own check passing (`runs/signoff-9.rst`, `runs/ir-eco-3.rst`). **Release 1.0**: both configurations printed `SIGNOFF PASS` with the release bars against that record (`signoff run ... --release`, run release-1 at 75c1b8e and 67d7dc6, `runs/release-1.rst`); the hand-off is the IR ECO's database and GDS (`8_ir_eco`) with its views (run views-3). Later commits change only records, documents and the GDS rules' stamp, whose restreamed GDS is identical to the signed-off one.
 
 ## Targets and results
 
@@ -37,10 +37,11 @@ Closed:
 - The IR ECO (`make ir-eco`, run ir-eco-3 on route-6): its drop map now counts the banks' addition as the command does, and so finds only the VSS peak in the central channel, where it adds a TopMetal1 strap with five via stacks; 129 signal nets rerouted and no changed cell. The worst drop went from 2.56 to 2.10 mV on VSS and stayed at 2.26 mV on VDD, against 19.2 mV, and `signoff/ra_chip_ir.toml` printed `SIGNOFF PASS`. The frozen grid already met the limit by a wide margin.
 - The hand-off views from the IR ECO's database (`make views`, run views-3) and the integration note.
 - The drop maps of both rails before and after the IR ECO on one scale (`runs/ir-route6-*-before.png`, `-after.png`).
+- Release 1.0: `SIGNOFF PASS` with the release bars for `ra_chip` and `ra_chip_ir` (release-1).
 
 Open:
 
-OPEN_RELEASE
+- `make signoff RELEASE=--release` has not run as one target: release-1 ran the command's two release runs by hand, beside signoff-9's own checks, which it did not repeat.
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
 - Weaknesses of the bench, the views and the integration figures are listed in `doc/verification.rst`, "Ondatra-RA hand-off views" and "Ondatra-RA chip integration".
