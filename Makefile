@@ -1,4 +1,11 @@
+# THREADS sets the jobs of the sign-off command, the simulations and the
+# kit's decks, whose results do not follow it. The flow's OpenROAD stages
+# run at FLOW_THREADS, pinned at the count that built release 1.0's layout
+# (route-6), since placement and routing may follow the thread count: a
+# build at another count could differ from the layout that was signed off.
+# The pin enters the floorplan stamp, so a changed pin rebuilds the layout.
 THREADS ?= 4
+override FLOW_THREADS := 8
 BUILD := build/ra_chip
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
@@ -18,7 +25,8 @@ SDC_FILES = $(wildcard $(dir $(SDC_FUNC))*.sdc)
 export BUILD_DIR := $(abspath $(BUILD))
 export SDC_FUNC
 export THREADS
-OPENROAD := openroad -threads $(THREADS) -no_init -exit
+export FLOW_THREADS
+OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 
 .PHONY: all synth floorplan gpl place cts grt route repair final eco check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
@@ -43,8 +51,14 @@ $(STAMPS)/synth.sha: SECTIONS :=
 $(STAMPS)/synth.sha: flow/synth.tcl $(RTL_FILES) FORCE
 	$(stamp)
 
+$(STAMPS)/threads.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "FLOW_THREADS $(FLOW_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+
 $(STAMPS)/floorplan.sha: SECTIONS := FLOORPLAN PADS SCAN PLACEMENT
-$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha flow/ra_chip/floorplan.tcl flow/ra_chip/pad.tcl $(FLOW_LIB) $(SDC_FILES) FORCE
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha $(STAMPS)/threads.txt flow/ra_chip/floorplan.tcl flow/ra_chip/pad.tcl \
+	$(FLOW_LIB) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(STAMPS)/macro.sha: SECTIONS := FLOORPLAN MACROS

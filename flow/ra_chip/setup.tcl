@@ -41,7 +41,7 @@ set corner_macro_suffix(typ) typ_1p20V_25C
 set corner_macro_suffix(fast) fast_1p32V_m55C
 
 set sdc_func $::env(SDC_FUNC)
-set_thread_count $::env(THREADS)
+set_thread_count $::env(FLOW_THREADS)   ;# pinned by the Makefile
 
 # FLOORPLAN
 set die_size 2720.0                 ;# east fail pads south of the midline

@@ -91,6 +91,8 @@ This runs the model tests, the check that the committed cases equal the model's,
 
 Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, and `make eco` buffers the last setup and electrical misses on the finished database in two rounds, each measured on extracted parasitics), `make gds` streams the ECO's database with seal ring and fill, and `make signoff` rebuilds the chip from a clean checkout, and then runs two branches side by side, each on THREADS cores: the sign-off command with the own checks below on the frozen database (`make signoff-frozen`), and the IR ECO with its own sign-off (`make signoff-ir`). `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
 
+The flow's OpenROAD stages run at 8 threads whatever THREADS says: `FLOW_THREADS` in the Makefile is pinned at the count that built release 1.0's layout (route-6), and it enters the floorplan stage's stamp, so that a changed pin rebuilds the layout. THREADS sets only the jobs of the sign-off command, the simulations and the kit's decks.
+
 The IR ECO is a separate stage on a copy of the frozen design: `make ir-eco IR_POWER=FILE` adds TopMetal1 straps and via stacks where the power virus's static drop peaks and writes `8_ir_eco` (database, DEF, netlist and, through `make build/ra_chip/8_ir_eco.gds`, the GDS), `make signoff-ir` runs `signoff/ra_chip_ir.toml` and the own checks on it, and `make ir-drop-bad` shows the drop measurement refusing a power file of another design or one with no instance (design plan, section IR ECO on the power virus).
 
 The chip is one flat level, so the sign-off command's timing is already flat timing, and no separate flat timing script exists.
