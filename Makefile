@@ -31,7 +31,7 @@ OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 .PHONY: all synth floorplan gpl place cts grt route repair final eco check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff drop-maps drop-map-bad \
-	power-window-check power-window-bad ir-eco ir-drop-bad ir-checks signoff-ir signoff-frozen signoff-ir-branch
+	power-window-check power-window-bad pin-table cell-split handoff-figures-bad ir-eco ir-drop-bad ir-checks signoff-ir signoff-frozen signoff-ir-branch
 all: place
 
 # STAMPS
@@ -397,6 +397,24 @@ drop-maps:
 	        --out runs/ir-$(IR_WORKLOAD)-$$(echo $$net | tr A-Z a-z)-$(IR_STAGE).png \
 	        > $(BUILD)/ir/$(IR_WORKLOAD)-$(IR_STAGE)-$$net.tsv || exit 1; \
 	done
+
+# HAND-OFF FIGURES
+# The pin tables of the integration note from a sign-off run's timing facts,
+# and the split of the layout's cells against synthesis. The bad case gives
+# each an unreadable input, and passes only when both fail.
+PIN_RUN ?= build/signoff/ir_full
+SPLIT_STAGE ?= 8_ir_eco
+pin-table:
+	python3 scripts/pin_table.py $(PIN_RUN)
+
+cell-split:
+	python3 scripts/cell_split.py --synth $(BUILD)/1_synth.v --def $(BUILD)/$(SPLIT_STAGE).def
+
+handoff-figures-bad:
+	@if python3 scripts/pin_table.py tests/cases/pin_table; then echo "pin_table read a damaged run"; exit 1; fi
+	@if python3 scripts/cell_split.py --synth tests/cases/cell_split/no_components.def \
+	    --def tests/cases/cell_split/no_components.def; then echo "cell_split read a DEF without cells"; exit 1; fi
+	@echo "both readers failed on their damaged inputs"
 
 # POWER WINDOWS
 # The configurations hold the windows as numbers. These targets compare them

@@ -1,12 +1,12 @@
 Ondatra-RA chip integration
 ===========================
 
-Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. Timing figures come from the sign-off command's reports of run signoff-5 on the layout of route-5, unless a line names another source.
+Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off is release 1.0, the IR ECO's database and GDS (``8_ir_eco``) of route-6. Its figures come from the sign-off command's reports of run release-1 on that database (``signoff/ra_chip_ir.toml`` with the release bars), unless a line names another run. ``make pin-table`` prints the pin tables below from a run's timing facts.
 
 Pads and supplies
 -----------------
 
-The pad order is given in the interface specification (section Pad order). We read the pad placement back from the DEF of route-5, and it follows that order on all four edges. The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS of route-5.
+The pad order is given in the interface specification (section Pad order). We read the pad placement back from the DEF of ``8_ir_eco``, and it follows that order on all four edges. The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS of ``8_ir_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ The pad order is given in the interface specification (section Pad order). We re
      - 93
    * - east
      - 17
-     - 80 for the 13 fail pads, 260 for the four supply pads north of them
+     - 80 for the 13 fail pads, then 170 and 260 for the four supply pads north of them
    * - north
      - 23
      - 90
@@ -45,7 +45,28 @@ The pad order is given in the interface specification (section Pad order). We re
 
 The three sign-off corners pair the core supply with the I/O supply as the I/O libraries of the kit do: 1.08 V and 3.0 V at 125 C, 1.2 V and 3.3 V at 25 C, 1.32 V and 3.6 V at -40 C. The board must hold both supplies inside these ranges.
 
-The chip draws 54.62 mW on the power virus and 52.49 mW in the search phase at the typical corner (signoff-5). Both are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run. The pad cells take 7.49 mW of the virus figure, and the report does not split that by supply. The static drop on VDD and VSS is 0.155% and 0.183% with the pad pins taken as ideal sources (signoff-5).
+The chip draws 71.36 mW on the power virus over its sustained window and 65.23 mW in the search phase over its window, both at the typical corner (release-1 on ``8_ir_eco`` for the virus, run power-search-ir on the same database for the search phase). The virus figure includes 2.07 mW a bank that the sign-off configuration adds for the banks' CLEAR writes, which is an estimate from the Liberty's write energy. The pad cells take 7.49 mW of it, and the report does not split that by supply. Both figures are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run.
+
+.. list-table:: Supply current at the typical corner, 1.2 V core (release-1, power-search-ir)
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - Without the pad cells (mW)
+     - VDD current without the pad cells (mA)
+     - The same at 1.25 times (mA)
+   * - power virus
+     - 71.36
+     - 63.86
+     - 53.2
+     - 66.5
+   * - search phase
+     - 65.23
+     - 57.78
+     - 48.2
+     - 60.2
+
+The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 66.5 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop after the IR ECO is 2.26 mV on VDD (0.188%) and 2.10 mV on VSS (0.175%) at 1.0 times the virus, and 2.82 mV (0.235%) and 2.63 mV (0.219%) at 1.25 times by linear scaling (release-1 and run ir-eco-3).
 
 Note that all 13 output pads sit on the north edge, which has no IOVDD and IOVSS pair. Ten of them (``res_clk``, ``res_valid`` and ``res_data``) switch on the same core edge. Their current reaches the north edge only through the pad ring's rails, and neither that drop nor the ground bounce of the ten drivers has been analysed. We recommend close decoupling of IOVDD at the east and west pairs, the nearest to the north edge.
 
@@ -54,25 +75,23 @@ Board loads and drive
 
 The outputs are ``sg13g2_IOPadOut16mA`` cells, 16 mA drivers, and each was timed into a 10 pF board load. The Liberty limit of the cell is 2.1 pF, but its delay tables reach 15 pF, and the sign-off holds the load inside that range. A load above 10 pF has not been timed. At 10 pF an output edge takes a sizeable part of each period:
 
-.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (signoff-5)
+.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (release-1)
    :header-rows: 1
 
    * - Corner
-     - Rise (ns)
-     - Fall (ns)
-     - Pad delay, rise and fall (ns)
+     - Slower edge (ns)
+     - ``res_clk`` rise at its pin after the ``core_clk`` rise (ns)
    * - slow_1p08V_125C
      - 3.75
-     - 3.55
-     - 4.5 to 4.6, 3.9
+     - 7.70
    * - typ_1p20V_25C
      - 2.45
-     - 2.26
-     - 2.7 to 2.8, 2.2
+     - 4.78
    * - fast_1p32V_m40C
      - 1.73
-     - 1.61
-     - 1.9 to 2.0, 1.4
+     - 3.29
+
+The edge is the slower of rise and fall over the 13 outputs, as the electrical report lists it, and the ``res_clk`` figure is the capture clock's arrival in the timing report, which carries the early derate of 5%. The fall is the faster edge (3.55, 2.26 and 1.61 ns in signoff-5, read from the same pad cell and load, which have not changed since).
 
 The inputs are ``sg13g2_IOPadIn`` cells. The cell has no pull-up or pull-down in the netlist of the kit, so each input must be driven, the static pins (``test_mode``, ``scan_en``, ``bist_mode``) included. Its pad pin loads the board with 0.22 pF (0.20 to 0.24 pF over rise and fall at typical), and the kit limits the edge at that pin to 3.5 ns. The kit's Liberty gives the input swing as 0 V to IOVDD and no switching threshold. We have not simulated the threshold, so the board should drive every input from rail to rail of IOVDD.
 
@@ -107,7 +126,7 @@ Clocks
 
 The input clocks are timed with a 50% duty cycle and with 0.25 ns of setup and 0.05 ns of hold uncertainty. The jitter of each source must fit inside that uncertainty. No other duty cycle has been timed.
 
-``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin about 8.1 ns after the ``core_clk`` rise that made it at the slow corner, 5.1 ns at typical and 3.5 ns at fast (signoff-5, before the 5% derate). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
+``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin 7.70 ns after the ``core_clk`` rise that made it at the slow corner, 4.78 ns at typical and 3.29 ns at fast with the early derate of 5%, or about 8.1, 5.0 and 3.5 ns without it (release-1). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
 
 Power-up and reset
 ------------------
@@ -129,7 +148,7 @@ A result byte and the ``res_clk`` rise that goes with it leave on the same core 
 
 The table gives what the sign-off found at the pins in modes func and mbist, which read the same figures. Setup at the pins is the 7.5 ns budget plus the worst setup slack, and hold is the worst hold slack. The clock uncertainty of the SDC (0.25 ns for setup, 0.05 ns for hold) is kept out of these figures as our margin. The last column is the rest of the period, the time after the launching ``res_clk`` rise at the pin within which each output changes.
 
-.. list-table:: Result bus at the pins, 10 pF (signoff-5)
+.. list-table:: Result bus at the pins, 10 pF (release-1)
    :header-rows: 1
 
    * - Corner
@@ -175,7 +194,43 @@ The table gives what the sign-off found at the pins in modes func and mbist, whi
      - 0.01
      - 0.01 to 1.25
 
-The hold side is the tight one. At the fast corner ``res_valid`` falls only 0.01 ns after ``res_clk`` rises at the pins, and ``res_data[5]`` changes 0.07 ns after it. Any extra delay of ``res_clk`` on the board, in trace length or in the tester's input, comes off that hold. We recommend routing the result bus as one group with no data trace shorter than the ``res_clk`` trace. Setup has more than 13 ns to spare at every corner, so a longer data trace costs nothing.
+The hold side is the tight one. At the fast corner ``res_valid`` changes only 0.010 ns after ``res_clk`` rises at the pins, and ``res_data[5]`` 0.073 ns after it. The board and the tester's inputs may delay ``res_clk`` against each data line by no more than that line's hold slack at the fast corner, and delay the line against ``res_clk`` by no more than its setup slack at the slow corner. The SDC's hold uncertainty of 50 ps stays on top as our margin for jitter.
+
+.. list-table:: Skew that the board may add between ``res_clk`` and each line (release-1)
+   :header-rows: 1
+
+   * - Pin
+     - ``res_clk`` later than the line, at most (ps)
+     - Line later than ``res_clk``, at most (ps)
+   * - ``res_data[0]``
+     - 249
+     - 6,047
+   * - ``res_data[1]``
+     - 239
+     - 6,080
+   * - ``res_data[2]``
+     - 298
+     - 5,893
+   * - ``res_data[3]``
+     - 304
+     - 5,814
+   * - ``res_data[4]``
+     - 326
+     - 5,800
+   * - ``res_data[5]``
+     - 73
+     - 6,413
+   * - ``res_data[6]``
+     - 302
+     - 5,929
+   * - ``res_data[7]``
+     - 293
+     - 5,879
+   * - ``res_valid``
+     - 10
+     - 6,566
+
+At about 7 ps per mm of board trace, 10 ps is under 2 mm, so the ``res_valid`` trace must be no shorter than the ``res_clk`` trace, and the tester must not add delay to its ``res_clk`` input that it does not add to ``res_valid``. We recommend routing the result bus as one group, with every data trace as long as the ``res_clk`` trace or longer. A longer data trace costs nothing up to the setup figures.
 
 All times are at 50% of the pad swing. With the edges above, a tester threshold away from mid-swing moves the rising and falling edges apart by a fraction of a nanosecond, which these figures do not include.
 
@@ -184,7 +239,7 @@ Other interfaces at the pins
 
 The budgets of the tester are those of the interface specification. The sign-off figures below show how much room the pins leave beyond them, as the worst slack over the pins of each group in modes func and mbist. A board skew between a clock and its data must fit inside that room, a late data line inside the setup slack and a late clock inside the hold slack.
 
-.. list-table:: Worst slack over each group (signoff-5)
+.. list-table:: Worst slack over each group (release-1)
    :header-rows: 1
 
    * - Pins
@@ -223,7 +278,7 @@ The tester runs scan with ``core_clk`` at 40 ns (25 MHz) for both shift and capt
 
 Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 to 7. The chains hold 6,255 flops between them. A lockup latch passes its bit while its launching clock is low, so it adds no shift cycle.
 
-.. list-table:: Scan chains (the flow's scan report of route-4, kept in route-5)
+.. list-table:: Scan chains (the flow's scan report of route-6)
    :header-rows: 1
 
    * - Chain
@@ -239,90 +294,26 @@ Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 t
      - 781
      - 1
 
-A full load therefore takes 782 shift cycles, 31.3 us. The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.21 ns of setup slack at slow (``res_data[0]``). The inputs have 0.08 ns of hold slack at fast (``fail_row``, 0.28 ns on the scan inputs and 0.21 ns on ``scan_en``), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
+A full load therefore takes 782 shift cycles, 31.3 us. The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.21 ns of setup slack at slow (``res_data[0]``). The inputs have 0.08 ns of hold slack at fast (``fail_row[2]``, 0.28 ns on the scan inputs and 0.21 ns on ``scan_en``, release-1), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
 
-``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of the route-5 database with the macro enables low (29 passed, signoff-5). The repository holds no ATPG pattern set and no fault coverage figure.
+``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``8_ir_eco`` with the macro enables low (29 passed, in the IR branch of signoff-9). The repository holds no ATPG pattern set and no fault coverage figure.
 
 Memory BIST
 -----------
 
 The tester raises ``bist_mode`` and holds it static. The core starts March C- on all twelve macros once it is idle in CAPTURE or has sent its current record, and a run takes about 5,120 core cycles (43 us at 120 MHz). ``bist_done`` then rises, with ``bist_fail`` high if any read differed. Both pins are levels that hold until ``bist_mode`` falls, and the tester polls them with no clock of ours. They reach their pins within one core period of the register that sets them.
 
-The same result can be read over SPI. ``STATUS`` carries ``bist_done`` and ``bist_fail``, and ``BIST`` adds the mask of failing macros and keeps the last run's result until ``rst_n``. The bit layout is in the interface specification (section Registers). After ``bist_mode`` falls, both pins fall, the core runs a CLEAR and ``STATUS.map_ready`` shows when the next region may start. Fail words sent during MBIST are dropped and counted.
+The same result can be read over SPI. ``STATUS`` carries ``bist_done`` and ``bist_fail``, and ``BIST`` adds the mask of failing macros and keeps the last run's result until ``rst_n``. The bit layout is in the interface specification (section Registers). After ``bist_mode`` falls, both pins fall, the core runs a CLEAR and ``STATUS.map_ready`` shows when the next region may start. Fail words sent during MBIST are dropped and counted. The testbench's macro fault runs plant a fault in a bank, the row-count macro, a column-count macro and the fail list, and see ``bist_fail`` and the mask at the pins and over SPI (signoff-9).
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/views/``. The table lists what the target is to write. The target is still being written, and none of these files has been read back or checked.
-
-.. list-table:: Outputs of ``make views``
-   :header-rows: 1
-
-   * - File
-     - View
-     - Corner
-     - Mode
-   * - ``ra_chip.gds``
-     - layout with seal ring and metal fill
-     - all
-     - all
-   * - ``ra_chip.lef``
-     - abstract
-     - all
-     - all
-   * - ``ra_chip_slow.lib``
-     - timing model
-     - slow_1p08V_125C
-     - a separate SDC without a driving cell on ``core_clk``
-   * - ``ra_chip_typ.lib``
-     - timing model
-     - typ_1p20V_25C
-     - as above
-   * - ``ra_chip_fast.lib``
-     - timing model
-     - fast_1p32V_m40C
-     - as above
-   * - ``ra_chip.v``
-     - netlist without physical cells
-     - all
-     - all
-   * - ``ra_chip_physical.v``
-     - netlist with physical cells
-     - all
-     - all
-   * - ``ra_chip_slow.spef``
-     - parasitics
-     - slow_1p08V_125C
-     - all
-   * - ``ra_chip_typ.spef``
-     - parasitics
-     - typ_1p20V_25C
-     - all
-   * - ``ra_chip_fast.spef``
-     - parasitics
-     - fast_1p32V_m40C
-     - all
-   * - ``ra_chip_func.sdc``
-     - constraints
-     - all
-     - func
-   * - ``ra_chip_mbist.sdc``
-     - constraints
-     - all
-     - mbist
-   * - ``ra_chip_shift.sdc``
-     - constraints
-     - all
-     - shift
-
-Each Liberty model is written in a separate session, which keeps clear of the mixing of corners in the forwarded clock's latency that the design plan describes (section Clock tree). Its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge.
+``make views`` writes the hand-off views from ``8_ir_eco`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-3. The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
 
 Open items
 ----------
 
-- The design is not signed off. signoff-5 ended ``SIGNOFF FAIL`` only because the pending rows for slack and electrical had nothing left failing under them. Every check item passed, and ``--only slack,electrical`` passed once the rows were removed. No full run has been made since, so no ``SIGNOFF PASS`` exists yet.
-- No run record shows a run of the release bars (``signoff run --release``).
-- The hand-off views above are not yet in the build folder, and none has been checked.
+- The power figures rest on the typical corner alone, and the banks' CLEAR addition of 2.07 mW a bank is an estimate.
 
 The following are unchecked or only partly checked, and each bears on the board:
 
@@ -331,6 +322,6 @@ The following are unchecked or only partly checked, and each bears on the board:
 - Input switching thresholds, and input edges slower than a ``sg13g2_buf_4`` gives.
 - Power at the slow and fast corners.
 - The fast corner reads the kit's SRAM views at -55 C, not -40 C (see the timing constraints document, section Margins).
-- The kit's recommended pad exit rule (Pad.fR) leaves 919 markers where each bond pad meets its I/O cell. They lie inside cells that the sign-off treats as black boxes and are not counted (signoff-5).
-- The antenna check skips the inputs of the output pads and the bond pads, whose LEF gives no gate area (signoff-5).
-- A failing MBIST run is not exercised at the pins of the chip. Only the MBIST unit bench injects faults.
+- The kit's recommended pad exit rule (Pad.fR) leaves 919 markers where each bond pad meets its I/O cell. They lie inside cells that the sign-off treats as black boxes and are not counted (release-1).
+- The antenna check skips the inputs of the output pads and the bond pads, whose LEF gives no gate area (release-1).
+- The macro fault runs are RTL runs of the extra bench. The sign-off runs only the main bench on the netlists, so a failing MBIST run has not been simulated at gate level.

@@ -87,7 +87,7 @@ Model check
 
 Each corner's session measures a few port arcs on the layout after writing the model, without derating, input delays or loads other than the 10 pF board load, since the model leaves those out. A fresh sta session then reads the model into a wrapper netlist, propagates the clocks and measures the same arcs (``scripts/check_timing_model.tcl``). Every figure must agree within 0.002 ns, and sta must read the model without a warning. After all three corners, every clock to output must fall strictly from slow to typical to fast.
 
-.. list-table:: Run views-1, in ns
+.. list-table:: Run views-3 on ``8_ir_eco``, layout figures in ns
    :header-rows: 1
 
    * - Arc
@@ -98,24 +98,24 @@ Each corner's session measures a few port arcs on the layout after writing the m
      - 10.030
      - 6.170
      - 4.301
+   * - core_clk to ``res_valid`` rising, 10 pF
+     - 9.535
+     - 5.842
+     - 4.082
    * - core_clk to ``res_clk`` rising, 10 pF
      - 7.868
      - 4.797
      - 3.375
    * - ``fail_data[0]`` rising, setup to fail_clk
-     - 3.326
-     - 2.060
-     - 1.399
+     - 3.327
+     - 2.061
+     - 1.400
    * - ``fail_data[0]`` rising, hold to fail_clk
-     - -3.186
-     - -1.977
-     - -1.346
-   * - core_clk insertion, late rising
-     - 3.159
-     - 1.918
-     - 1.383
+     - -3.188
+     - -1.978
+     - -1.347
 
-The model equalled the layout in every figure, to within 0.0001 ns.
+The model equalled the layout in every figure of the check, falls and ``fail_valid`` included, to within 0.0001 ns (run views-3). The check does not measure the clock insertion. The figure of views-1 (3.159 ns at slow, on route-5's ``7_eco``) came from a probe beside it, and no such probe was run on views-3.
 
 Other views
 -----------
@@ -131,24 +131,24 @@ The SPEF files come from one extraction with the kit's OpenRCX rules, written at
 Wall time
 ---------
 
-``make views VIEWS_STAGE=7_eco THREADS=2`` from an empty ``build/views/`` took 3 min 22 s (run views-1). An earlier run of the same views took 2 min 38 s, so the machine's other load moves these figures by a quarter.
+``make views THREADS=2`` on ``8_ir_eco``, with every view written again after a changed stamp, took 2 min 16 s (run views-3). Run views-1 took 3 min 22 s from an empty ``build/views/`` on route-5's ``7_eco``, and the machine's other load moves these figures by a quarter.
 
-.. list-table::
+.. list-table:: Run views-3
    :header-rows: 1
 
    * - View
      - Seconds
    * - GDS
-     - 4
-   * - Abstract
-     - 7
-   * - Netlists
-     - 10
-   * - Parasitics
-     - 54
-   * - SDC func and the models' SDC
      - 3
+   * - Abstract
+     - 8
+   * - Netlists
+     - 7
+   * - Parasitics
+     - 31
+   * - SDC func and the models' SDC
+     - 2
    * - SDC mbist, shift
-     - 3, 2
+     - 2, 1
    * - Timing model slow, typ, fast
-     - 32, 38, 46
+     - 26, 27, 27

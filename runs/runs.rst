@@ -261,3 +261,8 @@ The sign-off command's power and IR checks alone, on route-5's layout, with the 
      - 71.36
      - 2.26 mV, 0.188%
      - 2.56 mV, 0.214%
+   * - power-search-ir
+     - ``test=search``, 1,204,511 to 1,224,929 ns, on route-6's ``8_ir_eco`` (``signoff run signoff/ra_chip_search.toml -D stage=8_ir_eco --only power``, for the integration note)
+     - 65.23
+     - not run
+     - not run

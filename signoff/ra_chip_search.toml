@@ -2,9 +2,13 @@
 # virus. ra_chip.toml signs off on the virus, the larger of the two.
 include = "signoff/ra_chip.common.toml"
 
+# The frozen layout by default; -D stage=8_ir_eco measures the IR ECO's.
+[vars]
+stage = "7_eco"
+
 [files]
-odb = "build/ra_chip/7_eco.odb"
-gds = "build/ra_chip/7_eco.gds"
+odb = "build/ra_chip/$stage.odb"
+gds = "build/ra_chip/$stage.gds"
 
 [power]
 workload = "test=search"

@@ -16,7 +16,7 @@ The figures come from route-6, the chip rebuilt from an empty build folder, and 
 | Hold, every corner | met | met in func, mbist and shift (worst +0.010 ns, `res_valid` output hold at fast; registers +0.032 ns) | signoff-9 |
 | Slew, capacitance, fanout | the kit's limits | no pin over in any mode at any corner | signoff-9 |
 | Capture rate | 49.5 words/us at least | 50.0 words/us | signoff-9 (bench) |
-| Logic cells | about 31,000 | 35,555 in synthesis (the command's count), 48,370 in the final layout with the tree, repairs, delay cells and ECO buffers | signoff-9 |
+| Logic cells | about 31,000 | 35,555 in synthesis by the command's count, 69 more than the netlist's 35,486 standard cells, which is the number of signal pad cells. The layout's 48,370 are 35,476 of those (10 removed by the flow), 1,427 clock tree cells, 797 hold buffers (181 on the scan inputs, 25 on the result bus), 8,994 repair buffers, 62 ECO buffers, 709 antenna diodes, 896 tie cells and 9 scan lockup latches (`make cell-split` on `8_ir_eco`) | signoff-9, release-1 |
 | Starting utilization | 53% | 55.5% after placement, 58.3% in the final layout | route-6 |
 | Die | at most 7,398,400 um2 | 2,720 x 2,720 um, 7,398,400 um2 | signoff-9 |
 | Clock insertion and skew | 3.5 ns, 0.6 ns | 3.459 ns and 0.566 ns with the command's slow parasitics; macro leads 0.051 to 0.273 ns. After the IR ECO 3.467 ns and 0.574 ns | `make clock-report` in signoff-9 and ir-eco-3 |
@@ -105,6 +105,7 @@ The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Cove
 
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart), `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers), power-search and `make power-window-check`. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, `make power-window-bad`, and a damaged netlist for reset-x).
 - Power is counted over each workload's sustained phase, whose bounds the bench prints as FIGURE lines: the virus from its first fail word to its last CLEAR, and the search phase over the SEARCH of its longest region. The command weighs a bank write as if the bank's enable and write enable were independent, and so counts a third of the CLEAR writes. The main configuration adds the difference, 2.07 mW a bank from the Liberty's write energy, and signs off on the virus; `signoff/ra_chip_search.toml`, which differs only in its power workload, gives the search figure (`runs/ir-virus.rst`).
+- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the IR branch's run), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `8_ir_eco`). `make handoff-figures-bad` shows both failing on damaged inputs.
 - `make drop-maps` draws the drop maps of both rails of a run on a fixed scale, with the pads, macros and worst point, and lists the worst instances with the straps around them (`runs/ir-route6-*-before.png` and `-after.png` on route-6).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
 - The ECO stage buffers the last setup and electrical misses by rule and measures on extracted parasitics. The resizer's own buffering on the routed database judged changed nets on placement estimates and did not serve (`runs/route-5.rst`).
