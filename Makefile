@@ -479,6 +479,53 @@ signoff-frozen: $(BUILD)/7_eco.gds $(BUILD)/7_eco.odb
 	    clock-report 'make clock-report THREADS=$(THREADS)' \
 	    floorplan 'make check-floorplan PLACED=$(BUILD)/3_3_place.odb THREADS=$(THREADS)'
 
+# RELEASE 1.0 START
+# Release 1.0's layout, the start of release 1.1's ECO, is built by release
+# 1.0's own files: the tree of START_COMMIT (1.0's RTL, flow and scripts with
+# the flow's thread count pinned) is exported into START_DIR and made there,
+# to the IR ECO's database and GDS. Its virus power comes from a power check
+# of its own. The result must equal the fingerprint of release 1.0's DEF and
+# GDS in signoff/start_1v0.sha, or the target fails.
+START_COMMIT := 0d8682f433b6f0ce12f09d070ab66bb2b36008b1
+START_DIR := build/start_1v0
+START_BUILD := $(START_DIR)/build/ra_chip
+START_ODB := $(START_BUILD)/8_ir_eco.odb
+
+.PHONY: start-1v0 start-1v0-check
+$(START_DIR)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify -q '$(START_COMMIT)^{commit}' > /dev/null \
+	    || { echo "start-1v0: commit $(START_COMMIT) is not in this clone's history"; exit 1; }
+	@echo $(START_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+
+$(START_DIR)/Makefile: $(START_DIR)/commit.txt
+	find $(START_DIR) -mindepth 1 -maxdepth 1 ! -name build ! -name commit.txt -exec rm -rf {} +
+	git archive $(START_COMMIT) | tar -x -C $(START_DIR)
+	touch $@
+
+# The power check reruns when the frozen DEF or the power configuration has
+# changed since its last run.
+START_POWER := $(START_DIR)/build/signoff/power_virus
+start-1v0: $(START_DIR)/Makefile
+	$(MAKE) -C $(START_DIR) build/ra_chip/7_eco.odb build/ra_chip/7_eco.gds THREADS=$(THREADS)
+	@mkdir -p $(START_DIR)/build/signoff
+	@cd $(START_DIR) && sha256sum build/ra_chip/7_eco.def signoff/ra_chip.toml signoff/ra_chip.common.toml > build/signoff/power_virus.sha.new
+	@if [ -s $(START_POWER)/power/instances.tsv ] && cmp -s $(START_POWER).sha.new $(START_POWER).sha; then \
+	    rm $(START_POWER).sha.new; \
+	else \
+	    cd $(START_DIR) && signoff run signoff/ra_chip.toml -j $(THREADS) --only power --out build/signoff/power_virus \
+	        | tee build/signoff/power_virus.log | tail -n 1 | grep -q "^SIGNOFF PARTIAL" && \
+	    mv build/signoff/power_virus.sha.new build/signoff/power_virus.sha; \
+	fi
+	$(MAKE) -C $(START_DIR) ir-eco build/ra_chip/8_ir_eco.gds THREADS=$(THREADS) IR_POWER=build/signoff/power_virus/power/instances.tsv
+	$(MAKE) start-1v0-check
+
+# The DEF files are compared byte for byte; the GDS carries the time of its
+# writing, so it is not.
+start-1v0-check:
+	cd $(START_BUILD) && sha256sum --strict -c $(CURDIR)/signoff/start_1v0.sha
+
 # IR ECO SIGN-OFF
 # The sign-off command on the IR ECO's database with its own configuration,
 # and the own checks on that database. The floorplan check reads the frozen
