@@ -344,8 +344,20 @@ Registers are 32 bits wide. Bits not listed read zero, and writes to them are ig
      - RO
      - 0
      - bit 0 done, bit 1 fail, bits 27:16 failing macros (0 to 7 banks, 8 row counts, 9 and 10 column counts, 11 fail list)
+   * - 0x44
+     - ``BISTLOG``
+     - RO
+     - 0
+     - bit 31 ``logged``, bits 24:16 word address, bits 10:8 March element and bits 3:0 macro of the first failing read of the last run
+   * - 0x48
+     - ``BISTCNT``
+     - RO
+     - 0
+     - bits 15:0 number of failing reads of the last run, saturating at 0xFFFF
 
 ``SPARES``, ``BUDGET`` and ``keep_map`` are read when a region ends. A change during a region applies to that region. ``result_valid`` is set when a record has been sent and stays set until ``rst_n`` or a soft reset. The deciding subtree and its node count are zero for outcomes 1 and 2 and for an empty list. For outcome 3 they are subtree 7 and its node count.
+
+``BISTLOG`` and ``BISTCNT`` are the failure log of the memory BIST, described under Memory BIST.
 
 Resets
 ------
@@ -381,6 +393,60 @@ Memory BIST
 ``bist_mode`` is synchronized to ``core_clk``. When it is high, the core waits until it is in CAPTURE with no word of the current region taken, or until the current region's record has been sent, and then runs March C- on all twelve macros at once through their BIST ports: up with write 0; up with read 0, write 1; up with read 1, write 0; down with read 0, write 1; down with read 1, write 0; down with read 0. ``bist_done`` rises when the run ends, with ``bist_fail`` high if any read differed. Both pins keep their values until ``bist_mode`` falls, and then both fall. After ``bist_mode`` falls the core runs a CLEAR and returns to CAPTURE. If ``bist_mode`` falls during the run, the run stops, and the CLEAR follows. Fail words during MBIST are dropped and counted. ``BIST`` holds the last run's result until ``rst_n``.
 
 A run takes about 10 x 512 core cycles plus a few cycles per element.
+
+Failure log
+~~~~~~~~~~~
+
+``BIST`` tells which macros failed but not where. The failure log in ``BISTLOG`` and ``BISTCNT`` locates the first failing read of a run and counts the failing reads, so that a single bad word can be told from a dead macro.
+
+A read is one read access of a March element at one word address, made to all macros at once. It fails when any macro returns a word that differs from the expected value in any bit. The elements are numbered 0 to 5 in the order given above. Element 0 has no read, so a run makes 5 x 512 = 2,560 reads.
+
+.. list-table:: ``BISTLOG`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 31
+     - ``logged``
+     - A read of the run has failed.
+   * - 24:16
+     - address
+     - Word address that the BIST gave the first failing read.
+   * - 10:8
+     - element
+     - March element of that read, 1 to 5.
+   * - 3:0
+     - macro
+     - Macro that failed in that read, numbered as in ``BIST``. When several macros failed in it, the lowest number.
+
+The first failing read of a run sets ``logged`` and the other fields, and later reads leave them unchanged. ``BISTCNT`` counts each failing read of the run once, however many macros fail in it, and saturates at 0xFFFF. Both registers read zero after ``rst_n`` and are cleared when a run starts. They then hold their values until the next run, also after ``bist_mode`` falls, and a soft reset does not clear them. A run stopped by the fall of ``bist_mode`` leaves the log and the count of the reads that it made.
+
+The BIST steps the address through 0 to 511 in every element, but a macro with fewer words is accessed only at the addresses below its size. A failing read of such a macro therefore gives an address within the macro, and the address bits above its size read 0:
+
+.. list-table:: Macro sizes and logged addresses
+   :header-rows: 1
+
+   * - Macro
+     - Words
+     - Address
+     - ``BISTLOG`` bits that read 0
+   * - 0 to 7, banks
+     - 512
+     - 0 to 511
+     - none
+   * - 8, row counts
+     - 512
+     - 0 to 511
+     - none
+   * - 9 and 10, column counts
+     - 64
+     - 0 to 63
+     - 24:22
+   * - 11, fail list
+     - 256
+     - 0 to 255
+     - 24
 
 Scan test
 ---------

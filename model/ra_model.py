@@ -319,3 +319,115 @@ class Chip:
             self.region.clear()
         self.region_number = (self.region_number + 1) & 0xFF
         return analysis, record, registers
+
+
+# MEMORY BIST
+# Macros in the numbering of the BIST register: banks 0 to 7, row counts 8,
+# column counts 9 and 10, fail list 11.
+MACRO_WORDS = (512,) * 8 + (512, 64, 64, 256)
+MACRO_BITS = (64,) * 8 + (16, 64, 64, 32)
+BIST_ADDRESSES = 512
+
+# March C- elements in the specification's order, as (descending, value read,
+# value written), with None where the element has no such access.
+MARCH_ELEMENTS = (
+    (False, None, 0),
+    (False, 0, 1),
+    (False, 1, 0),
+    (True, 0, 1),
+    (True, 1, 0),
+    (True, 0, None),
+)
+BIST_READS = BIST_ADDRESSES * sum(1 for _, read, _ in MARCH_ELEMENTS if read is not None)
+COUNT_MAX = 0xFFFF
+
+# cell fault kinds
+STUCK_AT_0 = "stuck-at-0"
+STUCK_AT_1 = "stuck-at-1"
+ALIAS = "alias"  # a write to word source also writes the cell
+
+
+class MacroFault:
+    __slots__ = ("macro", "word", "bit", "kind", "source")
+
+    def __init__(self, macro, word, bit, kind, source=None):
+        if not 0 <= macro < len(MACRO_WORDS):
+            raise ValueError(f"no macro {macro}")
+        if not 0 <= word < MACRO_WORDS[macro] or not 0 <= bit < MACRO_BITS[macro]:
+            raise ValueError(f"macro {macro} has no cell at word {word}, bit {bit}")
+        if kind == ALIAS:
+            if source is None or not 0 <= source < MACRO_WORDS[macro] or source == word:
+                raise ValueError(f"alias of word {word} needs another word of macro {macro}")
+        elif kind not in (STUCK_AT_0, STUCK_AT_1):
+            raise ValueError(f"unknown fault kind {kind}")
+        self.macro = macro
+        self.word = word
+        self.bit = bit
+        self.kind = kind
+        self.source = source
+
+
+class BistRun:
+    def __init__(self):
+        self.failing = 0  # macro mask of the BIST register
+        self.first = None  # (element, address, macro) of the first failing read
+        self.count = 0  # failing reads
+
+    def bist_register(self):
+        return 0x1 | (int(self.failing != 0) << 1) | (self.failing << 16)
+
+    def log_register(self):
+        if self.first is None:
+            return 0
+        element, address, macro = self.first
+        return (1 << 31) | (address << 16) | (element << 8) | macro
+
+    def count_register(self):
+        return min(self.count, COUNT_MAX)
+
+
+def march(faults=()):
+    """Run the March C- elements on the twelve macros with the given cell faults, read by read."""
+    faults = list(faults)
+    memories = {fault.macro: [0] * MACRO_WORDS[fault.macro] for fault in faults}
+
+    def settle(macro, written):
+        memory = memories[macro]
+        for fault in faults:
+            if fault.macro != macro:
+                continue
+            mask = 1 << fault.bit
+            if fault.kind == ALIAS and fault.source == written:
+                memory[fault.word] = (memory[fault.word] & ~mask) | (memory[written] & mask)
+            elif fault.kind == STUCK_AT_0:
+                memory[fault.word] &= ~mask
+            elif fault.kind == STUCK_AT_1:
+                memory[fault.word] |= mask
+
+    for macro in memories:
+        settle(macro, None)
+
+    # Every read goes to all macros at once. A macro smaller than the BIST's
+    # address range is accessed only below its size.
+    run = BistRun()
+    for element, (descending, read, write) in enumerate(MARCH_ELEMENTS):
+        addresses = range(BIST_ADDRESSES - 1, -1, -1) if descending else range(BIST_ADDRESSES)
+        for address in addresses:
+            macros = [macro for macro in sorted(memories) if address < MACRO_WORDS[macro]]
+            if read is not None:
+                failed = []
+                for macro in macros:
+                    expected = (1 << MACRO_BITS[macro]) - 1 if read else 0
+                    if memories[macro][address] != expected:
+                        failed.append(macro)
+                if failed:
+                    run.count += 1
+                    if run.first is None:
+                        run.first = (element, address, failed[0])
+                    for macro in failed:
+                        run.failing |= 1 << macro
+            if write is not None:
+                for macro in macros:
+                    memories[macro][address] = (1 << MACRO_BITS[macro]) - 1 if write else 0
+                    settle(macro, address)
+    return run

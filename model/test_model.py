@@ -279,6 +279,84 @@ def test_bench_scripts_replay():
         assert words <= 3000, name
 
 
+# MEMORY BIST
+
+def bist_registers(*faults):
+    run = rm.march(faults)
+    return run.bist_register(), run.log_register(), run.count_register()
+
+
+def test_march_fault_free():
+    assert rm.BIST_READS == 2560
+    assert bist_registers() == (0x0000_0001, 0, 0)
+
+
+def test_march_bench_faults():
+    # the faults of the bench's macro fault runs
+    bank = rm.MacroFault(5, 200, 17, rm.STUCK_AT_0)
+    row = rm.MacroFault(8, 300, 0, rm.ALIAS, source=301)
+    column = rm.MacroFault(10, 40, 3, rm.STUCK_AT_0)
+    fail_list = rm.MacroFault(11, 100, 30, rm.STUCK_AT_0)
+    assert bist_registers(bank) == (0x0020_0003, 0x80C8_0205, 2)
+    assert bist_registers(row) == (0x0100_0003, 0x812C_0308, 2)
+    assert bist_registers(column) == (0x0400_0003, 0x8028_020A, 2)
+    assert bist_registers(fail_list) == (0x0800_0003, 0x8064_020B, 2)
+
+
+def test_march_fault_kinds():
+    assert bist_registers(rm.MacroFault(0, 0, 63, rm.STUCK_AT_1)) == (0x0001_0003, 0x8000_0100, 3)
+    assert bist_registers(rm.MacroFault(0, 511, 0, rm.STUCK_AT_0)) == (0x0001_0003, 0x81FF_0200, 2)
+    # a write to word 100 also lands in word 101, which element 1 reads next
+    assert bist_registers(rm.MacroFault(3, 101, 9, rm.ALIAS, source=100)) == (0x0008_0003, 0x8065_0103, 2)
+
+
+def test_march_first_read_and_lowest_macro():
+    # same read: the lowest macro number
+    both = bist_registers(rm.MacroFault(6, 10, 0, rm.STUCK_AT_0), rm.MacroFault(3, 10, 5, rm.STUCK_AT_0))
+    assert both == (0x0048_0003, 0x800A_0203, 2)
+
+    # an earlier read of a higher macro comes first; every failing read counts once
+    earlier = bist_registers(rm.MacroFault(0, 5, 0, rm.STUCK_AT_0), rm.MacroFault(11, 5, 0, rm.STUCK_AT_1))
+    assert earlier == (0x0801_0003, 0x8005_010B, 5)
+
+    # ascending and descending elements
+    ascending = bist_registers(rm.MacroFault(1, 7, 0, rm.STUCK_AT_0), rm.MacroFault(1, 3, 0, rm.STUCK_AT_0))
+    assert ascending == (0x0002_0003, 0x8003_0201, 4)
+    descending = bist_registers(rm.MacroFault(8, 300, 1, rm.ALIAS, source=301),
+                                rm.MacroFault(8, 400, 1, rm.ALIAS, source=401))
+    assert descending == (0x0100_0003, 0x8190_0308, 4)
+
+
+def test_march_dead_macro():
+    stuck = [rm.MacroFault(7, word, 0, rm.STUCK_AT_0) for word in range(512)]
+    assert bist_registers(*stuck) == (0x0080_0003, 0x8000_0207, 1024)
+
+    # every read of every word fails, which is the largest count of a run
+    dead = [rm.MacroFault(2, word, bit, kind) for word in range(512) for bit, kind in ((0, rm.STUCK_AT_0), (1, rm.STUCK_AT_1))]
+    run = rm.march(dead)
+    assert run.count == rm.BIST_READS < rm.COUNT_MAX
+    assert (run.log_register(), run.count_register()) == (0x8000_0102, 2560)
+
+
+def test_march_small_macro_addresses():
+    column = rm.march([rm.MacroFault(9, 63, 63, rm.STUCK_AT_1)]).log_register()
+    assert column == 0x803F_0109 and (column >> 22) & 0x7 == 0
+    fail_list = rm.march([rm.MacroFault(11, 255, 31, rm.STUCK_AT_0)]).log_register()
+    assert fail_list == 0x80FF_020B and (fail_list >> 24) & 0x1 == 0
+    column_run = rm.march([rm.MacroFault(10, word, 0, rm.STUCK_AT_0) for word in range(64)])
+    assert column_run.count == 128
+
+
+def test_march_fault_must_fit_its_macro():
+    for arguments in ((9, 64, 0, rm.STUCK_AT_0), (8, 0, 16, rm.STUCK_AT_1), (11, 256, 0, rm.STUCK_AT_0),
+                      (12, 0, 0, rm.STUCK_AT_0), (0, 5, 0, rm.ALIAS), (0, 5, 0, rm.ALIAS, 5), (0, 5, 0, "open")):
+        try:
+            rm.MacroFault(*arguments)
+        except ValueError:
+            continue
+        raise AssertionError(f"fault {arguments} was taken")
+
+
 if __name__ == "__main__":
     for name, function in list(globals().items()):
         if name.startswith("test_"):
