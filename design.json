@@ -25,6 +25,7 @@
     "rtl/ra_result.sv",
     "rtl/ra_spi.sv",
     "rtl/ra_mbist.sv",
+    "rtl/ra_bist_log.sv",
     "rtl/ra_core.sv",
     "rtl/ra_chip.sv"
   ],

@@ -108,6 +108,7 @@ module ra_core #(
     logic         bist_result_done;
     logic         bist_result_fail;
     logic [11:0]  bist_fail_mask;
+    logic [31:0]  log_read_data;
 
     ra_spi u_spi (
         .spi_clk             (spi_domain_clk),
@@ -120,7 +121,8 @@ module ra_core #(
         .register_address    (register_address),
         .register_write      (register_write),
         .register_write_data (register_write_data),
-        .register_read_data  (register_read_data)
+        .register_read_data  (register_read_data),
+        .log_read_data       (log_read_data)
     );
 
     ra_regs #(
@@ -259,6 +261,7 @@ module ra_core #(
     logic        bist_check;
     logic        bist_expect;
     logic [11:0] bist_mismatch;
+    logic [11:0] mismatch_seen;
 
     ra_mbist u_mbist (
         .clk                (core_clk),
@@ -276,11 +279,23 @@ module ra_core #(
         .bist_check         (bist_check),
         .bist_expect        (bist_expect),
         .bist_mismatch      (bist_mismatch),
+        .mismatch_seen      (mismatch_seen),
         .bist_done          (bist_done),
         .bist_fail          (bist_fail),
         .bist_result_done   (bist_result_done),
         .bist_result_fail   (bist_result_fail),
         .bist_fail_mask     (bist_fail_mask)
+    );
+
+    // BIST FAILURE LOG
+    ra_bist_log u_bist_log (
+        .clk              (core_clk),
+        .rst_n            (core_hard_rst_n),
+        .bist_enable      (bist_enable),
+        .bist_check       (bist_check),
+        .mismatch_seen    (mismatch_seen),
+        .register_address (register_address),
+        .log_read_data    (log_read_data)
     );
 
     // ACCUMULATOR

@@ -15,6 +15,7 @@ module ra_mbist (
     output logic        bist_check,
     output logic        bist_expect,
     input  logic [11:0] bist_mismatch,
+    output logic [11:0] mismatch_seen,
     output logic        bist_done,
     output logic        bist_fail,
     output logic        bist_result_done,
@@ -39,7 +40,6 @@ module ra_mbist (
     logic        stopped;
     logic [2:0]  drain_count;
     logic        finish;
-    logic [11:0] mismatch_seen;
     logic [11:0] run_mask;
 
     // MARCH POSITION

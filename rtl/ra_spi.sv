@@ -10,7 +10,8 @@ module ra_spi (
     output logic [7:0]  register_address,
     output logic        register_write,
     output logic [31:0] register_write_data,
-    input  logic [31:0] register_read_data
+    input  logic [31:0] register_read_data,
+    input  logic [31:0] log_read_data
 );
 
     localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -149,7 +150,7 @@ module ra_spi (
         if (!core_hard_rst_n) begin
             read_hold <= 32'd0;
         end else if (pending_read) begin
-            read_hold <= register_read_data;
+            read_hold <= register_read_data | log_read_data;
         end
     end
 
