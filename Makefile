@@ -132,13 +132,14 @@ $(STAMPS)/ir_eco.sha: $(STAMPS)/eco.sha $(BUILD)/7_eco.odb flow/ra_chip/ir_eco.t
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
-	@mkdir -p $(BUILD)/logs
-	NETLIST=$(abspath $@).tmp REPORTS=$(abspath $(REPORTS)) \
-	SYNTH_LIB=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SYNTH_VIEWS = SYNTH_LIB=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	PAD_LIB=$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	MACRO_LIBS="$(foreach size,512x64 512x16 64x64 256x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)" \
-	RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD_PS=8333 \
+	RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD_PS=8333
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD)/logs
+	NETLIST=$(abspath $@).tmp REPORTS=$(abspath $(REPORTS)) $(SYNTH_VIEWS) \
 	yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
 	mv $@.tmp $@
 	@cat $(REPORTS)/synth_cells.txt

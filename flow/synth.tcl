@@ -1,6 +1,7 @@
 yosys -import
 
-set top ra_chip
+# SYNTH_TOP names a module synthesized on its own, such as an ECO's patch.
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "ra_chip"}]
 set netlist $::env(NETLIST)
 set reports $::env(REPORTS)
 set cell_lib $::env(SYNTH_LIB)
