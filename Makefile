@@ -31,7 +31,8 @@ OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 .PHONY: all synth floorplan gpl place cts grt route repair final eco check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff drop-maps drop-map-bad \
-	power-window-check power-window-bad ir-eco ir-drop-bad ir-checks signoff-ir signoff-frozen signoff-ir-branch
+	power-window-check power-window-bad ir-eco ir-drop-bad ir-checks signoff-ir signoff-frozen signoff-ir-branch \
+	def-changes-bad
 all: place
 
 # STAMPS
@@ -269,6 +270,15 @@ $(BUILD)/8_ir_eco.odb $(BUILD)/8_ir_eco.def $(BUILD)/8_ir_eco.v &: $(STAMPS)/ir_
 	    > $(BUILD)/logs/8_ir_eco.log 2>&1 || { tail -20 $(BUILD)/logs/8_ir_eco.log; exit 1; }
 	$(call ir_drop,8_ir_eco)
 	@cat $(REPORTS)/8_ir_eco_edits.txt
+
+# The bad case moves a start cell and removes a filler; it passes only when
+# the count fails on the moved cell alone.
+def-changes-bad:
+	@if python3 scripts/def_changes.py tests/cases/eco_1v1_bad/start.def tests/cases/eco_1v1_bad/moved.def \
+	    --fill 'sg13g2_fill_*' > $(BUILD)/logs/def_changes_bad.log; then echo "the count passed a moved cell"; exit 1; fi
+	@grep -q "moved: u_c" $(BUILD)/logs/def_changes_bad.log || { echo "the moved cell was not named"; exit 1; }
+	@grep -q "removed 0, moved 1," $(BUILD)/logs/def_changes_bad.log || { echo "the filler was counted"; exit 1; }
+	@echo "the count failed on the moved cell"
 
 # The bad cases give the measurement the power file of another design, one
 # with no instance, and a macro addition for a master that the layout does
