@@ -32,7 +32,7 @@ OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff drop-maps drop-map-bad \
 	power-window-check power-window-bad ir-eco ir-drop-bad ir-checks signoff-ir signoff-frozen signoff-ir-branch \
-	def-changes-bad
+	eco-1v1 eco-1v1-bad def-changes-bad
 all: place
 
 # STAMPS
@@ -128,6 +128,18 @@ $(STAMPS)/ir_power.txt: scripts/power_sources.py FORCE
 $(STAMPS)/ir_eco.sha: SECTIONS := GRID ROUTING CONGESTION FINISH ECO
 $(STAMPS)/ir_eco.sha: $(STAMPS)/eco.sha $(BUILD)/7_eco.odb flow/ra_chip/ir_eco.tcl flow/ra_chip/ir_drop.tcl \
 	flow/ra_chip/eco.tcl $(ROUTE_LIB) $(IR_POWER) $(STAMPS)/ir_power.txt FORCE
+	$(stamp)
+
+# The 1.1 ECO follows the released layout's stamp, its own patch netlist
+# and port map, and its scripts. Both of its syntheses read the RTL files.
+$(STAMPS)/patch_1v1.sha $(STAMPS)/synth_1v1.sha: SECTIONS :=
+$(STAMPS)/patch_1v1.sha $(STAMPS)/synth_1v1.sha: flow/synth.tcl $(RTL_FILES) FORCE
+	$(stamp)
+
+$(STAMPS)/eco_1v1.sha: SECTIONS := SCAN ROUTING CONGESTION FINISH ECO CLOSURE PATCH SPARES
+$(STAMPS)/eco_1v1.sha: $(STAMPS)/ir_eco.sha $(BUILD)/patch/ra_bist_log.v flow/ra_chip/eco_1v1_map.txt \
+	flow/ra_chip/eco_1v1.tcl flow/ra_chip/eco.tcl $(ROUTE_LIB) $(SDC_FILES) scripts/clock_report.tcl \
+	scripts/def_changes.py FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -271,9 +283,108 @@ $(BUILD)/8_ir_eco.odb $(BUILD)/8_ir_eco.def $(BUILD)/8_ir_eco.v &: $(STAMPS)/ir_
 	$(call ir_drop,8_ir_eco)
 	@cat $(REPORTS)/8_ir_eco_edits.txt
 
+# ECO 1.1
+# The MBIST failure log of release 1.1 as a netlist patch on the released
+# layout: ra_bist_log synthesized on its own, joined to the drivers that the
+# port map names, ORed into the SPI read capture and stitched into the scan
+# chains, with spare cells over the core. No start cell moves. The start is
+# judged on its own extraction first; then each round extracts in one
+# session and repairs hold on the new paths of one mode in the next.
+# 9_synth_1v1 is the whole 1.1 RTL, which sign-off compares with the
+# patched layout.
+PATCH := $(BUILD)/patch/ra_bist_log.v
+ECO_1V1 = ECO_MAP=flow/ra_chip/eco_1v1_map.txt PATCH_NETLIST=$(abspath $(PATCH)) \
+	SYNTH_1V1=$(abspath $(BUILD)/9_synth_1v1.v)
+ECO_1V1_MODES := func mbist shift
+eco-1v1: $(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.gds $(BUILD)/9_synth_1v1.v
+
+$(PATCH): $(STAMPS)/patch_1v1.sha
+	@mkdir -p $(@D) $(BUILD)/logs
+	SYNTH_TOP=ra_bist_log NETLIST=$(abspath $@).tmp REPORTS=$(abspath $(@D)) $(SYNTH_VIEWS) \
+	yosys -c flow/synth.tcl > $(BUILD)/logs/9_patch.log 2>&1 || { tail -20 $(BUILD)/logs/9_patch.log; exit 1; }
+	mv $@.tmp $@
+	@cat $(@D)/synth_cells.txt
+
+$(BUILD)/9_synth_1v1.v: $(STAMPS)/synth_1v1.sha
+	@mkdir -p $(REPORTS)/9_synth_1v1
+	NETLIST=$(abspath $@).tmp REPORTS=$(abspath $(REPORTS))/9_synth_1v1 $(SYNTH_VIEWS) \
+	yosys -c flow/synth.tcl > $(BUILD)/logs/9_synth_1v1.log 2>&1 || { tail -20 $(BUILD)/logs/9_synth_1v1.log; exit 1; }
+	mv $@.tmp $@
+	@cat $(REPORTS)/9_synth_1v1/synth_cells.txt
+
+define eco_1v1_extract
+	ECO_IN=$(1) STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/$(1)_extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(1)_extract.log; exit 1; }
+endef
+
+# $(1) the database, $(2) the name of its reports
+define eco_1v1_judge
+	for mode in $(ECO_1V1_MODES); do \
+	    ECO_IN=$(1) STAGE=judge MODE=$$mode REPORT_NAME=$(2) SDC_FUNC=$(dir $(SDC_FUNC))ra_chip_$$mode.sdc $(ECO_1V1) \
+	        $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/$(2)_$$mode.log 2>&1 \
+	        || { tail -20 $(BUILD)/logs/$(2)_$$mode.log; exit 1; }; \
+	done
+endef
+
+# $(1) the input, $(2) the output, $(3) the mode
+define eco_1v1_repair
+	$(call eco_1v1_extract,$(1))
+	ECO_IN=$(1) ECO_OUT=$(2) STAGE=repair MODE=$(3) SDC_FUNC=$(dir $(SDC_FUNC))ra_chip_$(3).sdc $(ECO_1V1) \
+	    $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
+	rm -f $(foreach corner,slow typ fast,$(BUILD)/$(1)_$(corner).spef)
+	@cat $(REPORTS)/$(2)_edits.txt
+endef
+
+$(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/eco_1v1.sha $(BUILD)/8_ir_eco.odb \
+	$(BUILD)/8_ir_eco.def $(PATCH) $(BUILD)/9_synth_1v1.v
+	$(call eco_1v1_extract,8_ir_eco)
+	$(call eco_1v1_judge,8_ir_eco,9_eco_1v1_before)
+	rm -f $(foreach corner,slow typ fast,$(BUILD)/8_ir_eco_$(corner).spef)
+	ECO_IN=8_ir_eco ECO_OUT=9_1_join STAGE=join $(ECO_1V1) $(OPENROAD) flow/ra_chip/eco_1v1.tcl \
+	    > $(BUILD)/logs/9_1_join.log 2>&1 || { tail -20 $(BUILD)/logs/9_1_join.log; exit 1; }
+	@cat $(REPORTS)/9_1_join_edits.txt
+	$(call eco_1v1_repair,9_1_join,9_2_hold,func)
+	$(call eco_1v1_repair,9_2_hold,9_eco_1v1,shift)
+	$(call eco_1v1_extract,9_eco_1v1)
+	$(call eco_1v1_judge,9_eco_1v1,9_eco_1v1)
+	CLOCK_DB=$(BUILD)/9_eco_1v1.odb SPEF=$(BUILD)/9_eco_1v1_slow.spef $(OPENROAD) scripts/clock_report.tcl \
+	    > $(REPORTS)/9_eco_1v1_clock.txt 2>&1 || { tail -20 $(REPORTS)/9_eco_1v1_clock.txt; exit 1; }
+	rm -f $(foreach corner,slow typ fast,$(BUILD)/9_eco_1v1_$(corner).spef)
+	ECO_IN=9_eco_1v1 STAGE=summary BEFORE_NAME=9_eco_1v1_before REPORT_NAME=9_eco_1v1 $(ECO_1V1) \
+	    $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/9_eco_1v1_summary.log 2>&1 \
+	    || { cat $(REPORTS)/9_eco_1v1_timing.txt; exit 1; }
+	python3 scripts/def_changes.py $(BUILD)/8_ir_eco.def $(BUILD)/9_eco_1v1.def --fill 'sg13g2_fill_*' \
+	    > $(REPORTS)/9_eco_1v1_changes.txt || { cat $(REPORTS)/9_eco_1v1_changes.txt; exit 1; }
+	@cat $(REPORTS)/9_eco_1v1_timing.txt $(REPORTS)/9_eco_1v1_changes.txt $(REPORTS)/9_eco_1v1_utilization.txt
+	@grep -E "^(PASS|FAIL)" $(REPORTS)/9_eco_1v1_clock.txt
+
+# The bad cases give the join a map that names a register missing from the
+# released database, and the summary a result whose fast hold fell from
+# 0.025 to 0.012 ns in func and mbist. Each passes only when the stage stops
+# and names the fault. The database is read with no prerequisite, so the
+# flow's stamps are not consulted.
+ECO_1V1_BAD := $(abspath $(BUILD))/eco_1v1_bad
+eco-1v1-bad: $(PATCH) $(BUILD)/9_synth_1v1.v
+	@rm -rf $(ECO_1V1_BAD) && mkdir -p $(ECO_1V1_BAD)/reports
+	@if ECO_IN=$(abspath $(BUILD))/8_ir_eco ECO_OUT=map STAGE=join BUILD_DIR=$(ECO_1V1_BAD) $(ECO_1V1) \
+	    ECO_MAP=tests/cases/eco_1v1_bad/map.txt $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(ECO_1V1_BAD)/map.log 2>&1; then \
+	    echo "the join took a map with a missing register"; exit 1; fi
+	@grep -q "no instance u_core.u_mbist.mismatch_seen\[12\]_reg" $(ECO_1V1_BAD)/map.log \
+	    || { tail -5 $(ECO_1V1_BAD)/map.log; echo "the missing register was not named"; exit 1; }
+	@echo "the join stopped on the missing register"
+	@cp tests/cases/eco_1v1_bad/timing/*.tsv $(ECO_1V1_BAD)/reports/
+	@if ECO_IN=9_eco_1v1 STAGE=summary BEFORE_NAME=9_eco_1v1_before REPORT_NAME=9_eco_1v1 BUILD_DIR=$(ECO_1V1_BAD) \
+	    $(ECO_1V1) $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(ECO_1V1_BAD)/summary.log 2>&1; then \
+	    echo "the summary passed a hold loss"; exit 1; fi
+	@for miss in "FAIL func fast" "FAIL mbist fast"; do \
+	    grep -q "$$miss" $(ECO_1V1_BAD)/reports/9_eco_1v1_timing.txt || { echo "$$miss not reported"; exit 1; }; done
+	@if grep -q "FAIL shift" $(ECO_1V1_BAD)/reports/9_eco_1v1_timing.txt; then echo "shift failed without a loss"; exit 1; fi
+	@echo "the summary failed on the hold loss in func and mbist"
+
 # The bad case moves a start cell and removes a filler; it passes only when
 # the count fails on the moved cell alone.
 def-changes-bad:
+	@mkdir -p $(BUILD)/logs
 	@if python3 scripts/def_changes.py tests/cases/eco_1v1_bad/start.def tests/cases/eco_1v1_bad/moved.def \
 	    --fill 'sg13g2_fill_*' > $(BUILD)/logs/def_changes_bad.log; then echo "the count passed a moved cell"; exit 1; fi
 	@grep -q "moved: u_c" $(BUILD)/logs/def_changes_bad.log || { echo "the moved cell was not named"; exit 1; }
@@ -354,9 +465,12 @@ reset-x: $(BUILD)/1_synth.v
 	scripts/reset_x.sh
 
 FINAL ?= $(BUILD)/7_eco.odb
+# A stage that adds flops writes the chain report of its own database.
+CHAIN_REPORT ?= $(firstword $(wildcard $(REPORTS)/$(basename $(notdir $(FINAL)))_scan_chains.txt) \
+	$(REPORTS)/scan_chains.txt)
 
 scan-shift: $(FINAL)
-	PLACED_DB=$(FINAL) scripts/scan_shift.sh
+	PLACED_DB=$(FINAL) CHAIN_REPORT=$(abspath $(CHAIN_REPORT)) scripts/scan_shift.sh
 
 # The bad cases cut chain 0 and swap two scan inputs of chain 3; each must
 # fail its own chain alone.

@@ -166,3 +166,30 @@ set eco_gate_slew 0.5
 # capacitance that it applies there: the ECO reads slew and load limits at
 # each, so that a typical or fast miss is repaired here.
 set eco_corners {slow 1.12 typ 1.0 fast 0.88}
+# PATCH
+# A netlist patch on the released layout: its cells take free sites within
+# patch_search_radius of their targets, and no start cell moves.
+set patch_max_fanout 8                  ;# the kit's limit
+set patch_buffer_cell sg13g2_buf_2
+set patch_or_cell sg13g2_a21o_1
+set patch_search_radius 150.0
+set patch_hold_cell sg13g2_dlygate4sd3_1
+set patch_hold_cells 4                  ;# at most, ahead of one pin
+set patch_hold_margin 0.03
+set patch_hold_room 1.5                 ;# setup slack that a delay cell needs
+set patch_setup_margin 0.05
+# Scan hops longer than this get a buffer beside their driver.
+set patch_scan_hop 200.0
+set patch_hop_cell sg13g2_buf_4
+
+# SPARES
+# One group in every tile of spare_pitch whose rows cover at least
+# spare_min_rows of it, the bank channels included.
+set spare_pitch 150.0
+set spare_min_rows 0.25
+set spare_radius 75.0
+set spare_tie_cell sg13g2_tielo
+set spare_group {
+    sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 2 sg13g2_buf_4 1
+    sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_sdfrbpq_1 1
+}
