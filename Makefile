@@ -327,9 +327,9 @@ define eco_1v1_judge
 endef
 
 # $(1) the input, $(2) the output, $(3) the mode
-define eco_1v1_repair
+define eco_1v1_hold
 	$(call eco_1v1_extract,$(1))
-	ECO_IN=$(1) ECO_OUT=$(2) STAGE=repair MODE=$(3) SDC_FUNC=$(dir $(SDC_FUNC))ra_chip_$(3).sdc $(ECO_1V1) \
+	ECO_IN=$(1) ECO_OUT=$(2) STAGE=hold MODE=$(3) BEFORE_NAME=9_eco_1v1_before SDC_FUNC=$(dir $(SDC_FUNC))ra_chip_$(3).sdc $(ECO_1V1) \
 	    $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
 	rm -f $(foreach corner,slow typ fast,$(BUILD)/$(1)_$(corner).spef)
 	@cat $(REPORTS)/$(2)_edits.txt
@@ -343,8 +343,8 @@ $(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/
 	ECO_IN=8_ir_eco ECO_OUT=9_1_join STAGE=join $(ECO_1V1) $(OPENROAD) flow/ra_chip/eco_1v1.tcl \
 	    > $(BUILD)/logs/9_1_join.log 2>&1 || { tail -20 $(BUILD)/logs/9_1_join.log; exit 1; }
 	@cat $(REPORTS)/9_1_join_edits.txt
-	$(call eco_1v1_repair,9_1_join,9_2_hold,func)
-	$(call eco_1v1_repair,9_2_hold,9_eco_1v1,shift)
+	$(call eco_1v1_hold,9_1_join,9_2_hold,func)
+	$(call eco_1v1_hold,9_2_hold,9_eco_1v1,shift)
 	$(call eco_1v1_extract,9_eco_1v1)
 	$(call eco_1v1_judge,9_eco_1v1,9_eco_1v1)
 	CLOCK_DB=$(BUILD)/9_eco_1v1.odb SPEF=$(BUILD)/9_eco_1v1_slow.spef $(OPENROAD) scripts/clock_report.tcl \
@@ -372,7 +372,7 @@ eco-1v1-bad: $(PATCH) $(BUILD)/9_synth_1v1.v
 	@grep -q "no instance u_core.u_mbist.mismatch_seen\[12\]_reg" $(ECO_1V1_BAD)/map.log \
 	    || { tail -5 $(ECO_1V1_BAD)/map.log; echo "the missing register was not named"; exit 1; }
 	@echo "the join stopped on the missing register"
-	@cp tests/cases/eco_1v1_bad/timing/*.tsv $(ECO_1V1_BAD)/reports/
+	@cp tests/cases/eco_1v1_bad/timing/* $(ECO_1V1_BAD)/reports/
 	@if ECO_IN=9_eco_1v1 STAGE=summary BEFORE_NAME=9_eco_1v1_before REPORT_NAME=9_eco_1v1 BUILD_DIR=$(ECO_1V1_BAD) \
 	    $(ECO_1V1) $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(ECO_1V1_BAD)/summary.log 2>&1; then \
 	    echo "the summary passed a hold loss"; exit 1; fi

@@ -1,5 +1,5 @@
-# eco.tcl gives destroy_wires_of. With a STAGE of this file none of its own
-# steps runs.
+# eco.tcl gives destroy_wires_of. Its stages are extract and repair, so the
+# stages here have other names, and none of its steps runs with them.
 source [file join [file dirname [info script]] eco.tcl]
 
 # NAMES
@@ -490,7 +490,8 @@ proc new_net {name} {
 # FANOUT
 # New loads join the net of a driver's tree nearest to them that has room
 # under the fanout limit. Loads that no net can take go under new buffers,
-# at most max_fanout each, placed at their loads' centre.
+# at most max_fanout each, placed at their loads' centre. The prefix of the
+# buffers' names is given unescaped.
 proc attach_loads {nets loads prefix} {
     global patch_max_fanout patch_buffer_cell patch_radius new_buffers
     if {[llength $loads] == 0} {
@@ -583,7 +584,7 @@ proc split_new_net {net} {
     foreach load $loads {
         $load disconnect
     }
-    attach_loads [list $net] $loads [$net getName]_fanout
+    attach_loads [list $net] $loads [plain_name [$net getName]]_fanout
     return 1
 }
 
@@ -1036,7 +1037,7 @@ proc capture_gates {map live_outputs patch_nets prefix} {
             lappend enable_loads [$gate findITerm A1]
             lappend gates [$gate getName]
         }
-        attach_loads [tree_of $enable] $enable_loads [db_name ${prefix}enable]
+        attach_loads [tree_of $enable] $enable_loads ${prefix}enable
     }
     return $gates
 }
@@ -1112,19 +1113,18 @@ proc corner_figures {corner} {
     return $figures
 }
 
-# The worst setup and hold slack at the given pins in one corner.
+# The worst setup and hold slack at the given pins in one corner. Each pin
+# is asked alone, as find_timing_paths with a list of pins left some out.
 proc pin_figures {pins corner} {
-    if {[llength $pins] == 0} {
-        return {- -}
-    }
     set figures {}
     foreach kind {max min} {
         set worst -
-        foreach path_end [find_timing_paths -path_delay $kind -scenes $corner -to [get_pins $pins] \
-                              -group_path_count [llength $pins] -endpoint_path_count 1] {
-            set slack [get_property $path_end slack]
-            if {$worst eq "-" || $slack < $worst} {
-                set worst $slack
+        foreach name $pins {
+            foreach path_end [find_timing_paths -path_delay $kind -scenes $corner -to [get_pins $name]] {
+                set slack [get_property $path_end slack]
+                if {$worst eq "-" || $slack < $worst} {
+                    set worst $slack
+                }
             }
         }
         lappend figures $worst
@@ -1461,7 +1461,7 @@ switch $::env(STAGE) {
         dict for {port loads} $port_loads {
             lassign [dict get $eco_map ports $port] kind inst pin
             set root [find_iterm $inst $pin]
-            set name [db_name ${prefix}[string map {[ _ ] {}} $port]]
+            set name ${prefix}[string map {[ _ ] {}} $port]
             if {$kind eq "data"} {
                 attach_loads [tree_of $root] $loads $name
                 continue
@@ -1561,7 +1561,7 @@ switch $::env(STAGE) {
         close $edits
         save_stage $out_name
     }
-    repair {
+    hold {
         # HOLD ON THE NEW PATHS
         # Each mode's session repairs only the new endpoints, on the
         # parasitics extracted from the routed input.
@@ -1583,7 +1583,7 @@ switch $::env(STAGE) {
         set endpoints [new_endpoints $prefix]
         puts $edits "new endpoints in $mode: [llength $endpoints]"
         foreach corner $corner_names {
-            puts $edits [format "before %-5s setup %s hold %s" $corner {*}[pin_figures $endpoints $corner]]
+            puts $edits [format "before %-5s setup %.3f hold %.3f ns" $corner {*}[pin_figures $endpoints $corner]]
         }
 
         build_occupancy
@@ -1594,9 +1594,46 @@ switch $::env(STAGE) {
                        $patch_hold_cells $prefix]
         puts $edits "delay cells added: $added"
         foreach corner $corner_names {
-            puts $edits [format "after  %-5s setup %s hold %s (placement estimate on new nets)" $corner \
+            puts $edits [format "after  %-5s setup %.3f hold %.3f ns (placement estimate on new nets)" $corner \
                 {*}[pin_figures $endpoints $corner]]
         }
+
+        # ELECTRICAL
+        # The router redraws neighbours of the changed nets, and a long one
+        # can end over a macro pin's slew limit. A miss at a macro pin that
+        # the start did not have gets the 1.0 ECO's buffer beside the macro;
+        # any other new miss is left to the summary, which fails on it.
+        set in [open [file join $report_dir $::env(BEFORE_NAME)_${mode}_electrical.txt]]
+        set start_misses [lrange [split [string trim [read $in]] \n] 1 end]
+        close $in
+        set slew_pins {}
+        set load_pins {}
+        foreach miss [electrical_misses] {
+            lassign [split $miss :] kind pin
+            if {$miss in $start_misses} {
+                continue
+            }
+            puts $edits "new electrical miss: $miss"
+            if {![is_macro_pin $pin]} {
+                continue
+            } elseif {$kind eq "max_slew"} {
+                lappend slew_pins $pin
+            } else {
+                lappend load_pins $pin
+            }
+        }
+        set buffered [expr {[buffer_macro_inputs $slew_pins $eco_buffer_cell]
+                            + [buffer_macro_outputs $load_pins $eco_buffer_cell]}]
+        lassign $snapshot old_insts
+        foreach inst [$block getInsts] {
+            if {![dict exists $old_insts [$inst getName]] && [string match eco_* [$inst getName]]} {
+                lassign [inst_center $inst] x y
+                take_place $inst [find_place [$inst getMaster] $x $y $patch_radius]
+            }
+        }
+        puts $edits "buffers at macro pins: $buffered"
+        incr added $buffered
+
         if {$added > 0} {
             finish_edits $snapshot $eco_out $edits
         }
@@ -1633,12 +1670,22 @@ switch $::env(STAGE) {
             puts $out [join $row \t]
         }
         close $out
+
+        # Slew and load limits at every corner, pads left out as the 1.0 ECO
+        # leaves them out.
+        set misses [electrical_misses]
+        set out [open [file join $report_dir ${name}_${mode}_electrical.txt] w]
+        puts $out "electrical misses at [join $corner_names {, }], pads left out: [llength $misses]"
+        foreach miss $misses {
+            puts $out $miss
+        }
+        close $out
         check_setup -verbose > [file join $report_dir ${name}_${mode}_check_setup.txt]
     }
     summary {
         # Before and after side by side. A figure passes when it is no worse
         # than the start's or meets the margin; the new paths must meet the
-        # margins.
+        # margins, and no slew or load miss may be added.
         set before $::env(BEFORE_NAME)
         set after $::env(REPORT_NAME)
         set out [open [file join $report_dir ${after}_timing.txt] w]
@@ -1669,6 +1716,18 @@ switch $::env(STAGE) {
                     || ($new_hold ne "-" && $new_hold < $patch_hold_margin)} {
                     lappend misses "$mode $corner: new paths under the margins"
                 }
+            }
+        }
+        foreach mode {func mbist shift} {
+            foreach side [list $before $after] {
+                set in [open [file join $report_dir ${side}_${mode}_electrical.txt]]
+                gets $in line
+                close $in
+                set count($side) [lindex $line end]
+            }
+            puts $out "$mode: electrical misses $count($before) at the start, $count($after) in the result"
+            if {$count($after) > $count($before)} {
+                lappend misses "$mode: electrical misses added"
             }
         }
         foreach miss $misses {
