@@ -31,8 +31,8 @@ OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 .PHONY: all synth floorplan gpl place cts grt route repair final eco check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff drop-maps drop-map-bad \
-	power-window-check power-window-bad pin-table cell-split handoff-figures-bad ir-eco ir-drop-bad ir-checks \
-	signoff-ir signoff-frozen signoff-ir-branch eco-1v1 eco-1v1-bad def-changes-bad
+	power-window-check power-window-bad pin-table cell-split handoff-figures-bad ir-eco ir-drop-bad \
+	eco-1v1 eco-1v1-bad def-changes-bad
 all: place
 
 # STAMPS
@@ -122,7 +122,7 @@ IR_POWER ?= build/signoff/full/power/instances.tsv
 $(STAMPS)/ir_power.txt: scripts/power_sources.py FORCE
 	@mkdir -p $(@D)
 	@set -e; { printf 'IR_SOURCES '; python3 scripts/power_sources.py signoff/ra_chip.common.toml; \
-	    printf 'IR_MACRO_MW '; python3 scripts/power_sources.py --macro-mw signoff/ra_chip_ir.toml; } > $@.new
+	    printf 'IR_MACRO_MW '; python3 scripts/power_sources.py --macro-mw signoff/ra_chip_1v1.toml; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 
 $(STAMPS)/ir_eco.sha: SECTIONS := GRID ROUTING CONGESTION FINISH ECO
@@ -137,7 +137,7 @@ $(STAMPS)/patch_1v1.sha $(STAMPS)/synth_1v1.sha: flow/synth.tcl $(RTL_FILES) FOR
 	$(stamp)
 
 $(STAMPS)/eco_1v1.sha: SECTIONS := SCAN ROUTING CONGESTION FINISH ECO CLOSURE PATCH SPARES
-$(STAMPS)/eco_1v1.sha: $(STAMPS)/ir_eco.sha $(BUILD)/patch/ra_bist_log.v flow/ra_chip/eco_1v1_map.txt \
+$(STAMPS)/eco_1v1.sha: $(STAMPS)/start.sha $(BUILD)/patch/ra_bist_log.v flow/ra_chip/eco_1v1_map.txt \
 	flow/ra_chip/eco_1v1.tcl flow/ra_chip/eco.tcl $(ROUTE_LIB) $(SDC_FILES) scripts/clock_report.tcl \
 	scripts/def_changes.py FORCE
 	$(stamp)
@@ -267,7 +267,7 @@ ir-eco: $(BUILD)/8_ir_eco.odb
 
 IR_SOURCES = $(shell python3 scripts/power_sources.py signoff/ra_chip.common.toml)
 # The power that the IR configuration adds to each bank, as the command does.
-IR_MACRO_MW = $(shell python3 scripts/power_sources.py --macro-mw signoff/ra_chip_ir.toml)
+IR_MACRO_MW = $(shell python3 scripts/power_sources.py --macro-mw signoff/ra_chip_1v1.toml)
 
 define ir_drop
 	IR_DB=$(BUILD)/$(1).odb IR_NAME=$(1) IR_POWER=$(IR_POWER) IR_SOURCES="$(IR_SOURCES)" IR_MACRO_MW="$(IR_MACRO_MW)" \
@@ -282,6 +282,22 @@ $(BUILD)/8_ir_eco.odb $(BUILD)/8_ir_eco.def $(BUILD)/8_ir_eco.v &: $(STAMPS)/ir_
 	    > $(BUILD)/logs/8_ir_eco.log 2>&1 || { tail -20 $(BUILD)/logs/8_ir_eco.log; exit 1; }
 	$(call ir_drop,8_ir_eco)
 	@cat $(REPORTS)/8_ir_eco_edits.txt
+
+# START OF THE 1.1 ECO
+# Release 1.0's hand-off database, which make start-1v0 builds and checks,
+# copied into this build folder as 8_start. Its stamp holds the content hash
+# of the DEF and netlist, so that a rebuilt start that is the same layout
+# redoes nothing.
+$(STAMPS)/start.sha: FORCE
+	@mkdir -p $(@D)
+	@cd $(START_BUILD) 2>/dev/null && sha256sum 8_ir_eco.def 8_ir_eco.v > $(CURDIR)/$@.new \
+	    || { echo "no release 1.0 start in $(START_BUILD): run make start-1v0"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+
+$(BUILD)/8_start.odb $(BUILD)/8_start.def $(BUILD)/8_start.v &: $(STAMPS)/start.sha
+	cp $(START_BUILD)/8_ir_eco.odb $(BUILD)/8_start.odb
+	cp $(START_BUILD)/8_ir_eco.def $(BUILD)/8_start.def
+	cp $(START_BUILD)/8_ir_eco.v $(BUILD)/8_start.v
 
 # ECO 1.1
 # The MBIST failure log of release 1.1 as a netlist patch on the released
@@ -335,12 +351,12 @@ define eco_1v1_hold
 	@cat $(REPORTS)/$(2)_edits.txt
 endef
 
-$(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/eco_1v1.sha $(BUILD)/8_ir_eco.odb \
-	$(BUILD)/8_ir_eco.def $(PATCH) $(BUILD)/9_synth_1v1.v
-	$(call eco_1v1_extract,8_ir_eco)
-	$(call eco_1v1_judge,8_ir_eco,9_eco_1v1_before)
-	rm -f $(foreach corner,slow typ fast,$(BUILD)/8_ir_eco_$(corner).spef)
-	ECO_IN=8_ir_eco ECO_OUT=9_1_join STAGE=join $(ECO_1V1) $(OPENROAD) flow/ra_chip/eco_1v1.tcl \
+$(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/eco_1v1.sha $(BUILD)/8_start.odb \
+	$(BUILD)/8_start.def $(PATCH) $(BUILD)/9_synth_1v1.v
+	$(call eco_1v1_extract,8_start)
+	$(call eco_1v1_judge,8_start,9_eco_1v1_before)
+	rm -f $(foreach corner,slow typ fast,$(BUILD)/8_start_$(corner).spef)
+	ECO_IN=8_start ECO_OUT=9_1_join STAGE=join $(ECO_1V1) $(OPENROAD) flow/ra_chip/eco_1v1.tcl \
 	    > $(BUILD)/logs/9_1_join.log 2>&1 || { tail -20 $(BUILD)/logs/9_1_join.log; exit 1; }
 	@cat $(REPORTS)/9_1_join_edits.txt
 	$(call eco_1v1_hold,9_1_join,9_2_hold,func)
@@ -353,7 +369,7 @@ $(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/
 	ECO_IN=9_eco_1v1 STAGE=summary BEFORE_NAME=9_eco_1v1_before REPORT_NAME=9_eco_1v1 $(ECO_1V1) \
 	    $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/9_eco_1v1_summary.log 2>&1 \
 	    || { cat $(REPORTS)/9_eco_1v1_timing.txt; exit 1; }
-	python3 scripts/def_changes.py $(BUILD)/8_ir_eco.def $(BUILD)/9_eco_1v1.def --fill 'sg13g2_fill_*' \
+	python3 scripts/def_changes.py $(BUILD)/8_start.def $(BUILD)/9_eco_1v1.def --fill 'sg13g2_fill_*' \
 	    > $(REPORTS)/9_eco_1v1_changes.txt || { cat $(REPORTS)/9_eco_1v1_changes.txt; exit 1; }
 	@cat $(REPORTS)/9_eco_1v1_timing.txt $(REPORTS)/9_eco_1v1_changes.txt $(REPORTS)/9_eco_1v1_utilization.txt
 	@grep -E "^(PASS|FAIL)" $(REPORTS)/9_eco_1v1_clock.txt
@@ -364,9 +380,9 @@ $(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/
 # and names the fault. The database is read with no prerequisite, so the
 # flow's stamps are not consulted.
 ECO_1V1_BAD := $(abspath $(BUILD))/eco_1v1_bad
-eco-1v1-bad: $(PATCH) $(BUILD)/9_synth_1v1.v
+eco-1v1-bad: $(PATCH) $(BUILD)/9_synth_1v1.v $(BUILD)/8_start.odb
 	@rm -rf $(ECO_1V1_BAD) && mkdir -p $(ECO_1V1_BAD)/reports
-	@if ECO_IN=$(abspath $(BUILD))/8_ir_eco ECO_OUT=map STAGE=join BUILD_DIR=$(ECO_1V1_BAD) $(ECO_1V1) \
+	@if ECO_IN=$(abspath $(BUILD))/8_start ECO_OUT=map STAGE=join BUILD_DIR=$(ECO_1V1_BAD) $(ECO_1V1) \
 	    ECO_MAP=tests/cases/eco_1v1_bad/map.txt $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(ECO_1V1_BAD)/map.log 2>&1; then \
 	    echo "the join took a map with a missing register"; exit 1; fi
 	@grep -q "no instance u_core.u_mbist.mismatch_seen\[12\]_reg" $(ECO_1V1_BAD)/map.log \
@@ -415,8 +431,9 @@ ir-drop-bad: $(BUILD)/7_eco.odb
 PLACED ?= $(BUILD)/3_1_gpl.odb
 CHECK := LEGALIZED=$(if $(findstring 3_3_place,$(PLACED)),1,0) $(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan: $(PLACED) $(BUILD)/2_3_scan.odb
-	START_DB=$(BUILD)/2_3_scan.odb PLACED_DB=$(PLACED) $(CHECK)
+FLOORPLAN_START ?= $(BUILD)/2_3_scan.odb
+check-floorplan: $(PLACED) $(FLOORPLAN_START)
+	START_DB=$(FLOORPLAN_START) PLACED_DB=$(PLACED) $(CHECK)
 
 check-floorplan-bad: $(PLACED) $(BUILD)/2_3_scan.odb
 	@if START_DB=$(BUILD)/2_3_scan.odb PLACED_DB=$(PLACED) DAMAGE=tests/cases/floorplan_bad/damage.tcl \
@@ -452,7 +469,7 @@ starts:
 
 # SIGN-OFF
 # Each run of signoff empties its folder, so every group has its own.
-SIGNOFF := signoff run signoff/ra_chip.toml
+SIGNOFF := signoff run signoff/ra_chip_1v1.toml
 
 function: starts
 	$(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -551,12 +568,12 @@ SEARCH_POWER_RUN ?= build/signoff/search
 VIRUS_WINDOW := --start virus_start_ns --end virus_end_ns
 SEARCH_WINDOW := --start heaviest_region_end_ns+9633.768 --end heaviest_record_ns-4333.680
 power-window-check:
-	python3 scripts/check_power_window.py signoff/ra_chip.toml $(VIRUS_POWER_RUN)/activity/run.log $(VIRUS_WINDOW)
+	python3 scripts/check_power_window.py signoff/ra_chip_1v1.toml $(VIRUS_POWER_RUN)/activity/run.log $(VIRUS_WINDOW)
 	python3 scripts/check_power_window.py signoff/ra_chip_search.toml $(SEARCH_POWER_RUN)/activity/run.log $(SEARCH_WINDOW)
 
 power-window-bad:
 	@for damaged in virus_moved virus_unprinted; do \
-	    if python3 scripts/check_power_window.py signoff/ra_chip.toml \
+	    if python3 scripts/check_power_window.py signoff/ra_chip_1v1.toml \
 	        tests/cases/power_window/$$damaged.log $(VIRUS_WINDOW); then echo "the window check passed $$damaged"; exit 1; fi; \
 	done
 	@echo "the window check failed on both damaged logs"
@@ -571,38 +588,29 @@ drop-map-bad:
 	@echo "drop_map failed on both damaged files"
 
 # FULL SIGN-OFF
-# The chip from a clean checkout to GDS, then two branches side by side: the
-# sign-off command on the frozen database with the own checks that the
-# command does not make, and the IR ECO on that database with its own
-# sign-off. The IR branch takes the virus's instance powers from a power
-# check of its own, as the frozen run's folder is emptied when that run
-# starts. Each branch takes THREADS cores. Their failures are the next work.
-# RECORD=--record writes both runs' figures to runs/signoff.csv, and
-# RELEASE=--release runs both sign-offs with the release bars, which compare
-# the figures with that record; the command takes the two in runs of their
-# own. Only the verdict SIGNOFF PASS passes, since an open verdict also exits
-# with 0.
+# Release 1.1 from a clean checkout: release 1.0's layout built by its own
+# commit and checked against its fingerprint (start-1v0), the 1.1 ECO on it
+# (eco-1v1), and then the sign-off command on the patched layout with the own
+# checks that the command does not make. RECORD=--record writes the run's
+# figures to runs/signoff.csv, and RELEASE=--release runs the release bars,
+# which compare the figures with that record; the command takes the two in
+# runs of their own. Only the verdict SIGNOFF PASS passes, since an open
+# verdict also exits with 0. Release 1.0 is signed off in its own tree by
+# make -C build/start_1v0 signoff, with 1.0's configurations and record.
 RECORD ?=
 RELEASE ?=
-VIRUS_POWER_OUT = build/signoff/power_virus
-signoff: $(BUILD)/7_eco.gds $(BUILD)/7_eco.odb
-	$(MAKE) -j 2 signoff-frozen signoff-ir-branch THREADS=$(THREADS) RECORD='$(RECORD)' RELEASE='$(RELEASE)'
-
-signoff-ir-branch: $(BUILD)/7_eco.gds $(BUILD)/7_eco.odb
-	@mkdir -p build/signoff
-	signoff run signoff/ra_chip.toml -j $(THREADS) --only power --out $(VIRUS_POWER_OUT) \
-	    | tee build/signoff/power_virus.log | tail -n 1 | grep -q "^SIGNOFF PARTIAL"
-	$(MAKE) signoff-ir THREADS=$(THREADS) RECORD='$(RECORD)' RELEASE='$(RELEASE)' IR_POWER=$(VIRUS_POWER_OUT)/power/instances.tsv
-
-signoff-frozen: $(BUILD)/7_eco.gds $(BUILD)/7_eco.odb
+FINAL_1V1 := $(BUILD)/9_eco_1v1.odb
+signoff:
+	$(MAKE) start-1v0 THREADS=$(THREADS)
+	$(MAKE) eco-1v1 $(BUILD)/1_synth.v THREADS=$(THREADS)
 	scripts/run_checks.sh build/signoff/own \
 	    signoff '$(SIGNOFF) -j $(THREADS) $(RECORD) $(RELEASE) --out build/signoff/full | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"' \
-	    power-search 'signoff run signoff/ra_chip_search.toml -j $(THREADS) --only power --out build/signoff/power_search' \
+	    power-search 'signoff run signoff/ra_chip_search.toml -D stage=9_eco_1v1 -j $(THREADS) --only power --out build/signoff/power_search' \
 	    power-window 'make power-window-check VIRUS_POWER_RUN=build/signoff/full SEARCH_POWER_RUN=build/signoff/power_search' \
 	    reset-x 'make reset-x' \
-	    scan-shift 'make scan-shift THREADS=$(THREADS)' \
-	    clock-report 'make clock-report THREADS=$(THREADS)' \
-	    floorplan 'make check-floorplan PLACED=$(BUILD)/3_3_place.odb THREADS=$(THREADS)'
+	    scan-shift 'make scan-shift FINAL=$(FINAL_1V1) THREADS=$(THREADS)' \
+	    clock-report 'make clock-report FINAL=$(FINAL_1V1) THREADS=$(THREADS)' \
+	    floorplan 'make check-floorplan PLACED=$(START_BUILD)/3_3_place.odb FLOORPLAN_START=$(START_BUILD)/2_3_scan.odb THREADS=$(THREADS)'
 
 # RELEASE 1.0 START
 # Release 1.0's layout, the start of release 1.1's ECO, is built by release
@@ -650,26 +658,6 @@ start-1v0: $(START_DIR)/Makefile
 # writing, so it is not.
 start-1v0-check:
 	cd $(START_BUILD) && sha256sum --strict -c $(CURDIR)/signoff/start_1v0.sha
-
-# IR ECO SIGN-OFF
-# The sign-off command on the IR ECO's database with its own configuration,
-# and the own checks on that database. The floorplan check reads the frozen
-# placement, which the IR ECO does not move.
-# The clock report must read that run's parasitics, so it fails without them.
-IR_SIGNOFF_OUT ?= build/signoff/ir_full
-IR_FINAL = FINAL=$(BUILD)/8_ir_eco.odb SIGNOFF_OUT=$(IR_SIGNOFF_OUT)
-IR_OWN_CHECKS = \
-	scan-shift 'SIM_DIR=build/sims/scan_shift_ir make scan-shift $(IR_FINAL) THREADS=$(THREADS)' \
-	clock-report 'ls $(IR_SIGNOFF_OUT)/parasitics/*slow*.spef && make clock-report $(IR_FINAL) THREADS=$(THREADS)' \
-	floorplan 'make check-floorplan PLACED=$(BUILD)/3_3_place.odb THREADS=$(THREADS)'
-
-ir-checks: $(BUILD)/8_ir_eco.odb
-	scripts/run_checks.sh build/signoff/ir_own $(IR_OWN_CHECKS)
-
-signoff-ir: $(BUILD)/8_ir_eco.gds $(BUILD)/8_ir_eco.odb
-	scripts/run_checks.sh build/signoff/ir_own \
-	    signoff 'signoff run signoff/ra_chip_ir.toml -j $(THREADS) $(RECORD) $(RELEASE) --out $(IR_SIGNOFF_OUT) | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"' \
-	    $(IR_OWN_CHECKS)
 
 # CI
 # The README's test command. Every check runs, and the last line counts them.

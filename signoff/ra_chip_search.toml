@@ -2,9 +2,9 @@
 # virus. ra_chip.toml signs off on the virus, the larger of the two.
 include = "signoff/ra_chip.common.toml"
 
-# The frozen layout by default; -D stage=8_ir_eco measures the IR ECO's.
+# Release 1.1's layout by default; -D stage=8_start measures release 1.0's.
 [vars]
-stage = "7_eco"
+stage = "9_eco_1v1"
 
 [files]
 odb = "build/ra_chip/$stage.odb"

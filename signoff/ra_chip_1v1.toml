@@ -1,0 +1,40 @@
+# Release 1.1: the memory BIST's failure log (BISTLOG, BISTCNT) joined to
+# release 1.0's layout as a netlist patch, with spare cells over the core.
+# Every 1.0 cell keeps its place; equivalence compares the patched layout
+# with the whole 1.1 RTL synthesized (files.synth of the common part).
+include = "signoff/ra_chip.common.toml"
+
+[files]
+odb = "build/ra_chip/9_eco_1v1.odb"
+gds = "build/ra_chip/9_eco_1v1.gds"
+
+[power]
+# The same workload, window and bank addition as release 1.0 (ra_chip.toml
+# of that release); make power-window-check compares the window with the
+# bench's prints.
+workload = "test=virus"
+from_ns = 7157.201
+to_ns = 170144.893
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 2.07
+
+[frozen]
+start = "build/start_1v0/build/ra_chip/8_ir_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "the patch and the spare cells are new cells in the white space; no 1.0 cell moves, and filler cells give way to them and are refilled around them"
+
+# GOALS
+# The plan of changes: the patch (276 cells, 22 read-capture gates and their
+# hold buffers) and the spare groups, no 1.0 cell removed or moved, and the
+# worst drop no worse than release 1.0's (2.26 mV on VDD after its IR ECO).
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "ir_drop_mv"
+max = 2.26
