@@ -60,6 +60,9 @@ module ra_chip_tb;
   localparam logic [7:0] ADDRESS_SEARCH = 8'h1C;
   localparam logic [7:0] ADDRESS_LINES = 8'h20;
   localparam logic [7:0] ADDRESS_BIST = 8'h40;
+  localparam logic [7:0] ADDRESS_BISTLOG = 8'h44;
+  localparam logic [7:0] ADDRESS_BISTCNT = 8'h48;
+  localparam logic [7:0] ADDRESS_UNLISTED = 8'h4C;
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
   localparam logic [7:0] COMMAND_READ = 8'h03;
@@ -913,6 +916,9 @@ module ra_chip_tb;
     expect_register(ADDRESS_RESULT, 32'h0, 32'hffff_ffff, {what, " RESULT"});
     expect_register(ADDRESS_SEARCH, 32'h0, 32'hffff_ffff, {what, " SEARCH"});
     expect_register(ADDRESS_BIST, 32'h0, 32'hffff_ffff, {what, " BIST"});
+    expect_register(ADDRESS_BISTLOG, 32'h0, 32'hffff_ffff, {what, " BISTLOG"});
+    expect_register(ADDRESS_BISTCNT, 32'h0, 32'hffff_ffff, {what, " BISTCNT"});
+    expect_register(ADDRESS_UNLISTED, 32'h0, 32'hffff_ffff, {what, " unlisted 0x4C"});
     for (int index = 0; index < 8; index++)
       expect_register(ADDRESS_LINES + 8'(4 * index), 32'h0, 32'hffff_ffff, {what, " LINES"});
   endtask
@@ -925,7 +931,7 @@ module ra_chip_tb;
     check_reset_values("after power-up");
     expect_register(ADDRESS_STATUS, 32'h09, 32'hffff_ffff, "idle STATUS");
     expect_register(ADDRESS_DROPS, 32'h0, 32'hffff_ffff, "idle DROPS");
-    expect_register(8'h44, 32'h0, 32'hffff_ffff, "unlisted 0x44");
+    expect_register(ADDRESS_BISTLOG, 32'h0, 32'hffff_ffff, "idle BISTLOG");
     expect_register(8'hFC, 32'h0, 32'hffff_ffff, "unlisted 0xFC");
 
     // back to back at 25 MHz with the minimum gap
@@ -960,7 +966,9 @@ module ra_chip_tb;
     spi_write(ADDRESS_SEARCH, 32'hffff_ffff);
     spi_write(ADDRESS_LINES, 32'hffff_ffff);
     spi_write(ADDRESS_BIST, 32'hffff_ffff);
-    spi_write(8'h44, 32'hffff_ffff);
+    spi_write(ADDRESS_BISTLOG, 32'hffff_ffff);
+    spi_write(ADDRESS_BISTCNT, 32'hffff_ffff);
+    spi_write(ADDRESS_UNLISTED, 32'hffff_ffff);
     spi_frame(8'h01, ADDRESS_SPARES, 32'h0000_0101, 48, 30.0, 50.0, unused);
     spi_frame(8'h82, ADDRESS_SPARES, 32'h0000_0202, 48, 30.0, 50.0, unused);
     spi_frame(8'h0B, ADDRESS_SPARES, 32'h0000_0404, 56, 30.0, 50.0, unused);
@@ -972,7 +980,9 @@ module ra_chip_tb;
     expect_register(ADDRESS_STATUS, 32'h09, 32'hffff_ffff, "STATUS after writes to read-only registers");
     expect_register(ADDRESS_RESULT, 32'h0, 32'hffff_ffff, "RESULT after a write");
     expect_register(ADDRESS_BIST, 32'h0, 32'hffff_ffff, "BIST after a write");
-    expect_register(8'h44, 32'h0, 32'hffff_ffff, "unlisted after a write");
+    expect_register(ADDRESS_BISTLOG, 32'h0, 32'hffff_ffff, "BISTLOG after a write");
+    expect_register(ADDRESS_BISTCNT, 32'h0, 32'hffff_ffff, "BISTCNT after a write");
+    expect_register(ADDRESS_UNLISTED, 32'h0, 32'hffff_ffff, "unlisted after a write");
 
     // bits after the last data bit
     spi_frame(COMMAND_WRITE, ADDRESS_BUDGET, 32'h0000_1234, 64, 30.0, 50.0, unused);
@@ -1303,6 +1313,11 @@ module ra_chip_tb;
   endtask
 
   // MEMORY BIST
+  task automatic expect_bist_log(input logic [31:0] log, input logic [31:0] count, input string what);
+    expect_register(ADDRESS_BISTLOG, log, 32'hffff_ffff, {what, " BISTLOG"});
+    expect_register(ADDRESS_BISTCNT, count, 32'hffff_ffff, {what, " BISTCNT"});
+  endtask
+
   task automatic test_mbist();
     logic [31:0] value;
     real start;
@@ -1333,6 +1348,8 @@ module ra_chip_tb;
     if (bist_fail !== 1'b0)
       error("bist_fail high on fault-free macros");
     expect_register(ADDRESS_BIST, 32'h1, 32'hffff_ffff, "BIST after a run");
+    expect_bist_log(32'h0, 32'h0, "after a passing run");
+    expect_register(ADDRESS_UNLISTED, 32'h0, 32'hffff_ffff, "unlisted 0x4C after a run");
     expect_register(ADDRESS_STATUS, 32'h35, 32'h0000_00ff, "STATUS after a run");
     expect_register(ADDRESS_DROPS, 32'd50, 32'hffff_ffff, "DROPS after words during MBIST");
     #(1000.0);
@@ -1344,6 +1361,7 @@ module ra_chip_tb;
       error("bist_done and bist_fail did not fall with bist_mode");
     wait_map_ready(20000.0, "after MBIST");
     expect_register(ADDRESS_BIST, 32'h1, 32'hffff_ffff, "BIST after bist_mode fell");
+    expect_bist_log(32'h0, 32'h0, "after bist_mode fell");
     spi_write(ADDRESS_DROPS, 32'h0);
     drops_expected = 0;
 
@@ -1369,6 +1387,7 @@ module ra_chip_tb;
     spi_read(ADDRESS_STATUS, value);
     if (value[2:0] != 3'(PHASE_MBIST))
       error($sformatf("MBIST after a record: phase %0d", value[2:0]));
+    expect_bist_log(32'h0, 32'h0, "at the start of a second run");
     while (bist_done !== 1'b1 && $realtime - start < 40000.0 * core_period)
       #(core_period);
     if (bist_done !== 1'b1)
@@ -1390,6 +1409,7 @@ module ra_chip_tb;
     #(10.0 * core_period);
     if (bist_done !== 1'b0 || bist_fail !== 1'b0)
       error("bist pins high after a stopped run");
+    expect_bist_log(32'h0, 32'h0, "after a stopped run");
     wait_map_ready(20000.0, "after a stopped MBIST run");
     clear_map();
     set_keep(0);
