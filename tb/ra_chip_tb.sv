@@ -1423,55 +1423,84 @@ module ra_chip_tb;
   // tb/ra_macro_sites.sv, from the same +fault plusarg.
   task automatic test_mbist_fault();
     string fault;
+    int macro;
+    int failing_reads;
+    int element;
+    int address;
     logic [11:0] failing;
+    logic [31:0] bist_expected;
+    logic [31:0] log_expected;
+    logic [31:0] status_expected;
     logic [31:0] value;
     real start;
 
-    failing = '0;
+    macro = 0;
     if (!$value$plusargs("fault=%s", fault))
       error("no +fault given");
     case (fault)
-      "bank": failing = 12'h020;           // bank 5
-      "row": failing = 12'h100;
-      "column": failing = 12'h400;         // second column macro
-      "list": failing = 12'h800;
+      "bank": macro = 5;
+      "row": macro = 8;
+      "column": macro = 10;                // second column macro
+      "list": macro = 11;
       default: error($sformatf("unknown fault %s", fault));
     endcase
+
+    // expected registers from March C- over the faulty macro
+    failing_reads = march_fault(fault, element, address);
+    failing = (failing_reads > 0) ? 12'(1 << macro) : 12'h0;
+    bist_expected = {4'h0, failing, 14'h0, failing_reads > 0, 1'b1};
+    log_expected = (failing_reads > 0) ? {1'b1, 6'h0, 9'(address), 5'h0, 3'(element), 4'h0, 4'(macro)} : 32'h0;
+    status_expected = {24'h0, 1'b1, failing_reads > 0, 1'b1, 2'b00, 3'(PHASE_MBIST)};
+    $display("fault %s: %0d failing read(s), BISTLOG 0x%08h", fault, failing_reads, log_expected);
 
     // a region first, so the fail list is written and read
     chip_reset(100.0);
     probe_region("before MBIST");
     expect_model_region(0, "region before MBIST");
 
-    bist_mode = 1'b1;
-    start = $realtime;
-    while (bist_done !== 1'b1 && $realtime - start < 8000.0 * core_period)
-      #(core_period / 4.0);
-    if (bist_done !== 1'b1)
-      error($sformatf("%s fault: bist_done did not rise", fault));
-    if (bist_fail !== 1'b1)
-      error($sformatf("%s fault: bist_fail low", fault));
-    expect_register(ADDRESS_BIST, {4'h0, failing, 16'h0003}, 32'hffff_ffff, {fault, " fault BIST"});
-    expect_register(ADDRESS_STATUS, 32'he5, 32'h0000_00ff, {fault, " fault STATUS"});
-    #(1000.0);
-    if (bist_done !== 1'b1 || bist_fail !== 1'b1)
-      error($sformatf("%s fault: bist_done and bist_fail did not hold", fault));
+    // The second run is read as it starts, inside element 0, which only
+    // writes. Its log must be clear there and end as the first run's.
+    for (int run = 0; run < 2; run++) begin
+      string what;
+      what = $sformatf("%s fault run %0d", fault, run + 1);
+      bist_mode = 1'b1;
+      start = $realtime;
+      if (run > 0)
+        expect_bist_log(32'h0, 32'h0, {what, " at its start"});
+      while (bist_done !== 1'b1 && $realtime - start < 8000.0 * core_period)
+        #(core_period / 4.0);
+      if (bist_done !== 1'b1)
+        error($sformatf("%s: bist_done did not rise", what));
+      if (bist_fail !== (failing_reads > 0))
+        error($sformatf("%s: bist_fail %b", what, bist_fail));
+      expect_register(ADDRESS_BIST, bist_expected, 32'hffff_ffff, {what, " BIST"});
+      expect_bist_log(log_expected, 32'(failing_reads), what);
+      expect_register(ADDRESS_STATUS, status_expected, 32'h0000_00ff, {what, " STATUS"});
+      #(1000.0);
+      if (bist_done !== 1'b1 || bist_fail !== (failing_reads > 0))
+        error($sformatf("%s: bist_done and bist_fail did not hold", what));
 
-    bist_mode = 1'b0;
-    #(10.0 * core_period);
-    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
-      error($sformatf("%s fault: bist_done and bist_fail did not fall with bist_mode", fault));
-    wait_map_ready(20000.0, "after MBIST on a faulty macro");
-    expect_register(ADDRESS_BIST, {4'h0, failing, 16'h0003}, 32'hffff_ffff,
-                    {fault, " fault BIST after bist_mode fell"});
-    spi_read(ADDRESS_STATUS, value);
-    if (value[6:5] != 2'b00)
-      error($sformatf("%s fault: STATUS 0x%08h keeps the BIST pins after bist_mode fell", fault, value));
+      bist_mode = 1'b0;
+      #(10.0 * core_period);
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+        error($sformatf("%s: bist_done and bist_fail did not fall with bist_mode", what));
+      wait_map_ready(20000.0, "after MBIST on a faulty macro");
+      expect_register(ADDRESS_BIST, bist_expected, 32'hffff_ffff, {what, " BIST after bist_mode fell"});
+      expect_bist_log(log_expected, 32'(failing_reads), {what, " after bist_mode fell"});
+      spi_read(ADDRESS_STATUS, value);
+      if (value[6:5] != 2'b00)
+        error($sformatf("%s: STATUS 0x%08h keeps the BIST pins after bist_mode fell", what, value));
 
-    // the faulty cells lie outside the probe, so the next region is still right
-    clear_map();
-    probe_region("after MBIST");
-    expect_model_region(0, "region after MBIST on a faulty macro");
+      // the faulty cells lie outside the probe, so the next region is still right
+      clear_map();
+      probe_region("after MBIST");
+      expect_model_region(0, "region after MBIST on a faulty macro");
+      expect_bist_log(log_expected, 32'(failing_reads), {what, " after a region"});
+    end
+
+    // rst_n clears what the runs logged
+    chip_reset(100.0);
+    check_reset_values({fault, " fault after rst_n"});
     expect_no_stray_records("mbist_fault");
   endtask
 

@@ -1,4 +1,6 @@
-module ra_macro_site #(
+module ra_macro_site
+  import ra_tb_model::*;
+#(
     parameter string KIND = ""             // bank, row, column or list
 ) (
     input logic A_CLK,
@@ -58,14 +60,17 @@ module ra_macro_site #(
     always @(posedge A_CLK)
       neighbour_written = i_SRAM_1P_behavioral_bm_bist.MEN_MUX &&
                           i_SRAM_1P_behavioral_bm_bist.WEN_MUX &&
-                          i_SRAM_1P_behavioral_bm_bist.ADDR_MUX == 9'd301;
+                          i_SRAM_1P_behavioral_bm_bist.ADDR_MUX == 9'(ROW_WRITTEN_WORD);
 
     always @(negedge A_CLK)
       if (faulty && neighbour_written)
-        i_SRAM_1P_behavioral_bm_bist.memory[300] = i_SRAM_1P_behavioral_bm_bist.memory[301];
+        i_SRAM_1P_behavioral_bm_bist.memory[ROW_COPY_WORD] =
+            i_SRAM_1P_behavioral_bm_bist.memory[ROW_WRITTEN_WORD];
   end else begin : g_stuck_cell
-    localparam int WORD = KIND == "bank" ? 200 : KIND == "column" ? 40 : 100;
-    localparam int BIT = KIND == "bank" ? 17 : KIND == "column" ? 3 : 30;
+    localparam int WORD = KIND == "bank" ? BANK_STUCK_WORD :
+                          KIND == "column" ? COLUMN_STUCK_WORD : LIST_STUCK_WORD;
+    localparam int BIT = KIND == "bank" ? BANK_STUCK_BIT :
+                         KIND == "column" ? COLUMN_STUCK_BIT : LIST_STUCK_BIT;
 
     always @(negedge A_CLK)
       if (faulty)

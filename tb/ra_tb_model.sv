@@ -297,4 +297,98 @@ package ra_tb_model;
     return (result_outcome == 3) ? 32'h0000_00ff : 32'hffff_ffff;
   endfunction
 
+  // MACRO FAULTS
+  // The cells and words that the fault sites of the extra bench break. A
+  // stuck cell reads 0. In the row macro a write to word 301 also lands in
+  // word 300.
+  localparam int BANK_STUCK_WORD = 200;
+  localparam int BANK_STUCK_BIT = 17;
+  localparam int COLUMN_STUCK_WORD = 40;
+  localparam int COLUMN_STUCK_BIT = 3;
+  localparam int LIST_STUCK_WORD = 100;
+  localparam int LIST_STUCK_BIT = 30;
+  localparam int ROW_WRITTEN_WORD = 301;
+  localparam int ROW_COPY_WORD = 300;
+
+  // MEMORY BIST
+  // March C- over the one macro that holds the fault, writing all zeros or
+  // all ones to a word. Returns the number of failing reads, with the first
+  // one's element and word address.
+  function automatic int march_fault(input string fault, output int first_element,
+                                     output int first_address);
+    bit down [6] = '{0, 0, 0, 1, 1, 1};
+    int read_value [6] = '{-1, 0, 1, 0, 1, 0};
+    int write_value [6] = '{0, 1, 0, 1, 0, -1};
+    logic [63:0] words [512];
+    logic [63:0] ones;
+    int depth;
+    int stuck_word;
+    int stuck_bit;
+    int failing;
+
+    depth = 512;
+    ones = '1;
+    stuck_word = -1;
+    stuck_bit = 0;
+    case (fault)
+      "bank": begin
+        stuck_word = BANK_STUCK_WORD;
+        stuck_bit = BANK_STUCK_BIT;
+      end
+      "row": ones = 64'hffff;
+      "column": begin
+        depth = 64;
+        stuck_word = COLUMN_STUCK_WORD;
+        stuck_bit = COLUMN_STUCK_BIT;
+      end
+      "list": begin
+        depth = 256;
+        ones = 64'hffff_ffff;
+        stuck_word = LIST_STUCK_WORD;
+        stuck_bit = LIST_STUCK_BIT;
+      end
+      default: ;
+    endcase
+
+    for (int word = 0; word < 512; word++)
+      words[word] = '0;
+    failing = 0;
+    first_element = -1;
+    first_address = -1;
+
+    for (int element = 0; element < 6; element++) begin
+      for (int step = 0; step < depth; step++) begin
+        int address;
+        address = down[element] ? depth - 1 - step : step;
+
+        // read, then write, each one access
+        for (int write = 0; write < 2; write++) begin
+          int value;
+          int target;
+          value = write ? write_value[element] : read_value[element];
+          if (value < 0)
+            continue;
+          target = address;
+
+          if (!write && words[target] != (value ? ones : 64'h0)) begin
+            if (failing == 0) begin
+              first_element = element;
+              first_address = address;
+            end
+            failing++;
+          end
+
+          if (write) begin
+            words[target] = value ? ones : 64'h0;
+            if (target == stuck_word)
+              words[target][stuck_bit] = 1'b0;
+            if (fault == "row" && target == ROW_WRITTEN_WORD)
+              words[ROW_COPY_WORD] = words[ROW_WRITTEN_WORD];
+          end
+        end
+      end
+    end
+    return failing;
+  endfunction
+
 endpackage
