@@ -67,6 +67,7 @@ plusargs = [
     "+test=mbist_fault +fault=row",
     "+test=mbist_fault +fault=column",
     "+test=mbist_fault +fault=list",
+    "+test=mbist_fault +fault=row_order",
 ]
 
 # SCAN

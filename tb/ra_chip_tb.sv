@@ -1427,6 +1427,8 @@ module ra_chip_tb;
     int failing_reads;
     int element;
     int address;
+    int swapped_element;
+    int swapped_address;
     logic [11:0] failing;
     logic [31:0] bist_expected;
     logic [31:0] log_expected;
@@ -1439,19 +1441,27 @@ module ra_chip_tb;
       error("no +fault given");
     case (fault)
       "bank": macro = 5;
-      "row": macro = 8;
+      "row", "row_order": macro = 8;
       "column": macro = 10;                // second column macro
       "list": macro = 11;
       default: error($sformatf("unknown fault %s", fault));
     endcase
 
     // expected registers from March C- over the faulty macro
-    failing_reads = march_fault(fault, element, address);
+    failing_reads = march_fault(fault, 0, element, address);
     failing = (failing_reads > 0) ? 12'(1 << macro) : 12'h0;
     bist_expected = {4'h0, failing, 14'h0, failing_reads > 0, 1'b1};
     log_expected = (failing_reads > 0) ? {1'b1, 6'h0, 9'(address), 5'h0, 3'(element), 4'h0, 4'(macro)} : 32'h0;
     status_expected = {24'h0, 1'b1, failing_reads > 0, 1'b1, 2'b00, 3'(PHASE_MBIST)};
     $display("fault %s: %0d failing read(s), BISTLOG 0x%08h", fault, failing_reads, log_expected);
+    if (fault == "row_order") begin
+      int swapped_reads;
+      swapped_reads = march_fault(fault, 1, swapped_element, swapped_address);
+      $display("fault %s with the word order swapped in pairs: %0d failing read(s), first in element %0d at word %0d",
+               fault, swapped_reads, swapped_element, swapped_address);
+      if (swapped_reads == 0)
+        error("row_order fault: no failing read with the word order swapped in pairs");
+    end
 
     // a region first, so the fail list is written and read
     chip_reset(100.0);

@@ -40,6 +40,7 @@ module ra_macro_site
 
   string fault = "";
   bit faulty = 0;
+  bit order_faulty = 0;
   bit neighbour_written = 0;
 
   initial begin
@@ -47,25 +48,52 @@ module ra_macro_site
     case (KIND)
       "bank": faulty = fault == KIND && path_has($sformatf("%m"), "g_slice[5]");
       "column": faulty = fault == KIND && path_has($sformatf("%m"), "g_column_macros[1]");
+      "row": begin
+        faulty = fault == KIND;
+        order_faulty = fault == "row_order";
+      end
       default: faulty = fault == KIND;
     endcase
-    if (faulty)
+    if (faulty || order_faulty)
       $display("fault %s in %m", fault);
   end
 
   // Stuck-at cells are cleared after every edge, so a written 1 is never read.
-  // The row macro has an address fault instead: a write to word 301 also
-  // lands in word 300.
+  // The row macro has address faults instead: a write to word 301 also lands
+  // in word 300, or (row_order) an access to word 303 straight after one to
+  // word 300 reaches word 300. The order fault swaps the two words at the
+  // falling edge before that access and swaps them back at the next one, so
+  // a read returns word 300 and a write lands there.
   if (KIND == "row") begin : g_address_fault
-    always @(posedge A_CLK)
+    int last_address = -1;
+    bit swapped = 0;
+    logic [15:0] held;
+
+    always @(posedge A_CLK) begin
       neighbour_written = i_SRAM_1P_behavioral_bm_bist.MEN_MUX &&
                           i_SRAM_1P_behavioral_bm_bist.WEN_MUX &&
                           i_SRAM_1P_behavioral_bm_bist.ADDR_MUX == 9'(ROW_WRITTEN_WORD);
+      if (i_SRAM_1P_behavioral_bm_bist.MEN_MUX &&
+          (i_SRAM_1P_behavioral_bm_bist.WEN_MUX || i_SRAM_1P_behavioral_bm_bist.REN_MUX))
+        last_address = int'(i_SRAM_1P_behavioral_bm_bist.ADDR_MUX);
+    end
 
-    always @(negedge A_CLK)
+    always @(negedge A_CLK) begin
       if (faulty && neighbour_written)
         i_SRAM_1P_behavioral_bm_bist.memory[ROW_COPY_WORD] =
             i_SRAM_1P_behavioral_bm_bist.memory[ROW_WRITTEN_WORD];
+
+      if (swapped || (order_faulty && last_address == ORDER_FROM_WORD &&
+                      i_SRAM_1P_behavioral_bm_bist.MEN_MUX &&
+                      (i_SRAM_1P_behavioral_bm_bist.WEN_MUX || i_SRAM_1P_behavioral_bm_bist.REN_MUX) &&
+                      i_SRAM_1P_behavioral_bm_bist.ADDR_MUX == 9'(ORDER_TO_WORD))) begin
+        held = i_SRAM_1P_behavioral_bm_bist.memory[ORDER_FROM_WORD];
+        i_SRAM_1P_behavioral_bm_bist.memory[ORDER_FROM_WORD] =
+            i_SRAM_1P_behavioral_bm_bist.memory[ORDER_TO_WORD];
+        i_SRAM_1P_behavioral_bm_bist.memory[ORDER_TO_WORD] = held;
+        swapped = !swapped;
+      end
+    end
   end else begin : g_stuck_cell
     localparam int WORD = KIND == "bank" ? BANK_STUCK_WORD :
                           KIND == "column" ? COLUMN_STUCK_WORD : LIST_STUCK_WORD;

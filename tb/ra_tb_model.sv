@@ -300,7 +300,8 @@ package ra_tb_model;
   // MACRO FAULTS
   // The cells and words that the fault sites of the extra bench break. A
   // stuck cell reads 0. In the row macro a write to word 301 also lands in
-  // word 300.
+  // word 300, and the order fault sends an access to word 303 that directly
+  // follows one to word 300 to word 300 instead.
   localparam int BANK_STUCK_WORD = 200;
   localparam int BANK_STUCK_BIT = 17;
   localparam int COLUMN_STUCK_WORD = 40;
@@ -309,12 +310,15 @@ package ra_tb_model;
   localparam int LIST_STUCK_BIT = 30;
   localparam int ROW_WRITTEN_WORD = 301;
   localparam int ROW_COPY_WORD = 300;
+  localparam int ORDER_FROM_WORD = 300;
+  localparam int ORDER_TO_WORD = 303;
 
   // MEMORY BIST
   // March C- over the one macro that holds the fault, writing all zeros or
-  // all ones to a word. Returns the number of failing reads, with the first
+  // all ones to a word. flip 1 swaps the word order in pairs, to see what a
+  // wrong order shows. Returns the number of failing reads, with the first
   // one's element and word address.
-  function automatic int march_fault(input string fault, output int first_element,
+  function automatic int march_fault(input string fault, input int flip, output int first_element,
                                      output int first_address);
     bit down [6] = '{0, 0, 0, 1, 1, 1};
     int read_value [6] = '{-1, 0, 1, 0, 1, 0};
@@ -324,6 +328,7 @@ package ra_tb_model;
     int depth;
     int stuck_word;
     int stuck_bit;
+    int previous;
     int failing;
 
     depth = 512;
@@ -335,7 +340,7 @@ package ra_tb_model;
         stuck_word = BANK_STUCK_WORD;
         stuck_bit = BANK_STUCK_BIT;
       end
-      "row": ones = 64'hffff;
+      "row", "row_order": ones = 64'hffff;
       "column": begin
         depth = 64;
         stuck_word = COLUMN_STUCK_WORD;
@@ -352,6 +357,7 @@ package ra_tb_model;
 
     for (int word = 0; word < 512; word++)
       words[word] = '0;
+    previous = -1;
     failing = 0;
     first_element = -1;
     first_address = -1;
@@ -368,7 +374,10 @@ package ra_tb_model;
           value = write ? write_value[element] : read_value[element];
           if (value < 0)
             continue;
-          target = address;
+          target = address ^ flip;
+          if (fault == "row_order" && previous == ORDER_FROM_WORD && target == ORDER_TO_WORD)
+            target = ORDER_FROM_WORD;
+          previous = address ^ flip;
 
           if (!write && words[target] != (value ? ones : 64'h0)) begin
             if (failing == 0) begin
