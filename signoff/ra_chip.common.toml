@@ -68,6 +68,7 @@ plusargs = [
     "+test=mbist_fault +fault=column",
     "+test=mbist_fault +fault=list",
     "+test=mbist_fault +fault=row_order",
+    "+test=mbist_fault +fault=pair",
 ]
 
 # SCAN

@@ -1419,47 +1419,41 @@ module ra_chip_tb;
   endtask
 
   // MEMORY BIST ON A FAULTY MACRO
+  localparam int WHOLE_RUN = 1 << 20;
+  localparam int STOP_CYCLE = 3500;       // inside element 3
+
   // The fault is put into one macro model by the fault sites of
   // tb/ra_macro_sites.sv, from the same +fault plusarg.
   task automatic test_mbist_fault();
     string fault;
-    int macro;
     int failing_reads;
-    int element;
-    int address;
-    int swapped_element;
-    int swapped_address;
+    int stopped_reads;
+    int other_reads;
     logic [11:0] failing;
+    logic [11:0] other_failing;
     logic [31:0] bist_expected;
     logic [31:0] log_expected;
+    logic [31:0] stopped_log;
+    logic [31:0] other_log;
     logic [31:0] status_expected;
     logic [31:0] value;
     real start;
 
-    macro = 0;
     if (!$value$plusargs("fault=%s", fault))
       error("no +fault given");
-    case (fault)
-      "bank": macro = 5;
-      "row", "row_order": macro = 8;
-      "column": macro = 10;                // second column macro
-      "list": macro = 11;
-      default: error($sformatf("unknown fault %s", fault));
-    endcase
 
-    // expected registers from March C- over the faulty macro
-    failing_reads = march_fault(fault, 0, element, address);
-    failing = (failing_reads > 0) ? 12'(1 << macro) : 12'h0;
+    // expected registers from March C- over the faulty macros
+    failing_reads = march_fault(fault, 0, WHOLE_RUN, log_expected, failing);
+    if (failing_reads < 0)
+      error($sformatf("unknown fault %s", fault));
     bist_expected = {4'h0, failing, 14'h0, failing_reads > 0, 1'b1};
-    log_expected = (failing_reads > 0) ? {1'b1, 6'h0, 9'(address), 5'h0, 3'(element), 4'h0, 4'(macro)} : 32'h0;
     status_expected = {24'h0, 1'b1, failing_reads > 0, 1'b1, 2'b00, 3'(PHASE_MBIST)};
     $display("fault %s: %0d failing read(s), BISTLOG 0x%08h", fault, failing_reads, log_expected);
     if (fault == "row_order") begin
-      int swapped_reads;
-      swapped_reads = march_fault(fault, 1, swapped_element, swapped_address);
-      $display("fault %s with the word order swapped in pairs: %0d failing read(s), first in element %0d at word %0d",
-               fault, swapped_reads, swapped_element, swapped_address);
-      if (swapped_reads == 0)
+      other_reads = march_fault(fault, 1, WHOLE_RUN, other_log, other_failing);
+      $display("fault %s with the word order swapped in pairs: %0d failing read(s), BISTLOG 0x%08h",
+               fault, other_reads, other_log);
+      if (other_reads == 0)
         error("row_order fault: no failing read with the word order swapped in pairs");
     end
 
@@ -1507,6 +1501,24 @@ module ra_chip_tb;
       expect_model_region(0, "region after MBIST on a faulty macro");
       expect_bist_log(log_expected, 32'(failing_reads), {what, " after a region"});
     end
+
+    // a soft reset keeps the log
+    soft_reset();
+    wait_map_ready(20000.0, "after a soft reset");
+    expect_bist_log(log_expected, 32'(failing_reads), {fault, " fault after a soft reset"});
+
+    // A run stopped by bist_mode keeps what its reads logged. The stop must
+    // lie 300 cycles or more from every failing read, since the run starts
+    // and stops a few cycles after bist_mode moves.
+    stopped_reads = march_fault(fault, 0, STOP_CYCLE, stopped_log, other_failing);
+    if (march_fault(fault, 0, STOP_CYCLE - 300, other_log, other_failing) != stopped_reads ||
+        march_fault(fault, 0, STOP_CYCLE + 300, other_log, other_failing) != stopped_reads)
+      error($sformatf("%s fault: a failing read within 300 cycles of the stop", fault));
+    bist_mode = 1'b1;
+    #(STOP_CYCLE * core_period);
+    bist_mode = 1'b0;
+    wait_map_ready(20000.0, "after a stopped run on a faulty macro");
+    expect_bist_log(stopped_log, 32'(stopped_reads), {fault, " fault after a stopped run"});
 
     // rst_n clears what the runs logged
     chip_reset(100.0);

@@ -301,103 +301,145 @@ package ra_tb_model;
   // The cells and words that the fault sites of the extra bench break. A
   // stuck cell reads 0. In the row macro a write to word 301 also lands in
   // word 300, and the order fault sends an access to word 303 that directly
-  // follows one to word 300 to word 300 instead.
+  // follows one to word 300 to word 300 instead. The pair fault sticks a cell
+  // of bank 5 and one of column macro 10 at the same word.
   localparam int BANK_STUCK_WORD = 200;
   localparam int BANK_STUCK_BIT = 17;
   localparam int COLUMN_STUCK_WORD = 40;
   localparam int COLUMN_STUCK_BIT = 3;
   localparam int LIST_STUCK_WORD = 100;
   localparam int LIST_STUCK_BIT = 30;
+  localparam int PAIR_BANK_WORD = COLUMN_STUCK_WORD;
   localparam int ROW_WRITTEN_WORD = 301;
   localparam int ROW_COPY_WORD = 300;
   localparam int ORDER_FROM_WORD = 300;
   localparam int ORDER_TO_WORD = 303;
 
   // MEMORY BIST
-  // March C- over the one macro that holds the fault, writing all zeros or
-  // all ones to a word. flip 1 swaps the word order in pairs, to see what a
-  // wrong order shows. Returns the number of failing reads, with the first
-  // one's element and word address.
-  function automatic int march_fault(input string fault, input int flip, output int first_element,
-                                     output int first_address);
+  // March C- over the macros that hold the fault, writing all zeros or all
+  // ones to a word. The BIST steps through all 512 addresses at one access a
+  // cycle, and a smaller macro is accessed only below its size. The walk ends
+  // after stop_cycle cycles of the run. flip 1 swaps the word order in pairs,
+  // to see what a wrong order shows. Returns the number of failing reads, or
+  // -1 for an unknown fault, with BISTLOG and the failing macros of BIST.
+  function automatic int march_fault(input string fault, input int flip, input int stop_cycle,
+                                     output logic [31:0] log, output logic [11:0] failing);
     bit down [6] = '{0, 0, 0, 1, 1, 1};
     int read_value [6] = '{-1, 0, 1, 0, 1, 0};
     int write_value [6] = '{0, 1, 0, 1, 0, -1};
-    logic [63:0] words [512];
-    logic [63:0] ones;
-    int depth;
-    int stuck_word;
-    int stuck_bit;
-    int previous;
-    int failing;
+    logic [63:0] words [2][512];
+    int macro [2];
+    int depth [2];
+    logic [63:0] ones [2];
+    int stuck_word [2];
+    int stuck_bit [2];
+    int previous [2];
+    int used;
+    int reads;
+    int cycle;
 
-    depth = 512;
-    ones = '1;
-    stuck_word = -1;
-    stuck_bit = 0;
+    // faulty macros
+    used = 1;
+    stuck_word = '{-1, -1};
+    stuck_bit = '{0, 0};
     case (fault)
       "bank": begin
-        stuck_word = BANK_STUCK_WORD;
-        stuck_bit = BANK_STUCK_BIT;
+        macro[0] = 5;
+        depth[0] = 512;
+        ones[0] = '1;
+        stuck_word[0] = BANK_STUCK_WORD;
+        stuck_bit[0] = BANK_STUCK_BIT;
       end
-      "row", "row_order": ones = 64'hffff;
+      "row", "row_order": begin
+        macro[0] = 8;
+        depth[0] = 512;
+        ones[0] = 64'hffff;
+      end
       "column": begin
-        depth = 64;
-        stuck_word = COLUMN_STUCK_WORD;
-        stuck_bit = COLUMN_STUCK_BIT;
+        macro[0] = 10;
+        depth[0] = 64;
+        ones[0] = '1;
+        stuck_word[0] = COLUMN_STUCK_WORD;
+        stuck_bit[0] = COLUMN_STUCK_BIT;
       end
       "list": begin
-        depth = 256;
-        ones = 64'hffff_ffff;
-        stuck_word = LIST_STUCK_WORD;
-        stuck_bit = LIST_STUCK_BIT;
+        macro[0] = 11;
+        depth[0] = 256;
+        ones[0] = 64'hffff_ffff;
+        stuck_word[0] = LIST_STUCK_WORD;
+        stuck_bit[0] = LIST_STUCK_BIT;
       end
-      default: ;
+      "pair": begin
+        used = 2;
+        macro = '{10, 5};
+        depth = '{64, 512};
+        ones = '{'1, '1};
+        stuck_word = '{COLUMN_STUCK_WORD, PAIR_BANK_WORD};
+        stuck_bit = '{COLUMN_STUCK_BIT, BANK_STUCK_BIT};
+      end
+      default: return -1;
     endcase
 
-    for (int word = 0; word < 512; word++)
-      words[word] = '0;
-    previous = -1;
-    failing = 0;
-    first_element = -1;
-    first_address = -1;
+    for (int index = 0; index < 2; index++) begin
+      previous[index] = -1;
+      for (int word = 0; word < 512; word++)
+        words[index][word] = '0;
+    end
+    log = '0;
+    failing = '0;
+    reads = 0;
+    cycle = 0;
 
     for (int element = 0; element < 6; element++) begin
-      for (int step = 0; step < depth; step++) begin
+      for (int step = 0; step < 512; step++) begin
         int address;
-        address = down[element] ? depth - 1 - step : step;
+        address = down[element] ? 511 - step : step;
 
-        // read, then write, each one access
+        // read, then write, each one access to every macro
         for (int write = 0; write < 2; write++) begin
           int value;
-          int target;
+          int lowest;
           value = write ? write_value[element] : read_value[element];
           if (value < 0)
             continue;
-          target = address ^ flip;
-          if (fault == "row_order" && previous == ORDER_FROM_WORD && target == ORDER_TO_WORD)
-            target = ORDER_FROM_WORD;
-          previous = address ^ flip;
+          if (cycle >= stop_cycle)
+            return reads;
+          cycle++;
+          lowest = -1;
 
-          if (!write && words[target] != (value ? ones : 64'h0)) begin
-            if (failing == 0) begin
-              first_element = element;
-              first_address = address;
+          for (int index = 0; index < used; index++) begin
+            int target;
+            if (address >= depth[index])
+              continue;
+            target = address ^ flip;
+            if (fault == "row_order" && previous[index] == ORDER_FROM_WORD && target == ORDER_TO_WORD)
+              target = ORDER_FROM_WORD;
+            previous[index] = address ^ flip;
+
+            if (!write && words[index][target] != (value ? ones[index] : 64'h0)) begin
+              failing[macro[index]] = 1'b1;
+              if (lowest < 0 || macro[index] < lowest)
+                lowest = macro[index];
             end
-            failing++;
+
+            if (write) begin
+              words[index][target] = value ? ones[index] : 64'h0;
+              if (target == stuck_word[index])
+                words[index][target][stuck_bit[index]] = 1'b0;
+              if (fault == "row" && target == ROW_WRITTEN_WORD)
+                words[index][ROW_COPY_WORD] = words[index][ROW_WRITTEN_WORD];
+            end
           end
 
-          if (write) begin
-            words[target] = value ? ones : 64'h0;
-            if (target == stuck_word)
-              words[target][stuck_bit] = 1'b0;
-            if (fault == "row" && target == ROW_WRITTEN_WORD)
-              words[ROW_COPY_WORD] = words[ROW_WRITTEN_WORD];
+          if (lowest >= 0) begin
+            if (reads == 0)
+              log = {1'b1, 6'h0, 9'(address), 5'h0, 3'(element), 4'h0, 4'(lowest)};
+            reads++;
           end
         end
       end
     end
-    return failing;
+    return reads;
   endfunction
 
 endpackage
