@@ -60,6 +60,9 @@ module ra_chip_tb;
   localparam logic [7:0] ADDRESS_SEARCH = 8'h1C;
   localparam logic [7:0] ADDRESS_LINES = 8'h20;
   localparam logic [7:0] ADDRESS_BIST = 8'h40;
+  localparam logic [7:0] ADDRESS_BISTLOG = 8'h44;
+  localparam logic [7:0] ADDRESS_BISTCNT = 8'h48;
+  localparam logic [7:0] ADDRESS_UNLISTED = 8'h4C;
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
   localparam logic [7:0] COMMAND_READ = 8'h03;
@@ -913,6 +916,9 @@ module ra_chip_tb;
     expect_register(ADDRESS_RESULT, 32'h0, 32'hffff_ffff, {what, " RESULT"});
     expect_register(ADDRESS_SEARCH, 32'h0, 32'hffff_ffff, {what, " SEARCH"});
     expect_register(ADDRESS_BIST, 32'h0, 32'hffff_ffff, {what, " BIST"});
+    expect_register(ADDRESS_BISTLOG, 32'h0, 32'hffff_ffff, {what, " BISTLOG"});
+    expect_register(ADDRESS_BISTCNT, 32'h0, 32'hffff_ffff, {what, " BISTCNT"});
+    expect_register(ADDRESS_UNLISTED, 32'h0, 32'hffff_ffff, {what, " unlisted 0x4C"});
     for (int index = 0; index < 8; index++)
       expect_register(ADDRESS_LINES + 8'(4 * index), 32'h0, 32'hffff_ffff, {what, " LINES"});
   endtask
@@ -925,7 +931,7 @@ module ra_chip_tb;
     check_reset_values("after power-up");
     expect_register(ADDRESS_STATUS, 32'h09, 32'hffff_ffff, "idle STATUS");
     expect_register(ADDRESS_DROPS, 32'h0, 32'hffff_ffff, "idle DROPS");
-    expect_register(8'h44, 32'h0, 32'hffff_ffff, "unlisted 0x44");
+    expect_register(ADDRESS_BISTLOG, 32'h0, 32'hffff_ffff, "idle BISTLOG");
     expect_register(8'hFC, 32'h0, 32'hffff_ffff, "unlisted 0xFC");
 
     // back to back at 25 MHz with the minimum gap
@@ -960,7 +966,9 @@ module ra_chip_tb;
     spi_write(ADDRESS_SEARCH, 32'hffff_ffff);
     spi_write(ADDRESS_LINES, 32'hffff_ffff);
     spi_write(ADDRESS_BIST, 32'hffff_ffff);
-    spi_write(8'h44, 32'hffff_ffff);
+    spi_write(ADDRESS_BISTLOG, 32'hffff_ffff);
+    spi_write(ADDRESS_BISTCNT, 32'hffff_ffff);
+    spi_write(ADDRESS_UNLISTED, 32'hffff_ffff);
     spi_frame(8'h01, ADDRESS_SPARES, 32'h0000_0101, 48, 30.0, 50.0, unused);
     spi_frame(8'h82, ADDRESS_SPARES, 32'h0000_0202, 48, 30.0, 50.0, unused);
     spi_frame(8'h0B, ADDRESS_SPARES, 32'h0000_0404, 56, 30.0, 50.0, unused);
@@ -972,7 +980,9 @@ module ra_chip_tb;
     expect_register(ADDRESS_STATUS, 32'h09, 32'hffff_ffff, "STATUS after writes to read-only registers");
     expect_register(ADDRESS_RESULT, 32'h0, 32'hffff_ffff, "RESULT after a write");
     expect_register(ADDRESS_BIST, 32'h0, 32'hffff_ffff, "BIST after a write");
-    expect_register(8'h44, 32'h0, 32'hffff_ffff, "unlisted after a write");
+    expect_register(ADDRESS_BISTLOG, 32'h0, 32'hffff_ffff, "BISTLOG after a write");
+    expect_register(ADDRESS_BISTCNT, 32'h0, 32'hffff_ffff, "BISTCNT after a write");
+    expect_register(ADDRESS_UNLISTED, 32'h0, 32'hffff_ffff, "unlisted after a write");
 
     // bits after the last data bit
     spi_frame(COMMAND_WRITE, ADDRESS_BUDGET, 32'h0000_1234, 64, 30.0, 50.0, unused);
@@ -1303,6 +1313,11 @@ module ra_chip_tb;
   endtask
 
   // MEMORY BIST
+  task automatic expect_bist_log(input logic [31:0] log, input logic [31:0] count, input string what);
+    expect_register(ADDRESS_BISTLOG, log, 32'hffff_ffff, {what, " BISTLOG"});
+    expect_register(ADDRESS_BISTCNT, count, 32'hffff_ffff, {what, " BISTCNT"});
+  endtask
+
   task automatic test_mbist();
     logic [31:0] value;
     real start;
@@ -1333,6 +1348,8 @@ module ra_chip_tb;
     if (bist_fail !== 1'b0)
       error("bist_fail high on fault-free macros");
     expect_register(ADDRESS_BIST, 32'h1, 32'hffff_ffff, "BIST after a run");
+    expect_bist_log(32'h0, 32'h0, "after a passing run");
+    expect_register(ADDRESS_UNLISTED, 32'h0, 32'hffff_ffff, "unlisted 0x4C after a run");
     expect_register(ADDRESS_STATUS, 32'h35, 32'h0000_00ff, "STATUS after a run");
     expect_register(ADDRESS_DROPS, 32'd50, 32'hffff_ffff, "DROPS after words during MBIST");
     #(1000.0);
@@ -1344,6 +1361,7 @@ module ra_chip_tb;
       error("bist_done and bist_fail did not fall with bist_mode");
     wait_map_ready(20000.0, "after MBIST");
     expect_register(ADDRESS_BIST, 32'h1, 32'hffff_ffff, "BIST after bist_mode fell");
+    expect_bist_log(32'h0, 32'h0, "after bist_mode fell");
     spi_write(ADDRESS_DROPS, 32'h0);
     drops_expected = 0;
 
@@ -1369,6 +1387,7 @@ module ra_chip_tb;
     spi_read(ADDRESS_STATUS, value);
     if (value[2:0] != 3'(PHASE_MBIST))
       error($sformatf("MBIST after a record: phase %0d", value[2:0]));
+    expect_bist_log(32'h0, 32'h0, "at the start of a second run");
     while (bist_done !== 1'b1 && $realtime - start < 40000.0 * core_period)
       #(core_period);
     if (bist_done !== 1'b1)
@@ -1390,6 +1409,7 @@ module ra_chip_tb;
     #(10.0 * core_period);
     if (bist_done !== 1'b0 || bist_fail !== 1'b0)
       error("bist pins high after a stopped run");
+    expect_bist_log(32'h0, 32'h0, "after a stopped run");
     wait_map_ready(20000.0, "after a stopped MBIST run");
     clear_map();
     set_keep(0);
@@ -1399,59 +1419,110 @@ module ra_chip_tb;
   endtask
 
   // MEMORY BIST ON A FAULTY MACRO
+  localparam int WHOLE_RUN = 1 << 20;
+  localparam int STOP_CYCLE = 3500;       // inside element 3
+
   // The fault is put into one macro model by the fault sites of
   // tb/ra_macro_sites.sv, from the same +fault plusarg.
   task automatic test_mbist_fault();
     string fault;
+    int failing_reads;
+    int stopped_reads;
+    int other_reads;
     logic [11:0] failing;
+    logic [11:0] other_failing;
+    logic [31:0] bist_expected;
+    logic [31:0] log_expected;
+    logic [31:0] stopped_log;
+    logic [31:0] other_log;
+    logic [31:0] status_expected;
     logic [31:0] value;
     real start;
 
-    failing = '0;
     if (!$value$plusargs("fault=%s", fault))
       error("no +fault given");
-    case (fault)
-      "bank": failing = 12'h020;           // bank 5
-      "row": failing = 12'h100;
-      "column": failing = 12'h400;         // second column macro
-      "list": failing = 12'h800;
-      default: error($sformatf("unknown fault %s", fault));
-    endcase
+
+    // expected registers from March C- over the faulty macros
+    failing_reads = march_fault(fault, 0, WHOLE_RUN, log_expected, failing);
+    if (failing_reads < 0)
+      error($sformatf("unknown fault %s", fault));
+    bist_expected = {4'h0, failing, 14'h0, failing_reads > 0, 1'b1};
+    status_expected = {24'h0, 1'b1, failing_reads > 0, 1'b1, 2'b00, 3'(PHASE_MBIST)};
+    $display("fault %s: %0d failing read(s), BISTLOG 0x%08h", fault, failing_reads, log_expected);
+    if (fault == "row_order") begin
+      other_reads = march_fault(fault, 1, WHOLE_RUN, other_log, other_failing);
+      $display("fault %s with the word order swapped in pairs: %0d failing read(s), BISTLOG 0x%08h",
+               fault, other_reads, other_log);
+      if (other_reads == 0)
+        error("row_order fault: no failing read with the word order swapped in pairs");
+    end
 
     // a region first, so the fail list is written and read
     chip_reset(100.0);
     probe_region("before MBIST");
     expect_model_region(0, "region before MBIST");
 
+    // The second run is read as it starts, inside element 0, which only
+    // writes. Its log must be clear there and end as the first run's.
+    for (int run = 0; run < 2; run++) begin
+      string what;
+      what = $sformatf("%s fault run %0d", fault, run + 1);
+      bist_mode = 1'b1;
+      start = $realtime;
+      if (run > 0)
+        expect_bist_log(32'h0, 32'h0, {what, " at its start"});
+      while (bist_done !== 1'b1 && $realtime - start < 8000.0 * core_period)
+        #(core_period / 4.0);
+      if (bist_done !== 1'b1)
+        error($sformatf("%s: bist_done did not rise", what));
+      if (bist_fail !== (failing_reads > 0))
+        error($sformatf("%s: bist_fail %b", what, bist_fail));
+      expect_register(ADDRESS_BIST, bist_expected, 32'hffff_ffff, {what, " BIST"});
+      expect_bist_log(log_expected, 32'(failing_reads), what);
+      expect_register(ADDRESS_STATUS, status_expected, 32'h0000_00ff, {what, " STATUS"});
+      #(1000.0);
+      if (bist_done !== 1'b1 || bist_fail !== (failing_reads > 0))
+        error($sformatf("%s: bist_done and bist_fail did not hold", what));
+
+      bist_mode = 1'b0;
+      #(10.0 * core_period);
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+        error($sformatf("%s: bist_done and bist_fail did not fall with bist_mode", what));
+      wait_map_ready(20000.0, "after MBIST on a faulty macro");
+      expect_register(ADDRESS_BIST, bist_expected, 32'hffff_ffff, {what, " BIST after bist_mode fell"});
+      expect_bist_log(log_expected, 32'(failing_reads), {what, " after bist_mode fell"});
+      spi_read(ADDRESS_STATUS, value);
+      if (value[6:5] != 2'b00)
+        error($sformatf("%s: STATUS 0x%08h keeps the BIST pins after bist_mode fell", what, value));
+
+      // the faulty cells lie outside the probe, so the next region is still right
+      clear_map();
+      probe_region("after MBIST");
+      expect_model_region(0, "region after MBIST on a faulty macro");
+      expect_bist_log(log_expected, 32'(failing_reads), {what, " after a region"});
+    end
+
+    // a soft reset keeps the log
+    soft_reset();
+    wait_map_ready(20000.0, "after a soft reset");
+    expect_bist_log(log_expected, 32'(failing_reads), {fault, " fault after a soft reset"});
+
+    // A run stopped by bist_mode keeps what its reads logged. The stop must
+    // lie 300 cycles or more from every failing read, since the run starts
+    // and stops a few cycles after bist_mode moves.
+    stopped_reads = march_fault(fault, 0, STOP_CYCLE, stopped_log, other_failing);
+    if (march_fault(fault, 0, STOP_CYCLE - 300, other_log, other_failing) != stopped_reads ||
+        march_fault(fault, 0, STOP_CYCLE + 300, other_log, other_failing) != stopped_reads)
+      error($sformatf("%s fault: a failing read within 300 cycles of the stop", fault));
     bist_mode = 1'b1;
-    start = $realtime;
-    while (bist_done !== 1'b1 && $realtime - start < 8000.0 * core_period)
-      #(core_period / 4.0);
-    if (bist_done !== 1'b1)
-      error($sformatf("%s fault: bist_done did not rise", fault));
-    if (bist_fail !== 1'b1)
-      error($sformatf("%s fault: bist_fail low", fault));
-    expect_register(ADDRESS_BIST, {4'h0, failing, 16'h0003}, 32'hffff_ffff, {fault, " fault BIST"});
-    expect_register(ADDRESS_STATUS, 32'he5, 32'h0000_00ff, {fault, " fault STATUS"});
-    #(1000.0);
-    if (bist_done !== 1'b1 || bist_fail !== 1'b1)
-      error($sformatf("%s fault: bist_done and bist_fail did not hold", fault));
-
+    #(STOP_CYCLE * core_period);
     bist_mode = 1'b0;
-    #(10.0 * core_period);
-    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
-      error($sformatf("%s fault: bist_done and bist_fail did not fall with bist_mode", fault));
-    wait_map_ready(20000.0, "after MBIST on a faulty macro");
-    expect_register(ADDRESS_BIST, {4'h0, failing, 16'h0003}, 32'hffff_ffff,
-                    {fault, " fault BIST after bist_mode fell"});
-    spi_read(ADDRESS_STATUS, value);
-    if (value[6:5] != 2'b00)
-      error($sformatf("%s fault: STATUS 0x%08h keeps the BIST pins after bist_mode fell", fault, value));
+    wait_map_ready(20000.0, "after a stopped run on a faulty macro");
+    expect_bist_log(stopped_log, 32'(stopped_reads), {fault, " fault after a stopped run"});
 
-    // the faulty cells lie outside the probe, so the next region is still right
-    clear_map();
-    probe_region("after MBIST");
-    expect_model_region(0, "region after MBIST on a faulty macro");
+    // rst_n clears what the runs logged
+    chip_reset(100.0);
+    check_reset_values({fault, " fault after rst_n"});
     expect_no_stray_records("mbist_fault");
   endtask
 

@@ -1,4 +1,6 @@
-module ra_macro_site #(
+module ra_macro_site
+  import ra_tb_model::*;
+#(
     parameter string KIND = ""             // bank, row, column or list
 ) (
     input logic A_CLK,
@@ -25,7 +27,8 @@ module ra_macro_site #(
 
   // FAULTS
   // +fault=KIND puts one fault into one macro of that kind, at a cell or
-  // word that the bench's probe region never uses. The bank and column
+  // word that the bench's probe region never uses. +fault=pair puts stuck
+  // cells into bank 5 and column macro 10 at the same word. The bank and column
   // macros are told apart by the generate index in their instance name,
   // which the RTL, the RTL as the sign-off command's Yosys reading flattens
   // it, and the netlists all keep.
@@ -38,38 +41,69 @@ module ra_macro_site #(
 
   string fault = "";
   bit faulty = 0;
+  bit order_faulty = 0;
   bit neighbour_written = 0;
 
   initial begin
     void'($value$plusargs("fault=%s", fault));
     case (KIND)
-      "bank": faulty = fault == KIND && path_has($sformatf("%m"), "g_slice[5]");
-      "column": faulty = fault == KIND && path_has($sformatf("%m"), "g_column_macros[1]");
+      "bank": faulty = (fault == KIND || fault == "pair") && path_has($sformatf("%m"), "g_slice[5]");
+      "column": faulty = (fault == KIND || fault == "pair") && path_has($sformatf("%m"), "g_column_macros[1]");
+      "row": begin
+        faulty = fault == KIND;
+        order_faulty = fault == "row_order";
+      end
       default: faulty = fault == KIND;
     endcase
-    if (faulty)
+    if (faulty || order_faulty)
       $display("fault %s in %m", fault);
   end
 
   // Stuck-at cells are cleared after every edge, so a written 1 is never read.
-  // The row macro has an address fault instead: a write to word 301 also
-  // lands in word 300.
+  // The row macro has address faults instead: a write to word 301 also lands
+  // in word 300, or (row_order) an access to word 303 straight after one to
+  // word 300 reaches word 300. The order fault swaps the two words at the
+  // falling edge before that access and swaps them back at the next one, so
+  // a read returns word 300 and a write lands there.
   if (KIND == "row") begin : g_address_fault
-    always @(posedge A_CLK)
+    int last_address = -1;
+    bit swapped = 0;
+    logic [15:0] held;
+
+    always @(posedge A_CLK) begin
       neighbour_written = i_SRAM_1P_behavioral_bm_bist.MEN_MUX &&
                           i_SRAM_1P_behavioral_bm_bist.WEN_MUX &&
-                          i_SRAM_1P_behavioral_bm_bist.ADDR_MUX == 9'd301;
+                          i_SRAM_1P_behavioral_bm_bist.ADDR_MUX == 9'(ROW_WRITTEN_WORD);
+      if (i_SRAM_1P_behavioral_bm_bist.MEN_MUX &&
+          (i_SRAM_1P_behavioral_bm_bist.WEN_MUX || i_SRAM_1P_behavioral_bm_bist.REN_MUX))
+        last_address = int'(i_SRAM_1P_behavioral_bm_bist.ADDR_MUX);
+    end
 
-    always @(negedge A_CLK)
+    always @(negedge A_CLK) begin
       if (faulty && neighbour_written)
-        i_SRAM_1P_behavioral_bm_bist.memory[300] = i_SRAM_1P_behavioral_bm_bist.memory[301];
+        i_SRAM_1P_behavioral_bm_bist.memory[ROW_COPY_WORD] =
+            i_SRAM_1P_behavioral_bm_bist.memory[ROW_WRITTEN_WORD];
+
+      if (swapped || (order_faulty && last_address == ORDER_FROM_WORD &&
+                      i_SRAM_1P_behavioral_bm_bist.MEN_MUX &&
+                      (i_SRAM_1P_behavioral_bm_bist.WEN_MUX || i_SRAM_1P_behavioral_bm_bist.REN_MUX) &&
+                      i_SRAM_1P_behavioral_bm_bist.ADDR_MUX == 9'(ORDER_TO_WORD))) begin
+        held = i_SRAM_1P_behavioral_bm_bist.memory[ORDER_FROM_WORD];
+        i_SRAM_1P_behavioral_bm_bist.memory[ORDER_FROM_WORD] =
+            i_SRAM_1P_behavioral_bm_bist.memory[ORDER_TO_WORD];
+        i_SRAM_1P_behavioral_bm_bist.memory[ORDER_TO_WORD] = held;
+        swapped = !swapped;
+      end
+    end
   end else begin : g_stuck_cell
-    localparam int WORD = KIND == "bank" ? 200 : KIND == "column" ? 40 : 100;
-    localparam int BIT = KIND == "bank" ? 17 : KIND == "column" ? 3 : 30;
+    localparam int WORD = KIND == "bank" ? BANK_STUCK_WORD :
+                          KIND == "column" ? COLUMN_STUCK_WORD : LIST_STUCK_WORD;
+    localparam int BIT = KIND == "bank" ? BANK_STUCK_BIT :
+                         KIND == "column" ? COLUMN_STUCK_BIT : LIST_STUCK_BIT;
 
     always @(negedge A_CLK)
       if (faulty)
-        i_SRAM_1P_behavioral_bm_bist.memory[WORD][BIT] = 1'b0;
+        i_SRAM_1P_behavioral_bm_bist.memory[(KIND == "bank" && fault == "pair") ? PAIR_BANK_WORD : WORD][BIT] = 1'b0;
   end
 
 endmodule
