@@ -544,8 +544,8 @@ drop-maps:
 # The pin tables of the integration note from a sign-off run's timing facts,
 # and the split of the layout's cells against synthesis. The bad case gives
 # each an unreadable input, and passes only when both fail.
-PIN_RUN ?= build/signoff/ir_full
-SPLIT_STAGE ?= 8_ir_eco
+PIN_RUN ?= build/signoff/full
+SPLIT_STAGE ?= 9_eco_1v1
 pin-table:
 	python3 scripts/pin_table.py $(PIN_RUN)
 

@@ -464,7 +464,7 @@ Drop maps
 Static drop measurement
 -----------------------
 
-``flow/ra_chip/ir_drop.tcl`` measures the static drop of VDD and VSS on a database for the IR ECO, which picks its hot spots from that map. Every instance but the pads gets its power from a sign-off power file (``power/instances.tsv``), the supply pins give way to the pad points of ``[power] sources`` in the common sign-off configuration, and the layers take the kit's sheet resistances. Each instance of a master named under ``[power] macro_mw`` in ``signoff/ra_chip_ir.toml`` gets that addition on top of its power, as in the sign-off command's own drop analysis (the banks' CLEAR writes, 2.07 mW a bank). The session never saves, since it rewires the supply pins. On route-5's ``7_eco`` it gave 1.860 mV on VDD and 2.197 mV on VSS, signoff-5's figures to the microvolt, in about 2 minutes a rail on 3 threads; the configuration had no bank addition then.
+``flow/ra_chip/ir_drop.tcl`` measures the static drop of VDD and VSS on a database for the IR ECO, which picks its hot spots from that map. Every instance but the pads gets its power from a sign-off power file (``power/instances.tsv``), the supply pins give way to the pad points of ``[power] sources`` in the common sign-off configuration, and the layers take the kit's sheet resistances. Each instance of a master named under ``[power] macro_mw`` in the sign-off configuration (``signoff/ra_chip_1v1.toml``; ``ra_chip_ir.toml`` in release 1.0) gets that addition on top of its power, as in the sign-off command's own drop analysis (the banks' CLEAR writes, 2.07 mW a bank). The session never saves, since it rewires the supply pins. On route-5's ``7_eco`` it gave 1.860 mV on VDD and 2.197 mV on VSS, signoff-5's figures to the microvolt, in about 2 minutes a rail on 3 threads; the configuration had no bank addition then.
 
 The bank addition came into the sign-off configuration after that (run virus-banks), and the measurement did not follow it until run ir-eco-3: on route-6's ``7_eco`` it read 1.868 mV on VDD and 2.200 mV on VSS where the command read 2.26 and 2.56 mV (signoff-7), a total of 47.3 mW against the command's 63.8 mW on VDD, the difference being 8 times 2.07 mW. The stage's hot-spot rule (a peak over 1.2 times the rail's 99th percentile) then saw a VDD peak at 1.240 times its 99th percentile that with the banks' power is 1.154, so ir-eco-1 and ir-eco-2 added a VDD strap that the corrected map does not call for. With the addition, the same power file of signoff-7 gives 2.256 mV and 2.565 mV, the command's figures (scratch run on route-6's ``7_eco``).
 

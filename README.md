@@ -4,11 +4,13 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Routed layout (run route-6)](runs/final-route-6.png)
 
-`ra_chip` is signed off by the sign-off command on route-6, the chip rebuilt from an empty build folder (`runs/route-6.rst`): **`SIGNOFF PASS`** for `ra_chip` and for its IR ECO `ra_chip_ir` in signoff-9, `make signoff RECORD=--record` at 2f2c10f (the IR branch with the scripts of 4ce66ab), with the locked limits unchanged, an empty `signoff/pending`, and every own check passing (`runs/signoff-9.rst`, `runs/ir-eco-3.rst`). **Release 1.0**: both configurations printed `SIGNOFF PASS` with the release bars against that record (`signoff run ... --release`, run release-1 at 75c1b8e and 67d7dc6, `runs/release-1.rst`); the hand-off is the IR ECO's database and GDS (`8_ir_eco`) with its views (run views-3). Later commits change only records, documents and the GDS rules' stamp, whose restreamed GDS is identical to the signed-off one.
+`ra_chip` is signed off by the sign-off command on route-6, the chip rebuilt from an empty build folder (`runs/route-6.rst`): **`SIGNOFF PASS`** for `ra_chip` and for its IR ECO `ra_chip_ir` in signoff-9, `make signoff RECORD=--record` at 2f2c10f (the IR branch with the scripts of 4ce66ab), with the locked limits unchanged, an empty `signoff/pending`, and every own check passing (`runs/signoff-9.rst`, `runs/ir-eco-3.rst`). **Release 1.0**: both configurations printed `SIGNOFF PASS` with the release bars against that record (`signoff run ... --release`, run release-1 at 75c1b8e and 67d7dc6, `runs/release-1.rst`); the hand-off is the IR ECO's database and GDS (`8_ir_eco`) with its views (run views-3). Release 1.0's tree is commit 0d8682f, which builds the same layout byte for byte from an empty build folder (run release-2).
+
+**Release 1.1 is in progress.** It adds the memory BIST's failure log, registers `BISTLOG` and `BISTCNT` (interface specification, sections Registers and Memory BIST), as a netlist patch on release 1.0's layout with spare cells, and no 1.0 cell moved (design plan, section Release 1.1 ECO). The specification, model, RTL and testbench are in the tree, and `make eco-1v1` builds the patched layout. Release 1.1 has no sign-off run yet; the open list below gives what is missing.
 
 ## Targets and results
 
-The figures come from route-6, the chip rebuilt from an empty build folder, and from signoff-9, the sign-off command on it with the bench of bench-1 and the record written (`runs/route-6.rst` and `runs/signoff-9.rst`), unless the run column names another. signoff-6 and signoff-7 gave the same layout figures.
+The table is release 1.0's. The figures come from route-6, the chip rebuilt from an empty build folder, and from signoff-9, the sign-off command on it with the bench of bench-1 and the record written (`runs/route-6.rst` and `runs/signoff-9.rst`), unless the run column names another. signoff-6 and signoff-7 gave the same layout figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,17 +40,18 @@ Closed:
 - The hand-off views from the IR ECO's database (`make views`, run views-3) and the integration note.
 - The drop maps of both rails before and after the IR ECO on one scale (`runs/ir-route6-*-before.png`, `-after.png`).
 - Release 1.0: `SIGNOFF PASS` with the release bars for `ra_chip` and `ra_chip_ir` (release-1).
+- Release 1.1 so far: the failure log in the interface specification, the model (`march` in `model/ra_model.py`) and the RTL (`rtl/ra_bist_log.sv`), the bench's checks of both registers after a passing MBIST, after `rst_n` and at a second run's start, and the macro fault runs' exact `BISTLOG` and `BISTCNT` from a March C- walk over each planted fault, with two new fault runs (`fault=row_order`, `fault=pair`). `make eco-1v1` on release 1.0's layout passed its own judgement in every mode at every corner, with no start cell moved (run eco-1v1-1).
 
 Open:
 
-- `make signoff RELEASE=--release` has not run as one target: release-1 ran the command's two release runs by hand, beside signoff-9's own checks, which it did not repeat.
+- Release 1.1: no sign-off run of `signoff/ra_chip_1v1.toml` yet, so no verdict, record or release run; the scan chains, drop and clock figures of the patched layout come from the ECO stage's own reports only; the mutant score with the new bench (RTL freeze section) and the 1.1 views are not yet measured.
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
 - Weaknesses of the bench, the views and the integration figures are listed in `doc/verification.rst`, "Ondatra-RA hand-off views" and "Ondatra-RA chip integration".
 
 ## Hand-off views
 
-`make views` writes the views into `build/views/` from the IR ECO's database (`VIEWS_STAGE=7_eco` takes the frozen design's), and `make views-bad` shows each view's check failing on a damaged copy. None is committed. The design note "Ondatra-RA hand-off views" gives how each is written and checked, and "Ondatra-RA chip integration" what the board and the next level need.
+`make views` writes the views into `build/views/` from release 1.1's layout (`9_eco_1v1`, `VIEWS_STAGE` names another stage; release 1.0's views come from `make -C build/start_1v0 views`), and `make views-bad` shows each view's check failing on a damaged copy. None is committed. The design note "Ondatra-RA hand-off views" gives how each is written and checked, and "Ondatra-RA chip integration" what the board and the next level need.
 
 | View | File in `build/views/` | Corner or mode | Target |
 |---|---|---|---|
@@ -60,7 +63,7 @@ Open:
 | Timing models, one session a corner | `ra_chip_slow.lib`, `ra_chip_typ.lib`, `ra_chip_fast.lib` | slow, typical, fast, mode func | `make build/views/ra_chip_slow.lib` and so on |
 | Constraints | `ra_chip_func.sdc`, `ra_chip_mbist.sdc`, `ra_chip_shift.sdc` | func, mbist, shift | `make build/views/ra_chip_func.sdc` and so on |
 
-The views were last written and checked from route-6's IR ECO database (run views-3).
+Release 1.0's views were last written and checked from route-6's IR ECO database (run views-3), in the tree of that release. No 1.1 view has been written yet.
 
 ## Repository
 
@@ -87,25 +90,27 @@ The project needs the `signoff` command, which is the sign-off of record: only `
 make ci
 ```
 
-This runs the model tests, the check that the committed cases equal the model's, the unit benches, every bench run on the RTL from three random starts and from all ones (`make starts`), `signoff run signoff/ra_chip.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
+This runs the model tests, the check that the committed cases equal the model's, the unit benches, every bench run on the RTL from three random starts and from all ones (`make starts`), `signoff run signoff/ra_chip_1v1.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
 
-Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, and `make eco` buffers the last setup and electrical misses on the finished database in two rounds, each measured on extracted parasitics), `make gds` streams the ECO's database with seal ring and fill, and `make signoff` rebuilds the chip from a clean checkout, and then runs two branches side by side, each on THREADS cores: the sign-off command with the own checks below on the frozen database (`make signoff-frozen`), and the IR ECO with its own sign-off (`make signoff-ir`). `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
+Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, and `make eco` buffers the last setup and electrical misses on the finished database in two rounds, each measured on extracted parasitics), `make gds` streams the ECO's database with seal ring and fill. `make signoff` signs off release 1.1 from a clean checkout: `make start-1v0` builds release 1.0's layout from its own commit (0d8682f, exported into `build/start_1v0`) and fails unless its DEF and netlist equal release 1.0's (`signoff/start_1v0.sha`), `make eco-1v1` patches it, and the sign-off command on `signoff/ra_chip_1v1.toml` runs with the own checks below on the patched layout. RECORD=--record and RELEASE=--release pass to the command. Release 1.0 is signed off in its own tree, `make -C build/start_1v0 signoff`. `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
 
 The flow's OpenROAD stages run at 8 threads whatever THREADS says: `FLOW_THREADS` in the Makefile is pinned at the count that built release 1.0's layout (route-6), and it enters the floorplan stage's stamp, so that a changed pin rebuilds the layout. THREADS sets only the jobs of the sign-off command, the simulations and the kit's decks.
 
-The IR ECO is a separate stage on a copy of the frozen design: `make ir-eco IR_POWER=FILE` adds TopMetal1 straps and via stacks where the power virus's static drop peaks and writes `8_ir_eco` (database, DEF, netlist and, through `make build/ra_chip/8_ir_eco.gds`, the GDS), `make signoff-ir` runs `signoff/ra_chip_ir.toml` and the own checks on it, and `make ir-drop-bad` shows the drop measurement refusing a power file of another design or one with no instance (design plan, section IR ECO on the power virus).
+The IR ECO is a separate stage on a copy of the frozen design: `make ir-eco IR_POWER=FILE` adds TopMetal1 straps and via stacks where the power virus's static drop peaks and writes `8_ir_eco` (database, DEF, netlist and, through `make build/ra_chip/8_ir_eco.gds`, the GDS), and `make ir-drop-bad` shows the drop measurement refusing a power file of another design or one with no instance (design plan, section IR ECO on the power virus). Release 1.0's IR ECO signed off with its own configuration, `signoff/ra_chip_ir.toml` in that release's tree.
+
+The 1.1 ECO (`make eco-1v1`) synthesizes `ra_bist_log` on its own, joins it to the drivers that `flow/ra_chip/eco_1v1_map.txt` names in release 1.0's database, ORs its read data into the SPI read capture, stitches its registers into the scan chains and adds spare cells over the core, with every 1.0 cell locked in place; only changed nets are routed, and hold on the new paths is repaired mode by mode. `make eco-1v1-bad` shows the stage stopping on a map that names a missing register and on a hold loss.
 
 The chip is one flat level, so the sign-off command's timing is already flat timing, and no separate flat timing script exists.
 
 ## RTL freeze
 
-The RTL is frozen at commit `e4ccd56`, the last commit that changed `rtl/`. Coverage at freeze is 98.9% of lines and 97.7% of branches, and `make ci` checks coverage on every landing. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+Release 1.0's RTL froze at commit `e4ccd56`. Coverage at that freeze was 98.9% of lines and 97.7% of branches, and `make ci` checks coverage on every landing. An RTL change needs a reason from a report, a review, a failing test or a specification change, written in its commit message. Release 1.1 changes the RTL for the failure log (`3f0179c`, a specification change): all new logic is in `ra_bist_log`, which reads only registers of 1.0, and the only other change ORs its read data into the SPI read capture.
 
 ## Notes
 
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart), `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers), power-search and `make power-window-check`. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, `make power-window-bad`, and a damaged netlist for reset-x).
 - Power is counted over each workload's sustained phase, whose bounds the bench prints as FIGURE lines: the virus from its first fail word to its last CLEAR, and the search phase over the SEARCH of its longest region. The command weighs a bank write as if the bank's enable and write enable were independent, and so counts a third of the CLEAR writes. The main configuration adds the difference, 2.07 mW a bank from the Liberty's write energy, and signs off on the virus; `signoff/ra_chip_search.toml`, which differs only in its power workload, gives the search figure (`runs/ir-virus.rst`).
-- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the IR branch's run), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `8_ir_eco`). `make handoff-figures-bad` shows both failing on damaged inputs.
+- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the sign-off run of `make signoff`), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `9_eco_1v1`; release 1.0's figures come from `8_ir_eco`). `make handoff-figures-bad` shows both failing on damaged inputs.
 - `make drop-maps` draws the drop maps of both rails of a run on a fixed scale, with the pads, macros and worst point, and lists the worst instances with the straps around them (`runs/ir-route6-*-before.png` and `-after.png` on route-6).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
 - The ECO stage buffers the last setup and electrical misses by rule and measures on extracted parasitics. The resizer's own buffering on the routed database judged changed nets on placement estimates and did not serve (`runs/route-5.rst`).
