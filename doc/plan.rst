@@ -340,4 +340,4 @@ The stage (``make ir-eco``) measures each rail in a session of its own, with eve
 
 We add no Metal5 stripe. Over every bank, Metal5 holds the macro grid's stripes (19% of the area) and no signal wire. No clock buffer is moved either: the VSS strap's stacks feed the rail end under the two tree buffers directly, and a move would cost part of the 40 ps left under the 3.5 ns insertion limit.
 
-The IR ECO signs off with its own configuration, ``signoff/ra_chip_ir.toml``, which shares the common configuration and the locked limits with the frozen design's. Its ``[frozen]`` table starts at ``7_eco`` and keeps ports, pins, pin order, outline, logic, netlist, placement, base layers and the clock tree, and its goals hold the worse rail's drop to the frozen layout's 2.56 mV and the ECO to no changed cell and at most 180 rerouted nets. ``make signoff-ir`` runs it with the own checks: scan shift and clock insertion and skew on ``8_ir_eco`` (the latter with that run's parasitics), and the floorplan check on the placement, which the ECO leaves as it is.
+In release 1.0 the IR ECO signed off with its own configuration, ``signoff/ra_chip_ir.toml`` (in that release's tree), which shares the common configuration and the locked limits with the frozen design's. Its ``[frozen]`` table starts at ``7_eco`` and keeps ports, pins, pin order, outline, logic, netlist, placement, base layers and the clock tree, and its goals hold the worse rail's drop to the frozen layout's 2.56 mV and the ECO to no changed cell and at most 180 rerouted nets. ``make signoff-ir`` runs it with the own checks: scan shift and clock insertion and skew on ``8_ir_eco`` (the latter with that run's parasitics), and the floorplan check on the placement, which the ECO leaves as it is.
