@@ -1387,7 +1387,7 @@ module ra_chip_tb;
     spi_read(ADDRESS_STATUS, value);
     if (value[2:0] != 3'(PHASE_MBIST))
       error($sformatf("MBIST after a record: phase %0d", value[2:0]));
-    expect_bist_log(32'h0, 32'h0, "at the start of a second run");
+    expect_bist_log(32'h0, 32'h0, "in the second run");
     while (bist_done !== 1'b1 && $realtime - start < 40000.0 * core_period)
       #(core_period);
     if (bist_done !== 1'b1)
@@ -1399,9 +1399,11 @@ module ra_chip_tb;
     expect_model_region(0, "first region after MBIST starts from an empty map");
     expect_register(ADDRESS_STATUS, 32'h89, 32'hffff_ffff, "STATUS after MBIST and a region");
 
-    // bist_mode falls during the run
+    // bist_mode falls during the run, which is read inside element 0
     bist_mode = 1'b1;
-    #(2000.0 * core_period);
+    start = $realtime;
+    expect_bist_log(32'h0, 32'h0, "at the start of a third run");
+    #(2000.0 * core_period - ($realtime - start));
     spi_read(ADDRESS_STATUS, value);
     if (value[2:0] != 3'(PHASE_MBIST))
       error($sformatf("MBIST run: phase %0d", value[2:0]));
