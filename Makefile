@@ -350,11 +350,11 @@ $(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/
 	CLOCK_DB=$(BUILD)/9_eco_1v1.odb SPEF=$(BUILD)/9_eco_1v1_slow.spef $(OPENROAD) scripts/clock_report.tcl \
 	    > $(REPORTS)/9_eco_1v1_clock.txt 2>&1 || { tail -20 $(REPORTS)/9_eco_1v1_clock.txt; exit 1; }
 	rm -f $(foreach corner,slow typ fast,$(BUILD)/9_eco_1v1_$(corner).spef)
+	python3 scripts/def_changes.py $(BUILD)/8_ir_eco.def $(BUILD)/9_eco_1v1.def --fill 'sg13g2_fill_*' \
+	    > $(REPORTS)/9_eco_1v1_changes.txt || { cat $(REPORTS)/9_eco_1v1_changes.txt; exit 1; }
 	ECO_IN=9_eco_1v1 STAGE=summary BEFORE_NAME=9_eco_1v1_before REPORT_NAME=9_eco_1v1 $(ECO_1V1) \
 	    $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/9_eco_1v1_summary.log 2>&1 \
 	    || { cat $(REPORTS)/9_eco_1v1_timing.txt; exit 1; }
-	python3 scripts/def_changes.py $(BUILD)/8_ir_eco.def $(BUILD)/9_eco_1v1.def --fill 'sg13g2_fill_*' \
-	    > $(REPORTS)/9_eco_1v1_changes.txt || { cat $(REPORTS)/9_eco_1v1_changes.txt; exit 1; }
 	@cat $(REPORTS)/9_eco_1v1_timing.txt $(REPORTS)/9_eco_1v1_changes.txt $(REPORTS)/9_eco_1v1_utilization.txt
 	@grep -E "^(PASS|FAIL)" $(REPORTS)/9_eco_1v1_clock.txt
 

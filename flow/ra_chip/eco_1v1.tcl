@@ -467,10 +467,12 @@ proc place_new {inst x y radius} {
     take_place $inst [find_place [$inst getMaster] $x $y $radius]
 }
 
+# Instances and nets share one name space in the netlist that sign-off and
+# the scan bench read, so a new name must be free in both.
 proc new_inst {master_name name} {
     set block [ord::get_db_block]
-    if {[$block findInst $name] ne "NULL"} {
-        error "eco_1v1: instance [plain_name $name] exists already"
+    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        error "eco_1v1: the name [plain_name $name] is taken"
     }
     set inst [odb::dbInst_create $block [master_of $master_name] $name]
     if {$inst eq "NULL" || $inst eq ""} {
@@ -481,8 +483,8 @@ proc new_inst {master_name name} {
 
 proc new_net {name} {
     set block [ord::get_db_block]
-    if {[$block findNet $name] ne "NULL"} {
-        error "eco_1v1: net [plain_name $name] exists already"
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+        error "eco_1v1: the name [plain_name $name] is taken"
     }
     return [odb::dbNet_create $block $name]
 }
@@ -526,7 +528,7 @@ proc attach_loads {nets loads prefix} {
         set name [db_name ${prefix}_$index]
         incr index
         set buffer [new_inst $patch_buffer_cell $name]
-        set out [new_net $name]
+        set out [new_net ${name}_net]
         [$buffer findITerm X] connect $out
         foreach load $group {
             $load disconnect
@@ -853,7 +855,7 @@ proc buffer_long_hops {hops prefix} {
             set y [expr {$y1 + ($y2 >= $y1 ? $dy : -$dy)}]
             set name [db_name ${prefix}scan_hop_$count]
             set buffer [new_inst $patch_hop_cell $name]
-            set out [new_net $name]
+            set out [new_net ${name}_net]
             $load disconnect
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $out
@@ -967,7 +969,7 @@ proc place_spares {} {
             lassign [loads_center $chunk] tie_x tie_y
             place_new $tie $tie_x $tie_y $radius
             lappend cells $tie
-            set net [new_net spare_${tile}_tie_$index]
+            set net [new_net spare_${tile}_tie_${index}_net]
             [$tie findITerm L_LO] connect $net
             foreach iterm $chunk {
                 $iterm connect $net
@@ -1156,7 +1158,7 @@ proc repair_new_hold {pins margin setup_room cell max_cells prefix} {
             set cell_name [db_name ${prefix}hold_$added]
             insert_buffer -buffer_cell $cell -load_pins [list $pin] \
                 -location [list [expr {[lindex $spot 1] / double($dbu)}] [expr {[lindex $spot 2] / double($dbu)}]] \
-                -buffer_name $cell_name -net_name $cell_name
+                -buffer_name $cell_name -net_name ${cell_name}_net
             # insert_buffer appends a number to the name given
             set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
             take_place $inst $spot
@@ -1640,6 +1642,8 @@ switch $::env(STAGE) {
         close $edits
 
         save_stage $eco_out
+        # the chains as the join left them, under this database's name
+        file copy -force [file join $report_dir ${eco_in}_scan_chains.txt] [file join $report_dir ${eco_out}_scan_chains.txt]
         write_def [file join $build_dir $eco_out.def]
         write_verilog -remove_cells $fill_cells [file join $build_dir $eco_out.v]
         report_utilization [file join $report_dir ${eco_out}_utilization.txt]
