@@ -217,11 +217,13 @@ Top-level testbench
    * - ``test=drops``
      - R8, a region straight after a record, words during analysis and CLEAR, and ``DROPS`` saturating at 0xFFFF
    * - ``test=mbist``
-     - R11: a run from idle, a request during a region, ``bist_mode`` falling mid-run, and the CLEAR after it (S1)
+     - R11: a run from idle, a request during a region, ``bist_mode`` falling mid-run, and the CLEAR after it (S1); ``BISTLOG`` and ``BISTCNT`` zero after the passing run, after ``bist_mode`` falls, as the second run starts and after the stopped one
    * - ``test=resets`` (seeds 1 and 2)
      - each reset alone and together at its minimum length in mid-traffic, from random states, and the first access after each
    * - ``test=steps``
      - ``rst_n`` rising across a fail_clk cycle and an SPI bit, ``spi_cs_n`` across the last bit of a write
+
+Every check of the reset values, after power-up in ``test=spi`` and after each ``rst_n`` in ``test=resets``, also reads ``BISTLOG``, ``BISTCNT`` and the unlisted address 0x4C, which must all be zero. ``test=spi`` writes all ones to the three addresses and reads zero back. On fault-free macros the failure log stays zero, so the main bench cannot show a value other than zero. The values of a failing run are checked by the macro fault runs below.
 
 ``rst_n`` is low from power-up. The bench drives it high at time 0 and low again in the same time step, because an asynchronous reset acts only on an edge in simulation. A low level from time 0 with no edge leaves the reset synchronizers, and every flop behind them, in their power-up state until the first ``core_clk`` edge, while in silicon the level acts at once. For the same reason the bench sends an empty frame (``spi_cs_n`` low for one SPI period, with no ``spi_sclk`` edge) 60 ns after the first ``rst_n`` rise. The SPI frame reset is the level of ``spi_cs_n`` gated by a flop that ``rst_n`` clears, so in simulation it has no edge before the first frame ends, and the first frame would start from the power-up state of the frame logic. A frame that ends before its last data bit has no effect on the chip, and ``spi_miso`` must be low after it.
 
@@ -238,28 +240,62 @@ The macro fault runs use an extra bench of the sign-off configuration, the same 
 
 An earlier revision bound the sites into the SRAM wrappers (``ra_sram_*``). The command's mutant check flattens the wrappers away, so there no site was bound, the bank fault run saw ``bist_fail`` low, and the check stopped before drawing a mutant (a CI run on the merged bench). Those runs were then taken out of the configuration and run in ``make starts`` only, until the sites were bound into the kit's models.
 
-Every site checks that its macro never sees ``A_WEN`` and ``A_REN`` high together, nor ``A_BIST_WEN`` and ``A_BIST_REN``. The macros are single-port, and with both enables high the kit's model passes the written word to ``A_DOUT``. The check is held off while the bench holds ``rst_n`` low. With ``+fault=KIND`` one site puts a fault into its macro's model:
+Every site checks that its macro never sees ``A_WEN`` and ``A_REN`` high together, nor ``A_BIST_WEN`` and ``A_BIST_REN``. The macros are single-port, and with both enables high the kit's model passes the written word to ``A_DOUT``. The check is held off while the bench holds ``rst_n`` low. With ``+fault=KIND`` one site puts a fault into its macro's model, and ``fault=pair`` puts one into two. The expected registers come from the walk described below:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Fault
-     - ``BIST`` expected
+     - ``BIST``
+     - ``BISTLOG``
+     - ``BISTCNT``
    * - ``test=mbist_fault fault=bank``
      - bank 5, word 200, bit 17 stuck at 0
      - 0x0020_0003
+     - 0x80C8_0205
+     - 2
    * - ``test=mbist_fault fault=row``
      - address fault in the row macro, where a write to word 301 also lands in word 300
      - 0x0100_0003
+     - 0x812C_0308
+     - 2
    * - ``test=mbist_fault fault=column``
      - second column macro (macro 10), word 40, bit 3 stuck at 0
      - 0x0400_0003
+     - 0x8028_020A
+     - 2
    * - ``test=mbist_fault fault=list``
      - fail list, word 100, bit 30 stuck at 0
      - 0x0800_0003
+     - 0x8064_020B
+     - 2
+   * - ``test=mbist_fault fault=row_order``
+     - order fault in the row macro, where an access to word 303 directly after one to word 300 reaches word 300
+     - 0x0000_0001
+     - 0
+     - 0
+   * - ``test=mbist_fault fault=pair``
+     - bank 5, word 40, bit 17 and macro 10, word 40, bit 3, both stuck at 0
+     - 0x0420_0003
+     - 0x8028_0205
+     - 2
 
-Each run sends the probe region, raises ``bist_mode`` and expects ``bist_done`` with ``bist_fail``, ``STATUS`` 0xE5, both pins held for 1 us and falling with ``bist_mode``, ``BIST`` unchanged after the CLEAR, and a correct probe region after it. The faulty cells lie outside the probe's rows and columns. Without the fault sites the run fails (``fault=list`` on the main bench: ``bist_fail`` low, ``BIST`` reads 0x0000_0001).
+Each run sends the probe region and then makes two whole MBIST runs. After each it expects ``bist_done``, ``bist_fail`` as the walk predicts, ``STATUS`` (0xE5, or 0xA5 without a failing read), ``BIST``, ``BISTLOG`` and ``BISTCNT``, both pins held for 1 us and falling with ``bist_mode``, the three registers unchanged after the CLEAR, a correct probe region, and the log unchanged after that region. ``BISTLOG`` and ``BISTCNT`` are read again as the second run starts, within about 400 core cycles, which lies inside element 0 (writes only), and must be zero there. A soft reset follows, which must leave the log. A third run is stopped by the fall of ``bist_mode`` 3,500 core cycles after it rose, inside element 3, and must leave the log of the reads it made, which is the first failing read with a count of 1 for every run but ``row_order``. Last, ``rst_n`` must clear both registers together with every other reset value. The faulty cells lie outside the probe's rows and columns. Without the fault sites the run fails (``fault=list`` on the main bench: ``bist_fail`` low, ``BIST`` reads 0x0000_0001).
+
+Failure log expected from the fault
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``march_fault`` in ``tb/ra_tb_model.sv`` derives ``BIST``, ``BISTLOG`` and ``BISTCNT`` for each fault from the specification ("Ondatra-RA interface", section Memory BIST), not from a run. It walks the six March C- elements in their order, with the addresses from 0 to 511 in every element, up or down. A macro with fewer words is accessed only below its size, every write puts all zeros or all ones into a word, and a read fails when any faulty macro returns another word. After every access the walk applies the fault as the site does. A stuck cell is cleared after each write, a write to word 301 of the row macro is copied into word 300, and the order fault sends the access to the other word. The walk gives the number of failing reads, the failing macros, and the element, address and lowest macro number of the first failing read. With a limit in core cycles, at one access per cycle, it gives the stopped run. The run fails if a failing read lies within 300 cycles of the stop, because the run starts and stops a few cycles after ``bist_mode`` moves. The fault sites and the walk take their words and bits from the same constants of the bench's package.
+
+As a separate check, the reference model's ``march`` (release 1.1) gave the same three registers for the bank, column, list and pair faults and for the row fault written as 16 aliased cells. The model cannot express the order fault.
+
+Word order
+^^^^^^^^^^
+
+March C- finds every stuck cell and every coupling of two words in any address order whose down elements retrace its up elements. The row fault is therefore found with the word order swapped in pairs as well, only at another read (element 1, address 301, ``BISTLOG`` 0x812D_0108). The order fault is one that the true order never triggers. That order steps only between neighbouring words, and between elements from 511 to 0 or from 0 to 511, so it never goes from word 300 straight to word 303. With the pairs swapped, the up elements visit 301, 300, 303, 302 and so on, so element 1 reads word 303 as word 300's new ones and element 2 reads it as zeros. That gives two failing reads, the first in element 1 at address 302 (``BISTLOG`` 0x812E_0108). ``fault=row_order`` expects the fault-free result. It also fails when the walk with swapped pairs finds no failing read, so that the fault stays one that a wrong order shows.
+
+The site swaps words 300 and 303 of the model's array at the falling clock edge before the redirected access and swaps them back at the next one. A read therefore returns word 300, and a write lands in word 300.
 
 Results
 ~~~~~~~
@@ -306,6 +342,7 @@ Mutant score of the current bench
 - signoff-7 (b0dcc78, release bars, main bench only): 26 of 30 over all modules (86.7%) and 19 of 20 in control logic (95%). Survivors 17, 20, 21 and 30 over all modules and 101 in control logic, described below.
 - signoff-8 (1fcd8a6, extra bench counted): not finished.
 - signoff-9 (2f2c10f, record run, extra bench counted): 28 of 30 over all modules (93.3%) and 19 of 20 in control logic (95%); by the main bench alone, which binds at a release, 26 of 30 (86.7%) and 95%. Survivors 21 and 30 over all modules and 101 in control logic. The same scores in the IR configuration's record run (ir-eco-3).
+- function-1v1 (59c0cec, release 1.1's RTL and the failure log's first bench, ``signoff run signoff/ra_chip.toml -j 3 --only lock,design,bench,coverage,mutants``, 4 h): 30 of 30 over all modules (100%) and 19 of 20 in control logic (95%) with the extra bench; by the main bench alone 86.7% and 95%. The inverted ``bist_address[0]`` at the row macro, mutant 21 of signoff-9's draw and 22 of this one, is now caught, by ``fault=row`` through the logged address. Survivor 101 in control logic stands. Coverage 98.89% of lines and 97.96% of branches. The bench changes after 59c0cec (the log read at the third run's start) were not in this run.
 - release-1 (release bars, both configurations): 26 of 30 (86.7%) and 19 of 20 (95%) by the main bench; survivors 17, 20, 21, 30 and 101.
 
 signoff-5 left six survivors, four over all modules and two in control logic, that changed nothing the main bench could show at the pins or registers. The macro fault runs of the extra bench catch two of them, which the command counts except at a release. Each was put by hand into a copy of the RTL and run with ``tests/starts/run.sh`` from seed 1 and from all ones (bench-1), and both failed their runs again on the flattened RTL of the CI run on fe99907 with the sites bound into the kit's models (mutants 17 and 20 there):
