@@ -340,4 +340,32 @@ The stage (``make ir-eco``) measures each rail in a session of its own, with eve
 
 We add no Metal5 stripe. Over every bank, Metal5 holds the macro grid's stripes (19% of the area) and no signal wire. No clock buffer is moved either: the VSS strap's stacks feed the rail end under the two tree buffers directly, and a move would cost part of the 40 ps left under the 3.5 ns insertion limit.
 
-In release 1.0 the IR ECO signed off with its own configuration, ``signoff/ra_chip_ir.toml`` (in that release's tree), which shares the common configuration and the locked limits with the frozen design's. Its ``[frozen]`` table starts at ``7_eco`` and keeps ports, pins, pin order, outline, logic, netlist, placement, base layers and the clock tree, and its goals hold the worse rail's drop to the frozen layout's 2.56 mV and the ECO to no changed cell and at most 180 rerouted nets. ``make signoff-ir`` runs it with the own checks: scan shift and clock insertion and skew on ``8_ir_eco`` (the latter with that run's parasitics), and the floorplan check on the placement, which the ECO leaves as it is.
+In release 1.0 the IR ECO signed off with its own configuration, ``signoff/ra_chip_ir.toml`` (in that release's tree), which shares the common configuration and the locked limits with the frozen design's. Its ``[frozen]`` table starts at ``7_eco`` and keeps ports, pins, pin order, outline, logic, netlist, placement, base layers and the clock tree, and its goals hold the worse rail's drop to the frozen layout's 2.56 mV and the ECO to no changed cell and at most 180 rerouted nets. Its ``make signoff-ir`` ran it with the own checks: scan shift and clock insertion and skew on ``8_ir_eco`` (the latter with that run's parasitics), and the floorplan check on the placement, which the ECO leaves as it is.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the memory BIST's failure log (interface document, section Memory BIST) to release 1.0's layout as a netlist patch, so that the released placement, clock tree and grid stay as they are. Release 1.0's layout is built from its own commit into ``build/start_1v0`` (``make start-1v0``), and the build fails unless its DEF and netlist are byte for byte those of release 1.0.
+
+All new logic is in ``ra_bist_log``, whose inputs are registers of 1.0 (``mismatch_seen``, ``bist_check``, ``bist_enable`` and ``register_address``), the core clock and the hard core reset. The stage synthesizes it alone with the chip's script and libraries, keeps the register names of the whole 1.1 synthesis, and joins its ports to the drivers that ``flow/ra_chip/eco_1v1_map.txt`` names by instance and pin. Each register's clock pin goes to the nearest leaf net of the existing tree that has room under the kit's fanout limit of 8. The read data reaches the SPI read capture through one ``sg13g2_a21o_1`` per bit that can be set (22), so that ``read_hold`` takes ``D | (pending_read & log_read_data)``, which equals the RTL's capture of ``register_read_data | log_read_data`` under ``pending_read``. The new registers are stitched into the scan chains. Every start cell is locked while the new cells are legalized into free sites within 150 um of their targets, fillers give way and are refilled, only the nets whose pins changed lose their wires, and hold on the new paths is repaired in func and in shift with delay cells. The result must keep every setup, hold and electrical figure of the start in every mode at every corner.
+
+Spare cells
+~~~~~~~~~~~
+
+A later metal-only fix needs gates near any point of the core. We put one group in every 150 um tile whose rows cover at least a quarter of it, the channels between the banks included, which gives 111 groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Count
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+   * - ``sg13g2_buf_4``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - ``sg13g2_tielo``, holding the inputs, at most 8 pins each
+     - 4
+
+That is 1,665 cells (spare_* by name), 20,744 um2 of cell area and 262 nW of leakage at the typical corner, from the typical Liberty (run eco-1v1-1). Outputs are left open. The gates are marked dont_touch. The flops are not, since a dont_touch flop stops the tree builder, and their clock and reset pins are tied low like every other input, so a fix that uses one must also connect it to a clock leaf.

@@ -228,8 +228,28 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - as signoff-9 and ir-eco-3 (kit's extra DRC rules not run at a release); record 21 of 21 each
      - 806,151
      - 58.3%
+   * - release-2
+     - ``make signoff THREADS=6 RELEASE=--release`` at 0d8682f from an empty build folder: every stage equal to route-6, DEF and netlist byte for byte release 1.0's (``runs/release-2.rst``)
+     - 35,555
+     - +0.074 (flow); RELEASE2_SLACK
+     - 0
+     - +0.032 (flow)
+     - 0
+     - RELEASE2_DRC
+     - 806,151
+     - 58.3%
+   * - eco-1v1-1
+     - the 1.1 patch and 1,665 spare cells on release 1.0's layout, the stage's own figures; second run fails shift hold at fast by 1 ps (``runs/eco-1v1-1.rst``)
+     - 276 patch cells added
+     - +0.072
+     - 0
+     - +0.018 (shift, fast)
+     - not run
+     - not run
+     - not measured
+     - not measured
 
-Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``, ``ir-virus.rst`` (virus-window, search-window and virus-banks), ``ir-eco-1.rst``, ``route-6.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``ir-eco-2.rst``, ``views-2.rst`` (hand-off views of ir-eco-2) ``signoff-8.rst`` (the record run at 1fcd8a6, not finished), ``signoff-9.rst`` (the record run of both configurations), ``ir-eco-3.rst``, ``views-3.rst`` (hand-off views of ir-eco-3) and ``release-1.rst`` (the release bars on both configurations). ``bench-1.rst`` records the testbench runs on the frozen RTL, which change no layout figure. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed), ``final-route-4.png`` (route-4, routed), ``final-route-5.png`` (route-5, after the ECO) and ``final-route-6.png`` (route-6). The drop maps of virus-window are ``ir-virus-vdd-before.png`` and ``ir-virus-vss-before.png``, and those after the IR ECO ``ir-virus-vdd-after.png`` and ``ir-virus-vss-after.png`` (ir-eco-1). On route-6 the maps before the IR ECO are ``ir-route6-vdd-before.png`` and ``ir-route6-vss-before.png`` (signoff-9), and after it ``ir-route6-vdd-after.png`` and ``ir-route6-vss-after.png`` (ir-eco-3; the maps of ir-eco-2 were replaced).
+Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``, ``ir-virus.rst`` (virus-window, search-window and virus-banks), ``ir-eco-1.rst``, ``route-6.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``ir-eco-2.rst``, ``views-2.rst`` (hand-off views of ir-eco-2) ``signoff-8.rst`` (the record run at 1fcd8a6, not finished), ``signoff-9.rst`` (the record run of both configurations), ``ir-eco-3.rst``, ``views-3.rst`` (hand-off views of ir-eco-3) ``release-1.rst`` (the release bars on both configurations), ``release-2.rst`` (the release as one target from an empty build folder) and ``eco-1v1-1.rst`` (the 1.1 ECO stage). ``bench-1.rst`` records the testbench runs on the frozen RTL, which change no layout figure. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed), ``final-route-4.png`` (route-4, routed), ``final-route-5.png`` (route-5, after the ECO) and ``final-route-6.png`` (route-6). The drop maps of virus-window are ``ir-virus-vdd-before.png`` and ``ir-virus-vss-before.png``, and those after the IR ECO ``ir-virus-vdd-after.png`` and ``ir-virus-vss-after.png`` (ir-eco-1). On route-6 the maps before the IR ECO are ``ir-route6-vdd-before.png`` and ``ir-route6-vss-before.png`` (signoff-9), and after it ``ir-route6-vdd-after.png`` and ``ir-route6-vss-after.png`` (ir-eco-3; the maps of ir-eco-2 were replaced).
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.
 
