@@ -231,11 +231,11 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
    * - release-2
      - ``make signoff THREADS=6 RELEASE=--release`` at 0d8682f from an empty build folder: every stage equal to route-6, DEF and netlist byte for byte release 1.0's (``runs/release-2.rst``)
      - 35,555
-     - +0.074 (flow); RELEASE2_SLACK
+     - +0.074 (flow and extracted)
      - 0
-     - +0.032 (flow)
+     - +0.010 (extracted, ``res_valid`` at fast)
      - 0
-     - RELEASE2_DRC
+     - 0 (591 rules and density); SIGNOFF PASS for ``ra_chip`` with the release bars, record 21 of 21; ``ra_chip_ir`` and the own checks not finished
      - 806,151
      - 58.3%
    * - eco-1v1-1

@@ -40,10 +40,12 @@ Closed:
 - The hand-off views from the IR ECO's database (`make views`, run views-3) and the integration note.
 - The drop maps of both rails before and after the IR ECO on one scale (`runs/ir-route6-*-before.png`, `-after.png`).
 - Release 1.0: `SIGNOFF PASS` with the release bars for `ra_chip` and `ra_chip_ir` (release-1).
+- The release as one target: `make signoff THREADS=6 RELEASE=--release` at 0d8682f from an empty build folder rebuilt release 1.0 byte for byte (synthesis, `7_eco.def`, `8_ir_eco.def`, `8_ir_eco.v`) with every stage figure of route-6 (run release-2). The frozen configuration printed `SIGNOFF PASS` with the release bars there (30 passed, record 21 of 21); the IR configuration's release run and the own checks had not finished when the session stopped.
 - Release 1.1 so far: the failure log in the interface specification, the model (`march` in `model/ra_model.py`) and the RTL (`rtl/ra_bist_log.sv`), the bench's checks of both registers after a passing MBIST, after `rst_n` and at a second run's start, and the macro fault runs' exact `BISTLOG` and `BISTCNT` from a March C- walk over each planted fault, with two new fault runs (`fault=row_order`, `fault=pair`). `make eco-1v1` on release 1.0's layout passed its own judgement in every mode at every corner, with no start cell moved (run eco-1v1-1).
 
 Open:
 
+- The release as one target is not yet recorded in full: release-2 has no verdict of `ra_chip_ir` with the release bars and no own checks. The next `make signoff RELEASE=--release` builds release 1.0 in `build/start_1v0` the same way.
 - Release 1.1: no sign-off run of `signoff/ra_chip_1v1.toml` yet, so no verdict, record or release run; the scan chains, drop and clock figures of the patched layout come from the ECO stage's own reports only; the mutant score with the new bench (RTL freeze section) and the 1.1 views are not yet measured.
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
