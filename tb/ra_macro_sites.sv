@@ -28,7 +28,7 @@ module ra_macro_site
   // FAULTS
   // +fault=KIND puts one fault into one macro of that kind, at a cell or
   // word that the bench's probe region never uses. +fault=pair puts stuck
-  // cells into bank 5 and column macro 10 at the same word. The bank and column
+  // cells into bank 5 and column macro 10 at word 19. The bank and column
   // macros are told apart by the generate index in their instance name,
   // which the RTL, the RTL as the sign-off command's Yosys reading flattens
   // it, and the netlists all keep.
@@ -103,7 +103,7 @@ module ra_macro_site
 
     always @(negedge A_CLK)
       if (faulty)
-        i_SRAM_1P_behavioral_bm_bist.memory[(KIND == "bank" && fault == "pair") ? PAIR_BANK_WORD : WORD][BIT] = 1'b0;
+        i_SRAM_1P_behavioral_bm_bist.memory[fault == "pair" ? PAIR_WORD : WORD][BIT] = 1'b0;
   end
 
 endmodule

@@ -302,14 +302,15 @@ package ra_tb_model;
   // stuck cell reads 0. In the row macro a write to word 301 also lands in
   // word 300, and the order fault sends an access to word 303 that directly
   // follows one to word 300 to word 300 instead. The pair fault sticks a cell
-  // of bank 5 and one of column macro 10 at the same word.
+  // of bank 5 and one of column macro 10 at word 19, whose address bits 0, 1
+  // and 4 the other faults leave low.
   localparam int BANK_STUCK_WORD = 200;
   localparam int BANK_STUCK_BIT = 17;
   localparam int COLUMN_STUCK_WORD = 40;
   localparam int COLUMN_STUCK_BIT = 3;
   localparam int LIST_STUCK_WORD = 100;
   localparam int LIST_STUCK_BIT = 30;
-  localparam int PAIR_BANK_WORD = COLUMN_STUCK_WORD;
+  localparam int PAIR_WORD = 19;
   localparam int ROW_WRITTEN_WORD = 301;
   localparam int ROW_COPY_WORD = 300;
   localparam int ORDER_FROM_WORD = 300;
@@ -374,7 +375,7 @@ package ra_tb_model;
         macro = '{10, 5};
         depth = '{64, 512};
         ones = '{'1, '1};
-        stuck_word = '{COLUMN_STUCK_WORD, PAIR_BANK_WORD};
+        stuck_word = '{PAIR_WORD, PAIR_WORD};
         stuck_bit = '{COLUMN_STUCK_BIT, BANK_STUCK_BIT};
       end
       default: return -1;
