@@ -217,7 +217,7 @@ Top-level testbench
    * - ``test=drops``
      - R8, a region straight after a record, words during analysis and CLEAR, and ``DROPS`` saturating at 0xFFFF
    * - ``test=mbist``
-     - R11: a run from idle, a request during a region, ``bist_mode`` falling mid-run, and the CLEAR after it (S1); ``BISTLOG`` and ``BISTCNT`` zero after the passing run, after ``bist_mode`` falls, as the second run starts and after the stopped one
+     - R11: a run from idle, a request during a region, ``bist_mode`` falling mid-run, and the CLEAR after it (S1); ``BISTLOG`` and ``BISTCNT`` zero after the passing run, after ``bist_mode`` falls, during the second run, as the third starts and after it is stopped
    * - ``test=resets`` (seeds 1 and 2)
      - each reset alone and together at its minimum length in mid-traffic, from random states, and the first access after each
    * - ``test=steps``
@@ -276,9 +276,9 @@ Every site checks that its macro never sees ``A_WEN`` and ``A_REN`` high togethe
      - 0
      - 0
    * - ``test=mbist_fault fault=pair``
-     - bank 5, word 40, bit 17 and macro 10, word 40, bit 3, both stuck at 0
+     - bank 5, word 19, bit 17 and macro 10, word 19, bit 3, both stuck at 0
      - 0x0420_0003
-     - 0x8028_0205
+     - 0x8013_0205
      - 2
 
 Each run sends the probe region and then makes two whole MBIST runs. After each it expects ``bist_done``, ``bist_fail`` as the walk predicts, ``STATUS`` (0xE5, or 0xA5 without a failing read), ``BIST``, ``BISTLOG`` and ``BISTCNT``, both pins held for 1 us and falling with ``bist_mode``, the three registers unchanged after the CLEAR, a correct probe region, and the log unchanged after that region. ``BISTLOG`` and ``BISTCNT`` are read again as the second run starts, within about 400 core cycles, which lies inside element 0 (writes only), and must be zero there. A soft reset follows, which must leave the log. A third run is stopped by the fall of ``bist_mode`` 3,500 core cycles after it rose, inside element 3, and must leave the log of the reads it made, which is the first failing read with a count of 1 for every run but ``row_order``. Last, ``rst_n`` must clear both registers together with every other reset value. The faulty cells lie outside the probe's rows and columns. Without the fault sites the run fails (``fault=list`` on the main bench: ``bist_fail`` low, ``BIST`` reads 0x0000_0001).
@@ -296,6 +296,53 @@ Word order
 March C- finds every stuck cell and every coupling of two words in any address order whose down elements retrace its up elements. The row fault is therefore found with the word order swapped in pairs as well, only at another read (element 1, address 301, ``BISTLOG`` 0x812D_0108). The order fault is one that the true order never triggers. That order steps only between neighbouring words, and between elements from 511 to 0 or from 0 to 511, so it never goes from word 300 straight to word 303. With the pairs swapped, the up elements visit 301, 300, 303, 302 and so on, so element 1 reads word 303 as word 300's new ones and element 2 reads it as zeros. That gives two failing reads, the first in element 1 at address 302 (``BISTLOG`` 0x812E_0108). ``fault=row_order`` expects the fault-free result. It also fails when the walk with swapped pairs finds no failing read, so that the fault stays one that a wrong order shows.
 
 The site swaps words 300 and 303 of the model's array at the falling clock edge before the redirected access and swaps them back at the next one. A read therefore returns word 300, and a write lands in word 300.
+
+Failure log checks on bad inputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each new check was seen to fail on a bad input (bench-2). The copies of ``ra_core`` change only the connection of ``u_bist_log`` and were built with ``tests/starts/run.sh`` from seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result on the bad input
+   * - ``BISTLOG`` and ``BISTCNT`` after each fault run
+     - the release 1.0 RTL, which has neither register
+     - ``bank``, ``row``, ``column`` and ``list`` failed every read of both after a run, for example ``BISTLOG`` 0x0000_0000 against 0x80C8_0205 (12 errors each, bench of 68da9da). ``row_order`` passed, and ``pair`` failed on the log alone with ``BIST`` right
+   * - ``fault=row`` and ``fault=row_order``
+     - ``bist_address[0]`` inverted at the row macro, by hand in a copy of the 1.1 RTL and as mutant 22 of the function group
+     - ``row``: ``BISTLOG`` 0x812D_0108 against 0x812C_0308 (9 errors). ``row_order``: ``bist_fail`` high, ``BIST`` 0x0100_0003, ``BISTLOG`` 0x812E_0108, ``BISTCNT`` 2 (26 errors)
+   * - the log as the second run starts
+     - ``bist_enable`` of the log held high from the first run on, so that no later run starts it
+     - ``BISTLOG`` 0x80C8_0205 and ``BISTCNT`` 2 at the start of run 2, then ``BISTCNT`` 4 after it (``fault=bank``, 7 errors)
+   * - the log after a soft reset
+     - the log reset by ``core_rst_n``, the soft reset's domain
+     - both read zero after the soft reset (``fault=bank``, 2 errors)
+   * - zero after ``rst_n`` and after power-up
+     - the log without a reset
+     - ``fault=bank``: ``BISTLOG`` 0x80C8_0205 and ``BISTCNT`` 1 after ``rst_n``. ``test=spi``: ``BISTLOG`` 0x8023_000B and ``BISTCNT`` 0x02F9 after power-up
+   * - zero in ``test=mbist``
+     - every compared read taken as a failure of macro 0
+     - ``BISTLOG`` 0x8000_0100 and ``BISTCNT`` 0x0A00 (2,560 reads) after the passing run, and failures in the second run and after the stopped one (8 errors)
+   * - the stopped run
+     - mutant 22, as above
+     - ``fault=row``: ``BISTCNT`` 2 against 1
+
+On the input that fails every read, the reads as the third run of ``test=mbist`` starts and as the second run of ``fault=row_order`` starts both passed, which shows that they lie inside element 0. The read in the second run of ``test=mbist`` came after the region's register reads and saw 471 failing reads, so it is named for the run and not for its start. ``fault=row_order`` also failed on the 1.0 RTL with the inverted address bit (``bist_fail`` high, ``BIST`` 0x0100_0003), before the log existed.
+
+Known limits of the failure log checks:
+
+- The main bench can only see zero, since its macros have no fault. Every other value, the clear as a run starts, the soft reset and the stopped run are checked by the extra bench alone, which the sign-off command does not count at a release and does not run on the netlists.
+- ``BISTCNT`` is expected at 2 after a whole run and at 1 after the stopped one, so its bits above bit 1 are only ever checked at zero. The saturation at 0xFFFF cannot be reached, because a run makes 5 x 512 = 2,560 reads. The bad input that failed every read showed 0x0A00.
+- The first failing read lies in element 2 or 3 in every run, so bit 2 of the element field is only checked at zero. A fault that is found first in element 4 or 5 needs a coupling of two words, which no site has.
+- The lowest macro number is checked for one pair (bank 5 and column macro 10), whose two macros fail in the same two reads.
+- Only the row macro has an order fault, and only the swap in pairs has been tried on it. An inverted address bit at a faulty macro moves the logged address, so the stuck cells would show it too, but at a macro without a fault it shows nowhere.
+- The stopped run assumes one access per core cycle, as the specification's run length suggests but does not state. The bench refuses a stop that lies within 300 cycles of a failing read.
+- The fault sites and the walk share the faulty words and bits. A wrong constant moves both and goes unseen, but the elements, their order and the address stepping of the walk come from the specification alone.
+- A soft reset is applied only between runs, not during one.
+- The gate-level runs of the changed main bench were not made (``--only gatesim``), so the new reads of ``test=spi``, ``test=mbist`` and ``test=resets`` have not run on a netlist.
 
 Results
 ~~~~~~~
@@ -320,6 +367,32 @@ All runs below used 2 threads and were made on the bench of this document's comm
 
 At 2 threads each of the command's Verilator builds of the bench took about 40 minutes, nearly all of it in one C++ file at -O1 with coverage on. The function group needs five such builds (a coverage build of each bench, the bench check's own and a mutant build of each bench), so it was stopped after 84 minutes to leave time for the netlist runs. The eight coverage runs that had ended by then passed. The mutant score and the coverage figures of the new bench were not measured in that run; signoff-7 and signoff-8 measured them (below). At -O0 the sixteen runs take 59 s of wall time together from seed 1, against 8.4 s for the old twelve at -O1 in signoff-5. ``test=drops`` now simulates 2 ms, because saturation needs 65,535 words at 50 words per microsecond.
 
+The failure log of release 1.1 was checked in bench-2, on this document's commits with the 1.1 RTL merged, at 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - every run of both benches from seed 1 (``tests/starts/run.sh`` binaries, 59c0cec)
+     - 18 passed, 0 failed
+     - 3 min to build
+   * - ``make starts THREADS=3`` (99446bd)
+     - 72 passed, 0 failed
+     - 9 min 53 s
+   * - ``make starts THREADS=3`` (a93122f)
+     - 72 passed, 0 failed
+     - 9 min 8 s
+   * - ``signoff run signoff/ra_chip.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/function`` (59c0cec)
+     - lock 2 of 2, design 14 of 14, bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 passed
+     - 4 h 0 min
+   * - the same (a93122f)
+     - not finished: the session stopped the run before its end
+     - stopped after about 1 h 30 min
+
+The three function checks ran side by side in the first sign-off run and took 11,392 s (bench), 11,396 s (coverage) and 14,386 s (mutants), nearly all of it in the C++ builds beside other jobs on the machine. The run on 59c0cec predates the last two bench commits, which add the read as the third run of ``test=mbist`` starts and move the pair fault to word 19. Each fault run now simulates 334 us (119 us before) and takes 2.1 s at -O0.
+
 The search run also reads two hand case files, written against survivors of an earlier run. Each was seen to catch its mutant both in the sign-off run and in a copy of the RTL with the mutant put in by hand:
 
 .. list-table::
@@ -342,8 +415,11 @@ Mutant score of the current bench
 - signoff-7 (b0dcc78, release bars, main bench only): 26 of 30 over all modules (86.7%) and 19 of 20 in control logic (95%). Survivors 17, 20, 21 and 30 over all modules and 101 in control logic, described below.
 - signoff-8 (1fcd8a6, extra bench counted): not finished.
 - signoff-9 (2f2c10f, record run, extra bench counted): 28 of 30 over all modules (93.3%) and 19 of 20 in control logic (95%); by the main bench alone, which binds at a release, 26 of 30 (86.7%) and 95%. Survivors 21 and 30 over all modules and 101 in control logic. The same scores in the IR configuration's record run (ir-eco-3).
-- function-1v1 (59c0cec, release 1.1's RTL and the failure log's first bench, ``signoff run signoff/ra_chip.toml -j 3 --only lock,design,bench,coverage,mutants``, 4 h): 30 of 30 over all modules (100%) and 19 of 20 in control logic (95%) with the extra bench; by the main bench alone 86.7% and 95%. The inverted ``bist_address[0]`` at the row macro, mutant 21 of signoff-9's draw and 22 of this one, is now caught, by ``fault=row`` through the logged address. Survivor 101 in control logic stands. Coverage 98.89% of lines and 97.96% of branches. The bench changes after 59c0cec (the log read at the third run's start) were not in this run.
 - release-1 (release bars, both configurations): 26 of 30 (86.7%) and 19 of 20 (95%) by the main bench; survivors 17, 20, 21, 30 and 101.
+- bench-2, function group on 59c0cec (release 1.1 RTL, extra bench counted): 30 of 30 over all modules (100%) and 19 of 20 in control logic (95%); by the main bench alone 26 of 30 (86.7%) and 95%. Survivor 101 in control logic.
+- bench-2, function group on a93122f: not finished, so the score of the final bench is not measured
+
+The failure log's module moved the draw by one. Mutant 6 of bench-2 lies in ``ra_bist_log`` (``read_index[10]`` stuck at 1 in the address of a failing read). ``fault=list`` caught it, and ``fault=pair`` also fails on it (``BISTLOG`` 0x81D7_0205 against 0x8028_0205, with the pair then at word 40). The former mutant 21, ``bist_address[0]`` inverted at the row macro, is now mutant 22 and is caught by ``fault=row``, whose log then reads element 1 at address 301 (0x812D_0108 against 0x812C_0308). Run by hand with ``+signoff_mutant=22``, ``fault=row_order`` fails on it as well, with ``bist_fail`` high, ``BIST`` 0x0100_0003, ``BISTLOG`` 0x812E_0108 and ``BISTCNT`` 2, which is what the walk with swapped pairs predicts. The former survivor 30 in ``ra_mustrepair`` was not drawn. The extra bench alone catches 6, 18, 21 and 22, so the main bench alone stays at 26 of 30, the score that binds at a release, where mutant 22 still counts as a survivor. In control logic 99 was set aside and 29, 100 and 107 were proved equivalent. Coverage reached 98.9% of lines and 98.0% of branches (98.2% and 97.0% by the main bench alone), with no line or branch of ``ra_bist_log`` left out.
 
 signoff-5 left six survivors, four over all modules and two in control logic, that changed nothing the main bench could show at the pins or registers. The macro fault runs of the extra bench catch two of them, which the command counts except at a release. Each was put by hand into a copy of the RTL and run with ``tests/starts/run.sh`` from seed 1 and from all ones (bench-1), and both failed their runs again on the flattened RTL of the CI run on fe99907 with the sites bound into the kit's models (mutants 17 and 20 there):
 
@@ -360,9 +436,9 @@ signoff-5 left six survivors, four over all modules and two in control logic, th
      - the pin check
      - ``A_WEN`` and ``A_REN`` together at the fail list macro at 12.5 us, in all 8 runs of the extra bench (24 of 32 passed)
 
-The other four stay, because nothing that the specification states can show them:
+The other four stayed, because nothing that the specification stated up to release 1.0 could show them. The first is caught since release 1.1, as described above:
 
-- ``ra_sram_512x16``: ``bist_address[0]`` inverted at the row macro. March C- then visits the row macro's words in swapped pairs. Each element runs over every word in one direction, so a fault of the macro is found in the swapped order just as in the true one, and the CLEAR after MBIST writes every row again. With the mutant put in by hand all 32 runs passed, the row macro's address fault among them.
+- ``ra_sram_512x16``: ``bist_address[0]`` inverted at the row macro. March C- then visits the row macro's words in swapped pairs. Each element runs over every word in one direction, so a fault of the macro is found in the swapped order just as in the true one, and the CLEAR after MBIST writes every row again. With the mutant put in by hand all 32 runs passed, the row macro's address fault among them. With the failure log, ``fault=row`` sees the fault at another read, and ``fault=row_order`` sees a fault that only the swapped order triggers (bench-2).
 - ``ra_mustrepair``: ``overflow`` stuck at 0 in ``fetch_work``. In the one cycle in which an overflowed sweep leaves for FLAGS, a load or a rewind can still be issued. The slices load once more and are cleared in the next cycle, and the extraction row and read address are set again before the next sweep uses them. No macro access and no list write follows from it, so the pin checks cannot see it either.
 - ``ra_result``: ``start`` inverted for the header status. The status byte then follows ``outcome`` and ``region_dropped`` in every cycle but the start. ``ra_phase`` sets both before it starts the record and holds them until the record has ended, so the byte that is sent is the same.
 - ``ra_result``: ``start`` stuck at 0 in the logic of ``res_data``. ``res_data`` then also loads in a start cycle on a ``res_phase`` cycle. ``sending`` is low in that cycle, so it loads 0, which it already holds between records.
@@ -501,7 +577,7 @@ Drop maps
 Static drop measurement
 -----------------------
 
-``flow/ra_chip/ir_drop.tcl`` measures the static drop of VDD and VSS on a database for the IR ECO, which picks its hot spots from that map. Every instance but the pads gets its power from a sign-off power file (``power/instances.tsv``), the supply pins give way to the pad points of ``[power] sources`` in the common sign-off configuration, and the layers take the kit's sheet resistances. Each instance of a master named under ``[power] macro_mw`` in the sign-off configuration (``signoff/ra_chip_1v1.toml``; ``ra_chip_ir.toml`` in release 1.0) gets that addition on top of its power, as in the sign-off command's own drop analysis (the banks' CLEAR writes, 2.07 mW a bank). The session never saves, since it rewires the supply pins. On route-5's ``7_eco`` it gave 1.860 mV on VDD and 2.197 mV on VSS, signoff-5's figures to the microvolt, in about 2 minutes a rail on 3 threads; the configuration had no bank addition then.
+``flow/ra_chip/ir_drop.tcl`` measures the static drop of VDD and VSS on a database for the IR ECO, which picks its hot spots from that map. Every instance but the pads gets its power from a sign-off power file (``power/instances.tsv``), the supply pins give way to the pad points of ``[power] sources`` in the common sign-off configuration, and the layers take the kit's sheet resistances. Each instance of a master named under ``[power] macro_mw`` in ``signoff/ra_chip_ir.toml`` gets that addition on top of its power, as in the sign-off command's own drop analysis (the banks' CLEAR writes, 2.07 mW a bank). The session never saves, since it rewires the supply pins. On route-5's ``7_eco`` it gave 1.860 mV on VDD and 2.197 mV on VSS, signoff-5's figures to the microvolt, in about 2 minutes a rail on 3 threads; the configuration had no bank addition then.
 
 The bank addition came into the sign-off configuration after that (run virus-banks), and the measurement did not follow it until run ir-eco-3: on route-6's ``7_eco`` it read 1.868 mV on VDD and 2.200 mV on VSS where the command read 2.26 and 2.56 mV (signoff-7), a total of 47.3 mW against the command's 63.8 mW on VDD, the difference being 8 times 2.07 mW. The stage's hot-spot rule (a peak over 1.2 times the rail's 99th percentile) then saw a VDD peak at 1.240 times its 99th percentile that with the banks' power is 1.154, so ir-eco-1 and ir-eco-2 added a VDD strap that the corrected map does not call for. With the addition, the same power file of signoff-7 gives 2.256 mV and 2.565 mV, the command's figures (scratch run on route-6's ``7_eco``).
 
