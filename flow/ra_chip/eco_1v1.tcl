@@ -319,6 +319,70 @@ proc build_occupancy {} {
     }
 }
 
+# The wires of the given nets on Metal1 to Metal3, with a margin, count as
+# taken. New cells beside the core_clk trunk made the router redraw trunk
+# nets, which moved the launch clock of whole chains of registers.
+proc keep_clear_of {nets margin} {
+    global row_spans occupied row_height
+    foreach code {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+        set op([set ::odb::dbWireDecoder_$code]) $code
+    }
+    set boxes {}
+    set decoder [odb::dbWireDecoder]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || $wire eq ""} {
+            continue
+        }
+        set layer {}
+        set last {}
+        $decoder begin $wire
+        while {[set code $op([$decoder next])] ne "END_DECODE"} {
+            switch $code {
+                PATH - JUNCTION - SHORT - VWIRE {
+                    set layer [[$decoder getLayer] getName]
+                    set last {}
+                }
+                POINT - POINT_EXT {
+                    set point [lrange [expr {$code eq "POINT" ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+                    if {$last ne {} && $layer in {Metal1 Metal2 Metal3}} {
+                        lappend boxes [list [expr {min([lindex $last 0], [lindex $point 0]) - $margin}] \
+                                           [expr {min([lindex $last 1], [lindex $point 1]) - $margin}] \
+                                           [expr {max([lindex $last 0], [lindex $point 0]) + $margin}] \
+                                           [expr {max([lindex $last 1], [lindex $point 1]) + $margin}]]
+                    }
+                    set last $point
+                }
+                VIA - TECH_VIA {
+                    set via [expr {$code eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+                    set bottom [[$via getBottomLayer] getName]
+                    set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+                }
+            }
+        }
+    }
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        foreach row_y [array names row_spans] {
+            if {$row_y < $y2 && $row_y + $row_height > $y1} {
+                lappend occupied($row_y) [list $x1 $x2]
+            }
+        }
+    }
+    foreach y [array names occupied] {
+        set occupied($y) [lsort -integer -index 0 $occupied($y)]
+    }
+    return [llength $boxes]
+}
+
+# The nets of the core_clk tree above its leaves: trunk, chains, taps and
+# the tree builder's upper levels.
+proc clock_trunk {} {
+    set root [[[ord::get_db_block] findInst [pad_of_port core_clk]] findITerm p2c]
+    set leaves [tree_of $root 1]
+    return [lmap net [tree_of $root] {expr {$net in $leaves ? [continue] : $net}}]
+}
+
 # The best free place for a cell of width width near x, y (centre, dbu),
 # within radius: {cost x y orient}, or {} if there is none.
 proc free_spot {width height x y radius} {
@@ -1444,6 +1508,7 @@ switch $::env(STAGE) {
 
         # PLACEMENT
         build_occupancy
+        puts $edits "core_clk wire boxes kept clear: [keep_clear_of [clock_trunk] [expr {int($patch_clock_keepout * $dbu)}]]"
         index_fillers
         set ordered {}
         foreach inst $insts {
@@ -1589,6 +1654,7 @@ switch $::env(STAGE) {
         }
 
         build_occupancy
+        keep_clear_of [clock_trunk] [expr {int($patch_clock_keepout * $dbu)}]
         index_fillers
         set fillers_removed 0
         set placed_cells {}

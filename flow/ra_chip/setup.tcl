@@ -173,6 +173,7 @@ set patch_max_fanout 8                  ;# the kit's limit
 set patch_buffer_cell sg13g2_buf_2
 set patch_or_cell sg13g2_a21o_1
 set patch_search_radius 150.0
+set patch_clock_keepout 2.0             ;# from core_clk wires above the leaves
 set patch_hold_cell sg13g2_dlygate4sd3_1
 set patch_hold_cells 4                  ;# at most, ahead of one pin
 set patch_hold_margin 0.03
@@ -187,7 +188,7 @@ set patch_hop_cell sg13g2_buf_4
 # spare_min_rows of it, the bank channels included.
 set spare_pitch 150.0
 set spare_min_rows 0.25
-set spare_radius 75.0
+set spare_radius 100.0
 set spare_tie_cell sg13g2_tielo
 set spare_group {
     sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 2 sg13g2_buf_4 1
