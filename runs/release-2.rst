@@ -40,12 +40,13 @@ Sign-off
 
 The frozen configuration (``signoff/ra_chip.toml`` of 0d8682f) printed ``SIGNOFF PASS ra_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`` with the release bars, after 2 h 14 min. The record check passed 21 of 21 figures against signoff-9's. Its figures equal release-1's: setup +0.074 ns at slow, hold +0.010 ns at fast (``res_valid``), shift hold +0.019 ns, 71.354 mW on the virus window, drop 2.26 mV on VDD and 2.56 mV on VSS, DRC 0 counted with 591 rules and density (the kit's extra rules are left out at a release), gatesim passing from every start, coverage 98.85% and 97.88%, and mutants 86.7% and 95% by the main bench, which binds at a release.
 
-Not run or not finished
------------------------
+IR branch and own checks
+------------------------
 
-The session's stop ended the run before the rest of ``make signoff`` had finished:
+The run went on after this record was first written and ended at 16:14, 6 h 49 min after its start. Make's console output was not kept, so the exit status of the target itself is not on record; each check's log in the build folder (``build/signoff/own`` and ``build/signoff/ir_own``) was read instead, and each ends passing:
 
-- The frozen branch's own checks after the command (power-search, power-window, reset-x, scan-shift, clock-report, floorplan): power-search was running.
-- The IR branch: its power check (71.354 mW) and the IR ECO had finished, with ``8_ir_eco`` equal to release 1.0's, and ``signoff/ra_chip_ir.toml`` with the release bars had passed lock, design, size, structure, frozen (9 of 9), lvs, crossings, coverage and antenna; the rest had not reported.
+- The frozen branch's own checks: power-search 65.224 mW (``SIGNOFF PARTIAL``, the power check alone, as the target expects), power-window 2 of 2, reset-x 28 of 28, scan-shift 29 of 29 (215 s), clock-report 3 of 3 on ``7_eco`` with the run's slow parasitics (latest insertion 3.459 ns, skew 0.566 ns, 5,723 registers, the 12 macro clock pins within the limit) and the floorplan check.
+- The IR branch: its power check (71.354 mW), the IR ECO with ``8_ir_eco`` equal to release 1.0's, then ``signoff/ra_chip_ir.toml`` with the release bars, which printed ``SIGNOFF PASS ra_chip_ir: 31 passed; not applicable: rebuilt, levels, faults`` after 2 h 36 min. Record 21 of 21, frozen 9 of 9, goals 8 of 8 (no cell added, removed, resized or moved, 129 nets rerouted against at most 180, drop 2.259 mV against at most 2.56), drop 2.26 mV on VDD and 2.10 mV on VSS, setup +0.076 ns, hold +0.010 ns, 71.356 mW. The same mutant survivors as release-1 (17, 20, 21, 30 and control 101).
+- The IR branch's own checks on ``8_ir_eco``: scan-shift 29 of 29 (178 s), clock-report 3 of 3 (latest insertion 3.467 ns, skew 0.574 ns) and the floorplan check.
 
-So the one-target release is recorded for the layout and for the frozen configuration's verdict, not yet for the IR configuration's verdict or the own checks.
+So the release as one target is recorded in full at 0d8682f: the layout byte for byte release 1.0's, both configurations ``SIGNOFF PASS`` with the release bars, and the 7 and 4 own checks passing.

@@ -229,7 +229,7 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 806,151
      - 58.3%
    * - release-2
-     - ``make signoff THREADS=6 RELEASE=--release`` at 0d8682f from an empty build folder: every stage equal to route-6, DEF and netlist byte for byte release 1.0's (``runs/release-2.rst``)
+     - ``make signoff THREADS=6 RELEASE=--release`` at 0d8682f from an empty build folder: every stage equal to route-6, DEF and netlist byte for byte release 1.0's; both configurations SIGNOFF PASS with the release bars, 7 and 4 own checks passing (``runs/release-2.rst``)
      - 35,555
      - +0.074 (flow and extracted)
      - 0

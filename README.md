@@ -40,12 +40,11 @@ Closed:
 - The hand-off views from the IR ECO's database (`make views`, run views-3) and the integration note.
 - The drop maps of both rails before and after the IR ECO on one scale (`runs/ir-route6-*-before.png`, `-after.png`).
 - Release 1.0: `SIGNOFF PASS` with the release bars for `ra_chip` and `ra_chip_ir` (release-1).
-- The release as one target: `make signoff THREADS=6 RELEASE=--release` at 0d8682f from an empty build folder rebuilt release 1.0 byte for byte (synthesis, `7_eco.def`, `8_ir_eco.def`, `8_ir_eco.v`) with every stage figure of route-6 (run release-2). The frozen configuration printed `SIGNOFF PASS` with the release bars there (30 passed, record 21 of 21); the IR configuration's release run and the own checks had not finished when the session stopped.
+- The release as one target: `make signoff THREADS=6 RELEASE=--release` at 0d8682f from an empty build folder rebuilt release 1.0 byte for byte (synthesis, `7_eco.def`, `8_ir_eco.def`, `8_ir_eco.v`) with every stage figure of route-6, and both configurations printed `SIGNOFF PASS` with the release bars (`ra_chip` 30 passed, `ra_chip_ir` 31 passed, record 21 of 21 each), with the 7 and 4 own checks passing (run release-2). Make's own console output of that run was not kept; each check's log was read.
 - Release 1.1 so far: the failure log in the interface specification, the model (`march` in `model/ra_model.py`) and the RTL (`rtl/ra_bist_log.sv`), the bench's checks of both registers after a passing MBIST, after `rst_n` and at a second run's start, and the macro fault runs' exact `BISTLOG` and `BISTCNT` from a March C- walk over each planted fault, with two new fault runs (`fault=row_order`, `fault=pair`). `make eco-1v1` runs on release 1.0's layout with no start cell moved (run eco-1v1-1, open below).
 
 Open:
 
-- The release as one target is not yet recorded in full: release-2 has no verdict of `ra_chip_ir` with the release bars and no own checks. The next `make signoff RELEASE=--release` builds release 1.0 in `build/start_1v0` the same way.
 - Release 1.1: no sign-off run of `signoff/ra_chip_1v1.toml` yet, so no verdict, record or release run. The ECO stage's last complete run fails its own rule by 1 ps of shift hold at fast (run eco-1v1-1), and its figures are the stage's own. The mutant score was measured on the bench at 59c0cec (30 of 30 with the extra bench, 86.7% by the main bench, bench-2), not on the final bench. No 1.1 view, integration note or interface release note exists yet, and `make start-1v0` has rebuilt nothing from an empty folder (it was seen passing on release-2's build and failing on a damaged DEF).
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
