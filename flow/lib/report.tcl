@@ -71,7 +71,12 @@ proc report_utilization {file} {
 
 # The picture is drawn by KLayout from a DEF, because save_image needs a
 # display on this build of OpenROAD.
-proc report_picture {file} {
+# Draws the current block with KLayout into the PNG file. The script that
+# KLayout runs is a common head, which loads a DEF of the block with every
+# LEF and keeps the cell outlines, and the given body, which chooses the
+# layers and the view and saves the image to out. Each pair of vars is one
+# more -rd name=value of the run.
+proc draw_layout {file body {vars {}}} {
     global tech_lef cell_lefs macro_masters
     set def [file rootname $file].def
     write_def $def
@@ -90,12 +95,25 @@ options.lefdef_config.cell_outline_layer = "OUTLINE (999/0)"
 view = pya.LayoutView()
 view.load_layout(deffile, options, True)
 view.max_hier()
+layout = view.active_cellview().layout()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.clear_layers()
-layout = view.active_cellview().layout()
-colors = {"OUTLINE": 0x404040, "Metal5": 0x80b0ff}
+}
+    puts $out $body
+    close $out
+    set defines {}
+    foreach {name value} $vars {
+        lappend defines -rd $name=$value
+    }
+    exec klayout -zz -rd deffile=$def -rd lefs=[join $lefs " "] -rd out=$file {*}$defines -r $script
+    file delete $def $script
+}
+
+# The whole die: cell outlines and the Metal5 grid.
+proc report_picture {file} {
+    draw_layout $file {colors = {"OUTLINE": 0x404040, "Metal5": 0x80b0ff}
 for index in layout.layer_indexes():
     name = layout.get_info(index).name
     if name in colors:
@@ -106,11 +124,7 @@ for index in layout.layer_indexes():
         props.dither_pattern = 1 if name == "OUTLINE" else 0
         view.insert_layer(view.end_layers(), props)
 view.zoom_fit()
-view.save_image(out, 900, 900)
-}
-    close $out
-    exec klayout -zz -rd deffile=$def -rd lefs=[join $lefs " "] -rd out=$file -r $script
-    file delete $def $script
+view.save_image(out, 900, 900)}
 }
 
 proc report_stage {name} {

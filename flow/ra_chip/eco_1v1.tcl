@@ -1237,7 +1237,6 @@ proc repair_new_hold {pins margin setup_room cell max_cells prefix} {
 # The patched area, drawn by KLayout from a DEF as report_picture draws
 # the chip: cell outlines, patch cells in red and spare cells in blue.
 proc patch_picture {file prefix margin} {
-    global tech_lef cell_lefs macro_masters
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set markers [file rootname $file].boxes
@@ -1269,34 +1268,12 @@ proc patch_picture {file prefix margin} {
     lassign $area x1 y1 x2 y2
     set zoom [format "%.3f,%.3f,%.3f,%.3f" [expr {$x1 / double($dbu) - $margin}] [expr {$y1 / double($dbu) - $margin}] \
                   [expr {$x2 / double($dbu) + $margin}] [expr {$y2 / double($dbu) + $margin}]]
-    set def [file rootname $file].def
-    write_def $def
-    set lefs [concat [list $tech_lef] $cell_lefs]
-    foreach master $macro_masters {
-        lappend lefs [macro_view $master lef]
-    }
-    set script [file rootname $file].lym.py
-    set out [open $script w]
-    puts $out {import pya
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.cell_outline_layer = "OUTLINE (999/0)"
-view = pya.LayoutView()
-view.load_layout(deffile, options, True)
-view.max_hier()
-layout = view.active_cellview().layout()
-top = view.active_cellview().cell
+    draw_layout $file {top = view.active_cellview().cell
 marks = {"patch": layout.layer(900, 0), "spare": layout.layer(901, 0)}
 for line in open(boxes):
     kind, x1, y1, x2, y2 = line.split()
     scale = 1.0 / 1000 / layout.dbu
     top.shapes(marks[kind]).insert(pya.Box(*(round(int(v) * scale) for v in (x1, y1, x2, y2))))
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.clear_layers()
 colors = {"OUTLINE": (0x808080, 1), "Metal2": (0xc0d8ff, 0), "Metal3": (0xc8f0c8, 0), (900, 0): (0xe02020, 0),
           (901, 0): (0x2040e0, 0)}
 for index in layout.layer_indexes():
@@ -1310,12 +1287,8 @@ for index in layout.layer_indexes():
         view.insert_layer(view.end_layers(), props)
 x1, y1, x2, y2 = (float(v) for v in zoom.split(","))
 view.zoom_box(pya.DBox(x1, y1, x2, y2))
-view.save_image(out, 900, 900)
-}
-    close $out
-    exec klayout -zz -rd deffile=$def -rd lefs=[join $lefs " "] -rd boxes=$markers -rd zoom=$zoom \
-        -rd out=$file -r $script
-    file delete $def $script $markers
+view.save_image(out, 900, 900)} [list boxes $markers zoom $zoom]
+    file delete $markers
 }
 
 # STAGES
