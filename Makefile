@@ -285,7 +285,8 @@ $(BUILD)/8_ir_eco.odb $(BUILD)/8_ir_eco.def $(BUILD)/8_ir_eco.v &: $(STAMPS)/ir_
 
 # START OF THE 1.1 ECO
 # Release 1.0's hand-off database, which make start-1v0 builds and checks,
-# copied into this build folder as 8_start. Its stamp holds the content hash
+# copied into this build folder as 8_start, with the scan chain report of its
+# scan stage, which the join checks its traced chains against. Its stamp holds the content hash
 # of the DEF and netlist, so that a rebuilt start that is the same layout
 # redoes nothing.
 $(STAMPS)/start.sha: FORCE
@@ -294,10 +295,12 @@ $(STAMPS)/start.sha: FORCE
 	    || { echo "no release 1.0 start in $(START_BUILD): run make start-1v0"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 
-$(BUILD)/8_start.odb $(BUILD)/8_start.def $(BUILD)/8_start.v &: $(STAMPS)/start.sha
+$(BUILD)/8_start.odb $(BUILD)/8_start.def $(BUILD)/8_start.v $(REPORTS)/8_start_scan_chains.txt &: $(STAMPS)/start.sha
+	@mkdir -p $(REPORTS)
 	cp $(START_BUILD)/8_ir_eco.odb $(BUILD)/8_start.odb
 	cp $(START_BUILD)/8_ir_eco.def $(BUILD)/8_start.def
 	cp $(START_BUILD)/8_ir_eco.v $(BUILD)/8_start.v
+	cp $(START_BUILD)/reports/scan_chains.txt $(REPORTS)/8_start_scan_chains.txt
 
 # ECO 1.1
 # The MBIST failure log of release 1.1 as a netlist patch on the released

@@ -1544,7 +1544,7 @@ switch $::env(STAGE) {
             $load connect [lindex $leaf 1]
         }
         set chains [trace_chains [scan_inputs]]
-        set listed [open [file join $report_dir scan_chains.txt]]
+        set listed [open [file join $report_dir [file tail $::env(ECO_IN)]_scan_chains.txt]]
         set chain 0
         while {[gets $listed line] >= 0} {
             set length [lindex $line 1]
