@@ -31,7 +31,7 @@ OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 .PHONY: all synth floorplan gpl place cts grt route repair final eco check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff drop-maps drop-map-bad \
-	power-window-check power-window-bad pin-table cell-split handoff-figures-bad ir-eco ir-drop-bad \
+	power-window-check power-window-bad pin-table cell-split release-table handoff-figures-bad ir-eco ir-drop-bad \
 	eco-1v1 eco-1v1-bad def-changes-bad
 all: place
 
@@ -555,11 +555,25 @@ pin-table:
 cell-split:
 	python3 scripts/cell_split.py --synth $(BUILD)/1_synth.v --def $(BUILD)/$(SPLIT_STAGE).def
 
+# Release 1.0 against release 1.1: 1.0's IR configuration run and its own
+# clock report (make -C build/start_1v0 signoff), 1.1's sign-off run, its
+# clock report and the join's edit report.
+TABLE_BEFORE ?= $(START_DIR)/build/signoff/ir_full
+TABLE_BEFORE_CLOCK ?= $(START_DIR)/build/signoff/ir_own/clock-report.log
+TABLE_AFTER ?= build/signoff/full
+TABLE_AFTER_CLOCK ?= build/signoff/own/clock-report.log
+release-table:
+	python3 scripts/release_table.py --before $(TABLE_BEFORE) --after $(TABLE_AFTER) \
+	    --before-clock $(TABLE_BEFORE_CLOCK) --after-clock $(TABLE_AFTER_CLOCK) --edits $(REPORTS)/9_1_join_edits.txt
+
 handoff-figures-bad:
 	@if python3 scripts/pin_table.py tests/cases/pin_table; then echo "pin_table read a damaged run"; exit 1; fi
+	@if python3 scripts/release_table.py --before tests/cases/release_table --after tests/cases/release_table \
+	    --before-clock tests/cases/release_table/README.rst --after-clock tests/cases/release_table/README.rst \
+	    --edits tests/cases/release_table/README.rst; then echo "release_table read a damaged run"; exit 1; fi
 	@if python3 scripts/cell_split.py --synth tests/cases/cell_split/no_components.def \
 	    --def tests/cases/cell_split/no_components.def; then echo "cell_split read a DEF without cells"; exit 1; fi
-	@echo "both readers failed on their damaged inputs"
+	@echo "the three readers failed on their damaged inputs"
 
 # POWER WINDOWS
 # The configurations hold the windows as numbers. These targets compare them
