@@ -347,12 +347,12 @@ Release 1.1 ECO
 
 Release 1.1 adds the memory BIST's failure log (interface document, section Memory BIST) to release 1.0's layout as a netlist patch, so that the released placement, clock tree and grid stay as they are. Release 1.0's layout is built from its own commit into ``build/start_1v0`` (``make start-1v0``), and the build fails unless its DEF and netlist are byte for byte those of release 1.0.
 
-All new logic is in ``ra_bist_log``, whose inputs are registers of 1.0 (``mismatch_seen``, ``bist_check``, ``bist_enable`` and ``register_address``), the core clock and the hard core reset. The stage synthesizes it alone with the chip's script and libraries, keeps the register names of the whole 1.1 synthesis, and joins its ports to the drivers that ``flow/ra_chip/eco_1v1_map.txt`` names by instance and pin. Each register's clock pin goes to the nearest leaf net of the existing tree that has room under the kit's fanout limit of 8. The read data reaches the SPI read capture through one ``sg13g2_a21o_1`` per bit that can be set (22), so that ``read_hold`` takes ``D | (pending_read & log_read_data)``, which equals the RTL's capture of ``register_read_data | log_read_data`` under ``pending_read``. The new registers are stitched into the scan chains. Every start cell is locked while the new cells are legalized into free sites within 150 um of their targets, fillers give way and are refilled, only the nets whose pins changed lose their wires, and hold on the new paths is repaired in func and in shift with delay cells. The result must keep every setup, hold and electrical figure of the start in every mode at every corner.
+All new logic is in ``ra_bist_log``, whose inputs are registers of 1.0 (``mismatch_seen``, ``bist_check``, ``bist_enable`` and ``register_address``), the core clock and the hard core reset. The stage synthesizes it alone with the chip's script and libraries, keeps the register names of the whole 1.1 synthesis, and joins its ports to the drivers that ``flow/ra_chip/eco_1v1_map.txt`` names by instance and pin. Each register's clock pin goes to the nearest leaf net of the existing tree that has room under the kit's fanout limit of 8. The read data reaches the SPI read capture through one ``sg13g2_a21o_1`` per bit that can be set (22), so that ``read_hold`` takes ``D | (pending_read & log_read_data)``, which equals the RTL's capture of ``register_read_data | log_read_data`` under ``pending_read``. The new registers are stitched into the scan chains. Every start cell is locked while the new cells are legalized into free sites within 150 um of their targets, fillers give way and are refilled, only the nets whose pins changed lose their wires, and hold on the new paths is repaired in func and in shift with delay cells. The result must keep every setup, hold and electrical figure of the start in every mode at every corner. New cells also keep 2 um from the wires of the core_clk tree above its leaves (trunk, chains and the tree builder's upper levels) on Metal1 to Metal3: in run eco-1v1-1 the router redrew a trunk net beside new cells, the launch clock of a chain's registers came 6 ps later, and shift hold at fast fell from +0.019 to +0.018 ns.
 
 Spare cells
 ~~~~~~~~~~~
 
-A later metal-only fix needs gates near any point of the core. We put one group in every 150 um tile whose rows cover at least a quarter of it, the channels between the banks included, which gives 111 groups:
+A later metal-only fix needs gates near any point of the core. We put one group in every 150 um tile whose rows cover at least a quarter of it, the channels between the banks included, at a free place within 100 um of the centre of the tile's rows, which gives 111 groups:
 
 .. list-table::
    :header-rows: 1
