@@ -28,7 +28,7 @@ export THREADS
 export FLOW_THREADS
 OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 
-.PHONY: all synth floorplan gpl place cts grt route repair final eco check-floorplan check-floorplan-bad clean FORCE \
+.PHONY: all synth floorplan gpl place cts grt route repair final eco check-floorplan check-floorplan-bad check-floorplan-1v1-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff drop-maps drop-map-bad \
 	power-window-check power-window-bad pin-table cell-split release-table handoff-figures-bad ir-eco ir-drop-bad \
@@ -432,7 +432,7 @@ ir-drop-bad: $(BUILD)/7_eco.odb
 # The bad case damages a copy of the placed design in memory; its target
 # passes only when the check fails and names every planted fault.
 PLACED ?= $(BUILD)/3_1_gpl.odb
-CHECK := LEGALIZED=$(if $(findstring 3_3_place,$(PLACED)),1,0) $(OPENROAD) scripts/check_floorplan.tcl
+CHECK := LEGALIZED=$(if $(findstring 3_3_place,$(PLACED))$(findstring 9_eco_1v1,$(PLACED)),1,0) $(OPENROAD) scripts/check_floorplan.tcl
 
 FLOORPLAN_START ?= $(BUILD)/2_3_scan.odb
 check-floorplan: $(PLACED) $(FLOORPLAN_START)
@@ -444,6 +444,18 @@ check-floorplan-bad: $(PLACED) $(BUILD)/2_3_scan.odb
 	    echo "the check passed a damaged design"; exit 1; fi
 	@for fault in $$(cat tests/cases/floorplan_bad/expected.txt); do \
 	    grep -q "FAIL $$fault" $(BUILD)/logs/check_floorplan_bad.log \
+	        || { echo "fault $$fault not reported"; exit 1; }; done
+	@echo "the check failed on every planted fault"
+
+# The same check on release 1.1's patched database, with a spare flop's
+# clock untied and a patch flop's scan input cut.
+check-floorplan-1v1-bad:
+	@mkdir -p $(BUILD)/logs
+	@if START_DB=$(START_BUILD)/2_3_scan.odb PLACED_DB=$(FINAL_1V1) DAMAGE=tests/cases/floorplan_1v1_bad/damage.tcl \
+	    LEGALIZED=1 $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_1v1_bad.log 2>&1; then \
+	    echo "the check passed a damaged design"; exit 1; fi
+	@for fault in $$(cat tests/cases/floorplan_1v1_bad/expected.txt); do \
+	    grep -q "FAIL $$fault" $(BUILD)/logs/check_floorplan_1v1_bad.log \
 	        || { echo "fault $$fault not reported"; exit 1; }; done
 	@echo "the check failed on every planted fault"
 
@@ -627,7 +639,7 @@ signoff:
 	    reset-x 'make reset-x' \
 	    scan-shift 'make scan-shift FINAL=$(FINAL_1V1) THREADS=$(THREADS)' \
 	    clock-report 'make clock-report FINAL=$(FINAL_1V1) THREADS=$(THREADS)' \
-	    floorplan 'make check-floorplan PLACED=$(START_BUILD)/3_3_place.odb FLOORPLAN_START=$(START_BUILD)/2_3_scan.odb THREADS=$(THREADS)'
+	    floorplan 'make check-floorplan PLACED=$(FINAL_1V1) FLOORPLAN_START=$(START_BUILD)/2_3_scan.odb THREADS=$(THREADS)'
 
 # RELEASE 1.0 START
 # Release 1.0's layout, the start of release 1.1's ECO, is built by release

@@ -293,6 +293,12 @@ proc clock_root {inst} {
     return unknown
 }
 
+# Buffers and the hold stage's delay cells repeat a signal from A to X; the
+# delay cells stand on scan paths of a routed database.
+proc is_repeater {master} {
+    return [expr {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
 proc driver_through_buffers {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver [$net getFirstOutput]
@@ -300,7 +306,7 @@ proc driver_through_buffers {net} {
             return NULL
         }
         set cell [$driver getInst]
-        if {![string match sg13g2_buf* [[$cell getMaster] getName]]} {
+        if {![is_repeater [[$cell getMaster] getName]]} {
             return $cell
         }
         set net [[$cell findITerm A] getNet]
@@ -322,7 +328,7 @@ proc next_scan_cells {net test_mux} {
             set master [[$inst getMaster] getName]
             if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
                 lappend cells $inst
-            } elseif {[string match sg13g2_buf* $master] && $pin eq "A"} {
+            } elseif {[is_repeater $master] && $pin eq "A"} {
                 lappend queue [[$inst findITerm X] getNet]
             } elseif {$inst eq $test_mux && $pin eq "A1"} {
                 lappend cells $inst
@@ -337,13 +343,29 @@ set first_stage [string trim [setting sync_first_stage] "\""]
 set enable [pad_net scan_en p2c]
 set scan_flops {}
 set enable_faults 0
+# Spare flops (spare_*, from release 1.1) stand outside the chains by plan,
+# with every input tied low: each must have its D, SCD, SCE, CLK and RESET_B
+# on a tie cell, and no other scan flop may be left out.
+set spare_flops 0
+set spare_faults {}
 foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+        foreach pin {D SCD SCE CLK RESET_B} {
+            set net [[$inst findITerm $pin] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                lappend spare_faults "[$inst getName]/$pin"
+            }
+        }
+        continue
+    }
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         lappend scan_flops $inst
         set sce [[$inst findITerm SCE] getNet]
         while {$sce ne "NULL" && $sce ne $enable} {
             set driver [$sce getFirstOutput]
-            if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            if {$driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]]} {
                 break
             }
             set sce [[[$driver getInst] findITerm A] getNet]
@@ -411,6 +433,8 @@ if {$enable_faults > 0} {
     lappend faults "$enable_faults scan enables not on the scan_en pad"
 }
 result scan_chains [expr {[llength $faults] == 0}] "$chain_count chains of $lengths flops [join $faults {; }]"
+result spare_flops [expr {[llength $spare_faults] == 0}] \
+    "$spare_flops spare flops outside the chains, [llength $spare_faults] pins not tied [lrange $spare_faults 0 2]"
 
 # LAYERS
 set signal_layers [setting signal_layers]
