@@ -1233,6 +1233,24 @@ proc repair_new_hold {pins margin setup_room cell max_cells prefix} {
     return $added
 }
 
+# The worst hold slack of each corner in a judge's report (mode corner
+# setup_wns setup_tns hold_wns ...), as a dict by corner.
+proc start_hold_wns {file} {
+    set in [open $file]
+    set header [split [gets $in] \t]
+    set column [lsearch -exact $header hold_wns]
+    set figures [dict create]
+    while {[gets $in line] >= 0} {
+        set fields [split $line \t]
+        dict set figures [lindex $fields 1] [lindex $fields $column]
+    }
+    close $in
+    if {$column < 0 || [dict size $figures] == 0} {
+        error "eco_1v1: no hold figures in $file"
+    }
+    return $figures
+}
+
 # PICTURE
 # The patched area, drawn by KLayout from a DEF as report_picture draws
 # the chip: cell outlines, patch cells in red and spare cells in blue.
@@ -1634,6 +1652,34 @@ switch $::env(STAGE) {
         set added [repair_new_hold $endpoints $patch_hold_margin $patch_hold_room $patch_hold_cell \
                        $patch_hold_cells $prefix]
         puts $edits "delay cells added: $added"
+
+        # HOLD ON THE START'S PATHS
+        # New and rerouted wires beside the core_clk trunk add to its load,
+        # which moved the worst start path of shift at fast by half a
+        # picosecond (eco-1v1-2: 0.0189 to 0.0184 ns). A start endpoint whose
+        # hold slack at a corner is now under both the start's worst of this
+        # mode and the margin gets delay cells as a new endpoint does.
+        set start_hold [start_hold_wns [file join $report_dir $::env(BEFORE_NAME)_$mode.tsv]]
+        set old_pins {}
+        foreach corner $corner_names {
+            set limit [expr {min([dict get $start_hold $corner], $patch_hold_margin)}]
+            foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                                  -endpoint_path_count 1 -slack_max $limit] {
+                set pin [get_property $path_end endpoint]
+                if {[get_property $pin is_port]} {
+                    error "eco_1v1: port [get_full_name $pin] in $mode at $corner has hold slack under the start's"
+                }
+                set name [get_full_name $pin]
+                if {$name ni $endpoints && $name ni $old_pins} {
+                    lappend old_pins $name
+                }
+            }
+        }
+        puts $edits "start endpoints under the start's hold: [llength $old_pins] $old_pins"
+        set restored [repair_new_hold $old_pins $patch_hold_margin $patch_hold_room $patch_hold_cell \
+                          $patch_hold_cells start1v1_]
+        puts $edits "delay cells added on start paths: $restored"
+        incr added $restored
         foreach corner $corner_names {
             puts $edits [format "after  %-5s setup %.3f hold %.3f ns (placement estimate on new nets)" $corner \
                 {*}[pin_figures $endpoints $corner]]
