@@ -235,7 +235,7 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - +0.010 (extracted, ``res_valid`` at fast)
      - 0
-     - 0 (591 rules and density); SIGNOFF PASS for ``ra_chip`` with the release bars, record 21 of 21; ``ra_chip_ir`` and the own checks not finished
+     - 0 (591 rules and density); SIGNOFF PASS for ``ra_chip`` and ``ra_chip_ir`` with the release bars, record 21 of 21 each
      - 806,151
      - 58.3%
    * - eco-1v1-1
@@ -248,8 +248,18 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - not run
      - not measured
      - not measured
+   * - eco-1v1-2
+     - ``make eco-1v1`` at c0b6c5c from release-2's start, in a build folder that holds only that start: the patch as in eco-1v1-1 with new cells 2 um clear of the core_clk trunk's wires; fails shift hold at fast, 0.0189 to 0.0184 ns, from coupling of new wires to the trunk (``runs/eco-1v1-2.rst``)
+     - 276 patch cells added
+     - +0.075
+     - 0
+     - +0.018 (shift, fast)
+     - not run
+     - not run
+     - not measured
+     - not measured
 
-Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``, ``ir-virus.rst`` (virus-window, search-window and virus-banks), ``ir-eco-1.rst``, ``route-6.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``ir-eco-2.rst``, ``views-2.rst`` (hand-off views of ir-eco-2) ``signoff-8.rst`` (the record run at 1fcd8a6, not finished), ``signoff-9.rst`` (the record run of both configurations), ``ir-eco-3.rst``, ``views-3.rst`` (hand-off views of ir-eco-3) ``release-1.rst`` (the release bars on both configurations), ``release-2.rst`` (the release as one target from an empty build folder) and ``eco-1v1-1.rst`` (the 1.1 ECO stage). ``bench-1.rst`` records the testbench runs on the frozen RTL, which change no layout figure. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed), ``final-route-4.png`` (route-4, routed), ``final-route-5.png`` (route-5, after the ECO) and ``final-route-6.png`` (route-6). The drop maps of virus-window are ``ir-virus-vdd-before.png`` and ``ir-virus-vss-before.png``, and those after the IR ECO ``ir-virus-vdd-after.png`` and ``ir-virus-vss-after.png`` (ir-eco-1). On route-6 the maps before the IR ECO are ``ir-route6-vdd-before.png`` and ``ir-route6-vss-before.png`` (signoff-9), and after it ``ir-route6-vdd-after.png`` and ``ir-route6-vss-after.png`` (ir-eco-3; the maps of ir-eco-2 were replaced).
+Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``, ``ir-virus.rst`` (virus-window, search-window and virus-banks), ``ir-eco-1.rst``, ``route-6.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``ir-eco-2.rst``, ``views-2.rst`` (hand-off views of ir-eco-2) ``signoff-8.rst`` (the record run at 1fcd8a6, not finished), ``signoff-9.rst`` (the record run of both configurations), ``ir-eco-3.rst``, ``views-3.rst`` (hand-off views of ir-eco-3) ``release-1.rst`` (the release bars on both configurations), ``release-2.rst`` (the release as one target from an empty build folder) ``eco-1v1-1.rst`` and ``eco-1v1-2.rst`` (the 1.1 ECO stage). ``bench-1.rst`` records the testbench runs on the frozen RTL, which change no layout figure. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed), ``final-route-4.png`` (route-4, routed), ``final-route-5.png`` (route-5, after the ECO) and ``final-route-6.png`` (route-6). The drop maps of virus-window are ``ir-virus-vdd-before.png`` and ``ir-virus-vss-before.png``, and those after the IR ECO ``ir-virus-vdd-after.png`` and ``ir-virus-vss-after.png`` (ir-eco-1). On route-6 the maps before the IR ECO are ``ir-route6-vdd-before.png`` and ``ir-route6-vss-before.png`` (signoff-9), and after it ``ir-route6-vdd-after.png`` and ``ir-route6-vss-after.png`` (ir-eco-3; the maps of ir-eco-2 were replaced).
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.
 
