@@ -452,3 +452,19 @@ Scan test
 ---------
 
 With ``test_mode`` high, every flip-flop is clocked from ``core_clk``, the fail and SPI domains through test clock multiplexers. Each domain's reset then comes straight from ``rst_n``, and ``spi_cs_n`` and the soft reset have no effect. The SRAM enables are held low, so shifting never writes a macro. With ``scan_en`` high, chain i shifts in from ``fail_data[i]`` and out on ``res_data[i]`` at 25 MHz, for i from 0 to 7.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Change
+   * - 1.0
+     - 1e3b3cb, signed off in run release-1; 0d8682f builds the same layout from its own files (run release-2)
+     - the first release
+   * - 1.1
+     - not yet released
+     - the memory BIST's failure log, ``BISTLOG`` at 0x44 and ``BISTCNT`` at 0x48 (sections Registers and Memory BIST); pins, pin order, the other registers, the March algorithm and its cycle count are those of release 1.0
