@@ -20,13 +20,26 @@ macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 2.07
 [frozen]
 start = "build/start_1v0/build/ra_chip/8_ir_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the patch and the spare cells are new cells in the white space; no 1.0 cell moves, and filler cells give way to them and are refilled around them"
+reason = "the patch and the spare cells are new cells in the white space; no 1.0 cell moves, and filler cells, which the check leaves out, give way to them and are refilled around them"
 
 # GOALS
-# The plan of changes: the patch (276 cells, 22 read-capture gates and their
-# hold buffers) and the spare groups, no 1.0 cell removed or moved, and the
-# worst drop no worse than release 1.0's (2.26 mV on VDD after its IR ECO).
+# The plan of changes (design plan, section Release 1.1 ECO): the patch (276
+# cells), 22 read-capture gates, 1,665 spare cells, and at most 137 buffers
+# and delay cells for fanout, long scan hops and hold (90 in run eco-1v1-2),
+# so at most 2,100 cells added; no 1.0 cell removed or moved. Nets: the
+# patch's and the spares' new nets and the 1.0 nets that take new pins,
+# which the command counted as 2,103 in eco-1v1-2, and up to a tenth more
+# for delay cells and for neighbours that the router redraws, so at most
+# 2,300. The worst drop no worse than release 1.0's (2.26 mV on VDD after
+# its IR ECO).
+[[goal]]
+figure = "cells_added"
+max = 2100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2300
+
 [[goal]]
 figure = "cells_removed"
 max = 0
