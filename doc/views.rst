@@ -1,7 +1,7 @@
 Ondatra-RA hand-off views
 =========================
 
-The hand-off views describe the finished ``ra_chip`` to the tools that place, time and check it at the next level. ``make views`` writes them into ``build/views/`` from the database of the final stage, which ``VIEWS_STAGE`` names. The default is ``8_ir_eco``, the IR ECO stage (run views-3 on route-6, after views-2 of the earlier ECO), and ``VIEWS_STAGE=7_eco`` takes the frozen design's (run views-1 on route-5). Nothing under ``build/views/`` is committed.
+The hand-off views describe the finished ``ra_chip`` to the tools that place, time and check it at the next level. ``make views`` writes them into ``build/views/`` from the database of the final stage, which ``VIEWS_STAGE`` names. The default is ``9_eco_1v1``, release 1.1's patched layout (run views-4). Release 1.0's views come from its own tree, ``make -C build/start_1v0 views``, whose default is its IR ECO stage ``8_ir_eco`` (run views-3 on route-6, after views-2 of the earlier ECO); there ``VIEWS_STAGE=7_eco`` takes the frozen design's (run views-1 on route-5). Nothing under ``build/views/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ Model check
 
 Each corner's session measures a few port arcs on the layout after writing the model, without derating, input delays or loads other than the 10 pF board load, since the model leaves those out. A fresh sta session then reads the model into a wrapper netlist, propagates the clocks and measures the same arcs (``scripts/check_timing_model.tcl``). Every figure must agree within 0.002 ns, and sta must read the model without a warning. After all three corners, every clock to output must fall strictly from slow to typical to fast.
 
-.. list-table:: Run views-3 on ``8_ir_eco``, layout figures in ns
+.. list-table:: Run views-4 on ``9_eco_1v1``, layout figures in ns
    :header-rows: 1
 
    * - Arc
@@ -95,17 +95,17 @@ Each corner's session measures a few port arcs on the layout after writing the m
      - typ
      - fast
    * - core_clk to ``res_data[0]`` rising, 10 pF
-     - 10.030
-     - 6.170
-     - 4.301
+     - 10.042
+     - 6.177
+     - 4.307
    * - core_clk to ``res_valid`` rising, 10 pF
-     - 9.535
-     - 5.842
-     - 4.082
+     - 9.548
+     - 5.850
+     - 4.087
    * - core_clk to ``res_clk`` rising, 10 pF
-     - 7.868
-     - 4.797
-     - 3.375
+     - 7.882
+     - 4.806
+     - 3.382
    * - ``fail_data[0]`` rising, setup to fail_clk
      - 3.327
      - 2.061
@@ -115,7 +115,7 @@ Each corner's session measures a few port arcs on the layout after writing the m
      - -1.978
      - -1.347
 
-The model equalled the layout in every figure of the check, falls and ``fail_valid`` included, to within 0.0001 ns (run views-3). The check does not measure the clock insertion. The figure of views-1 (3.159 ns at slow, on route-5's ``7_eco``) came from a probe beside it, and no such probe was run on views-3.
+The model equalled the layout in every figure of the check, falls and ``fail_valid`` included, to within 0.0001 ns (run views-4, as in views-3 on release 1.0's layout, whose clock-to-output arcs were 5 to 14 ps shorter: 10.030, 6.170 and 4.301 ns for ``res_data[0]``). The check does not measure the clock insertion. The figure of views-1 (3.159 ns at slow, on route-5's ``7_eco``) came from a probe beside it, and no such probe was run on views-3.
 
 Other views
 -----------
@@ -131,24 +131,32 @@ The SPEF files come from one extraction with the kit's OpenRCX rules, written at
 Wall time
 ---------
 
-``make views THREADS=2`` on ``8_ir_eco``, with every view written again after a changed stamp, took 2 min 16 s (run views-3). Run views-1 took 3 min 22 s from an empty ``build/views/`` on route-5's ``7_eco``, and the machine's other load moves these figures by a quarter.
+``make views THREADS=2`` on ``9_eco_1v1``, with every view written, took 2 min 9 s (run views-4), and 2 min 16 s on ``8_ir_eco`` (run views-3). Run views-1 took 3 min 22 s from an empty ``build/views/`` on route-5's ``7_eco``, and the machine's other load moves these figures by a quarter.
 
-.. list-table:: Run views-3
+.. list-table:: Runs views-4 and views-3
    :header-rows: 1
 
    * - View
-     - Seconds
+     - Seconds, views-4
+     - Seconds, views-3
    * - GDS
+     - 4
      - 3
    * - Abstract
+     - 7
      - 8
    * - Netlists
      - 7
+     - 7
    * - Parasitics
+     - 33
      - 31
    * - SDC func and the models' SDC
      - 2
+     - 2
    * - SDC mbist, shift
+     - 2, 2
      - 2, 1
    * - Timing model slow, typ, fast
+     - 25, 24, 23
      - 26, 27, 27
