@@ -574,9 +574,10 @@ TABLE_BEFORE ?= $(START_DIR)/build/signoff/ir_full
 TABLE_BEFORE_CLOCK ?= $(START_DIR)/build/signoff/ir_own/clock-report.log
 TABLE_AFTER ?= build/signoff/full
 TABLE_AFTER_CLOCK ?= build/signoff/own/clock-report.log
+TABLE_FORMAT ?=
 release-table:
 	python3 scripts/release_table.py --before $(TABLE_BEFORE) --after $(TABLE_AFTER) \
-	    --before-clock $(TABLE_BEFORE_CLOCK) --after-clock $(TABLE_AFTER_CLOCK) --edits $(REPORTS)/9_1_join_edits.txt
+	    --before-clock $(TABLE_BEFORE_CLOCK) --after-clock $(TABLE_AFTER_CLOCK) --edits $(REPORTS)/9_1_join_edits.txt $(TABLE_FORMAT)
 
 handoff-figures-bad:
 	@if python3 scripts/pin_table.py tests/cases/pin_table; then echo "pin_table read a damaged run"; exit 1; fi

@@ -109,6 +109,7 @@ def main():
     parser.add_argument("--before-clock", required=True, help="own clock report of release 1.0")
     parser.add_argument("--after-clock", required=True, help="own clock report of release 1.1")
     parser.add_argument("--edits", required=True, help="the 1.1 join's edit report")
+    parser.add_argument("--markdown", action="store_true", help="a Markdown table, for the README")
     args = parser.parse_args()
 
     runs = [(args.before, read_report(args.before)), (args.after, read_report(args.after))]
@@ -139,6 +140,12 @@ def main():
     rows.append(("Power on the virus (mW)", [f"{figure(r, 'power', 'power_mw', run):.2f}" for run, r in runs]))
     rows.append(("Verdict", [f"{r['verdict']}" for run, r in runs]))
 
+    if args.markdown:
+        print("| Figure | Release 1.0 | Release 1.1 |")
+        print("|---|---|---|")
+        for name, values in rows:
+            print(f"| {name} | " + " | ".join(values) + " |")
+        return
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
