@@ -276,25 +276,25 @@ Scan test
 
 The tester runs scan with ``core_clk`` at 40 ns (25 MHz) for both shift and capture. ``test_mode`` is held high for the whole test, ``rst_n`` high through shift and capture, and ``bist_mode`` static. ``scan_en`` high shifts and low captures. In test mode ``fail_clk``, ``spi_sclk`` and ``spi_cs_n`` reach only blocked multiplexer inputs, so their levels do not matter, but they must still be driven. The SRAM enables are held low, so neither shift nor capture writes a macro.
 
-Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 to 7. The chains hold 6,255 flops between them. A lockup latch passes its bit while its launching clock is low, so it adds no shift cycle.
+Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 to 7. The chains hold 6,299 flops between them: release 1.0's 6,255 and the 44 of the failure log, which the 1.1 ECO spread over all eight chains, shortest first, so that the chains differ by one flop at most. The 111 spare flops stand outside the chains. A lockup latch passes its bit while its launching clock is low, so it adds no shift cycle.
 
-.. list-table:: Scan chains (the flow's scan report of route-6)
+.. list-table:: Scan chains (the 1.1 ECO's chain report, run eco-1v1-3)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Lockup latches
    * - 0
-     - 782
+     - 787
      - 2
-   * - 1 to 6
-     - 782 each
+   * - 1 to 3, 7
+     - 787 each
      - 1 each
-   * - 7
-     - 781
-     - 1
+   * - 4 to 6
+     - 788 each
+     - 1 each
 
-A full load therefore takes 782 shift cycles, 31.3 us. The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.21 ns of setup slack at slow (``res_data[0]``). The inputs have 0.08 ns of hold slack at fast (``fail_row[2]``, 0.28 ns on the scan inputs and 0.21 ns on ``scan_en``, release-1), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
+A full load therefore takes 788 shift cycles, 31.5 us (782 cycles in release 1.0). The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.21 ns of setup slack at slow (``res_data[0]``). The inputs have 0.08 ns of hold slack at fast (``fail_row[2]``, 0.28 ns on the scan inputs and 0.21 ns on ``scan_en``, release-1), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
 
 ``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``8_ir_eco`` with the macro enables low (29 passed, in the IR branch of signoff-9). The repository holds no ATPG pattern set and no fault coverage figure.
 
@@ -303,12 +303,12 @@ Memory BIST
 
 The tester raises ``bist_mode`` and holds it static. The core starts March C- on all twelve macros once it is idle in CAPTURE or has sent its current record, and a run takes about 5,120 core cycles (43 us at 120 MHz). ``bist_done`` then rises, with ``bist_fail`` high if any read differed. Both pins are levels that hold until ``bist_mode`` falls, and the tester polls them with no clock of ours. They reach their pins within one core period of the register that sets them.
 
-The same result can be read over SPI. ``STATUS`` carries ``bist_done`` and ``bist_fail``, and ``BIST`` adds the mask of failing macros and keeps the last run's result until ``rst_n``. The bit layout is in the interface specification (section Registers). After ``bist_mode`` falls, both pins fall, the core runs a CLEAR and ``STATUS.map_ready`` shows when the next region may start. Fail words sent during MBIST are dropped and counted. The testbench's macro fault runs plant a fault in a bank, the row-count macro, a column-count macro and the fail list, and see ``bist_fail`` and the mask at the pins and over SPI (signoff-9).
+The same result can be read over SPI. ``STATUS`` carries ``bist_done`` and ``bist_fail``, and ``BIST`` adds the mask of failing macros and keeps the last run's result until ``rst_n``. The bit layout is in the interface specification (section Registers). After ``bist_mode`` falls, both pins fall, the core runs a CLEAR and ``STATUS.map_ready`` shows when the next region may start. Fail words sent during MBIST are dropped and counted. Release 1.1 adds the failure log: after a run, ``BISTLOG`` gives the macro, the March C- element and the word address of the first failing read, and ``BISTCNT`` the number of failing reads (interface specification, section Memory BIST, Failure log). Both read zero after ``rst_n``, clear when a run starts, and hold until the next run, so the tester reads them after ``bist_done`` and before it raises ``bist_mode`` again. The testbench's macro fault runs plant a fault in a bank, the row-count macro, a column-count macro and the fail list, and see ``bist_fail`` and the mask at the pins and over SPI, and the exact ``BISTLOG`` and ``BISTCNT`` that the fault predicts (verification document, bench-2).
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views from ``8_ir_eco`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-3. The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
+``make views`` writes the hand-off views from ``9_eco_1v1`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-4 (release 1.0's in views-3). The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
 
 Open items
 ----------

@@ -347,7 +347,7 @@ Release 1.1 ECO
 
 Release 1.1 adds the memory BIST's failure log (interface document, section Memory BIST) to release 1.0's layout as a netlist patch, so that the released placement, clock tree and grid stay as they are. Release 1.0's layout is built from its own commit into ``build/start_1v0`` (``make start-1v0``), and the build fails unless its DEF and netlist are byte for byte those of release 1.0.
 
-All new logic is in ``ra_bist_log``, whose inputs are registers of 1.0 (``mismatch_seen``, ``bist_check``, ``bist_enable`` and ``register_address``), the core clock and the hard core reset. The stage synthesizes it alone with the chip's script and libraries, keeps the register names of the whole 1.1 synthesis, and joins its ports to the drivers that ``flow/ra_chip/eco_1v1_map.txt`` names by instance and pin. Each register's clock pin goes to the nearest leaf net of the existing tree that has room under the kit's fanout limit of 8. The read data reaches the SPI read capture through one ``sg13g2_a21o_1`` per bit that can be set (22), so that ``read_hold`` takes ``D | (pending_read & log_read_data)``, which equals the RTL's capture of ``register_read_data | log_read_data`` under ``pending_read``. The new registers are stitched into the scan chains. Every start cell is locked while the new cells are legalized into free sites within 150 um of their targets, fillers give way and are refilled, only the nets whose pins changed lose their wires, and hold on the new paths is repaired in func and in shift with delay cells. The result must keep every setup, hold and electrical figure of the start in every mode at every corner. New cells also keep 2 um from the wires of the core_clk tree above its leaves (trunk, chains and the tree builder's upper levels) on Metal1 to Metal3: in run eco-1v1-1 the router redrew a trunk net beside new cells, the launch clock of a chain's registers came 6 ps later, and shift hold at fast fell from +0.019 to +0.018 ns.
+All new logic is in ``ra_bist_log``, whose inputs are registers of 1.0 (``mismatch_seen``, ``bist_check``, ``bist_enable`` and ``register_address``), the core clock and the hard core reset. The stage synthesizes it alone with the chip's script and libraries, keeps the register names of the whole 1.1 synthesis, and joins its ports to the drivers that ``flow/ra_chip/eco_1v1_map.txt`` names by instance and pin. Each register's clock pin goes to the nearest leaf net of the existing tree that has room under the kit's fanout limit of 8. The read data reaches the SPI read capture through one ``sg13g2_a21o_1`` per bit that can be set (22), so that ``read_hold`` takes ``D | (pending_read & log_read_data)``, which equals the RTL's capture of ``register_read_data | log_read_data`` under ``pending_read``. The new registers are stitched into the scan chains. Every start cell is locked while the new cells are legalized into free sites within 150 um of their targets, fillers give way and are refilled, only the nets whose pins changed lose their wires, and hold on the new paths is repaired in func and in shift with delay cells. The result must keep every setup, hold and electrical figure of the start in every mode at every corner. New cells also keep 2 um from the wires of the core_clk tree above its leaves (trunk, chains and the tree builder's upper levels) on Metal1 to Metal3: in run eco-1v1-1 the router redrew a trunk net beside new cells, the launch clock of a chain's registers came 6 ps later, and shift hold at fast fell from +0.019 to +0.018 ns. The keep-out does not hold the router's new wires away from the trunk, and in run eco-1v1-2 their coupling raised the load of the trunk's net ``core_clk_in`` from 384.2 to 392.6 fF, which moved the same path by half a picosecond. Each mode's hold round therefore also puts a delay cell ahead of any start endpoint whose hold slack falls under both the start's worst of that mode and the margin of 0.03 ns: one, at ``u_core.u_capture.popped[21]_reg/D`` in shift, in run eco-1v1-3.
 
 Spare cells
 ~~~~~~~~~~~
