@@ -38,4 +38,6 @@ Run by hand on the same database while the command ran, each in its own output f
 - ``make scan-shift FINAL=build/ra_chip/9_eco_1v1.odb``: 29 passed, 0 failed, on the chain report of eco-1v1-3 (8 chains, longest 788 flops).
 - ``make reset-x`` on the 1.1 synthesis: 28 passed, 0 failed.
 - ``signoff run signoff/ra_chip_search.toml -D stage=9_eco_1v1 -j 4 --only power``: 65.522 mW in the search phase over its window (``SIGNOFF PARTIAL``, the power check alone), against 65.224 mW on release 1.0's layout (release-2).
-- The floorplan and scan check on ``9_eco_1v1`` passed in the form that ``make signoff`` runs it, before the sign-off run, on the identical database of eco-1v1-2 (8 chains of 787 and 788 flops, 111 spare flops with every input tied).
+- ``make check-floorplan PLACED=build/ra_chip/9_eco_1v1.odb FLOORPLAN_START=build/start_1v0/build/ra_chip/2_3_scan.odb``, the form that ``make signoff`` runs: passed, with 8 chains of 787 and 788 flops and 111 spare flops outside them with every input tied; ``make check-floorplan-1v1-bad`` on the same database reported both planted faults.
+
+The working tree was moved from 07f5095 to a later commit while the command ran; between the two only documents, records and the Makefile's ``release-table`` target changed, so the own checks that ``make signoff`` runs after the command are those of 07f5095.
