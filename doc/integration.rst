@@ -148,7 +148,7 @@ A result byte and the ``res_clk`` rise that goes with it leave on the same core 
 
 The table gives what the sign-off found at the pins in modes func and mbist, which read the same figures. Setup at the pins is the 7.5 ns budget plus the worst setup slack, and hold is the worst hold slack. The clock uncertainty of the SDC (0.25 ns for setup, 0.05 ns for hold) is kept out of these figures as our margin. The last column is the rest of the period, the time after the launching ``res_clk`` rise at the pin within which each output changes.
 
-.. list-table:: Result bus at the pins, 10 pF (release-1)
+.. list-table:: Result bus at the pins, 10 pF (signoff-10)
    :header-rows: 1
 
    * - Corner
@@ -159,78 +159,78 @@ The table gives what the sign-off found at the pins in modes func and mbist, whi
      - Output change after the launching rise (ns)
    * - slow_1p08V_125C
      - ``res_data``
-     - +5.80 (``res_data[4]``)
+     - +5.802 (``res_data[4]``)
      - 13.30
-     - 0.80 (``res_data[5]``)
-     - 0.80 to 3.37
+     - 0.793 (``res_data[5]``)
+     - 0.79 to 3.37
    * - slow_1p08V_125C
      - ``res_valid``
-     - +6.57
+     - +6.568
      - 14.07
-     - 0.60
+     - 0.600
      - 0.60 to 2.60
    * - typ_1p20V_25C
      - ``res_data``
-     - +6.96 (``res_data[4]``)
+     - +6.965 (``res_data[4]``)
      - 14.46
-     - 0.30 (``res_data[5]``)
+     - 0.301 (``res_data[5]``)
      - 0.30 to 2.20
    * - typ_1p20V_25C
      - ``res_valid``
-     - +7.44
+     - +7.440
      - 14.94
-     - 0.19
+     - 0.187
      - 0.19 to 1.73
    * - fast_1p32V_m40C
      - ``res_data``
-     - +7.60 (``res_data[4]``)
+     - +7.603 (``res_data[4]``)
      - 15.10
-     - 0.07 (``res_data[5]``)
+     - 0.072 (``res_data[5]``)
      - 0.07 to 1.56
    * - fast_1p32V_m40C
      - ``res_valid``
-     - +7.92
+     - +7.920
      - 15.42
-     - 0.01
+     - 0.009
      - 0.01 to 1.25
 
-The hold side is the tight one. At the fast corner ``res_valid`` changes only 0.010 ns after ``res_clk`` rises at the pins, and ``res_data[5]`` 0.073 ns after it. The board and the tester's inputs may delay ``res_clk`` against each data line by no more than that line's hold slack at the fast corner, and delay the line against ``res_clk`` by no more than its setup slack at the slow corner. The SDC's hold uncertainty of 50 ps stays on top as our margin for jitter.
+The hold side is the tight one. At the fast corner ``res_valid`` changes only 0.009 ns after ``res_clk`` rises at the pins, and ``res_data[5]`` 0.072 ns after it (0.010 and 0.073 ns in release 1.0, release-1). The 1.1 ECO's wires beside the core_clk trunk made the core clock reach the result registers and the ``res_clk`` divider later: in the timing models at fast, core_clk to ``res_valid`` rising grew by 5.6 ps and core_clk to ``res_clk`` rising by 6.4 ps (runs views-3 and views-4), so ``res_clk`` gained nearly 1 ps on ``res_valid``. The ECO stage judges register paths and did not see this loss at the pins. The board and the tester's inputs may delay ``res_clk`` against each data line by no more than that line's hold slack at the fast corner, and delay the line against ``res_clk`` by no more than its setup slack at the slow corner. The SDC's hold uncertainty of 50 ps stays on top as our margin for jitter.
 
-.. list-table:: Skew that the board may add between ``res_clk`` and each line (release-1)
+.. list-table:: Skew that the board may add between ``res_clk`` and each line (signoff-10)
    :header-rows: 1
 
    * - Pin
      - ``res_clk`` later than the line, at most (ps)
      - Line later than ``res_clk``, at most (ps)
    * - ``res_data[0]``
-     - 249
-     - 6,047
+     - 248
+     - 6,049
    * - ``res_data[1]``
-     - 239
-     - 6,080
+     - 238
+     - 6,083
    * - ``res_data[2]``
-     - 298
-     - 5,893
+     - 296
+     - 5,896
    * - ``res_data[3]``
-     - 304
-     - 5,814
+     - 303
+     - 5,816
    * - ``res_data[4]``
-     - 326
-     - 5,800
+     - 325
+     - 5,802
    * - ``res_data[5]``
-     - 73
-     - 6,413
+     - 72
+     - 6,415
    * - ``res_data[6]``
-     - 302
-     - 5,929
+     - 301
+     - 5,931
    * - ``res_data[7]``
-     - 293
-     - 5,879
+     - 292
+     - 5,882
    * - ``res_valid``
-     - 10
-     - 6,566
+     - 9
+     - 6,568
 
-At about 7 ps per mm of board trace, 10 ps is under 2 mm, so the ``res_valid`` trace must be no shorter than the ``res_clk`` trace, and the tester must not add delay to its ``res_clk`` input that it does not add to ``res_valid``. We recommend routing the result bus as one group, with every data trace as long as the ``res_clk`` trace or longer. A longer data trace costs nothing up to the setup figures.
+At about 7 ps per mm of board trace, 9 ps is under 2 mm, so the ``res_valid`` trace must be no shorter than the ``res_clk`` trace, and the tester must not add delay to its ``res_clk`` input that it does not add to ``res_valid``. We recommend routing the result bus as one group, with every data trace as long as the ``res_clk`` trace or longer. A longer data trace costs nothing up to the setup figures.
 
 All times are at 50% of the pad swing. With the edges above, a tester threshold away from mid-swing moves the rising and falling edges apart by a fraction of a nanosecond, which these figures do not include.
 
@@ -239,7 +239,7 @@ Other interfaces at the pins
 
 The budgets of the tester are those of the interface specification. The sign-off figures below show how much room the pins leave beyond them, as the worst slack over the pins of each group in modes func and mbist. A board skew between a clock and its data must fit inside that room, a late data line inside the setup slack and a late clock inside the hold slack.
 
-.. list-table:: Worst slack over each group (release-1)
+.. list-table:: Worst slack over each group (signoff-10)
    :header-rows: 1
 
    * - Pins
@@ -248,27 +248,27 @@ The budgets of the tester are those of the interface specification. The sign-off
      - Hold slack at fast (ns)
    * - fail bus inputs
      - valid 0 to 9 ns after ``fail_clk``
-     - +5.71 (``fail_data``)
-     - +0.79 (``fail_row``)
+     - +5.711 (``fail_data``)
+     - +0.794 (``fail_row``)
    * - ``spi_mosi``
      - valid 0 to 16 ns after ``spi_sclk``
-     - +19.54
-     - +0.89
+     - +19.470
+     - +0.914
    * - ``spi_miso``
      - host setup 16 ns, host hold 0 ns
-     - +17.26
-     - +2.05
+     - +17.247
+     - +2.055
    * - ``spi_cs_n``
      - as an SPI input
-     - +2.73, and recovery +16.58
-     - removal +1.77
+     - +2.726, and recovery +16.594
+     - removal +1.765
    * - ``bist_done``, ``bist_fail``
      - at the pin one core period after the register
-     - +3.11
+     - +3.108
      -
    * - ``rst_n``
      - at each register within one core period
-     - +6.61, and recovery +5.49
+     - +6.599, and recovery +5.496
      -
 
 Scan test
