@@ -4,6 +4,11 @@
 # with the whole 1.1 RTL synthesized (files.synth of the common part).
 include = "signoff/ra_chip.common.toml"
 
+# The mutant check's build of the two benches took over the default 60
+# minutes beside the rest of a full run (signoff-10), so every tool's
+# time-out is doubled.
+patience = 2
+
 [files]
 odb = "build/ra_chip/9_eco_1v1.odb"
 gds = "build/ra_chip/9_eco_1v1.gds"
