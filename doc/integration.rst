@@ -1,12 +1,12 @@
 Ondatra-RA chip integration
 ===========================
 
-Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off is release 1.0, the IR ECO's database and GDS (``8_ir_eco``) of route-6. Its figures come from the sign-off command's reports of run release-1 on that database (``signoff/ra_chip_ir.toml`` with the release bars), unless a line names another run. ``make pin-table`` prints the pin tables below from a run's timing facts.
+Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off described here is release 1.1, release 1.0's layout with the memory BIST's failure log patched in and spare cells added (``9_eco_1v1``, run eco-1v1-3). Its figures come from the sign-off command's reports of run signoff-10 on that database (``signoff/ra_chip_1v1.toml``), unless a line names another run. Release 1.1 is not yet signed off: signoff-10 failed on the drop goal and on the mutant check's build time (see Open items). Release 1.0, the IR ECO's database and GDS (``8_ir_eco``) of route-6, signed off in run release-1, stays in its own tree (commit 0d8682f, ``make start-1v0``), and the figures of this note for it are those at commit 0f4993c. ``make pin-table`` prints the pin tables below from a run's timing facts.
 
 Pads and supplies
 -----------------
 
-The pad order is given in the interface specification (section Pad order). We read the pad placement back from the DEF of ``8_ir_eco``, and it follows that order on all four edges. The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS of ``8_ir_eco``.
+The pad order is given in the interface specification (section Pad order). We read the pad placement back from the DEF of ``8_ir_eco``, and it follows that order on all four edges; the 1.1 ECO keeps every pin, its order and every 1.0 cell in place (signoff-10, frozen). The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +45,9 @@ The pad order is given in the interface specification (section Pad order). We re
 
 The three sign-off corners pair the core supply with the I/O supply as the I/O libraries of the kit do: 1.08 V and 3.0 V at 125 C, 1.2 V and 3.3 V at 25 C, 1.32 V and 3.6 V at -40 C. The board must hold both supplies inside these ranges.
 
-The chip draws 71.36 mW on the power virus over its sustained window and 65.23 mW in the search phase over its window, both at the typical corner (release-1 on ``8_ir_eco`` for the virus, run power-search-ir on the same database for the search phase). The virus figure includes 2.07 mW a bank that the sign-off configuration adds for the banks' CLEAR writes, which is an estimate from the Liberty's write energy. The pad cells take 7.49 mW of it, and the report does not split that by supply. Both figures are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run.
+The chip draws 71.65 mW on the power virus over its sustained window and 65.52 mW in the search phase over its window, both at the typical corner (signoff-10 on ``9_eco_1v1`` for the virus, and the search configuration's power check on the same database beside it). Release 1.0 drew 71.36 and 65.23 mW (release-1 and run power-search-ir on ``8_ir_eco``). The virus figure includes 2.07 mW a bank that the sign-off configuration adds for the banks' CLEAR writes, which is an estimate from the Liberty's write energy. The pad cells take 7.49 mW of it, and the report does not split that by supply. Both figures are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run.
 
-.. list-table:: Supply current at the typical corner, 1.2 V core (release-1, power-search-ir)
+.. list-table:: Supply current at the typical corner, 1.2 V core (signoff-10 and its search power check)
    :header-rows: 1
 
    * - Workload
@@ -56,17 +56,17 @@ The chip draws 71.36 mW on the power virus over its sustained window and 65.23 m
      - VDD current without the pad cells (mA)
      - The same at 1.25 times (mA)
    * - power virus
-     - 71.36
-     - 63.86
-     - 53.2
-     - 66.5
+     - 71.65
+     - 64.16
+     - 53.5
+     - 66.8
    * - search phase
-     - 65.23
-     - 57.78
-     - 48.2
-     - 60.2
+     - 65.52
+     - 58.08
+     - 48.4
+     - 60.5
 
-The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 66.5 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop after the IR ECO is 2.26 mV on VDD (0.188%) and 2.10 mV on VSS (0.175%) at 1.0 times the virus, and 2.82 mV (0.235%) and 2.63 mV (0.219%) at 1.25 times by linear scaling (release-1 and run ir-eco-3).
+The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 66.8 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop is 2.27 mV on VDD (0.189%) and 2.11 mV on VSS (0.176%) at 1.0 times the virus, and 2.83 mV (0.236%) and 2.64 mV (0.220%) at 1.25 times by linear scaling (signoff-10). Release 1.0 after its IR ECO had 2.26 and 2.10 mV (release-1, ir-eco-3); release 1.1 adds no strap, and its VDD peak, at the same place as release 1.0's, is 8 uV deeper.
 
 Note that all 13 output pads sit on the north edge, which has no IOVDD and IOVSS pair. Ten of them (``res_clk``, ``res_valid`` and ``res_data``) switch on the same core edge. Their current reaches the north edge only through the pad ring's rails, and neither that drop nor the ground bounce of the ten drivers has been analysed. We recommend close decoupling of IOVDD at the east and west pairs, the nearest to the north edge.
 
@@ -75,7 +75,7 @@ Board loads and drive
 
 The outputs are ``sg13g2_IOPadOut16mA`` cells, 16 mA drivers, and each was timed into a 10 pF board load. The Liberty limit of the cell is 2.1 pF, but its delay tables reach 15 pF, and the sign-off holds the load inside that range. A load above 10 pF has not been timed. At 10 pF an output edge takes a sizeable part of each period:
 
-.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (release-1)
+.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (signoff-10)
    :header-rows: 1
 
    * - Corner
@@ -83,13 +83,13 @@ The outputs are ``sg13g2_IOPadOut16mA`` cells, 16 mA drivers, and each was timed
      - ``res_clk`` rise at its pin after the ``core_clk`` rise (ns)
    * - slow_1p08V_125C
      - 3.75
-     - 7.70
+     - 7.72
    * - typ_1p20V_25C
      - 2.45
-     - 4.78
+     - 4.79
    * - fast_1p32V_m40C
      - 1.73
-     - 3.29
+     - 3.30
 
 The edge is the slower of rise and fall over the 13 outputs, as the electrical report lists it, and the ``res_clk`` figure is the capture clock's arrival in the timing report, which carries the early derate of 5%. The fall is the faster edge (3.55, 2.26 and 1.61 ns in signoff-5, read from the same pad cell and load, which have not changed since).
 
@@ -126,7 +126,7 @@ Clocks
 
 The input clocks are timed with a 50% duty cycle and with 0.25 ns of setup and 0.05 ns of hold uncertainty. The jitter of each source must fit inside that uncertainty. No other duty cycle has been timed.
 
-``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin 7.70 ns after the ``core_clk`` rise that made it at the slow corner, 4.78 ns at typical and 3.29 ns at fast with the early derate of 5%, or about 8.1, 5.0 and 3.5 ns without it (release-1). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
+``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin 7.72 ns after the ``core_clk`` rise that made it at the slow corner, 4.79 ns at typical and 3.30 ns at fast with the early derate of 5%, or about 8.1, 5.0 and 3.5 ns without it (signoff-10; 7.70, 4.78 and 3.29 ns in release 1.0). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
 
 Power-up and reset
 ------------------
@@ -294,9 +294,9 @@ Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 t
      - 788 each
      - 1 each
 
-A full load therefore takes 788 shift cycles, 31.5 us (782 cycles in release 1.0). The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.21 ns of setup slack at slow (``res_data[0]``). The inputs have 0.08 ns of hold slack at fast (``fail_row[2]``, 0.28 ns on the scan inputs and 0.21 ns on ``scan_en``, release-1), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
+A full load therefore takes 788 shift cycles, 31.5 us (782 cycles in release 1.0). The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.21 ns of setup slack at slow (``res_data[0]``). The inputs have 0.08 ns of hold slack at fast (``fail_row[2]``, 0.28 ns on the scan inputs and 0.21 ns on ``scan_en``, signoff-10), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
 
-``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``8_ir_eco`` with the macro enables low (29 passed, in the IR branch of signoff-9). The repository holds no ATPG pattern set and no fault coverage figure.
+``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``9_eco_1v1`` with the macro enables low (29 passed, beside signoff-10; on ``8_ir_eco`` in the IR branch of signoff-9). The repository holds no ATPG pattern set and no fault coverage figure.
 
 Memory BIST
 -----------
@@ -313,6 +313,8 @@ Hand-off views
 Open items
 ----------
 
+- Release 1.1 is not signed off. In signoff-10 the worst VDD drop, 2.267 mV, missed its goal of release 1.0's 2.26 mV, and the mutant check's bench build ran past its time-out; every other check passed.
+- ``res_valid``'s hold at the pins at fast fell from 0.010 to 0.009 ns in release 1.1 (Result bus at the pins).
 - The power figures rest on the typical corner alone, and the banks' CLEAR addition of 2.07 mW a bank is an estimate.
 
 The following are unchecked or only partly checked, and each bears on the board:
@@ -322,6 +324,6 @@ The following are unchecked or only partly checked, and each bears on the board:
 - Input switching thresholds, and input edges slower than a ``sg13g2_buf_4`` gives.
 - Power at the slow and fast corners.
 - The fast corner reads the kit's SRAM views at -55 C, not -40 C (see the timing constraints document, section Margins).
-- The kit's recommended pad exit rule (Pad.fR) leaves 919 markers where each bond pad meets its I/O cell. They lie inside cells that the sign-off treats as black boxes and are not counted (release-1).
+- The kit's recommended pad exit rule (Pad.fR) leaves 919 markers where each bond pad meets its I/O cell. They lie inside cells that the sign-off treats as black boxes and are not counted (release-1, signoff-10).
 - The antenna check skips the inputs of the output pads and the bond pads, whose LEF gives no gate area (release-1).
 - The macro fault runs are RTL runs of the extra bench. The sign-off runs only the main bench on the netlists, so a failing MBIST run has not been simulated at gate level.
