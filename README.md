@@ -6,7 +6,47 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 `ra_chip` is signed off by the sign-off command on route-6, the chip rebuilt from an empty build folder (`runs/route-6.rst`): **`SIGNOFF PASS`** for `ra_chip` and for its IR ECO `ra_chip_ir` in signoff-9, `make signoff RECORD=--record` at 2f2c10f (the IR branch with the scripts of 4ce66ab), with the locked limits unchanged, an empty `signoff/pending`, and every own check passing (`runs/signoff-9.rst`, `runs/ir-eco-3.rst`). **Release 1.0**: both configurations printed `SIGNOFF PASS` with the release bars against that record (`signoff run ... --release`, run release-1 at 75c1b8e and 67d7dc6, `runs/release-1.rst`); the hand-off is the IR ECO's database and GDS (`8_ir_eco`) with its views (run views-3). Release 1.0's tree is commit 0d8682f, which builds the same layout byte for byte from an empty build folder (run release-2).
 
-**Release 1.1 is in progress.** It adds the memory BIST's failure log, registers `BISTLOG` and `BISTCNT` (interface specification, sections Registers and Memory BIST), as a netlist patch on release 1.0's layout with spare cells, and no 1.0 cell moved (design plan, section Release 1.1 ECO). `make eco-1v1` builds the patched layout `9_eco_1v1` and passes its own judgement in every mode and corner (run eco-1v1-3: 2,032 cells added, none removed or moved, setup +0.075 ns, hold +0.028 ns in func and +0.033 ns in shift at fast), and its views are written and checked (views-4). The first sign-off run of `signoff/ra_chip_1v1.toml` with `--record` (signoff-10, `make signoff RECORD=--record THREADS=7` at 07f5095) is the record for release 1.1; its state is in `runs/signoff-10.rst`. No release run of 1.1 exists yet; the open list below gives what is missing.
+**Release 1.1 is in progress and not signed off.** It adds the memory BIST's failure log, registers `BISTLOG` and `BISTCNT` (interface specification, sections Registers and Memory BIST), as a netlist patch on release 1.0's layout with spare cells, and no 1.0 cell moved (design plan, section Release 1.1 ECO). `make eco-1v1` builds the patched layout `9_eco_1v1` and passes its own judgement in every mode and corner (run eco-1v1-3), and its views are written and checked (views-4). The record run signoff-10 (`make signoff RECORD=--record THREADS=7` at 07f5095) printed **`SIGNOFF FAIL`**: 28 checks passed, among them frozen, equivalence with the whole 1.1 RTL, LVS, DRC, timing in every mode at every corner and gate-level simulation; the drop goal failed (2.267 mV on VDD against release 1.0's 2.26 mV, listed in `signoff/pending`), and the mutant check stopped on its 60-minute build time-out (`runs/signoff-10.rst`). No release run of 1.1 exists yet.
+
+## Release 1.1 against release 1.0
+
+From release-2's `ra_chip_ir` run on release 1.0's `8_ir_eco` and signoff-10 on release 1.1's `9_eco_1v1`, with the own clock report of each (`make release-table TABLE_FORMAT=--markdown`; TNS is the sum of the negative setup slacks in the command's timing facts):
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Setup WNS func, slow (ns) | +0.076 | +0.075 |
+| Setup TNS func, slow (ns) | 0.000 | 0.000 |
+| Hold func, slow (ns) | +0.105 | +0.108 |
+| Setup WNS func, fast (ns) | +4.795 | +4.800 |
+| Setup TNS func, fast (ns) | 0.000 | 0.000 |
+| Hold func, fast (ns) | +0.010 | +0.009 |
+| Setup WNS mbist, slow (ns) | +0.076 | +0.075 |
+| Setup TNS mbist, slow (ns) | 0.000 | 0.000 |
+| Hold mbist, slow (ns) | +0.105 | +0.108 |
+| Setup WNS mbist, fast (ns) | +4.795 | +4.800 |
+| Setup TNS mbist, fast (ns) | 0.000 | 0.000 |
+| Hold mbist, fast (ns) | +0.010 | +0.009 |
+| Setup WNS shift, slow (ns) | +11.214 | +11.206 |
+| Setup TNS shift, slow (ns) | 0.000 | 0.000 |
+| Hold shift, slow (ns) | +0.122 | +0.125 |
+| Setup WNS shift, fast (ns) | +18.186 | +18.191 |
+| Setup TNS shift, fast (ns) | 0.000 | 0.000 |
+| Hold shift, fast (ns) | +0.019 | +0.033 |
+| Clock insertion, latest register, slow (ns) | 3.467 | 3.474 |
+| Clock skew, registers, slow (ns) | 0.574 | 0.575 |
+| Cells added, removed, moved (against 1.0) | start | 2,018, 0, 0 |
+| Nets rerouted (against 1.0) | start | 2,073 |
+| Spare cells | none | 1,665 in 111 groups, 20,744 um2, 261.7 nW |
+| Placed cells | 48,370 | 50,402 |
+| Utilization (%) | 58.3 | 59.0 |
+| Drop VDD (mV) | 2.26 | 2.27 |
+| Drop VSS (mV) | 2.10 | 2.11 |
+| DRC violations | 0 | 0 |
+| LVS | PASS | PASS |
+| Power on the virus (mW) | 71.36 | 71.65 |
+| Verdict | PASS | FAIL |
+
+Hold at fast in func and mbist is `res_valid`'s output hold against `res_clk`; the ECO stage judges register paths only and did not see its 1 ps loss. The patched area: `runs/eco-1v1-patch.png`.
 
 ## Targets and results
 
@@ -46,7 +86,11 @@ Closed:
 
 Open:
 
-- Release 1.1: the record run signoff-10 is given in `runs/signoff-10.rst` as far as it had reported at this commit. No release run of release 1.1 exists: `make signoff RELEASE=--release` from a clean checkout builds release 1.0 (about 3 h), the ECO (50 min) and the sign-off (over 3 h), more than the time left here. The README will name release 1.1's commit and run once that run has printed `SIGNOFF PASS`.
+- Release 1.1's drop goal: signoff-10 measured 2.267 mV on VDD at release 1.0's worst point, against the goal of 1.0's 2.26 mV (`signoff/pending`). No strap has been added for it; an IR ECO on the 1.1 layout, like release 1.0's on its VSS peak, is the planned fix.
+- Release 1.1's mutant score on the final bench: the check's build ran past its 60-minute time-out in signoff-10. The configuration now doubles every time-out (`patience = 2`), and a rerun of the check alone had not ended at this commit.
+- `res_valid`'s output hold at fast fell from 0.010 to 0.009 ns in release 1.1; the ECO stage's judgement does not read output hold at the pins.
+- No release run of release 1.1: `make signoff RELEASE=--release` from a clean checkout builds release 1.0 (about 3 h), the ECO (50 min) and the sign-off (4 h in signoff-10), more than the time left here, and needs the misses above closed first. The README will name release 1.1's commit and run once that run has printed `SIGNOFF PASS`.
+- `make signoff`'s own pass after signoff-10's command had not ended at this commit; each own check was run by hand on the same database beside it and passed (`runs/signoff-10.rst`).
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
 - Weaknesses of the bench, the views and the integration figures are listed in `doc/verification.rst`, "Ondatra-RA hand-off views" and "Ondatra-RA chip integration".
