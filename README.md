@@ -90,6 +90,7 @@ Open:
 - Release 1.1's mutant score on the final bench: the check's build ran past its 60-minute time-out in signoff-10. The configuration now doubles every time-out (`patience = 2`), and a rerun of the check alone had not ended at this commit.
 - `res_valid`'s output hold at fast fell from 0.010 to 0.009 ns in release 1.1; the ECO stage's judgement does not read output hold at the pins.
 - No release run of release 1.1: `make signoff RELEASE=--release` from a clean checkout builds release 1.0 (about 3 h), the ECO (50 min) and the sign-off (4 h in signoff-10), more than the time left here, and needs the misses above closed first. The README will name release 1.1's commit and run once that run has printed `SIGNOFF PASS`.
+- `keep_clear_of` in `flow/ra_chip/eco_1v1.tcl` walks a net's wire with the same decoder loop as `flow/ra_chip/ir_eco.tcl` (the duplicate finder's one pair in this release's changes). They are not merged yet, since either change reruns its stage.
 - `make signoff`'s own pass after signoff-10's command had not ended at this commit; each own check was run by hand on the same database beside it and passed (`runs/signoff-10.rst`).
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
