@@ -8,7 +8,7 @@ Verdict
 
 ``SIGNOFF FAIL ra_chip_1v1 (not signed off): 28 passed; failed: mutants, goals; not applicable: rebuilt, levels, faults, record``, after 14,500 s (4 h 2 min), the function group's C++ builds taking most of it beside the layout checks. The record wrote 19 figures to ``runs/signoff.csv`` under ``ra_chip_1v1``.
 
-- mutants: an error, not a verdict on the bench. The build of the mutated design with the main bench had not finished after the default 60 minutes (``make had not finished after 60 minutes``). ``signoff/ra_chip_1v1.toml`` now sets ``patience = 2``; a rerun of the check alone (``--only mutants``, own output folder) was started after it.
+- mutants: an error, not a verdict on the bench. The build of the mutated design with the main bench had not finished after the default 60 minutes (``make had not finished after 60 minutes``). ``signoff/ra_chip_1v1.toml`` now sets ``patience = 2``, and the check alone at 8e41cf3 (``signoff run signoff/ra_chip_1v1.toml -j 6 --only mutants``, own output folder, 50 min beside the end of this run) passed 2 of 2: 30 of 30 over all modules (100%, 1 more proved equivalent) and 19 of 20 in control logic (95%, 2 proved equivalent, 1 set aside), and by the main bench alone 86.7% and 95%. Survivor 101 (``ra_result``, ``start`` inverted in ``header_status``) stands, as in bench-2.
 - goals: 6 of 7. cells added 2,018 (at most 2,100), nets rerouted 2,073 (at most 2,300), none removed or moved, die and capture rate met; ``ir_drop_mv`` 2.267 against at most 2.26, release 1.0's worst. The worst VDD point is release 1.0's own (``ANTENNA_619`` at 1544.88, 1685.88 um), 8 uV deeper. The row stands in ``signoff/pending``.
 
 Every other check passed: lock, design, size (35,900 logic cells, 6,299 registers), structure (the spare flops raised no item), frozen 5 of 5, equiv 6 of 6 against the whole 1.1 RTL synthesized, crossings, placement, LVS 26 of 26, power, antenna, grid, parasitics, electrical 28 of 28, slack 60 of 60, corners, ir (VDD 2.27 mV at 0.189%, VSS 2.11 mV at 0.176%, at 1.0 times the virus), bench 17 of 17, exceptions, clocks, constrained, sdc, coverage (98.89% of lines and 97.96% of branches with the extra bench, 98.2% and 97.0% by the main bench alone), routing, macros, rtl, DRC with the kit's extra rules (0 counted, 919 markers inside the bond pads' black boxes) and gatesim 24 of 24.
