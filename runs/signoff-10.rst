@@ -150,7 +150,7 @@ The function group (bench, coverage and mutants with the two benches) spent most
 Own checks
 ----------
 
-Run by hand on the same database while and after the command ran, each in its own output folder. ``make signoff`` runs them again after the command; that pass had not ended at this record's commit:
+``make signoff`` ran them after the command: power-search (3,154 s), power-window, reset-x, scan-shift (216 s), clock-report and floorplan passed, and the target ended ``6 passed, 1 failed`` (the command's verdict) with exit status 2 at 03:44. Before that, each had been run by hand on the same database in its own output folder:
 
 - ``make scan-shift FINAL=build/ra_chip/9_eco_1v1.odb``: 29 passed, 0 failed, on the chain report of eco-1v1-3 (8 chains, longest 788 flops).
 - ``make reset-x`` on the 1.1 synthesis: 28 passed, 0 failed.
