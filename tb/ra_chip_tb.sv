@@ -1874,6 +1874,17 @@ module ra_chip_tb;
     expect_no_stray_records("steps");
   endtask
 
+  // The verdict of the test that ran, and the end of the simulation.
+  task automatic end_test();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d error(s) in %s", errors, test_name);
+    $finish;
+  endtask
+
+  bit test_started = 0;
+
   // MAIN
   initial begin
     real core_start;
@@ -1907,40 +1918,57 @@ module ra_chip_tb;
 
     $display("run %s seed %0d core period %0.3f ns", test_name, seed, core_period);
     case (test_name)
-      "workload": test_workload();
-      "virus": test_virus();
-      "collisions":
-        run_case_list({"tests/cases/bench_hand/collisions.txt,tests/cases/bench/collisions.txt,",
-                       "tests/cases/bench/saturation.txt"});
-      "search": begin
-        run_case_list({"tests/cases/bench_hand/search.txt,tests/cases/bench_hand/extraction.txt,",
-                       "tests/cases/bench_hand/subtrees.txt,tests/cases/bench/search.txt,",
-                       "tests/cases/bench/bound.txt,tests/cases/bench/budget.txt"});
-        // The search phase itself is not seen at the pins. It lies between
-        // these two times, after the must-repair scan and before the CLEAR.
-        $display("FIGURE heaviest_region_end_ns %0.3f", heaviest_end);
-        $display("FIGURE heaviest_record_ns %0.3f", heaviest_record);
-        $display("NOTE longest analysis %0.0f ns, region ending at %s", heaviest_span, heaviest_where);
+      "workload", "virus", "collisions", "search", "cases", "spi", "softreset", "drops",
+      "mbist", "mbist_fault", "resets", "steps":
+        test_started = 1;
+      default: begin
+        error($sformatf("unknown test %s", test_name));
+        end_test();
       end
-      "cases":
-        run_case_list({"tests/cases/bench/forced.txt,tests/cases/bench/clustered.txt,",
-                       "tests/cases/bench/burnin.txt,tests/cases/bench/workload.txt,",
-                       "tests/cases/bench/virus.txt"});
-      "spi": test_spi();
-      "softreset": test_softreset();
-      "drops": test_drops();
-      "mbist": test_mbist();
-      "mbist_fault": test_mbist_fault();
-      "resets": test_resets();
-      "steps": test_steps();
-      default: error($sformatf("unknown test %s", test_name));
     endcase
-
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d error(s) in %s", errors, test_name);
-    $finish;
   end
+
+  // TESTS
+  // Each test is a process of its own, started by MAIN at time 0. Verilator
+  // inlines every task into the process that calls it; with all tests in one
+  // process, its C++ was one function of 25 MB whose optimized compile took
+  // over 40 minutes. The random stream is Verilator's one generator, so the
+  // order of its draws is as before.
+  `define RA_TEST(NAME, BODY) \
+    initial begin \
+      wait (test_started); \
+      if (test_name == NAME) begin \
+        BODY \
+        end_test(); \
+      end \
+    end
+
+  `RA_TEST("workload", test_workload();)
+  `RA_TEST("virus", test_virus();)
+  `RA_TEST("collisions",
+           run_case_list({"tests/cases/bench_hand/collisions.txt,tests/cases/bench/collisions.txt,",
+                          "tests/cases/bench/saturation.txt"});)
+  // The search phase itself is not seen at the pins. It lies between the two
+  // times that the search test prints, after the must-repair scan and before
+  // the CLEAR.
+  `RA_TEST("search",
+           run_case_list({"tests/cases/bench_hand/search.txt,tests/cases/bench_hand/extraction.txt,",
+                          "tests/cases/bench_hand/subtrees.txt,tests/cases/bench/search.txt,",
+                          "tests/cases/bench/bound.txt,tests/cases/bench/budget.txt"});
+           $display("FIGURE heaviest_region_end_ns %0.3f", heaviest_end);
+           $display("FIGURE heaviest_record_ns %0.3f", heaviest_record);
+           $display("NOTE longest analysis %0.0f ns, region ending at %s", heaviest_span, heaviest_where);)
+  `RA_TEST("cases",
+           run_case_list({"tests/cases/bench/forced.txt,tests/cases/bench/clustered.txt,",
+                          "tests/cases/bench/burnin.txt,tests/cases/bench/workload.txt,",
+                          "tests/cases/bench/virus.txt"});)
+  `RA_TEST("spi", test_spi();)
+  `RA_TEST("softreset", test_softreset();)
+  `RA_TEST("drops", test_drops();)
+  `RA_TEST("mbist", test_mbist();)
+  `RA_TEST("mbist_fault", test_mbist_fault();)
+  `RA_TEST("resets", test_resets();)
+  `RA_TEST("steps", test_steps();)
+  `undef RA_TEST
 
 endmodule
