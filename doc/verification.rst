@@ -446,7 +446,7 @@ The other four stayed, because nothing that the specification stated up to relea
 
 The virus and search runs print the bounds of their sustained phase for the power check. ``test=virus`` prints ``virus_start_ns`` (its first fail word) and ``virus_end_ns`` (the first byte of its last record, 33 ns after the last CLEAR ends). ``test=search`` keeps the region with the longest time from its last beat to its record and prints that region's end and record start (``heaviest_region_end_ns`` and ``heaviest_record_ns``). The last beat is the region's end beat where the region has no word: timed from the last word instead, an empty region took its start from the region before it, and the printed span held two regions (signoff-7). The SEARCH phase itself is not visible at the pins, so its window is set from those two times with offsets taken from ``ra_phase``'s phase code in an RTL run (``tests/power_window/run.sh`` with ``phase_probe.sv``). The sign-off configuration takes the windows as numbers, and ``make power-window-check`` compares them with the FIGURE lines of the power check's own bench run, which ``make signoff`` does after the full run. It failed on a moved and on an unprinted window (``make power-window-bad``). The offsets of the search window are not checked against the phase code, so a change of the must-repair or CLEAR length would move the window without a failure until the probe is run again.
 
-Known limits of the bench are these. Scan mode is not run here, and a soft reset in CAPTURE sends the words before it into a map that the CLEAR removes, so those words cannot be counted at the pins (the region-flow steps of ``test=softreset`` check only the record and the probe after it). The sign-off command's Verilator build of the bench takes 14 minutes on an idle machine and 25 to 70 minutes beside other runs (signoff-7, signoff-8), nearly all of it in C++ compilation of the testbench's inlined tasks. Verilator refuses to keep them out of line (``no_inline_task``: IMPURE, since they use the module's variables), so that would need the bench's tasks rewritten; it has not been done. ``tests/starts/run.sh`` builds with -O0 in about 2 minutes per bench.
+Known limits of the bench are these. Scan mode is not run here, and a soft reset in CAPTURE sends the words before it into a map that the CLEAR removes, so those words cannot be counted at the pins (the region-flow steps of ``test=softreset`` check only the record and the probe after it). The sign-off command's Verilator build of the bench took 14 minutes on an idle machine and 25 to 70 minutes beside other runs (signoff-7, signoff-8, signoff-10), nearly all of it in the C++ compilation of one process into which Verilator had inlined every test and task: a 25 MB function. Verilator refuses to keep the tasks out of line (``no_inline_task``: IMPURE, since they use the module's variables), and the command's own step that compiles a long process unoptimized looks for it only among the files of the ``$root`` class, while Verilator 5.046 keeps the bench's top module in a class of its own. Each test is therefore an ``initial`` block of its own, started by the main block at time 0, as of commit 27fdf80; its largest file is 4.1 MB, the command's -O1 build took 2 min 46 s at 4 jobs on an idle machine, and all 12 runs of the main bench printed the same lines and ended at the same times as in signoff-10. A run of ``.ci/run`` in a clean clone of that commit passed its function group (lock, design, bench, coverage, mutants, after the runs from four starts) in 1,069 s, where the run of ad6da74 had not finished it in 3 hours. ``tests/starts/run.sh`` builds with -O0 in about 2 minutes per bench.
 
 The sign-off command also runs the bench on the synthesized and the final netlists, from three random starts and from all ones (signoff-1, on route-1's netlist). Every run from a random start passed, and every run from all ones failed on a one-byte record before the first region. ``rst_n`` is low from time 0 without a falling edge, so the core's reset reaches its flops only through the synchronizers, after the first ``core_clk`` edge. At that edge the ``res_clk`` divider toggles from its power-up 1 to 0 while ``res_valid`` and ``res_data`` still hold ones, and the bench took that byte. A tester ignores the result bus while ``rst_n`` is low, and the bench now takes no byte then. With the change, the twelve runs from all ones pass on the synthesized and the final netlist and on the RTL (Verilator, own runs), the random starts of both netlists still pass, and the sign-off bench passes 17 of 17. In the sign-off command's full run on route-3 (signoff-2) the twelve runs from all ones failed again, each at time 0: from the all-ones start the divider's flop shows its power-up 1 at time 0, and the bench's ``res_clk`` monitor judged that as an edge away from ``core_clk`` and inside reset. The monitor now leaves out a rise at time 0 and judges every later rise as before. With it, the command's gate-level check (``--only gatesim``, own output folder) passed 24 of 24 runs on route-3's netlists, and ``make function`` passed bench, coverage and mutants with the same survivors.
 
