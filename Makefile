@@ -32,7 +32,7 @@ OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff drop-maps drop-map-bad \
 	power-window-check power-window-bad pin-table cell-split release-table handoff-figures-bad ir-eco ir-drop-bad \
-	eco-1v1 eco-1v1-bad def-changes-bad
+	eco-1v1 eco-1v1-bad def-changes-bad ir-1v1
 all: place
 
 # STAMPS
@@ -377,6 +377,56 @@ $(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/
 	@cat $(REPORTS)/9_eco_1v1_timing.txt $(REPORTS)/9_eco_1v1_changes.txt $(REPORTS)/9_eco_1v1_utilization.txt
 	@grep -E "^(PASS|FAIL)" $(REPORTS)/9_eco_1v1_clock.txt
 
+# IR ECO 1.1
+# The patch raised the virus's drop on VDD over release 1.0's, the goal of
+# ra_chip_1v1.toml. The command measures the virus power of 9_eco_1v1 (its
+# configuration with -D stage=9_eco_1v1, a run of its own); from it, the own
+# map places a TopMetal1 strap and via stacks at the worst point of each rail
+# over the goal (ir_eco.tcl, as in release 1.0's IR ECO). The result is
+# judged again in every mode at every corner against the start, as the ECO
+# stage is, and its cells are counted against release 1.0's.
+POWER_1V1 := build/signoff/power_1v1
+IR_GOAL_MV = $(shell python3 -c 'import tomllib; print(*[g["max"] for g in tomllib.load(open("signoff/ra_chip_1v1.toml", "rb")).get("goal", []) if g["figure"] == "ir_drop_mv"])')
+ir-1v1: $(BUILD)/10_ir_1v1.odb $(BUILD)/10_ir_1v1.gds
+
+# The power run follows the DEF, the common configuration and the [power]
+# table of its own, so that a comment in ra_chip_1v1.toml does not redo it.
+$(STAMPS)/power_1v1.txt: $(BUILD)/9_eco_1v1.def signoff/ra_chip.common.toml scripts/power_sources.py FORCE
+	@mkdir -p $(@D)
+	@set -e; { sha256sum $(BUILD)/9_eco_1v1.def signoff/ra_chip.common.toml; \
+	    python3 scripts/power_sources.py --table signoff/ra_chip_1v1.toml; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+
+$(POWER_1V1)/power/instances.tsv: $(STAMPS)/power_1v1.txt $(BUILD)/9_eco_1v1.gds
+	$(SIGNOFF) -D stage=9_eco_1v1 -j $(THREADS) --only power --out $(POWER_1V1) > $(POWER_1V1).log 2>&1; \
+	    tail -n 1 $(POWER_1V1).log; tail -n 1 $(POWER_1V1).log | grep -q "^SIGNOFF PARTIAL"
+	test -s $@ && touch $@
+
+$(STAMPS)/ir_1v1.sha: SECTIONS := GRID ROUTING CONGESTION FINISH ECO
+$(STAMPS)/ir_1v1.sha: $(STAMPS)/eco_1v1.sha flow/ra_chip/ir_eco.tcl flow/ra_chip/ir_drop.tcl flow/ra_chip/eco.tcl \
+	flow/ra_chip/eco_1v1.tcl $(ROUTE_LIB) $(POWER_1V1)/power/instances.tsv $(STAMPS)/ir_power.txt FORCE
+	$(stamp)
+
+$(BUILD)/10_ir_1v1.odb $(BUILD)/10_ir_1v1.def $(BUILD)/10_ir_1v1.v $(REPORTS)/10_ir_1v1_scan_chains.txt: \
+	IR_POWER := $(POWER_1V1)/power/instances.tsv
+$(BUILD)/10_ir_1v1.odb $(BUILD)/10_ir_1v1.def $(BUILD)/10_ir_1v1.v $(REPORTS)/10_ir_1v1_scan_chains.txt &: \
+	$(STAMPS)/ir_1v1.sha $(BUILD)/9_eco_1v1.odb $(BUILD)/8_start.def
+	$(call ir_drop,9_eco_1v1)
+	ECO_IN=9_eco_1v1 STAGE=ir IR_IN=9_eco_1v1 IR_OUT=10_ir_1v1 IR_GOAL_MV=$(IR_GOAL_MV) $(OPENROAD) flow/ra_chip/ir_eco.tcl \
+	    > $(BUILD)/logs/10_ir_1v1.log 2>&1 || { tail -20 $(BUILD)/logs/10_ir_1v1.log; exit 1; }
+	@cat $(REPORTS)/10_ir_1v1_edits.txt
+	$(call ir_drop,10_ir_1v1)
+	cp $(REPORTS)/9_eco_1v1_scan_chains.txt $(REPORTS)/10_ir_1v1_scan_chains.txt
+	$(call eco_1v1_extract,10_ir_1v1)
+	$(call eco_1v1_judge,10_ir_1v1,10_ir_1v1)
+	rm -f $(foreach corner,slow typ fast,$(BUILD)/10_ir_1v1_$(corner).spef)
+	python3 scripts/def_changes.py $(BUILD)/8_start.def $(BUILD)/10_ir_1v1.def --fill 'sg13g2_fill_*' \
+	    > $(REPORTS)/10_ir_1v1_changes.txt || { cat $(REPORTS)/10_ir_1v1_changes.txt; exit 1; }
+	ECO_IN=10_ir_1v1 STAGE=summary BEFORE_NAME=9_eco_1v1_before REPORT_NAME=10_ir_1v1 $(ECO_1V1) \
+	    $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/10_ir_1v1_summary.log 2>&1 \
+	    || { cat $(REPORTS)/10_ir_1v1_timing.txt; exit 1; }
+	@cat $(REPORTS)/10_ir_1v1_timing.txt $(REPORTS)/10_ir_1v1_changes.txt
+
 # The bad cases give the join a map that names a register missing from the
 # released database, and the summary a result whose fast hold fell from
 # 0.025 to 0.012 ns in func and mbist. Each passes only when the stage stops
@@ -432,7 +482,7 @@ ir-drop-bad: $(BUILD)/7_eco.odb
 # The bad case damages a copy of the placed design in memory; its target
 # passes only when the check fails and names every planted fault.
 PLACED ?= $(BUILD)/3_1_gpl.odb
-CHECK := LEGALIZED=$(if $(findstring 3_3_place,$(PLACED))$(findstring 9_eco_1v1,$(PLACED)),1,0) $(OPENROAD) scripts/check_floorplan.tcl
+CHECK := LEGALIZED=$(if $(findstring 3_3_place,$(PLACED))$(findstring _1v1,$(PLACED)),1,0) $(OPENROAD) scripts/check_floorplan.tcl
 
 FLOORPLAN_START ?= $(BUILD)/2_3_scan.odb
 check-floorplan: $(PLACED) $(FLOORPLAN_START)
@@ -560,7 +610,7 @@ drop-maps:
 # and the split of the layout's cells against synthesis. The bad case gives
 # each an unreadable input, and passes only when both fail.
 PIN_RUN ?= build/signoff/full
-SPLIT_STAGE ?= 9_eco_1v1
+SPLIT_STAGE ?= 10_ir_1v1
 pin-table:
 	python3 scripts/pin_table.py $(PIN_RUN)
 
@@ -629,13 +679,13 @@ drop-map-bad:
 # make -C build/start_1v0 signoff, with 1.0's configurations and record.
 RECORD ?=
 RELEASE ?=
-FINAL_1V1 := $(BUILD)/9_eco_1v1.odb
+FINAL_1V1 := $(BUILD)/10_ir_1v1.odb
 signoff:
 	$(MAKE) start-1v0 THREADS=$(THREADS)
-	$(MAKE) eco-1v1 $(BUILD)/1_synth.v THREADS=$(THREADS)
+	$(MAKE) eco-1v1 ir-1v1 $(BUILD)/1_synth.v THREADS=$(THREADS)
 	scripts/run_checks.sh build/signoff/own \
 	    signoff '$(SIGNOFF) -j $(THREADS) $(RECORD) $(RELEASE) --out build/signoff/full | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"' \
-	    power-search 'signoff run signoff/ra_chip_search.toml -D stage=9_eco_1v1 -j $(THREADS) --only power --out build/signoff/power_search' \
+	    power-search 'signoff run signoff/ra_chip_search.toml -D stage=10_ir_1v1 -j $(THREADS) --only power --out build/signoff/power_search' \
 	    power-window 'make power-window-check VIRUS_POWER_RUN=build/signoff/full SEARCH_POWER_RUN=build/signoff/power_search' \
 	    reset-x 'make reset-x' \
 	    scan-shift 'make scan-shift FINAL=$(FINAL_1V1) THREADS=$(THREADS)' \

@@ -4,14 +4,14 @@
 # with the whole 1.1 RTL synthesized (files.synth of the common part).
 include = "signoff/ra_chip.common.toml"
 
-# The mutant check's build of the two benches took over the default 60
-# minutes beside the rest of a full run (signoff-10), so every tool's
-# time-out is doubled.
-patience = 2
+# The hand-off is the IR ECO's database; -D stage=9_eco_1v1 measures the
+# patched layout before it, whose virus power places the straps.
+[vars]
+stage = "10_ir_1v1"
 
 [files]
-odb = "build/ra_chip/9_eco_1v1.odb"
-gds = "build/ra_chip/9_eco_1v1.gds"
+odb = "build/ra_chip/$stage.odb"
+gds = "build/ra_chip/$stage.gds"
 
 [power]
 # The same workload, window and bank addition as release 1.0 (ra_chip.toml

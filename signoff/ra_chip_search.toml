@@ -2,9 +2,9 @@
 # virus. ra_chip.toml signs off on the virus, the larger of the two.
 include = "signoff/ra_chip.common.toml"
 
-# Release 1.1's layout by default; -D stage=8_start measures release 1.0's.
+# Release 1.1's hand-off by default; -D stage=8_start measures release 1.0's.
 [vars]
-stage = "9_eco_1v1"
+stage = "10_ir_1v1"
 
 [files]
 odb = "build/ra_chip/$stage.odb"

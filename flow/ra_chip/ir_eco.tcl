@@ -7,6 +7,11 @@ set ir_stack_reach 20.0    ;# rails within this of the hot spot get a stack
 set ir_strap_reach 30.0    ;# farthest new strap from the hot spot
 set ir_strap_gap 3.0       ;# to any other TopMetal1 shape
 set ir_keepout 0.3         ;# signal wires this close to a new stack are rerouted
+# With IR_GOAL_MV set (release 1.1's drop goal), a rail whose worst drop is
+# over the goal less this margin is a hot spot too. The own map reads 4 to
+# 5 uV under the command's: 2.255 against 2.259 mV on 7_eco's VDD, 2.262
+# against 2.267 mV on 9_eco_1v1's.
+set ir_goal_margin 0.02    ;# mV
 # The pdngen vias of the core grid: one stack from a Metal1 rail to a 10 um
 # TopMetal1 strap, and the strap's array into TopMetal2.
 set ir_stack_vias {
@@ -17,8 +22,9 @@ set ir_top_via via6_7_10000_10000_5_5_1960_1960
 
 # HOT SPOTS
 # The worst terminal of a rail is a hot spot when it stands clear of the
-# rest of the map: above ir_peak_ratio times the 99th percentile.
-proc hot_spot {voltages net_name ratio} {
+# rest of the map: above ir_peak_ratio times the 99th percentile, or above
+# limit (in volts) when one is given.
+proc hot_spot {voltages net_name ratio {limit {}}} {
     set drops {}
     set worst {0.0}
     set file [open $voltages]
@@ -40,7 +46,7 @@ proc hot_spot {voltages net_name ratio} {
     lassign $worst drop x y
     puts [format "ir_eco: %s worst %.3f mV at %.1f %.1f, 99th percentile %.3f mV" \
         $net_name [expr {$drop * 1000}] $x $y [expr {$background * 1000}]]
-    if {$drop < $ratio * $background} {
+    if {$drop < $ratio * $background && ($limit eq {} || $drop <= $limit)} {
         return {}
     }
     return [list $x $y $drop $background]
@@ -325,10 +331,16 @@ set snapshot [routed_snapshot]
 set edits [open [file join $report_dir ${ir_out}_edits.txt] w]
 
 set plans {}
+set limit {}
+set over {}
+if {[info exists ::env(IR_GOAL_MV)] && $::env(IR_GOAL_MV) ne {}} {
+    set limit [expr {($::env(IR_GOAL_MV) - $ir_goal_margin) / 1000.0}]
+    set over [format " or %.3f mV (the goal %.3f mV less %.3f mV)" [expr {$limit * 1000}] $::env(IR_GOAL_MV) $ir_goal_margin]
+}
 foreach net_name {VDD VSS} {
-    set spot [hot_spot [file join $report_dir ${ir_in}_$net_name.voltage.csv] $net_name $ir_peak_ratio]
+    set spot [hot_spot [file join $report_dir ${ir_in}_$net_name.voltage.csv] $net_name $ir_peak_ratio $limit]
     if {$spot eq {}} {
-        puts $edits "$net_name: no hot spot above $ir_peak_ratio times the 99th percentile"
+        puts $edits "$net_name: no hot spot above $ir_peak_ratio times the 99th percentile$over"
         continue
     }
     lassign $spot x y drop background
