@@ -369,3 +369,8 @@ A later metal-only fix needs gates near any point of the core. We put one group 
      - 4
 
 That is 1,665 cells (spare_* by name), 20,744 um2 of cell area and 262 nW of leakage at the typical corner, from the typical Liberty (run eco-1v1-1). Outputs are left open. The gates are marked dont_touch. The flops are not, since a dont_touch flop stops the tree builder, and their clock and reset pins are tied low like every other input, so a fix that uses one must also connect it to a clock leaf.
+
+IR ECO of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The patch and the spares add load to the virus (71.65 mW against 71.36 mW), and the drop on VDD at release 1.0's worst point rose from 2.259 to 2.267 mV in signoff-10, over the goal of ``signoff/ra_chip_1v1.toml`` that holds it to release 1.0's 2.26 mV. ``make ir-1v1`` therefore repeats release 1.0's IR ECO on the patched layout. The command's power check measures ``9_eco_1v1`` (the configuration with ``-D stage=9_eco_1v1``), the own map places the straps, and ``10_ir_1v1`` is the hand-off. Since 1.1's VDD peak does not stand clear of its map (2.262 mV against a 99th percentile of 1.963 mV), the stage also takes a rail's worst point when it is over the goal less 0.02 mV; the own map reads 4 to 5 uV under the command's. In run ir-1v1-1 that gave one TopMetal1 strap with three via stacks at the VDD peak, 44 rerouted signal nets and no changed cell, and the own map's VDD peak fell to 2.216 mV, at the map's second peak. The stage then judges the result in every mode at every corner as the ECO stage does, and counts its cells against release 1.0.
