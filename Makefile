@@ -354,6 +354,16 @@ define eco_1v1_hold
 	@cat $(REPORTS)/$(2)_edits.txt
 endef
 
+# $(1) the result: its cells and nets against release 1.0's, and its timing
+# against the start's, which fails the stage on a loss
+define eco_1v1_verdict
+	python3 scripts/def_changes.py $(BUILD)/8_start.def $(BUILD)/$(1).def --fill 'sg13g2_fill_*' \
+	    > $(REPORTS)/$(1)_changes.txt || { cat $(REPORTS)/$(1)_changes.txt; exit 1; }
+	ECO_IN=$(1) STAGE=summary BEFORE_NAME=9_eco_1v1_before REPORT_NAME=$(1) $(ECO_1V1) \
+	    $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/$(1)_summary.log 2>&1 \
+	    || { cat $(REPORTS)/$(1)_timing.txt; exit 1; }
+endef
+
 $(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/eco_1v1.sha $(BUILD)/8_start.odb \
 	$(BUILD)/8_start.def $(PATCH) $(BUILD)/9_synth_1v1.v
 	$(call eco_1v1_extract,8_start)
@@ -369,11 +379,7 @@ $(BUILD)/9_eco_1v1.odb $(BUILD)/9_eco_1v1.def $(BUILD)/9_eco_1v1.v &: $(STAMPS)/
 	CLOCK_DB=$(BUILD)/9_eco_1v1.odb SPEF=$(BUILD)/9_eco_1v1_slow.spef $(OPENROAD) scripts/clock_report.tcl \
 	    > $(REPORTS)/9_eco_1v1_clock.txt 2>&1 || { tail -20 $(REPORTS)/9_eco_1v1_clock.txt; exit 1; }
 	rm -f $(foreach corner,slow typ fast,$(BUILD)/9_eco_1v1_$(corner).spef)
-	python3 scripts/def_changes.py $(BUILD)/8_start.def $(BUILD)/9_eco_1v1.def --fill 'sg13g2_fill_*' \
-	    > $(REPORTS)/9_eco_1v1_changes.txt || { cat $(REPORTS)/9_eco_1v1_changes.txt; exit 1; }
-	ECO_IN=9_eco_1v1 STAGE=summary BEFORE_NAME=9_eco_1v1_before REPORT_NAME=9_eco_1v1 $(ECO_1V1) \
-	    $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/9_eco_1v1_summary.log 2>&1 \
-	    || { cat $(REPORTS)/9_eco_1v1_timing.txt; exit 1; }
+	$(call eco_1v1_verdict,9_eco_1v1)
 	@cat $(REPORTS)/9_eco_1v1_timing.txt $(REPORTS)/9_eco_1v1_changes.txt $(REPORTS)/9_eco_1v1_utilization.txt
 	@grep -E "^(PASS|FAIL)" $(REPORTS)/9_eco_1v1_clock.txt
 
@@ -420,11 +426,7 @@ $(BUILD)/10_ir_1v1.odb $(BUILD)/10_ir_1v1.def $(BUILD)/10_ir_1v1.v $(REPORTS)/10
 	$(call eco_1v1_extract,10_ir_1v1)
 	$(call eco_1v1_judge,10_ir_1v1,10_ir_1v1)
 	rm -f $(foreach corner,slow typ fast,$(BUILD)/10_ir_1v1_$(corner).spef)
-	python3 scripts/def_changes.py $(BUILD)/8_start.def $(BUILD)/10_ir_1v1.def --fill 'sg13g2_fill_*' \
-	    > $(REPORTS)/10_ir_1v1_changes.txt || { cat $(REPORTS)/10_ir_1v1_changes.txt; exit 1; }
-	ECO_IN=10_ir_1v1 STAGE=summary BEFORE_NAME=9_eco_1v1_before REPORT_NAME=10_ir_1v1 $(ECO_1V1) \
-	    $(OPENROAD) flow/ra_chip/eco_1v1.tcl > $(BUILD)/logs/10_ir_1v1_summary.log 2>&1 \
-	    || { cat $(REPORTS)/10_ir_1v1_timing.txt; exit 1; }
+	$(call eco_1v1_verdict,10_ir_1v1)
 	@cat $(REPORTS)/10_ir_1v1_timing.txt $(REPORTS)/10_ir_1v1_changes.txt
 
 # The bad cases give the join a map that names a register missing from the
