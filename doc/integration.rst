@@ -1,12 +1,12 @@
 Ondatra-RA chip integration
 ===========================
 
-Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off described here is release 1.1, release 1.0's layout with the memory BIST's failure log patched in and spare cells added (``9_eco_1v1``, run eco-1v1-3). Its figures come from the sign-off command's reports of run signoff-10 on that database (``signoff/ra_chip_1v1.toml``), unless a line names another run. Release 1.1 is not yet signed off: signoff-10 failed on the drop goal and on the mutant check's build time (see Open items). Release 1.0, the IR ECO's database and GDS (``8_ir_eco``) of route-6, signed off in run release-1, stays in its own tree (commit 0d8682f, ``make start-1v0``), and the figures of this note for it are those at commit 0f4993c. ``make pin-table`` prints the pin tables below from a run's timing facts.
+Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off described here is release 1.1, release 1.0's layout with the memory BIST's failure log patched in and spare cells added (run eco-1v1-3), and a VDD strap added by its IR ECO (``10_ir_1v1``, run ir-1v1-1). Its figures come from the sign-off command's reports of run signoff-11 on that database (``signoff/ra_chip_1v1.toml``), which printed ``SIGNOFF PASS``, unless a line names another run. Release 1.1's release run has not been made yet (see Open items). Release 1.0, the IR ECO's database and GDS (``8_ir_eco``) of route-6, signed off in run release-1, stays in its own tree (commit 0d8682f, ``make start-1v0``), and the figures of this note for it are those at commit 0f4993c. ``make pin-table`` prints the pin tables below from a run's timing facts.
 
 Pads and supplies
 -----------------
 
-The pad order is given in the interface specification (section Pad order). We read the pad placement back from the DEF of ``8_ir_eco``, and it follows that order on all four edges; the 1.1 ECO keeps every pin, its order and every 1.0 cell in place (signoff-10, frozen). The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS.
+The pad order is given in the interface specification (section Pad order). We read the pad placement back from the DEF of ``8_ir_eco``, and it follows that order on all four edges; the 1.1 ECO keeps every pin, its order and every 1.0 cell in place (signoff-11, frozen). The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +45,9 @@ The pad order is given in the interface specification (section Pad order). We re
 
 The three sign-off corners pair the core supply with the I/O supply as the I/O libraries of the kit do: 1.08 V and 3.0 V at 125 C, 1.2 V and 3.3 V at 25 C, 1.32 V and 3.6 V at -40 C. The board must hold both supplies inside these ranges.
 
-The chip draws 71.65 mW on the power virus over its sustained window and 65.52 mW in the search phase over its window, both at the typical corner (signoff-10 on ``9_eco_1v1`` for the virus, and the search configuration's power check on the same database beside it). Release 1.0 drew 71.36 and 65.23 mW (release-1 and run power-search-ir on ``8_ir_eco``). The virus figure includes 2.07 mW a bank that the sign-off configuration adds for the banks' CLEAR writes, which is an estimate from the Liberty's write energy. The pad cells take 7.49 mW of it, and the report does not split that by supply. Both figures are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run.
+The chip draws 71.65 mW on the power virus over its sustained window and 65.52 mW in the search phase over its window, both at the typical corner (signoff-11 on ``10_ir_1v1`` for the virus, and the search configuration's power check on the same database in that run's own checks; signoff-10 read the same two figures on ``9_eco_1v1``). Release 1.0 drew 71.36 and 65.23 mW (release-1 and run power-search-ir on ``8_ir_eco``). The virus figure includes 2.07 mW a bank that the sign-off configuration adds for the banks' CLEAR writes, which is an estimate from the Liberty's write energy. The pad cells take 7.49 mW of it, and the report does not split that by supply. Both figures are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run.
 
-.. list-table:: Supply current at the typical corner, 1.2 V core (signoff-10 and its search power check)
+.. list-table:: Supply current at the typical corner, 1.2 V core (signoff-11 and its search power check)
    :header-rows: 1
 
    * - Workload
@@ -66,7 +66,7 @@ The chip draws 71.65 mW on the power virus over its sustained window and 65.52 m
      - 48.4
      - 60.5
 
-The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 66.8 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop is 2.27 mV on VDD (0.189%) and 2.11 mV on VSS (0.176%) at 1.0 times the virus, and 2.83 mV (0.236%) and 2.64 mV (0.220%) at 1.25 times by linear scaling (signoff-10). Release 1.0 after its IR ECO had 2.26 and 2.10 mV (release-1, ir-eco-3); release 1.1 adds no strap, and its VDD peak, at the same place as release 1.0's, is 8 uV deeper.
+The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 66.8 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop is 2.22 mV on VDD (0.185%) and 2.11 mV on VSS (0.176%) at 1.0 times the virus, and 2.78 mV (0.231%) and 2.64 mV (0.220%) at 1.25 times by linear scaling (signoff-11). Release 1.0 after its IR ECO had 2.26 and 2.10 mV (release-1, ir-eco-3). The 1.1 patch deepened release 1.0's VDD peak to 2.27 mV (signoff-10 on ``9_eco_1v1``), and release 1.1's own IR ECO added a TopMetal1 strap there (run ir-1v1-1); the VDD peak is now near 1431.8, 1216.7 um, the drop map's second peak before the strap. The maps are ``runs/ir-1v1-vdd-after.png`` and ``runs/ir-1v1-vss-after.png``, on release 1.0's scale of 2.5 mV.
 
 Note that all 13 output pads sit on the north edge, which has no IOVDD and IOVSS pair. Ten of them (``res_clk``, ``res_valid`` and ``res_data``) switch on the same core edge. Their current reaches the north edge only through the pad ring's rails, and neither that drop nor the ground bounce of the ten drivers has been analysed. We recommend close decoupling of IOVDD at the east and west pairs, the nearest to the north edge.
 
@@ -75,7 +75,7 @@ Board loads and drive
 
 The outputs are ``sg13g2_IOPadOut16mA`` cells, 16 mA drivers, and each was timed into a 10 pF board load. The Liberty limit of the cell is 2.1 pF, but its delay tables reach 15 pF, and the sign-off holds the load inside that range. A load above 10 pF has not been timed. At 10 pF an output edge takes a sizeable part of each period:
 
-.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (signoff-10)
+.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (signoff-11)
    :header-rows: 1
 
    * - Corner
@@ -126,7 +126,7 @@ Clocks
 
 The input clocks are timed with a 50% duty cycle and with 0.25 ns of setup and 0.05 ns of hold uncertainty. The jitter of each source must fit inside that uncertainty. No other duty cycle has been timed.
 
-``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin 7.72 ns after the ``core_clk`` rise that made it at the slow corner, 4.79 ns at typical and 3.30 ns at fast with the early derate of 5%, or about 8.1, 5.0 and 3.5 ns without it (signoff-10; 7.70, 4.78 and 3.29 ns in release 1.0). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
+``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin 7.72 ns after the ``core_clk`` rise that made it at the slow corner, 4.79 ns at typical and 3.30 ns at fast with the early derate of 5%, or about 8.1, 5.0 and 3.5 ns without it (signoff-11; 7.70, 4.78 and 3.29 ns in release 1.0). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
 
 Power-up and reset
 ------------------
@@ -148,7 +148,7 @@ A result byte and the ``res_clk`` rise that goes with it leave on the same core 
 
 The table gives what the sign-off found at the pins in modes func and mbist, which read the same figures. Setup at the pins is the 7.5 ns budget plus the worst setup slack, and hold is the worst hold slack. The clock uncertainty of the SDC (0.25 ns for setup, 0.05 ns for hold) is kept out of these figures as our margin. The last column is the rest of the period, the time after the launching ``res_clk`` rise at the pin within which each output changes.
 
-.. list-table:: Result bus at the pins, 10 pF (signoff-10)
+.. list-table:: Result bus at the pins, 10 pF (signoff-11)
    :header-rows: 1
 
    * - Corner
@@ -194,9 +194,9 @@ The table gives what the sign-off found at the pins in modes func and mbist, whi
      - 0.009
      - 0.01 to 1.25
 
-The hold side is the tight one. At the fast corner ``res_valid`` changes only 0.009 ns after ``res_clk`` rises at the pins, and ``res_data[5]`` 0.072 ns after it (0.010 and 0.073 ns in release 1.0, release-1). The 1.1 ECO's wires beside the core_clk trunk made the core clock reach the result registers and the ``res_clk`` divider later: in the timing models at fast, core_clk to ``res_valid`` rising grew by 5.6 ps and core_clk to ``res_clk`` rising by 6.4 ps (runs views-3 and views-4), so ``res_clk`` gained nearly 1 ps on ``res_valid``. The ECO stage judges register paths and did not see this loss at the pins. The board and the tester's inputs may delay ``res_clk`` against each data line by no more than that line's hold slack at the fast corner, and delay the line against ``res_clk`` by no more than its setup slack at the slow corner. The SDC's hold uncertainty of 50 ps stays on top as our margin for jitter.
+The hold side is the tight one. At the fast corner ``res_valid`` changes only 0.009 ns after ``res_clk`` rises at the pins, and ``res_data[5]`` 0.072 ns after it (0.010 and 0.073 ns in release 1.0, release-1; the same 0.009 and 0.072 ns in signoff-10 before release 1.1's IR ECO). The 1.1 ECO's wires beside the core_clk trunk made the core clock reach the result registers and the ``res_clk`` divider later: in the timing models at fast, core_clk to ``res_valid`` rising grew by 5.6 ps and core_clk to ``res_clk`` rising by 6.4 ps (runs views-3 and views-4), so ``res_clk`` gained nearly 1 ps on ``res_valid``. The ECO stage judges register paths and did not see this loss at the pins. The IR ECO moved no arc of the models by more than 0.0001 ns (run views-5). The board and the tester's inputs may delay ``res_clk`` against each data line by no more than that line's hold slack at the fast corner, and delay the line against ``res_clk`` by no more than its setup slack at the slow corner. The SDC's hold uncertainty of 50 ps stays on top as our margin for jitter.
 
-.. list-table:: Skew that the board may add between ``res_clk`` and each line (signoff-10)
+.. list-table:: Skew that the board may add between ``res_clk`` and each line (signoff-11)
    :header-rows: 1
 
    * - Pin
@@ -224,8 +224,8 @@ The hold side is the tight one. At the fast corner ``res_valid`` changes only 0.
      - 301
      - 5,931
    * - ``res_data[7]``
-     - 292
-     - 5,882
+     - 291
+     - 5,884
    * - ``res_valid``
      - 9
      - 6,568
@@ -239,7 +239,7 @@ Other interfaces at the pins
 
 The budgets of the tester are those of the interface specification. The sign-off figures below show how much room the pins leave beyond them, as the worst slack over the pins of each group in modes func and mbist. A board skew between a clock and its data must fit inside that room, a late data line inside the setup slack and a late clock inside the hold slack.
 
-.. list-table:: Worst slack over each group (signoff-10)
+.. list-table:: Worst slack over each group (signoff-11)
    :header-rows: 1
 
    * - Pins
@@ -294,9 +294,9 @@ Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 t
      - 788 each
      - 1 each
 
-A full load therefore takes 788 shift cycles, 31.5 us (782 cycles in release 1.0). The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.21 ns of setup slack at slow (``res_data[0]``). The inputs have 0.08 ns of hold slack at fast (``fail_row[2]``, 0.28 ns on the scan inputs and 0.21 ns on ``scan_en``, signoff-10), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
+A full load therefore takes 788 shift cycles, 31.5 us (782 cycles in release 1.0). The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.21 ns of setup slack at slow (``res_data[0]``). The inputs have 0.08 ns of hold slack at fast (``fail_row[2]``, 0.28 ns on the scan inputs and 0.21 ns on ``scan_en``, signoff-11), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
 
-``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``9_eco_1v1`` with the macro enables low (29 passed, beside signoff-10; on ``8_ir_eco`` in the IR branch of signoff-9). The repository holds no ATPG pattern set and no fault coverage figure.
+``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``10_ir_1v1`` with the macro enables low (29 passed, in signoff-11's own checks; of ``9_eco_1v1`` beside signoff-10; on ``8_ir_eco`` in the IR branch of signoff-9). The repository holds no ATPG pattern set and no fault coverage figure.
 
 Memory BIST
 -----------
@@ -308,12 +308,12 @@ The same result can be read over SPI. ``STATUS`` carries ``bist_done`` and ``bis
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views from ``9_eco_1v1`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-4 (release 1.0's in views-3). The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
+``make views`` writes the hand-off views from ``10_ir_1v1`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-5 (from ``9_eco_1v1`` in views-4, release 1.0's in views-3). The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
 
 Open items
 ----------
 
-- Release 1.1 is not signed off. In signoff-10 the worst VDD drop, 2.267 mV, missed its goal of release 1.0's 2.26 mV, and the mutant check's bench build ran past its time-out; every other check passed.
+- Release 1.1's database ``10_ir_1v1`` printed ``SIGNOFF PASS`` in the record run signoff-11, with every goal met. The release run, ``make signoff RELEASE=--release`` from a clean checkout, has not been made, so release 1.1 is not released.
 - ``res_valid``'s hold at the pins at fast fell from 0.010 to 0.009 ns in release 1.1 (Result bus at the pins).
 - The power figures rest on the typical corner alone, and the banks' CLEAR addition of 2.07 mW a bank is an estimate.
 
@@ -324,6 +324,6 @@ The following are unchecked or only partly checked, and each bears on the board:
 - Input switching thresholds, and input edges slower than a ``sg13g2_buf_4`` gives.
 - Power at the slow and fast corners.
 - The fast corner reads the kit's SRAM views at -55 C, not -40 C (see the timing constraints document, section Margins).
-- The kit's recommended pad exit rule (Pad.fR) leaves 919 markers where each bond pad meets its I/O cell. They lie inside cells that the sign-off treats as black boxes and are not counted (release-1, signoff-10).
+- The kit's recommended pad exit rule (Pad.fR) leaves 919 markers where each bond pad meets its I/O cell. They lie inside cells that the sign-off treats as black boxes and are not counted (release-1, signoff-10, signoff-11).
 - The antenna check skips the inputs of the output pads and the bond pads, whose LEF gives no gate area (release-1).
 - The macro fault runs are RTL runs of the extra bench. The sign-off runs only the main bench on the netlists, so a failing MBIST run has not been simulated at gate level.

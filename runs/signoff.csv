@@ -28,15 +28,15 @@ ra_chip_1v1,core_area_um2,3.77704e+06
 ra_chip_1v1,die_area_um2,7.3984e+06
 ra_chip_1v1,excepted_endpoints,13560
 ra_chip_1v1,exceptions,25
-ra_chip_1v1,hold_slack_ns,0.009066
+ra_chip_1v1,hold_slack_ns,0.009083
 ra_chip_1v1,max_delays_ns,72.666
 ra_chip_1v1,multicycles,3
 ra_chip_1v1,period_ns,8.333
-ra_chip_1v1,power_mw,71.6522
-ra_chip_1v1,setup_slack_ns,0.075435
+ra_chip_1v1,power_mw,71.653
+ra_chip_1v1,setup_slack_ns,0.075367
 ra_chip_1v1,synth_cells,35979
 ra_chip_1v1,timed_endpoints,67380
-ra_chip_1v1,wire_length_um,4.91216e+06
+ra_chip_1v1,wire_length_um,4.91219e+06
 ra_chip_ir,bench_capture_words_per_us,50
 ra_chip_ir,bench_heaviest_record_ns,1.22926e+06
 ra_chip_ir,bench_heaviest_region_end_ns,1.19488e+06
