@@ -466,5 +466,5 @@ Releases
      - 1e3b3cb, signed off in run release-1; 0d8682f builds the same layout from its own files (run release-2)
      - the first release
    * - 1.1
-     - not yet released
+     - not yet released; signed off at d86e413 in run signoff-11, without a release run
      - the memory BIST's failure log, ``BISTLOG`` at 0x44 and ``BISTCNT`` at 0x48 (sections Registers and Memory BIST); pins, pin order, the other registers, the March algorithm and its cycle count are those of release 1.0

@@ -6,24 +6,24 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 `ra_chip` is signed off by the sign-off command on route-6, the chip rebuilt from an empty build folder (`runs/route-6.rst`): **`SIGNOFF PASS`** for `ra_chip` and for its IR ECO `ra_chip_ir` in signoff-9, `make signoff RECORD=--record` at 2f2c10f (the IR branch with the scripts of 4ce66ab), with the locked limits unchanged, an empty `signoff/pending`, and every own check passing (`runs/signoff-9.rst`, `runs/ir-eco-3.rst`). **Release 1.0**: both configurations printed `SIGNOFF PASS` with the release bars against that record (`signoff run ... --release`, run release-1 at 75c1b8e and 67d7dc6, `runs/release-1.rst`); the hand-off is the IR ECO's database and GDS (`8_ir_eco`) with its views (run views-3). Release 1.0's tree is commit 0d8682f, which builds the same layout byte for byte from an empty build folder (run release-2).
 
-**Release 1.1 is in progress and not signed off.** It adds the memory BIST's failure log, registers `BISTLOG` and `BISTCNT` (interface specification, sections Registers and Memory BIST), as a netlist patch on release 1.0's layout with spare cells, and no 1.0 cell moved (design plan, section Release 1.1 ECO). `make eco-1v1` builds the patched layout `9_eco_1v1` and passes its own judgement in every mode and corner (run eco-1v1-3), and its views are written and checked (views-4). The record run signoff-10 (`make signoff RECORD=--record THREADS=7` at 07f5095) printed **`SIGNOFF FAIL`**, and its six own checks passed: 28 checks passed, among them frozen, equivalence with the whole 1.1 RTL, LVS, DRC, timing in every mode at every corner and gate-level simulation; the drop goal failed (2.267 mV on VDD against release 1.0's 2.26 mV, listed in `signoff/pending`), and the mutant check stopped on its 60-minute build time-out; run alone with every time-out doubled it passed, 30 of 30 (`runs/signoff-10.rst`). No release run of 1.1 exists yet.
+**Release 1.1 is signed off and not yet released.** It adds the memory BIST's failure log, registers `BISTLOG` and `BISTCNT` (interface specification, sections Registers and Memory BIST), as a netlist patch on release 1.0's layout with spare cells, and no 1.0 cell moved (design plan, section Release 1.1 ECO). `make eco-1v1` builds the patched layout `9_eco_1v1` (run eco-1v1-3), and `make ir-1v1` adds a VDD strap where the patch raised the drop over release 1.0's and writes the hand-off `10_ir_1v1` (run ir-1v1-1, design plan, section IR ECO of release 1.1); both pass their own judgement in every mode and corner, and the views are written and checked from `10_ir_1v1` (views-5). The record run signoff-11 (`make signoff RECORD=--record THREADS=7` at d86e413) printed **`SIGNOFF PASS ra_chip_1v1: 30 passed`**, with every goal met (drop 2.221 mV against 2.26 mV, 2,018 cells added, 2,146 nets rerouted, none removed or moved), an empty `signoff/pending`, and its six own checks passing (`runs/signoff-11.rst`). The release run of 1.1 has not been made (see Open).
 
 ## Release 1.1 against release 1.0
 
-From release-2's `ra_chip_ir` run on release 1.0's `8_ir_eco` and signoff-10 on release 1.1's `9_eco_1v1`, with the own clock report of each (`make release-table TABLE_FORMAT=--markdown`; TNS is the sum of the negative setup slacks in the command's timing facts):
+From release-2's `ra_chip_ir` run on release 1.0's `8_ir_eco` and signoff-11 on release 1.1's `10_ir_1v1`, with the own clock report of each (`make release-table TABLE_FORMAT=--markdown`; TNS is the sum of the negative setup slacks in the command's timing facts):
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
 | Setup WNS func, slow (ns) | +0.076 | +0.075 |
 | Setup TNS func, slow (ns) | 0.000 | 0.000 |
 | Hold func, slow (ns) | +0.105 | +0.108 |
-| Setup WNS func, fast (ns) | +4.795 | +4.800 |
+| Setup WNS func, fast (ns) | +4.795 | +4.799 |
 | Setup TNS func, fast (ns) | 0.000 | 0.000 |
 | Hold func, fast (ns) | +0.010 | +0.009 |
 | Setup WNS mbist, slow (ns) | +0.076 | +0.075 |
 | Setup TNS mbist, slow (ns) | 0.000 | 0.000 |
 | Hold mbist, slow (ns) | +0.105 | +0.108 |
-| Setup WNS mbist, fast (ns) | +4.795 | +4.800 |
+| Setup WNS mbist, fast (ns) | +4.795 | +4.799 |
 | Setup TNS mbist, fast (ns) | 0.000 | 0.000 |
 | Hold mbist, fast (ns) | +0.010 | +0.009 |
 | Setup WNS shift, slow (ns) | +11.214 | +11.206 |
@@ -35,18 +35,18 @@ From release-2's `ra_chip_ir` run on release 1.0's `8_ir_eco` and signoff-10 on 
 | Clock insertion, latest register, slow (ns) | 3.467 | 3.474 |
 | Clock skew, registers, slow (ns) | 0.574 | 0.575 |
 | Cells added, removed, moved (against 1.0) | start | 2,018, 0, 0 |
-| Nets rerouted (against 1.0) | start | 2,073 |
+| Nets rerouted (against 1.0) | start | 2,146 |
 | Spare cells | none | 1,665 in 111 groups, 20,744 um2, 261.7 nW |
 | Placed cells | 48,370 | 50,402 |
 | Utilization (%) | 58.3 | 59.0 |
-| Drop VDD (mV) | 2.26 | 2.27 |
+| Drop VDD (mV) | 2.26 | 2.22 |
 | Drop VSS (mV) | 2.10 | 2.11 |
 | DRC violations | 0 | 0 |
 | LVS | PASS | PASS |
 | Power on the virus (mW) | 71.36 | 71.65 |
-| Verdict | PASS | FAIL |
+| Verdict | PASS | PASS |
 
-Hold at fast in func and mbist is `res_valid`'s output hold against `res_clk`; the ECO stage judges register paths only and did not see its 1 ps loss. The patched area: `runs/eco-1v1-patch.png`.
+Hold at fast in func and mbist is `res_valid`'s output hold against `res_clk`; the ECO stage judges register paths only and did not see its 1 ps loss. The patched area: `runs/eco-1v1-patch.png`; the drop maps after the IR ECO, on release 1.0's scale: `runs/ir-1v1-vdd-after.png`, `runs/ir-1v1-vss-after.png`.
 
 ## Targets and results
 
@@ -84,20 +84,21 @@ Closed:
 - Release 1.1 so far: the failure log in the interface specification, the model (`march` in `model/ra_model.py`) and the RTL (`rtl/ra_bist_log.sv`), the bench's checks of both registers after a passing MBIST, after `rst_n` and at a second run's start, and the macro fault runs' exact `BISTLOG` and `BISTCNT` from a March C- walk over each planted fault, with two new fault runs (`fault=row_order`, `fault=pair`). `make eco-1v1` runs on release 1.0's layout with no start cell moved (run eco-1v1-1, open below).
 - Release 1.1's layout: `make eco-1v1` from release 1.0's start in a build folder that holds nothing else (runs eco-1v1-2 and eco-1v1-3). New cells keep 2 um from the core_clk trunk's wires, and a start endpoint whose hold the new wires' coupling moves under the start's worst gets a delay cell, as one did in shift (design plan, section Release 1.1 ECO). The stage keeps every setup, hold and electrical figure of the start or its margin in every mode at every corner. Spares: 111 groups, 1,665 cells, 20,744 um2, 262 nW at typical. The floorplan and scan check now reads the routed database too: 8 chains of 787 and 788 flops and 111 spare flops outside them with every input tied (`make check-floorplan-1v1-bad` sees both faults of a damaged copy). `make release-table` sets release 1.0 against 1.1 from their sign-off runs.
 
+- Release 1.1's drop goal: signoff-10 read 2.267 mV on VDD against release 1.0's 2.26 mV. `make ir-1v1` puts a strap at a rail's worst point when it is over the goal less 0.02 mV; one VDD strap with 3 via stacks and 44 rerouted nets brought the drop to 2.221 mV (ir-1v1-1, signoff-11).
+- The bench's build time: Verilator inlined every test and task into one 25 MB C++ function, whose optimized build took 25 to 70 minutes in each of the command's bench, coverage and mutant checks, and CI did not finish in 3 hours. Each test is now a process of its own; the build takes under 3 minutes, the runs print the same lines, and a run of `.ci/run` in a clean clone took 41 min 32 s (`doc/verification.rst`). `patience = 2` is gone, and signoff-11's mutant check passed with the default time-outs: 30 of 30 with the extra bench, 86.7% by the main bench alone, 95% in control logic (survivor 101).
+
 Open:
 
-- Release 1.1's drop goal: signoff-10 measured 2.267 mV on VDD at release 1.0's worst point, against the goal of 1.0's 2.26 mV (`signoff/pending`). No strap has been added for it; an IR ECO on the 1.1 layout, like release 1.0's on its VSS peak, is the planned fix.
-- Release 1.1's mutant check stopped on its 60-minute build time-out in signoff-10. With `patience = 2` the check alone on the final bench passed: 30 of 30 (100%) with the extra bench and 86.7% by the main bench alone, 95% in control logic with survivor 101 (`runs/signoff-10.rst`). A full run with the new setting has not been made.
 - `res_valid`'s output hold at fast fell from 0.010 to 0.009 ns in release 1.1; the ECO stage's judgement does not read output hold at the pins.
-- No release run of release 1.1: `make signoff RELEASE=--release` from a clean checkout builds release 1.0 (about 3 h), the ECO (50 min) and the sign-off (4 h in signoff-10), more than the time left here, and needs the misses above closed first. The README will name release 1.1's commit and run once that run has printed `SIGNOFF PASS`.
-- `keep_clear_of` in `flow/ra_chip/eco_1v1.tcl` walks a net's wire with the same decoder loop as `flow/ra_chip/ir_eco.tcl` (the duplicate finder's one pair in this release's changes). They are not merged yet, since either change reruns its stage.
+- No release run of release 1.1: `make signoff RELEASE=--release` from a clean checkout builds release 1.0 (about 4 h to `8_ir_eco` with its power check, release-2), the ECO (50 min), the power check and IR ECO of 1.1 (40 min) and the sign-off with its own checks (2 h 3 min in signoff-11), about 7.5 h in all, which is longer than the working time left after signoff-11. The README will name release 1.1's commit and run once that run has printed `SIGNOFF PASS`; until then the interface specification lists 1.1 as not released.
+- `keep_clear_of` in `flow/ra_chip/eco_1v1.tcl` walks a net's wire with the same decoder loop as `flow/ra_chip/ir_eco.tcl` (the duplicate finder's one pair in release 1.1's ECO). They are not merged yet, since a change of `eco_1v1.tcl` reruns the ECO stage, the IR ECO and the sign-off.
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
 - Weaknesses of the bench, the views and the integration figures are listed in `doc/verification.rst`, "Ondatra-RA hand-off views" and "Ondatra-RA chip integration".
 
 ## Hand-off views
 
-`make views` writes the views into `build/views/` from release 1.1's layout (`9_eco_1v1`, `VIEWS_STAGE` names another stage; release 1.0's views come from `make -C build/start_1v0 views`), and `make views-bad` shows each view's check failing on a damaged copy. None is committed. The design note "Ondatra-RA hand-off views" gives how each is written and checked, and "Ondatra-RA chip integration" what the board and the next level need.
+`make views` writes the views into `build/views/` from release 1.1's layout (`10_ir_1v1`, `VIEWS_STAGE` names another stage; release 1.0's views come from `make -C build/start_1v0 views`), and `make views-bad` shows each view's check failing on a damaged copy. None is committed. The design note "Ondatra-RA hand-off views" gives how each is written and checked, and "Ondatra-RA chip integration" what the board and the next level need.
 
 | View | File in `build/views/` | Corner or mode | Target |
 |---|---|---|---|
@@ -109,7 +110,7 @@ Open:
 | Timing models, one session a corner | `ra_chip_slow.lib`, `ra_chip_typ.lib`, `ra_chip_fast.lib` | slow, typical, fast, mode func | `make build/views/ra_chip_slow.lib` and so on |
 | Constraints | `ra_chip_func.sdc`, `ra_chip_mbist.sdc`, `ra_chip_shift.sdc` | func, mbist, shift | `make build/views/ra_chip_func.sdc` and so on |
 
-Release 1.1's views were written and checked from `9_eco_1v1` of run eco-1v1-3 (run views-4), with 7 of 7 bad cases failing as they should. Release 1.0's views were last written and checked from route-6's IR ECO database (run views-3), in the tree of that release.
+Release 1.1's views were written and checked from `10_ir_1v1` of run ir-1v1-1 (run views-5; from `9_eco_1v1` in views-4), with 7 of 7 bad cases failing as they should. Release 1.0's views were last written and checked from route-6's IR ECO database (run views-3), in the tree of that release.
 
 ## Repository
 
@@ -138,13 +139,13 @@ make ci
 
 This runs the model tests, the check that the committed cases equal the model's, the unit benches, every bench run on the RTL from three random starts and from all ones (`make starts`), `signoff run signoff/ra_chip_1v1.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
 
-Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, and `make eco` buffers the last setup and electrical misses on the finished database in two rounds, each measured on extracted parasitics), `make gds` streams the ECO's database with seal ring and fill. `make signoff` signs off release 1.1 from a clean checkout: `make start-1v0` builds release 1.0's layout from its own commit (0d8682f, exported into `build/start_1v0`) and fails unless its DEF and netlist equal release 1.0's (`signoff/start_1v0.sha`), `make eco-1v1` patches it, and the sign-off command on `signoff/ra_chip_1v1.toml` runs with the own checks below on the patched layout. RECORD=--record and RELEASE=--release pass to the command. Release 1.0 is signed off in its own tree, `make -C build/start_1v0 signoff`. `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
+Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, and `make eco` buffers the last setup and electrical misses on the finished database in two rounds, each measured on extracted parasitics), `make gds` streams the ECO's database with seal ring and fill. `make signoff` signs off release 1.1 from a clean checkout: `make start-1v0` builds release 1.0's layout from its own commit (0d8682f, exported into `build/start_1v0`) and fails unless its DEF and netlist equal release 1.0's (`signoff/start_1v0.sha`), `make eco-1v1` patches it, `make ir-1v1` adds the straps of its IR ECO, and the sign-off command on `signoff/ra_chip_1v1.toml` runs with the own checks below on the result, `10_ir_1v1`. RECORD=--record and RELEASE=--release pass to the command. Release 1.0 is signed off in its own tree, `make -C build/start_1v0 signoff`. `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
 
 The flow's OpenROAD stages run at 8 threads whatever THREADS says: `FLOW_THREADS` in the Makefile is pinned at the count that built release 1.0's layout (route-6), and it enters the floorplan stage's stamp, so that a changed pin rebuilds the layout. THREADS sets only the jobs of the sign-off command, the simulations and the kit's decks.
 
 The IR ECO is a separate stage on a copy of the frozen design: `make ir-eco IR_POWER=FILE` adds TopMetal1 straps and via stacks where the power virus's static drop peaks and writes `8_ir_eco` (database, DEF, netlist and, through `make build/ra_chip/8_ir_eco.gds`, the GDS), and `make ir-drop-bad` shows the drop measurement refusing a power file of another design or one with no instance (design plan, section IR ECO on the power virus). Release 1.0's IR ECO signed off with its own configuration, `signoff/ra_chip_ir.toml` in that release's tree.
 
-The 1.1 ECO (`make eco-1v1`) synthesizes `ra_bist_log` on its own, joins it to the drivers that `flow/ra_chip/eco_1v1_map.txt` names in release 1.0's database, ORs its read data into the SPI read capture, stitches its registers into the scan chains and adds spare cells over the core, with every 1.0 cell locked in place; only changed nets are routed, and hold on the new paths is repaired mode by mode. `make eco-1v1-bad` shows the stage stopping on a map that names a missing register and on a hold loss.
+The 1.1 ECO (`make eco-1v1`) synthesizes `ra_bist_log` on its own, joins it to the drivers that `flow/ra_chip/eco_1v1_map.txt` names in release 1.0's database, ORs its read data into the SPI read capture, stitches its registers into the scan chains and adds spare cells over the core, with every 1.0 cell locked in place; only changed nets are routed, and hold on the new paths is repaired mode by mode. `make eco-1v1-bad` shows the stage stopping on a map that names a missing register and on a hold loss. `make ir-1v1` then measures the patched layout's virus power with the command (`-D stage=9_eco_1v1`), maps its drop, adds a TopMetal1 strap and via stacks at each rail's worst point that is over the drop goal of `signoff/ra_chip_1v1.toml` less 0.02 mV or stands clear of its map, and judges and counts the result as the ECO stage does, into `10_ir_1v1`.
 
 The chip is one flat level, so the sign-off command's timing is already flat timing, and no separate flat timing script exists.
 
@@ -156,8 +157,8 @@ Release 1.0's RTL froze at commit `e4ccd56`. Coverage at that freeze was 98.9% o
 
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart), `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains, spare flops and routing layers; `make signoff` runs it on the patched database), power-search and `make power-window-check`. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make check-floorplan-1v1-bad`, `make scan-shift-bad`, `make clock-report-bad`, `make power-window-bad`, and a damaged netlist for reset-x).
 - Power is counted over each workload's sustained phase, whose bounds the bench prints as FIGURE lines: the virus from its first fail word to its last CLEAR, and the search phase over the SEARCH of its longest region. The command weighs a bank write as if the bank's enable and write enable were independent, and so counts a third of the CLEAR writes. The main configuration adds the difference, 2.07 mW a bank from the Liberty's write energy, and signs off on the virus; `signoff/ra_chip_search.toml`, which differs only in its power workload, gives the search figure (`runs/ir-virus.rst`).
-- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the sign-off run of `make signoff`), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `9_eco_1v1`; release 1.0's figures come from `8_ir_eco`). `make release-table` prints release 1.0 against 1.1 (timing per mode at slow and fast, clock insertion and skew, changes, spares, utilization, drop, DRC, LVS, power) from the two releases' sign-off runs. `make handoff-figures-bad` shows all three failing on damaged inputs.
-- `make drop-maps` draws the drop maps of both rails of a run on a fixed scale, with the pads, macros and worst point, and lists the worst instances with the straps around them (`runs/ir-route6-*-before.png` and `-after.png` on route-6).
+- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the sign-off run of `make signoff`), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `10_ir_1v1`; release 1.0's figures come from `8_ir_eco`). `make release-table` prints release 1.0 against 1.1 (timing per mode at slow and fast, clock insertion and skew, changes, spares, utilization, drop, DRC, LVS, power) from the two releases' sign-off runs. `make handoff-figures-bad` shows all three failing on damaged inputs.
+- `make drop-maps` draws the drop maps of both rails of a run on a fixed scale, with the pads, macros and worst point, and lists the worst instances with the straps around them (`runs/ir-route6-*-before.png` and `-after.png` on route-6, `runs/ir-1v1-*-after.png` on release 1.1).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
 - The ECO stage buffers the last setup and electrical misses by rule and measures on extracted parasitics. The resizer's own buffering on the routed database judged changed nets on placement estimates and did not serve (`runs/route-5.rst`).
 - Extraction drops the router's patches from the database in memory, so no stage saves a database after extracting in the same session.
