@@ -419,6 +419,7 @@ Mutant score of the current bench
 - bench-2, function group on 59c0cec (release 1.1 RTL, extra bench counted): 30 of 30 over all modules (100%) and 19 of 20 in control logic (95%); by the main bench alone 26 of 30 (86.7%) and 95%. Survivor 101 in control logic.
 - bench-2, function group on a93122f: not finished, so the score of the final bench is not measured
 - signoff-10, the full run on release 1.1's layout at 07f5095 (final bench): bench 17 of 17, gatesim 24 of 24, coverage 98.89% of lines and 97.96% of branches (98.2% and 97.0% by the main bench alone). The mutant check did not judge there: the build of the mutated design had not finished after its 60 minutes beside the rest of the run. With every time-out doubled (``patience = 2``), the check alone on the same tree passed: 30 of 30 over all modules (100%) and 19 of 20 in control logic (95%) with the extra bench, 86.7% and 95% by the main bench alone, survivor 101 in control logic (signoff-10's mutant rerun).
+- signoff-11, the record run on ``10_ir_1v1`` at d86e413 with the bench whose tests are processes of their own and the default time-outs: bench 17 of 17 (770 s), gatesim 24 of 24, coverage 98.89% of lines and 97.96% of branches (98.2% and 97.0% by the main bench alone), mutants 30 of 30 over all modules (100%) and 19 of 20 in control logic (95%) with the extra bench, 86.7% and 95% by the main bench alone, survivor 101 (2,869 s).
 
 The failure log's module moved the draw by one. Mutant 6 of bench-2 lies in ``ra_bist_log`` (``read_index[10]`` stuck at 1 in the address of a failing read). ``fault=list`` caught it, and ``fault=pair`` also fails on it (``BISTLOG`` 0x81D7_0205 against 0x8028_0205, with the pair then at word 40). The former mutant 21, ``bist_address[0]`` inverted at the row macro, is now mutant 22 and is caught by ``fault=row``, whose log then reads element 1 at address 301 (0x812D_0108 against 0x812C_0308). Run by hand with ``+signoff_mutant=22``, ``fault=row_order`` fails on it as well, with ``bist_fail`` high, ``BIST`` 0x0100_0003, ``BISTLOG`` 0x812E_0108 and ``BISTCNT`` 2, which is what the walk with swapped pairs predicts. The former survivor 30 in ``ra_mustrepair`` was not drawn. The extra bench alone catches 6, 18, 21 and 22, so the main bench alone stays at 26 of 30, the score that binds at a release, where mutant 22 still counts as a survivor. In control logic 99 was set aside and 29, 100 and 107 were proved equivalent. Coverage reached 98.9% of lines and 98.0% of branches (98.2% and 97.0% by the main bench alone), with no line or branch of ``ra_bist_log`` left out.
 
@@ -578,7 +579,7 @@ Drop maps
 Static drop measurement
 -----------------------
 
-``flow/ra_chip/ir_drop.tcl`` measures the static drop of VDD and VSS on a database for the IR ECO, which picks its hot spots from that map. Every instance but the pads gets its power from a sign-off power file (``power/instances.tsv``), the supply pins give way to the pad points of ``[power] sources`` in the common sign-off configuration, and the layers take the kit's sheet resistances. Each instance of a master named under ``[power] macro_mw`` in ``signoff/ra_chip_ir.toml`` gets that addition on top of its power, as in the sign-off command's own drop analysis (the banks' CLEAR writes, 2.07 mW a bank). The session never saves, since it rewires the supply pins. On route-5's ``7_eco`` it gave 1.860 mV on VDD and 2.197 mV on VSS, signoff-5's figures to the microvolt, in about 2 minutes a rail on 3 threads; the configuration had no bank addition then.
+``flow/ra_chip/ir_drop.tcl`` measures the static drop of VDD and VSS on a database for the IR ECO, which picks its hot spots from that map. Every instance but the pads gets its power from a sign-off power file (``power/instances.tsv``), the supply pins give way to the pad points of ``[power] sources`` in the common sign-off configuration, and the layers take the kit's sheet resistances. Each instance of a master named under ``[power] macro_mw`` in the sign-off configuration (``signoff/ra_chip_1v1.toml``; ``signoff/ra_chip_ir.toml`` in release 1.0's tree) gets that addition on top of its power, as in the sign-off command's own drop analysis (the banks' CLEAR writes, 2.07 mW a bank). The session never saves, since it rewires the supply pins. On route-5's ``7_eco`` it gave 1.860 mV on VDD and 2.197 mV on VSS, signoff-5's figures to the microvolt, in about 2 minutes a rail on 3 threads; the configuration had no bank addition then.
 
 The bank addition came into the sign-off configuration after that (run virus-banks), and the measurement did not follow it until run ir-eco-3: on route-6's ``7_eco`` it read 1.868 mV on VDD and 2.200 mV on VSS where the command read 2.26 and 2.56 mV (signoff-7), a total of 47.3 mW against the command's 63.8 mW on VDD, the difference being 8 times 2.07 mW. The stage's hot-spot rule (a peak over 1.2 times the rail's 99th percentile) then saw a VDD peak at 1.240 times its 99th percentile that with the banks' power is 1.154, so ir-eco-1 and ir-eco-2 added a VDD strap that the corrected map does not call for. With the addition, the same power file of signoff-7 gives 2.256 mV and 2.565 mV, the command's figures (scratch run on route-6's ``7_eco``).
 
@@ -589,6 +590,7 @@ Weaknesses that stand:
 - The map is only as good as the power file. The banks' addition is an estimate from the Liberty's single write energy (design plan, "Power grid and IR drop").
 - The hot-spot rule (a peak over 1.2 times the rail's 99th percentile) is a fixed ratio: on route-6 the VDD map's peak stood at 1.240 without the banks' power and at 1.154 with it, so a small change of the power file decides whether VDD gets a strap.
 - The pads' own current and the pad ring's rails are left out, as in sign-off.
+- Release 1.1's IR ECO also takes a rail's worst point when it is over the drop goal less 0.02 mV. The margin rests on two readings only (the own map 4 uV under the command's on release 1.0's ``7_eco``, 5 uV on ``9_eco_1v1``). After its one strap the VDD peak moved to the map's second peak, 2.216 mV by the own map and 2.221 mV by the command (ir-1v1-1, signoff-11), 0.04 mV under the goal; a later change that deepens that peak would need a strap there, and the stage places only one strap a rail per run.
 - The stage's test for nets in a new via stack's way takes every wire as 0.8 um wide, every via as a 0.8 um square and every patch as a 2 um square, and keeps them 0.3 um from the stack, so it clears more nets than strictly needed. The router also redrew nets that the stage did not clear (85 in ir-eco-1, 78 in ir-eco-3), and the stage neither lists nor times them. Sign-off's frozen check counts them (180 in all in ir-eco-1, 129 in ir-eco-3), and its timing is the only check of the change.
 
 Running
