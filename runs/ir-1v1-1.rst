@@ -21,7 +21,7 @@ Edits
     antenna nets after routing: 0
     nets whose pins or cells changed: 0
 
-Detailed routing ended with 0 violations.
+The ratio rule alone would have placed no strap (2.262 mV is under 1.2 times 1.963 mV, 2.356 mV), so the strap comes from the goal rule; VSS, at 2.110 mV, stayed under the limit of 2.240 mV and got none. Detailed routing ended with 0 violations.
 
 Result
 ------

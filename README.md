@@ -85,7 +85,7 @@ Closed:
 - Release 1.1's layout: `make eco-1v1` from release 1.0's start in a build folder that holds nothing else (runs eco-1v1-2 and eco-1v1-3). New cells keep 2 um from the core_clk trunk's wires, and a start endpoint whose hold the new wires' coupling moves under the start's worst gets a delay cell, as one did in shift (design plan, section Release 1.1 ECO). The stage keeps every setup, hold and electrical figure of the start or its margin in every mode at every corner. Spares: 111 groups, 1,665 cells, 20,744 um2, 262 nW at typical. The floorplan and scan check now reads the routed database too: 8 chains of 787 and 788 flops and 111 spare flops outside them with every input tied (`make check-floorplan-1v1-bad` sees both faults of a damaged copy). `make release-table` sets release 1.0 against 1.1 from their sign-off runs.
 
 - Release 1.1's drop goal: signoff-10 read 2.267 mV on VDD against release 1.0's 2.26 mV. `make ir-1v1` puts a strap at a rail's worst point when it is over the goal less 0.02 mV; one VDD strap with 3 via stacks and 44 rerouted nets brought the drop to 2.221 mV (ir-1v1-1, signoff-11).
-- The bench's build time: Verilator inlined every test and task into one 25 MB C++ function, whose optimized build took 25 to 70 minutes in each of the command's bench, coverage and mutant checks, and CI did not finish in 3 hours. Each test is now a process of its own; the build takes under 3 minutes, the runs print the same lines, and a run of `.ci/run` in a clean clone took 41 min 32 s (`doc/verification.rst`). `patience = 2` is gone, and signoff-11's mutant check passed with the default time-outs: 30 of 30 with the extra bench, 86.7% by the main bench alone, 95% in control logic (survivor 101).
+- The bench's build time: Verilator inlined every test and task into one 25 MB C++ function, whose optimized build took 25 to 70 minutes in each of the command's bench, coverage and mutant checks, and CI did not finish in 3 hours. Each test is now a process of its own; the build takes under 3 minutes, the runs print the same lines, and a run of `.ci/run` in a clean clone took 41 min 32 s at 27fdf80 and 43 min 1 s at c0e0e3e, all 8 checks passing (`doc/verification.rst`). `patience = 2` is gone, and signoff-11's mutant check passed with the default time-outs: 30 of 30 with the extra bench, 86.7% by the main bench alone, 95% in control logic (survivor 101).
 
 Open:
 
