@@ -2,6 +2,7 @@
 module ra_accum (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         soft_clear,
 
     // BEATS
     input  logic         beat_valid,
@@ -119,6 +120,27 @@ module ra_accum (
             stage3_new           <= '0;
             stage3_forward_row   <= 1'b0;
             stage3_forward_group <= 1'b0;
+        end else if (soft_clear) begin
+            stage1_valid         <= 1'b0;
+            stage1_row           <= '0;
+            stage1_col           <= '0;
+            stage1_data          <= '0;
+            stage2_valid         <= 1'b0;
+            stage2_row           <= '0;
+            stage2_col           <= '0;
+            stage2_data          <= '0;
+            stage2_row_hit       <= 1'b0;
+            stage2_group_hit     <= 1'b0;
+            stage2_forward       <= '0;
+            stage2_select        <= '0;
+            stage2_select_n      <= '1;
+            stage3_valid         <= 1'b0;
+            stage3_row           <= '0;
+            stage3_col           <= '0;
+            stage3_data          <= '0;
+            stage3_new           <= '0;
+            stage3_forward_row   <= 1'b0;
+            stage3_forward_group <= 1'b0;
         end else begin
             stage1_valid         <= issue;
             stage1_row           <= beat_row;
@@ -157,6 +179,10 @@ module ra_accum (
             clearing      <= 1'b0;
             clear_address <= '0;
             clear_done    <= 1'b0;
+        end else if (soft_clear) begin
+            clearing      <= 1'b0;
+            clear_address <= '0;
+            clear_done    <= 1'b0;
         end else begin
             clear_done <= clearing && clear_address == 9'd511;
             clearing   <= clearing_next;
@@ -175,6 +201,10 @@ module ra_accum (
     // goes to all eight banks.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            bank_write      <= '0;
+            bank_write_data <= 1'b1;
+            bank_write_mask <= '0;
+        end else if (soft_clear) begin
             bank_write      <= '0;
             bank_write_data <= 1'b1;
             bank_write_mask <= '0;
@@ -224,6 +254,8 @@ module ra_accum (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            issue_age <= '0;
+        end else if (soft_clear) begin
             issue_age <= '0;
         end else begin
             issue_age <= {issue_age[1:0], issue};

@@ -2,6 +2,7 @@
 module ra_bank_slice (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        soft_clear,
     input  logic        test_mode,
 
     // ACCUMULATOR AND CLEAR
@@ -65,6 +66,8 @@ module ra_bank_slice (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_word <= '0;
+        end else if (soft_clear) begin
+            read_word <= '0;
         end else begin
             read_word <= macro_read_data;
         end
@@ -75,6 +78,8 @@ module ra_bank_slice (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            column_mask <= '0;
+        end else if (soft_clear) begin
             column_mask <= '0;
         end else if (mask_load) begin
             if (mask_half) begin
@@ -130,6 +135,12 @@ module ra_bank_slice (
             extract_any   <= 1'b0;
             extract_many  <= 1'b0;
             extract_index <= '0;
+        end else if (soft_clear) begin
+            remaining     <= '0;
+            lowest        <= '0;
+            extract_any   <= 1'b0;
+            extract_many  <= 1'b0;
+            extract_index <= '0;
         end else begin
             assert (!(extract_load && extract_many));
             if (extract_clear || (extract_take && !extract_many && !extract_load)) begin
@@ -153,6 +164,8 @@ module ra_bank_slice (
     // over the die and ra_mbist takes it one cycle after bist_check.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            bist_mismatch <= 1'b0;
+        end else if (soft_clear) begin
             bist_mismatch <= 1'b0;
         end else begin
             bist_mismatch <= bist_check & (read_word != {64{bist_expect}});

@@ -8,10 +8,10 @@ module ra_clock_reset (
     input  logic test_mode,
     input  logic bist_mode,
     input  logic soft_reset,        // one-cycle request from ra_regs
+    output logic soft_clear,
     output logic fail_domain_clk,
     output logic spi_domain_clk,
     output logic core_hard_rst_n,
-    output logic core_rst_n,
     output logic fail_rst_n,
     output logic spi_rst_n,
     output logic bist_mode_sync,
@@ -47,35 +47,35 @@ module ra_clock_reset (
     assign core_hard_rst_n = test_mode ? rst_n : core_hard_sync_n;
 
     // SOFT RESET
-    logic [1:0] soft_count;
-    logic       soft_active;
-    logic       core_sync_n;
+    // The core takes the soft reset as a synchronous clear, held for 4 cycles
+    // from a cycle in which res_phase is high. It so acts at one core edge, a
+    // rising res_clk edge, and the result bus changes there like any byte.
+    logic       soft_pending;
+    logic [1:0] clear_count;
+    logic       clear_active;
 
     always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
         if (!core_hard_rst_n) begin
-            soft_active <= 1'b0;
-            soft_count  <= 2'd0;
-        end else if (soft_reset) begin
-            soft_active <= 1'b1;
-            soft_count  <= 2'd2;
-        end else if (soft_count != 2'd0) begin
-            soft_count <= soft_count - 2'd1;
+            soft_pending <= 1'b0;
+            clear_active <= 1'b0;
+            clear_count  <= 2'd0;
+        end else if ((soft_reset || soft_pending) && !res_phase) begin
+            soft_pending <= 1'b0;
+            clear_active <= 1'b1;
+            clear_count  <= 2'd3;
         end else begin
-            soft_active <= 1'b0;
+            if (soft_reset) begin
+                soft_pending <= 1'b1;
+            end
+            if (clear_count != 2'd0) begin
+                clear_count <= clear_count - 2'd1;
+            end else begin
+                clear_active <= 1'b0;
+            end
         end
     end
 
-    // The request enters through the synchronizer data input, so core_rst_n
-    // stays a flop output. It is low for the 4 cycles in which the request or
-    // soft_active is high, 2 cycles later.
-    ra_sync u_core_sync (
-        .clk      (core_clk),
-        .rst_n    (rst_n),
-        .data_in  (~(soft_reset | soft_active)),
-        .data_out (core_sync_n)
-    );
-
-    assign core_rst_n = test_mode ? rst_n : core_sync_n;
+    assign soft_clear = clear_active & ~test_mode;
 
     // FAIL DOMAIN
     logic fail_sync_n;

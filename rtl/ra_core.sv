@@ -27,12 +27,12 @@ module ra_core #(
     logic fail_domain_clk;
     logic spi_domain_clk;
     logic core_hard_rst_n;
-    logic core_rst_n;
     logic fail_rst_n;
     logic spi_rst_n;
     logic bist_mode_sync;
     logic res_phase;
     logic soft_reset;
+    logic soft_clear;
 
     ra_clock_reset u_clock_reset (
         .core_clk        (core_clk),
@@ -43,10 +43,10 @@ module ra_core #(
         .test_mode       (test_mode),
         .bist_mode       (bist_mode),
         .soft_reset      (soft_reset),
+        .soft_clear      (soft_clear),
         .fail_domain_clk (fail_domain_clk),
         .spi_domain_clk  (spi_domain_clk),
         .core_hard_rst_n (core_hard_rst_n),
-        .core_rst_n      (core_rst_n),
         .fail_rst_n      (fail_rst_n),
         .spi_rst_n       (spi_rst_n),
         .bist_mode_sync  (bist_mode_sync),
@@ -96,7 +96,7 @@ module ra_core #(
     logic         dropped;
     logic [2:0]   phase;
     logic         map_ready;
-    logic         report_done;
+    logic         result_sent;
     logic [7:0]   region;
     logic [2:0]   outcome;
     logic         region_dropped;
@@ -139,11 +139,12 @@ module ra_core #(
         .spare_columns       (spare_columns),
         .budget              (budget),
         .soft_reset          (soft_reset),
+        .soft_clear          (soft_clear),
         .dropped             (dropped),
         .phase               (phase),
         .map_ready           (map_ready),
         .drop                (drop),
-        .report_done         (report_done),
+        .record_sent         (result_sent),
         .outcome             (outcome),
         .line_count          (line_count),
         .list_length         (report_list_length),
@@ -196,7 +197,8 @@ module ra_core #(
 
     ra_phase u_phase (
         .clk                  (core_clk),
-        .rst_n                (core_rst_n),
+        .rst_n                (core_hard_rst_n),
+        .soft_clear           (soft_clear),
         .accept               (accept),
         .beat_valid           (beat_valid),
         .beat_fail            (beat_fail),
@@ -209,7 +211,6 @@ module ra_core #(
         .bist_mode            (bist_mode_sync),
         .phase                (phase),
         .map_ready            (map_ready),
-        .report_done          (report_done),
         .clear_start          (clear_start),
         .clear_done           (clear_done),
         .accum_busy           (accum_busy),
@@ -265,8 +266,8 @@ module ra_core #(
 
     ra_mbist u_mbist (
         .clk                (core_clk),
-        .hard_rst_n         (core_hard_rst_n),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_hard_rst_n),
+        .soft_clear         (soft_clear),
         .mbist_start        (mbist_start),
         .mbist_stop         (mbist_stop),
         .mbist_done         (mbist_done),
@@ -319,7 +320,8 @@ module ra_core #(
 
     ra_accum u_accum (
         .clk                 (core_clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (core_hard_rst_n),
+        .soft_clear          (soft_clear),
         .beat_valid          (beat_valid),
         .beat_fail           (beat_fail),
         .beat_data           (beat_data),
@@ -374,7 +376,8 @@ module ra_core #(
 
     ra_mustrepair u_mustrepair (
         .clk                 (core_clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (core_hard_rst_n),
+        .soft_clear          (soft_clear),
         .start               (mustrepair_start),
         .spare_rows          (region_spare_rows),
         .spare_columns       (region_spare_columns),
@@ -416,7 +419,8 @@ module ra_core #(
     // COUNTER
     ra_counter u_counter (
         .clk                 (core_clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (core_hard_rst_n),
+        .soft_clear          (soft_clear),
         .test_mode           (test_mode),
         .count_read          (count_read),
         .count_read_row      (count_read_row),
@@ -451,7 +455,8 @@ module ra_core #(
     for (genvar bank = 0; bank < 8; bank++) begin : g_slice
         ra_bank_slice u_slice (
             .clk                (core_clk),
-            .rst_n              (core_rst_n),
+            .rst_n              (core_hard_rst_n),
+            .soft_clear         (soft_clear),
             .test_mode          (test_mode),
             .access_read        (bank_read[bank]),
             .access_write       (bank_write[bank]),
@@ -491,7 +496,8 @@ module ra_core #(
 
     ra_faillist u_faillist (
         .clk                (core_clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_hard_rst_n),
+        .soft_clear         (soft_clear),
         .test_mode          (test_mode),
         .write              (list_write),
         .write_address      (list_write_address),
@@ -517,7 +523,8 @@ module ra_core #(
         .LANES (LANES)
     ) u_search (
         .clk          (core_clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (core_hard_rst_n),
+        .soft_clear   (soft_clear),
         .test_mode    (test_mode),
         .start        (search_start),
         .list_length  (list_length),
@@ -541,7 +548,8 @@ module ra_core #(
     // RESULT BUS
     ra_result u_result (
         .clk        (core_clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (core_hard_rst_n),
+        .soft_clear (soft_clear),
         .res_phase  (res_phase),
         .line_write (line_write),
         .line_index (line_index),
@@ -551,6 +559,7 @@ module ra_core #(
         .outcome    (outcome),
         .dropped    (region_dropped),
         .line_count (line_count),
+        .sent       (result_sent),
         .done       (result_done),
         .lines      (lines),
         .res_data   (res_data),

@@ -2,6 +2,7 @@
 module ra_counter (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         soft_clear,
     input  logic         test_mode,
 
     // ACCUMULATOR
@@ -90,6 +91,9 @@ module ra_counter (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            last_row_count     <= '0;
+            last_column_counts <= '0;
+        end else if (soft_clear) begin
             last_row_count     <= '0;
             last_column_counts <= '0;
         end else if (count_update) begin
@@ -207,6 +211,9 @@ module ra_counter (
         if (!rst_n) begin
             row_word    <= '0;
             column_word <= '0;
+        end else if (soft_clear) begin
+            row_word    <= '0;
+            column_word <= '0;
         end else begin
             row_word    <= row_read_data;
             column_word <= {column_read_data[1], column_read_data[0]};
@@ -221,6 +228,8 @@ module ra_counter (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             column_range_delay <= '0;
+        end else if (soft_clear) begin
+            column_range_delay <= '0;
         end else begin
             column_range_delay <= {column_range_delay[0], bist_column_range};
         end
@@ -228,6 +237,8 @@ module ra_counter (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            bist_mismatch <= '0;
+        end else if (soft_clear) begin
             bist_mismatch <= '0;
         end else begin
             bist_mismatch[0] <= bist_check & (row_word != {16{bist_expect}});

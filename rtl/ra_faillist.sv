@@ -2,6 +2,7 @@
 module ra_faillist (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       soft_clear,
     input  logic       test_mode,
 
     input  logic       write,
@@ -56,6 +57,8 @@ module ra_faillist (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_entry <= '0;
+        end else if (soft_clear) begin
+            read_entry <= '0;
         end else begin
             read_entry <= macro_read_data;
         end
@@ -70,6 +73,8 @@ module ra_faillist (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             range_delay <= '0;
+        end else if (soft_clear) begin
+            range_delay <= '0;
         end else begin
             range_delay <= {range_delay[0], bist_range};
         end
@@ -77,6 +82,8 @@ module ra_faillist (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            bist_mismatch <= 1'b0;
+        end else if (soft_clear) begin
             bist_mismatch <= 1'b0;
         end else begin
             bist_mismatch <= bist_check & range_delay[1] & (read_entry != {32{bist_expect}});

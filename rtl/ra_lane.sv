@@ -2,6 +2,7 @@
 module ra_lane (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        soft_clear,
     input  logic        test_mode,
     input  logic        start,              // entry 0 is broadcast in the next cycle
     input  logic        stop,
@@ -132,6 +133,11 @@ module ra_lane (
             backtracking <= 1'b0;
             finished <= 1'b0;
             outcome <= SOLUTION;
+        end else if (soft_clear) begin
+            active <= 1'b0;
+            backtracking <= 1'b0;
+            finished <= 1'b0;
+            outcome <= SOLUTION;
         end else begin
             assert (!(start && stop));
             finished <= ending && !stop;
@@ -179,6 +185,9 @@ module ra_lane (
     // a lane runs, so the copy loads in every stack clock cycle.
     always_ff @(posedge stack_clk or negedge rst_n) begin
         if (!rst_n) begin
+            entry_row <= '0;
+            entry_column <= '0;
+        end else if (soft_clear) begin
             entry_row <= '0;
             entry_column <= '0;
         end else begin
@@ -238,6 +247,8 @@ module ra_lane (
     always_ff @(posedge stack_clk or negedge rst_n) begin
         if (!rst_n) begin
             covered <= 1'b0;
+        end else if (soft_clear) begin
+            covered <= 1'b0;
         end else begin
             covered <= covered_next;
         end
@@ -254,6 +265,14 @@ module ra_lane (
 
     always_ff @(posedge stack_clk or negedge rst_n) begin
         if (!rst_n) begin
+            depth <= '0;
+            frame_valid <= '0;
+            rows_left <= '0;
+            columns_left <= '0;
+            rows_available <= 1'b0;
+            columns_available <= 1'b0;
+            path <= '0;
+        end else if (soft_clear) begin
             depth <= '0;
             frame_valid <= '0;
             rows_left <= '0;
@@ -313,6 +332,11 @@ module ra_lane (
             budget_gap <= '0;
             node_step <= 1'b0;
             at_budget <= 1'b0;
+        end else if (soft_clear) begin
+            nodes <= '0;
+            budget_gap <= '0;
+            node_step <= 1'b0;
+            at_budget <= 1'b0;
         end else if (start) begin
             nodes <= '0;
             budget_gap <= budget;
@@ -341,6 +365,10 @@ module ra_lane (
             quiet_left <= '0;
             quiet_step <= 1'b0;
             last_quiet <= 1'b0;
+        end else if (soft_clear) begin
+            quiet_left <= '0;
+            quiet_step <= 1'b0;
+            last_quiet <= 1'b0;
         end else if (start || node_added) begin
             quiet_left <= list_length;
             quiet_step <= 1'b0;
@@ -363,6 +391,12 @@ module ra_lane (
     // switch only changes the type and the writes do not wait for the decision.
     always_ff @(posedge stack_clk or negedge rst_n) begin
         if (!rst_n) begin
+            frame_column <= '0;
+            for (int i = 0; i < FRAMES; i++) begin
+                frame_row_address[i] <= '0;
+                frame_column_address[i] <= '0;
+            end
+        end else if (soft_clear) begin
             frame_column <= '0;
             for (int i = 0; i < FRAMES; i++) begin
                 frame_row_address[i] <= '0;

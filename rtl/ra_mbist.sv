@@ -1,8 +1,8 @@
 // March C- memory BIST sequencer for the twelve macros.
 module ra_mbist (
     input  logic        clk,
-    input  logic        hard_rst_n,         // core_hard_rst_n, results and pins
-    input  logic        rst_n,              // core_rst_n, sequencer
+    input  logic        rst_n,
+    input  logic        soft_clear,
     input  logic        mbist_start,
     input  logic        mbist_stop,
     output logic        mbist_done,
@@ -67,6 +67,13 @@ module ra_mbist (
     // SEQUENCER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            stage       <= STAGE_IDLE;
+            stopped     <= 1'b0;
+            drain_count <= 3'd0;
+            element     <= 3'd0;
+            address     <= 9'd0;
+            second      <= 1'b0;
+        end else if (soft_clear) begin
             stage       <= STAGE_IDLE;
             stopped     <= 1'b0;
             drain_count <= 3'd0;
@@ -153,6 +160,14 @@ module ra_mbist (
             bist_address       <= 9'd0;
             bist_data          <= 1'b0;
             read_expect        <= 1'b0;
+        end else if (soft_clear) begin
+            bist_enable        <= 1'b0;
+            bist_memory_enable <= 1'b0;
+            bist_write         <= 1'b0;
+            bist_read          <= 1'b0;
+            bist_address       <= 9'd0;
+            bist_data          <= 1'b0;
+            read_expect        <= 1'b0;
         end else begin
             if (stage == STAGE_IDLE && mbist_start) begin
                 bist_enable <= 1'b1;
@@ -182,6 +197,11 @@ module ra_mbist (
             expect_delay <= 1'b0;
             bist_check   <= 1'b0;
             bist_expect  <= 1'b0;
+        end else if (soft_clear) begin
+            check_delay  <= 1'b0;
+            expect_delay <= 1'b0;
+            bist_check   <= 1'b0;
+            bist_expect  <= 1'b0;
         end else begin
             check_delay  <= bist_read;
             expect_delay <= read_expect;
@@ -196,6 +216,8 @@ module ra_mbist (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mismatch_seen <= 12'd0;
+        end else if (soft_clear) begin
+            mismatch_seen <= 12'd0;
         end else begin
             mismatch_seen <= bist_mismatch;
         end
@@ -203,6 +225,8 @@ module ra_mbist (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            run_mask <= 12'd0;
+        end else if (soft_clear) begin
             run_mask <= 12'd0;
         end else if (stage == STAGE_IDLE && mbist_start) begin
             run_mask <= 12'd0;
@@ -219,13 +243,15 @@ module ra_mbist (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mbist_done <= 1'b0;
+        end else if (soft_clear) begin
+            mbist_done <= 1'b0;
         end else begin
             mbist_done <= finish;
         end
     end
 
-    always_ff @(posedge clk or negedge hard_rst_n) begin
-        if (!hard_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             bist_done        <= 1'b0;
             bist_fail        <= 1'b0;
             bist_result_done <= 1'b0;

@@ -2,6 +2,7 @@
 module ra_mustrepair (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         soft_clear,
     input  logic         start,
     input  logic [3:0]   spare_rows,
     input  logic [3:0]   spare_columns,
@@ -193,6 +194,10 @@ module ra_mustrepair (
             rows_free    <= '0;
             columns_free <= '0;
             bound        <= '0;
+        end else if (soft_clear) begin
+            rows_free    <= '0;
+            columns_free <= '0;
+            bound        <= '0;
         end else begin
             rows_free    <= row_spares - forced_row_count;
             columns_free <= column_spares - forced_column_count;
@@ -206,6 +211,39 @@ module ra_mustrepair (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            state               <= IDLE;
+            row_spares          <= '0;
+            column_spares       <= '0;
+            group               <= '0;
+            pending             <= '0;
+            forced_column_count <= '0;
+            forced_row_count    <= '0;
+            forced_row_valid    <= '0;
+            unrepairable        <= 1'b0;
+            overflow            <= 1'b0;
+            entries             <= '0;
+            reading             <= 1'b0;
+            read_row            <= '0;
+            fetched_valid       <= 1'b0;
+            fetched_row         <= '0;
+            fetched_forced      <= 1'b0;
+            held_valid          <= 1'b0;
+            held_row            <= '0;
+            found_valid         <= 1'b0;
+            found_row           <= '0;
+            load_pending        <= 1'b0;
+            take_pending        <= 1'b0;
+            last_pending        <= 1'b0;
+            extract_row         <= '0;
+            flag_index          <= '0;
+            done                <= 1'b0;
+            result              <= '0;
+            list_length         <= '0;
+            for (int i = 0; i < 8; i++) begin
+                forced_columns[i] <= '0;
+                forced_rows[i]    <= '0;
+            end
+        end else if (soft_clear) begin
             state               <= IDLE;
             row_spares          <= '0;
             column_spares       <= '0;
@@ -417,6 +455,12 @@ module ra_mustrepair (
             extract_clear <= 1'b1;
             extract_load  <= 1'b0;
             extract_take  <= '0;
+        end else if (soft_clear) begin
+            mask_load     <= '0;
+            mask_half     <= 1'b0;
+            extract_clear <= 1'b1;
+            extract_load  <= 1'b0;
+            extract_take  <= '0;
         end else begin
             mask_load <= '0;
             if (state == COLUMN_LOAD) begin
@@ -433,6 +477,8 @@ module ra_mustrepair (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             forced_read_address <= '0;
+        end else if (soft_clear) begin
+            forced_read_address <= '0;
         end else begin
             forced_read_address <= forced_read_row ? forced_rows[forced_read_index] : forced_columns[forced_read_index];
         end
@@ -441,6 +487,11 @@ module ra_mustrepair (
     // FAIL LIST WRITE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            list_write         <= 1'b0;
+            list_write_address <= '0;
+            list_write_row     <= '0;
+            list_write_column  <= '0;
+        end else if (soft_clear) begin
             list_write         <= 1'b0;
             list_write_address <= '0;
             list_write_row     <= '0;

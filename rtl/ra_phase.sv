@@ -2,6 +2,7 @@
 module ra_phase (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        soft_clear,
 
     // CAPTURE
     output logic        accept,
@@ -18,7 +19,6 @@ module ra_phase (
     input  logic        bist_mode,          // already synchronized to clk
     output logic [2:0]  phase,
     output logic        map_ready,
-    output logic        report_done,
 
     // ACCUMULATOR
     output logic        clear_start,
@@ -98,6 +98,7 @@ module ra_phase (
     logic       report_after_clear;
     logic [4:0] fill_index;
     logic       fill_step;
+    logic       report_done;
 
     // PHASE CODE
     always_comb begin
@@ -128,6 +129,8 @@ module ra_phase (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             forced_lines <= '0;
+        end else if (soft_clear) begin
+            forced_lines <= '0;
         end else begin
             forced_lines <= {1'b0, forced_column_count} + {1'b0, forced_row_count};
         end
@@ -139,6 +142,39 @@ module ra_phase (
     // SEQUENCE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            state                <= START_CLEAR;
+            region_started       <= 1'b0;
+            region_keep          <= 1'b0;
+            report_after_clear   <= 1'b0;
+            region_spare_rows    <= '0;
+            region_spare_columns <= '0;
+            region_budget        <= '0;
+            region_dropped       <= 1'b0;
+            region               <= '0;
+            outcome              <= '0;
+            line_count           <= '0;
+            report_list_length   <= '0;
+            subtree              <= '0;
+            nodes                <= '0;
+            fill_index           <= '0;
+            fill_step            <= 1'b0;
+            fill_source          <= '0;
+            fill_pending         <= 1'b0;
+            fill_line            <= '0;
+            forced_read_row      <= 1'b0;
+            forced_read_index    <= '0;
+            search_line_index    <= '0;
+            line_write           <= 1'b0;
+            line_index           <= '0;
+            line_value           <= '0;
+            clear_start          <= 1'b0;
+            mustrepair_start     <= 1'b0;
+            search_start         <= 1'b0;
+            result_start         <= 1'b0;
+            report_done          <= 1'b0;
+            mbist_start          <= 1'b0;
+            mbist_stop           <= 1'b0;
+        end else if (soft_clear) begin
             state                <= START_CLEAR;
             region_started       <= 1'b0;
             region_keep          <= 1'b0;

@@ -12,12 +12,13 @@ module ra_regs #(
     output logic [3:0]   spare_rows,
     output logic [3:0]   spare_columns,
     output logic [15:0]  budget,
-    output logic         soft_reset,
+    output logic         soft_reset,           // request to ra_clock_reset
+    input  logic         soft_clear,
     output logic         dropped,
     input  logic [2:0]   phase,
     input  logic         map_ready,
     input  logic         drop,
-    input  logic         report_done,
+    input  logic         record_sent,
     input  logic [2:0]   outcome,
     input  logic [4:0]   line_count,
     input  logic [8:0]   list_length,
@@ -105,7 +106,9 @@ module ra_regs #(
     end
 
     // RESULT OF THE LAST REGION
-    // Lines past the line count read zero instead of a stale store entry.
+    // Lines past the line count read zero instead of a stale store entry. A
+    // record whose last byte the tester samples at the edge where the soft
+    // reset acts is still taken, and the soft reset clears result_valid.
     logic        result_valid;
     logic [2:0]  result_outcome;
     logic [4:0]  result_line_count;
@@ -118,9 +121,9 @@ module ra_regs #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
-        end else if (soft_reset) begin
+        end else if (soft_clear) begin
             result_valid <= 1'b0;
-        end else if (report_done) begin
+        end else if (record_sent) begin
             result_valid <= 1'b1;
         end
     end
@@ -133,7 +136,7 @@ module ra_regs #(
             result_region      <= 8'd0;
             result_subtree     <= 3'd0;
             result_nodes       <= 16'd0;
-        end else if (report_done) begin
+        end else if (record_sent) begin
             result_outcome     <= outcome;
             result_line_count  <= line_count;
             result_list_length <= list_length;
@@ -147,7 +150,7 @@ module ra_regs #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 result_lines[i] <= 10'd0;
-            end else if (report_done) begin
+            end else if (record_sent) begin
                 result_lines[i] <= line_count > 5'(i) ? lines[10*i +: 10] : 10'd0;
             end
         end

@@ -1,7 +1,8 @@
 // Line store and result record sender.
 module ra_result (
     input  logic         clk,
-    input  logic         rst_n,             // core_rst_n
+    input  logic         rst_n,
+    input  logic         soft_clear,
     input  logic         res_phase,
     input  logic         line_write,
     input  logic [3:0]   line_index,
@@ -11,6 +12,7 @@ module ra_result (
     input  logic [2:0]   outcome,
     input  logic         dropped,
     input  logic [4:0]   line_count,
+    output logic         sent,              // last byte sampled at this edge
     output logic         done,
     output logic [159:0] lines,
     output logic [7:0]   res_data,
@@ -23,6 +25,8 @@ module ra_result (
     for (genvar i = 0; i < 16; i++) begin : g_store
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
+                store[i] <= 10'd0;
+            end else if (soft_clear) begin
                 store[i] <= 10'd0;
             end else if (line_write && line_index == 4'(i)) begin
                 store[i] <= line_value;
@@ -40,6 +44,10 @@ module ra_result (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            header_region <= 8'd0;
+            header_status <= 8'd0;
+            header_count  <= 5'd0;
+        end else if (soft_clear) begin
             header_region <= 8'd0;
             header_status <= 8'd0;
             header_count  <= 5'd0;
@@ -75,6 +83,11 @@ module ra_result (
         endcase
     end
 
+    // The tester samples the last byte at the rising res_clk edge that ends
+    // this cycle, so the record counts as sent at that edge, also when a soft
+    // reset acts at it.
+    assign sent = res_phase & res_valid & ~sending;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sending     <= 1'b0;
@@ -84,8 +97,16 @@ module ra_result (
             res_data    <= 8'd0;
             res_valid   <= 1'b0;
             done        <= 1'b0;
+        end else if (soft_clear) begin
+            sending     <= 1'b0;
+            byte_index  <= 2'd0;
+            line_number <= 4'd0;
+            line_low    <= 1'b0;
+            res_data    <= 8'd0;
+            res_valid   <= 1'b0;
+            done        <= 1'b0;
         end else begin
-            done <= 1'b0;
+            done <= sent;
             if (start) begin
                 sending     <= 1'b1;
                 byte_index  <= 2'd0;
@@ -94,7 +115,6 @@ module ra_result (
             end else if (res_phase) begin
                 res_data  <= sending ? next_byte : 8'd0;
                 res_valid <= sending;
-                done      <= res_valid & ~sending;
                 if (sending) begin
                     if (last_byte) begin
                         sending <= 1'b0;

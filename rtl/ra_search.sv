@@ -4,6 +4,7 @@ module ra_search #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        soft_clear,
     input  logic        test_mode,
     input  logic        start,
     input  logic [8:0]  list_length,
@@ -45,6 +46,12 @@ module ra_search #(
             spare_rows <= '0;
             spare_columns <= '0;
             node_budget <= '0;
+        end else if (soft_clear) begin
+            length <= '0;
+            last_address <= '0;
+            spare_rows <= '0;
+            spare_columns <= '0;
+            node_budget <= '0;
         end else if (start) begin
             assert (list_length != 9'd0 && list_length <= 9'd256);
             length <= list_length;
@@ -77,6 +84,13 @@ module ra_search #(
             first_ready <= 1'b0;
             fetch_valid <= 1'b0;
             list_valid <= 1'b0;
+        end else if (soft_clear) begin
+            list_read <= 1'b0;
+            list_address <= '0;
+            fetch_first <= 1'b0;
+            first_ready <= 1'b0;
+            fetch_valid <= 1'b0;
+            list_valid <= 1'b0;
         end else begin
             if (start) begin
                 list_read <= 1'b1;
@@ -96,6 +110,9 @@ module ra_search #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            stage_row <= '0;
+            stage_column <= '0;
+        end else if (soft_clear) begin
             stage_row <= '0;
             stage_column <= '0;
         end else if (list_valid) begin
@@ -119,6 +136,7 @@ module ra_search #(
         ra_lane u_lane (
             .clk          (clk),
             .rst_n        (rst_n),
+            .soft_clear   (soft_clear),
             .test_mode    (test_mode),
             .start        (lane_start[i]),
             .stop         (lane_stop[i]),
@@ -227,6 +245,19 @@ module ra_search #(
             for (int i = 0; i < LANES; i++) begin
                 lane_subtree[i] <= '0;
             end
+        end else if (soft_clear) begin
+            best <= 4'(SUBTREES);
+            next_subtree <= '0;
+            lane_busy <= '0;
+            lane_used <= '0;
+            lane_start <= '0;
+            lane_stop <= '0;
+            ended_none <= '0;
+            ended_positive <= '0;
+            ended_exhausted <= '0;
+            for (int i = 0; i < LANES; i++) begin
+                lane_subtree[i] <= '0;
+            end
         end else if (start) begin
             best <= 4'(SUBTREES);
             next_subtree <= '0;
@@ -296,6 +327,14 @@ module ra_search #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            searching <= 1'b0;
+            done <= 1'b0;
+            result <= SOLUTION;
+            subtree <= '0;
+            nodes <= '0;
+            line_count <= '0;
+            winner_lane <= '0;
+        end else if (soft_clear) begin
             searching <= 1'b0;
             done <= 1'b0;
             result <= SOLUTION;
