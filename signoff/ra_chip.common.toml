@@ -1,6 +1,6 @@
-# Everything but the power workload and the layout, shared by ra_chip.toml
-# (the power virus, which signs off), ra_chip_search.toml (the search phase)
-# and ra_chip_ir.toml (the IR ECO on the power virus).
+# Everything but the power workload and the layout, shared by
+# ra_chip_1v2.toml (the power virus, which signs off) and ra_chip_search.toml
+# (the search phase).
 include = "signoff/ra_chip.limits.toml"
 design = "design.json"
 

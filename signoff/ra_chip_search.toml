@@ -1,10 +1,9 @@
 # The search phase as the power workload, for the figure beside the power
-# virus. ra_chip.toml signs off on the virus, the larger of the two.
+# virus. ra_chip_1v2.toml signs off on the virus, the larger of the two.
 include = "signoff/ra_chip.common.toml"
 
-# Release 1.1's hand-off by default; -D stage=8_start measures release 1.0's.
 [vars]
-stage = "10_ir_1v1"
+stage = "7_eco"
 
 [files]
 odb = "build/ra_chip/$stage.odb"

@@ -64,8 +64,6 @@ endef
 
 $(eval $(call gds_rules,7_eco,7,sealring.gds))
 $(eval $(call gds_rules,8_ir_eco,8,8_sealring.gds))
-$(eval $(call gds_rules,9_eco_1v1,9,9_sealring.gds))
-$(eval $(call gds_rules,10_ir_1v1,10,10_sealring.gds))
 
 # KIT DRC
 # For development only: sign-off runs its own DRC on the same file. The main
