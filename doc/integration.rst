@@ -113,8 +113,8 @@ Clocks
      - must run while ``rst_n`` is low
    * - ``fail_clk``
      - the tester, forwarded with the fail bus
-     - 20
-     - asynchronous to ``core_clk``, must run while ``rst_n`` is low, not used in scan test
+     - 20 at least
+     - asynchronous to ``core_clk``, runs continuously, also while ``rst_n`` is low, not used in scan test
    * - ``spi_sclk``
      - the SPI host
      - 40 at least
@@ -122,7 +122,7 @@ Clocks
    * - ``res_clk``
      - the chip, ``core_clk`` divided by two
      - 16.667, and 80 in scan test
-     - forwarded with the result bus, low while the core is in reset
+     - forwarded with the result bus, low while ``rst_n`` holds the core in reset, runs through a soft reset
 
 The input clocks are timed with a 50% duty cycle and with 0.25 ns of setup and 0.05 ns of hold uncertainty. The jitter of each source must fit inside that uncertainty. No other duty cycle has been timed.
 
@@ -301,7 +301,7 @@ A full load therefore takes 788 shift cycles, 31.5 us (782 cycles in release 1.0
 Memory BIST
 -----------
 
-The tester raises ``bist_mode`` and holds it static. The core starts March C- on all twelve macros once it is idle in CAPTURE or has sent its current record, and a run takes about 5,120 core cycles (43 us at 120 MHz). ``bist_done`` then rises, with ``bist_fail`` high if any read differed. Both pins are levels that hold until ``bist_mode`` falls, and the tester polls them with no clock of ours. They reach their pins within one core period of the register that sets them.
+The tester raises ``bist_mode`` and holds it static. The core starts March C- on all twelve macros once it is idle in CAPTURE or has sent its current record, and a run takes about 5,120 core cycles (43 us at 120 MHz). ``bist_done`` then rises, with ``bist_fail`` high if any read differed. Both pins are levels that hold until ``bist_mode`` falls or a soft reset makes the core start a new run, and the tester polls them with no clock of ours. They reach their pins within one core period of the register that sets them.
 
 The same result can be read over SPI. ``STATUS`` carries ``bist_done`` and ``bist_fail``, and ``BIST`` adds the mask of failing macros and keeps the last run's result until ``rst_n``. The bit layout is in the interface specification (section Registers). After ``bist_mode`` falls, both pins fall, the core runs a CLEAR and ``STATUS.map_ready`` shows when the next region may start. Fail words sent during MBIST are dropped and counted. Release 1.1 adds the failure log: after a run, ``BISTLOG`` gives the macro, the March C- element and the word address of the first failing read, and ``BISTCNT`` the number of failing reads (interface specification, section Memory BIST, Failure log). Both read zero after ``rst_n``, clear when a run starts, and hold until the next run, so the tester reads them after ``bist_done`` and before it raises ``bist_mode`` again. The testbench's macro fault runs plant a fault in a bank, the row-count macro, a column-count macro and the fail list, and see ``bist_fail`` and the mask at the pins and over SPI, and the exact ``BISTLOG`` and ``BISTCNT`` that the fault predicts (verification document, bench-2).
 

@@ -26,7 +26,7 @@ All signal pads are 3.3 V I/O cells of the kit. Inputs use ``sg13g2_IOPadIn`` an
    * - ``fail_clk``
      - in
      - -
-     - Fail bus clock, 50 MHz, forwarded by the tester, asynchronous to ``core_clk``.
+     - Fail bus clock, 50 MHz at most, forwarded by the tester, asynchronous to ``core_clk``. Runs continuously.
    * - ``fail_data[31:0]``
      - in
      - fail_clk
@@ -66,7 +66,7 @@ All signal pads are 3.3 V I/O cells of the kit. Inputs use ``sg13g2_IOPadIn`` an
    * - ``res_clk``
      - out
      - -
-     - Result clock, ``core_clk`` divided by two. Low while the core is in reset.
+     - Result clock, ``core_clk`` divided by two. Low while ``rst_n`` holds the core in reset. A soft reset does not stop it.
    * - ``res_data[7:0]``
      - out
      - res_clk
@@ -158,7 +158,7 @@ The tester launches each beat on the rising edge of ``fail_clk``. The chip sampl
 
 A beat with ``fail_valid`` high is a fail word: every set bit of ``fail_data`` is a failing cell at row ``fail_row`` and column ``32*fail_col + i``. A beat with ``fail_end`` high ends the region. When both are high, the word belongs to the region that it ends.
 
-The bus may carry a beat in every ``fail_clk`` cycle, and the chip sustains that rate. Beats go through an 8-entry asynchronous FIFO. The core takes at most one beat every two core cycles (60 Mbeats/s), which is faster than the bus.
+The bus may carry a beat in every ``fail_clk`` cycle, and the chip sustains that rate. Beats go through an 8-entry asynchronous FIFO. The core takes at most one beat every two core cycles (60 Mbeats/s), which is faster than the bus. At 50 MHz the core takes a beat at most 16 core cycles after the ``fail_clk`` edge that samples it.
 
 Every beat that the core takes outside CAPTURE is dropped. A dropped fail word increments ``DROPS.count`` and sets ``STATUS.dropped``. A dropped end beat is discarded without a count. Drops happen when beats arrive during analysis, CLEAR, REPORT, MBIST or a soft reset, or before the first CLEAR after ``rst_n`` has ended.
 
@@ -271,10 +271,10 @@ The port is an SPI slave in mode 0: ``spi_sclk`` idles low, and both sides sampl
      - Bits from the host
      - Bits to the host
    * - Write
-     - command 0x02, address, 32 data bits
+     - command 0x02, 8-bit address, 32 data bits
      - none
    * - Read
-     - command 0x03, address, 8 dummy bits
+     - command 0x03, 8-bit address, 8 dummy bits
      - 32 data bits after the dummy byte
 
 ``spi_miso`` changes on the rising edge of ``spi_sclk`` at which the host samples the previous bit, so the host samples each bit one rising edge after it was launched. The first data bit of a read is driven from the rising edge that samples the last dummy bit. ``spi_miso`` is low at all other times. Input and output budgets are 16 ns of the 40 ns period.
@@ -284,7 +284,7 @@ A write takes effect in the core within 8 core cycles after the last data bit ha
 Registers
 ---------
 
-Registers are 32 bits wide. Bits not listed read zero, and writes to them are ignored. Unlisted addresses read zero.
+Registers are 32 bits wide. Bits not listed read zero, and writes to them are ignored. Unlisted addresses, including those that are not a multiple of four, read zero and ignore writes.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -323,7 +323,7 @@ Registers are 32 bits wide. Bits not listed read zero, and writes to them are ig
      - ``DROPS``
      - RW
      - 0
-     - bits 15:0 ``count`` of dropped fail words, saturating at 0xFFFF; any write clears the count and ``STATUS.dropped``
+     - bits 15:0 ``count`` of dropped fail words, saturating at 0xFFFF; any write clears the count and ``STATUS.dropped``. A word dropped in the cycle of a clearing write counts after the clear.
    * - 0x18
      - ``RESULT``
      - RO
@@ -338,7 +338,7 @@ Registers are 32 bits wide. Bits not listed read zero, and writes to them are ig
      - ``LINES0`` to ``LINES7``
      - RO
      - 0
-     - register j holds line 2j in bits 9:0 and line 2j+1 in bits 25:16, each as type in bit 9 and address in bits 8:0
+     - register j holds line 2j in bits 9:0 and line 2j+1 in bits 25:16, each as type in bit 9 and address in bits 8:0; lines past the line count read zero
    * - 0x40
      - ``BIST``
      - RO
@@ -376,7 +376,7 @@ Resets
      - The SPI bit counter and frame state. A write already received is still applied.
    * - ``CONTROL.soft_reset``
      - held internally for 4 core cycles
-     - The phase, the capture pipeline, the analysis, the search, the result bus and the region number. A CLEAR follows. The FIFO, the drop count, the registers and the SPI port keep running.
+     - The phase, the capture pipeline, the analysis, the search, the result bus and the region number. A CLEAR follows. The FIFO, the drop count, the registers and the SPI port keep running. ``RESULT``, ``SEARCH`` and ``LINES`` keep the last reported region.
 
 All clocks must run during ``rst_n`` low, except ``spi_sclk``. After ``rst_n`` rises:
 
@@ -390,9 +390,11 @@ A soft reset in the middle of a region or a record ends it. A record cut short b
 Memory BIST
 -----------
 
-``bist_mode`` is synchronized to ``core_clk``. When it is high, the core waits until it is in CAPTURE with no word of the current region taken, or until the current region's record has been sent, and then runs March C- on all twelve macros at once through their BIST ports: up with write 0; up with read 0, write 1; up with read 1, write 0; down with read 0, write 1; down with read 1, write 0; down with read 0. ``bist_done`` rises when the run ends, with ``bist_fail`` high if any read differed. Both pins keep their values until ``bist_mode`` falls, and then both fall. After ``bist_mode`` falls the core runs a CLEAR and returns to CAPTURE. If ``bist_mode`` falls during the run, the run stops, and the CLEAR follows. Fail words during MBIST are dropped and counted. ``BIST`` holds the last run's result until ``rst_n``.
+``bist_mode`` is synchronized to ``core_clk``. When it is high, the core waits until it is in CAPTURE with no word of the current region taken, or until the current region's record has been sent, and then runs March C- on all twelve macros at once through their BIST ports: up with write 0; up with read 0, write 1; up with read 1, write 0; down with read 0, write 1; down with read 1, write 0; down with read 0. ``bist_done`` rises when the run ends, with ``bist_fail`` high if any read differed. Both pins keep their values until ``bist_mode`` falls, and then both fall. After ``bist_mode`` falls the core runs a CLEAR and returns to CAPTURE. If ``bist_mode`` falls during the run, the run stops, and the CLEAR follows. ``map_ready`` rises at most 540 core cycles after ``bist_mode`` falls. Fail words during MBIST are dropped and counted. ``BIST`` holds the last run's result until ``rst_n``. A run stopped by the fall of ``bist_mode`` leaves ``BIST`` unchanged.
 
 A run takes about 10 x 512 core cycles plus a few cycles per element.
+
+A soft reset while ``bist_mode`` is high stops the run. A new run starts after the CLEAR, and both pins fall when it starts.
 
 Failure log
 ~~~~~~~~~~~
