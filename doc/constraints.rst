@@ -125,7 +125,7 @@ The result registers in ``ra_result`` load only when ``res_phase`` is high, whic
 
 With the 7.5 ns budget and the setup uncertainty, a byte must reach its pad within 16.667 - 7.5 - 0.25 = 8.92 ns after res_clk reaches its own pad. Hold requires it to leave the pad at least 0.05 ns after res_clk. The pads fall faster than they rise, so the flow adds delay cells on each ``res_data`` and ``res_valid`` path to meet that at the fast corner. Both clock and data cross an identical output pad, so the pad delay drops out of the setup check.
 
-The multicycle rests on the RTL, where ``res_data`` and ``res_valid`` are written only in the ``res_phase`` branch, and on the testbench, which flags any change of ``res_data`` or ``res_valid`` away from a rising res_clk while ``rst_n`` is high. The exceptions start at the registers' clock pins only. The asynchronous clear of those registers from ``core_rst_n``, which a soft reset can assert on any core edge, keeps the single-cycle check.
+The multicycle rests on the RTL, where ``res_data`` and ``res_valid`` are written only in the ``res_phase`` branch, and on the testbench, which flags any change of ``res_data`` or ``res_valid`` away from a rising res_clk while ``rst_n`` is high. The exceptions start at the registers' clock pins only. A soft reset clears those registers synchronously, from a ``soft_clear`` that starts in a ``res_phase`` cycle and holds them at zero for the next three, so they change only at a rising res_clk edge then too. Their asynchronous clear comes from ``rst_n`` alone, while the core is held in reset and ``res_clk`` is stopped, so no timed path runs through a clear pin's arc to an output.
 
 Asynchronous inputs and status outputs
 --------------------------------------

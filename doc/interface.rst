@@ -375,7 +375,7 @@ Resets
      - 50 ns between frames
      - The SPI bit counter and frame state. A write already received is still applied.
    * - ``CONTROL.soft_reset``
-     - held internally for 4 core cycles
+     - held internally for 4 core cycles, from a rising edge of ``res_clk``
      - The phase, the capture pipeline, the analysis, the search, the result bus and the region number. A CLEAR follows. The FIFO, the drop count, the registers and the SPI port keep running. ``RESULT``, ``SEARCH`` and ``LINES`` keep the last reported region.
 
 All clocks must run during ``rst_n`` low, except ``spi_sclk``. After ``rst_n`` rises:
@@ -385,7 +385,7 @@ All clocks must run during ``rst_n`` low, except ``spi_sclk``. After ``rst_n`` r
 - A frame whose ``spi_cs_n`` falls 60 ns or more after ``rst_n`` has risen is accepted, and its first ``spi_sclk`` edge may follow at once. The SPI port leaves reset only once the core has seen ``spi_cs_n`` high after ``rst_n``, which takes up to 50 ns.
 - ``res_clk`` starts within 4 core cycles.
 
-A soft reset in the middle of a region or a record ends it. A record cut short by a soft reset ends with ``res_valid`` low. Words in the FIFO and words that arrive during the soft reset and the CLEAR after it are taken by the core and dropped, so every lost fail word is counted. A write to ``CONTROL`` during a soft reset is applied.
+A soft reset acts at one rising edge of ``res_clk``, 2 or 3 core cycles after the core takes the ``CONTROL`` write, and ends a region or record in progress. A record whose last byte the tester samples at that edge or before it counts as sent, so ``RESULT``, ``SEARCH`` and ``LINES`` hold it and ``result_valid`` then reads 0. A record cut short ends with ``res_valid`` low from that edge and leaves those registers unchanged. Words in the FIFO and words that arrive during the soft reset and the CLEAR after it are taken by the core and dropped, so every lost fail word is counted. A write to ``CONTROL`` during a soft reset is applied.
 
 Memory BIST
 -----------

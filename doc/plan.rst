@@ -80,11 +80,11 @@ Resets inside the core
    * - ``core_hard_rst_n``
      - core_clk
      - ``rst_n``
-     - FIFO read side, pop and drop logic, ``ra_regs``, ``ra_mbist``, ``ra_spi`` request flops, clock divider
-   * - ``core_rst_n``
+     - every core_clk register
+   * - ``soft_clear`` (synchronous)
      - core_clk
-     - ``rst_n`` or soft reset
-     - ``ra_phase``, ``ra_accum``, slices, ``ra_counter``, ``ra_mustrepair``, ``ra_search``, lanes, ``ra_result``
+     - soft reset
+     - ``ra_phase``, ``ra_accum``, slices, ``ra_counter``, ``ra_mustrepair``, ``ra_search``, lanes, ``ra_result`` and the sequencer of ``ra_mbist``
    * - ``fail_rst_n``
      - fail_clk
      - ``rst_n``
@@ -94,7 +94,7 @@ Resets inside the core
      - ``rst_n`` low or ``spi_cs_n`` high
      - SPI bit counter and shift register
 
-The soft reset holds ``core_rst_n`` low for 4 core cycles. In test mode every reset comes straight from ``rst_n``, and ``spi_cs_n`` and the soft reset are blocked.
+The soft reset is a synchronous clear. ``ra_clock_reset`` raises ``soft_clear`` for 4 core cycles from the first cycle in which ``res_phase`` is high after the request, so the core takes its reset values at a rising ``res_clk`` edge and the result bus changes there like any other byte. No path runs from a soft reset through an asynchronous clear, and every path that it drives is an ordinary core_clk path. The FIFO read side, the pop and drop logic, ``ra_regs``, the BIST results and pins, ``ra_spi`` and the clock divider are left out of it. In test mode every reset comes straight from ``rst_n``, ``soft_clear`` is held low, and ``spi_cs_n`` is blocked.
 
 Internal interfaces
 -------------------
@@ -218,9 +218,9 @@ Memory BIST
 Result, registers and MBIST control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ra_phase`` fills the line store of ``ra_result`` before it starts the record: ``line_write`` with ``line_index`` (4 bits) and ``line_value`` (10 bits: type in bit 9, address in bits 8:0), forced columns first, then forced rows, then the search frames. It then pulses ``start`` with the header fields ``region`` (8), ``outcome`` (3), ``dropped`` (1) and ``line_count`` (5). ``ra_result`` sends the record on the next bytes whose core cycle ends on a rising edge of ``res_clk`` (``res_phase`` from ``ra_clock_reset``), and pulses ``done`` in the cycle after the last byte. ``lines`` (160 bits, line i in bits 10i+9:10i) goes from the store to ``ra_regs``.
+``ra_phase`` fills the line store of ``ra_result`` before it starts the record: ``line_write`` with ``line_index`` (4 bits) and ``line_value`` (10 bits: type in bit 9, address in bits 8:0), forced columns first, then forced rows, then the search frames. It then pulses ``start`` with the header fields ``region`` (8), ``outcome`` (3), ``dropped`` (1) and ``line_count`` (5). ``ra_result`` sends the record on the next bytes whose core cycle ends on a rising edge of ``res_clk`` (``res_phase`` from ``ra_clock_reset``), gives ``sent`` in the cycle that ends on the rising ``res_clk`` at which the tester samples the last byte, and pulses ``done`` in the cycle after. ``lines`` (160 bits, line i in bits 10i+9:10i) goes from the store to ``ra_regs``.
 
-With ``done``, ``ra_phase`` pulses ``report_done`` to ``ra_regs`` with ``outcome``, ``line_count``, ``list_length`` (9), ``region``, ``subtree`` (3) and ``nodes`` (16). ``ra_regs`` gives ``keep_map``, ``spare_rows``, ``spare_columns`` (4 bits each, at most 8), ``budget`` (16) and a one-cycle ``soft_reset`` request, and takes ``phase`` (3), ``map_ready``, ``drop`` and the BIST results.
+On ``sent``, ``ra_regs`` takes ``outcome``, ``line_count``, ``list_length`` (9), ``region``, ``subtree`` (3) and ``nodes`` (16) from ``ra_phase`` and the lines from ``ra_result``, also in a cycle of ``soft_clear``, so a record that the tester has received is kept. With ``done``, ``ra_phase`` counts the region and returns to CAPTURE. ``ra_regs`` gives ``keep_map``, ``spare_rows``, ``spare_columns`` (4 bits each, at most 8), ``budget`` (16) and a one-cycle ``soft_reset`` request, and takes ``phase`` (3), ``map_ready``, ``drop`` and the BIST results.
 
 ``ra_phase`` pulses ``mbist_start`` and ``mbist_stop`` (``bist_mode`` fell), and waits for ``mbist_done``. ``ra_mbist`` holds ``bist_done``, ``bist_fail`` and the failing-macro mask for the pins and ``BIST``.
 
