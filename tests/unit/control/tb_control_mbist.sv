@@ -29,8 +29,8 @@ module tb_control_mbist;
 
     ra_mbist u_dut (
         .clk                (core_clk),
-        .hard_rst_n         (rst_n),
         .rst_n              (rst_n),
+        .soft_clear         (1'b0),
         .mbist_start        (mbist_start),
         .mbist_stop         (mbist_stop),
         .mbist_done         (mbist_done),

@@ -18,8 +18,8 @@ module tb_control_reset;
 
     logic fail_domain_clk;
     logic spi_domain_clk;
+    logic soft_clear;
     logic core_hard_rst_n;
-    logic core_rst_n;
     logic fail_rst_n;
     logic spi_rst_n;
     logic bist_mode_sync;
@@ -35,10 +35,10 @@ module tb_control_reset;
         .test_mode       (test_mode),
         .bist_mode       (bist_mode),
         .soft_reset      (soft_reset),
+        .soft_clear      (soft_clear),
         .fail_domain_clk (fail_domain_clk),
         .spi_domain_clk  (spi_domain_clk),
         .core_hard_rst_n (core_hard_rst_n),
-        .core_rst_n      (core_rst_n),
         .fail_rst_n      (fail_rst_n),
         .spi_rst_n       (spi_rst_n),
         .bist_mode_sync  (bist_mode_sync),
@@ -107,9 +107,10 @@ module tb_control_reset;
             #($urandom_range(0, 20000) / 1000.0);
             rst_n = 1'b0;
             #0.1;
-            if (core_hard_rst_n !== 1'b0 || core_rst_n !== 1'b0 || fail_rst_n !== 1'b0 || spi_rst_n !== 1'b0) begin
+            if (core_hard_rst_n !== 1'b0 || fail_rst_n !== 1'b0 || spi_rst_n !== 1'b0) begin
                 fail("reset not asserted at once");
             end
+            if (soft_clear !== 1'b0) fail("soft_clear high in reset");
             #100.0;
             if (res_clk !== 1'b0) fail("res_clk high in reset");
             rst_n = 1'b1;
@@ -120,7 +121,7 @@ module tb_control_reset;
                 count++;
             end
             if (count != 2) fail($sformatf("core_hard_rst_n released after %0d core edges", count));
-            if (core_rst_n !== 1'b1) fail("core_rst_n not released with core_hard_rst_n");
+            if (soft_clear !== 1'b0) fail("soft_clear high after the release");
             count = 0;
             while (res_clk !== 1'b1) begin
                 @(posedge core_clk);
@@ -148,31 +149,36 @@ module tb_control_reset;
         end
         end_case("fail_reset_release");
 
-        // Soft reset holds core_rst_n low for 4 cycles and leaves the rest
+        // Soft reset: soft_clear for 4 cycles from the next res_phase cycle
+        // after the request, and no other reset
         begin_case();
-        for (int n = 0; n < 3; n++) begin
-            repeat (5) @(posedge core_clk);
+        for (int n = 0; n < 6; n++) begin
+            int delay;
+            repeat (5 + n) @(posedge core_clk);
             #1.0;
             soft_reset = 1'b1;
+            delay = res_phase ? 2 : 1;
             @(posedge core_clk);
             #1.0;
             soft_reset = 1'b0;
             count = 0;
-            while (core_rst_n === 1'b1) begin
+            while (soft_clear === 1'b0) begin
                 @(posedge core_clk);
                 #0.1;
                 count++;
                 if (count > 4) break;
             end
-            if (count != 1) fail($sformatf("core_rst_n fell %0d cycles after the request", count + 1));
+            if (count + 1 != delay) fail($sformatf("soft_clear rose %0d cycles after the request, expected %0d", count + 1, delay));
+            if (res_phase !== 1'b1) fail("soft_clear began in a cycle with res_phase low");
             count = 0;
-            while (core_rst_n === 1'b0) begin
+            while (soft_clear === 1'b1) begin
                 @(posedge core_clk);
                 #0.1;
                 count++;
                 if (core_hard_rst_n !== 1'b1 || fail_rst_n !== 1'b1) fail("soft reset reached another reset");
+                if (count > 8) break;
             end
-            if (count != 4) fail($sformatf("core_rst_n low for %0d cycles", count));
+            if (count != 4) fail($sformatf("soft_clear high for %0d cycles", count));
         end
         end_case("soft_reset");
 
@@ -235,7 +241,7 @@ module tb_control_reset;
             #($urandom_range(100, 3000) / 1000.0);
             if (fail_domain_clk !== core_clk || spi_domain_clk !== core_clk) fail("test clock mux");
         end
-        if (core_hard_rst_n !== 1'b1 || core_rst_n !== 1'b1 || fail_rst_n !== 1'b1 || spi_rst_n !== 1'b1) begin
+        if (core_hard_rst_n !== 1'b1 || fail_rst_n !== 1'b1 || spi_rst_n !== 1'b1) begin
             fail("a reset is low in test mode with rst_n high and spi_cs_n high");
         end
         @(posedge core_clk);
@@ -247,17 +253,17 @@ module tb_control_reset;
         repeat (8) begin
             @(posedge core_clk);
             #0.1;
-            if (core_rst_n !== 1'b1) fail("soft reset not blocked in test mode");
+            if (soft_clear !== 1'b0) fail("soft reset not blocked in test mode");
         end
         rst_n = 1'b0;
         #0.5;
-        if (core_hard_rst_n !== 1'b0 || core_rst_n !== 1'b0 || fail_rst_n !== 1'b0 || spi_rst_n !== 1'b0) begin
+        if (core_hard_rst_n !== 1'b0 || fail_rst_n !== 1'b0 || spi_rst_n !== 1'b0) begin
             fail("test-mode resets do not follow rst_n low");
         end
         #20.0;
         rst_n = 1'b1;
         #0.5;
-        if (core_hard_rst_n !== 1'b1 || core_rst_n !== 1'b1 || fail_rst_n !== 1'b1 || spi_rst_n !== 1'b1) begin
+        if (core_hard_rst_n !== 1'b1 || fail_rst_n !== 1'b1 || spi_rst_n !== 1'b1) begin
             fail("test-mode resets do not follow rst_n high");
         end
         test_mode = 1'b0;

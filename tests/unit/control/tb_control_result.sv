@@ -14,8 +14,8 @@ module tb_control_result;
 
     logic         fail_domain_clk;
     logic         spi_domain_clk;
+    logic         soft_clear;
     logic         core_hard_rst_n;
-    logic         core_rst_n;
     logic         fail_rst_n;
     logic         spi_rst_n;
     logic         bist_mode_sync;
@@ -29,6 +29,7 @@ module tb_control_result;
     logic [2:0]   outcome = 3'd0;
     logic         dropped = 1'b0;
     logic [4:0]   line_count = 5'd0;
+    logic         sent;
     logic         done;
     logic [159:0] lines;
     logic [7:0]   res_data;
@@ -43,10 +44,10 @@ module tb_control_result;
         .test_mode       (1'b0),
         .bist_mode       (1'b0),
         .soft_reset      (soft_reset),
+        .soft_clear      (soft_clear),
         .fail_domain_clk (fail_domain_clk),
         .spi_domain_clk  (spi_domain_clk),
         .core_hard_rst_n (core_hard_rst_n),
-        .core_rst_n      (core_rst_n),
         .fail_rst_n      (fail_rst_n),
         .spi_rst_n       (spi_rst_n),
         .bist_mode_sync  (bist_mode_sync),
@@ -56,7 +57,8 @@ module tb_control_result;
 
     ra_result u_dut (
         .clk        (core_clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (core_hard_rst_n),
+        .soft_clear (soft_clear),
         .res_phase  (res_phase),
         .line_write (line_write),
         .line_index (line_index),
@@ -66,6 +68,7 @@ module tb_control_result;
         .outcome    (outcome),
         .dropped    (dropped),
         .line_count (line_count),
+        .sent       (sent),
         .done       (done),
         .lines      (lines),
         .res_data   (res_data),
@@ -103,6 +106,8 @@ module tb_control_result;
     logic [7:0]   data_before = 8'd0;
     logic         clk_before = 1'b0;
     logic         hard_before = 1'b0;
+    logic         sent_before = 1'b0;
+    int           sent_pulses;
     int           done_pulses;
     logic         expect_done = 1'b0;
 
@@ -115,8 +120,12 @@ module tb_control_result;
                 records++;
             end
         end
-        if (hard_before && core_rst_n && (res_valid !== valid_before || res_data !== data_before)) begin
+        if (hard_before && core_hard_rst_n && (res_valid !== valid_before || res_data !== data_before)) begin
             if (!(res_clk && !clk_before)) fail("result bus changed away from a rising res_clk edge");
+        end
+        if (sent_before) begin
+            sent_pulses++;
+            if (!(res_clk && !clk_before && valid_before && !res_valid)) fail("sent away from the sample of the last byte");
         end
         if (done) begin
             done_pulses++;
@@ -125,7 +134,8 @@ module tb_control_result;
         valid_before = res_valid;
         data_before = res_data;
         clk_before = res_clk;
-        hard_before = core_hard_rst_n & core_rst_n;
+        hard_before = core_hard_rst_n;
+        sent_before = sent;
     end
 
     // DRIVER
@@ -134,6 +144,7 @@ module tb_control_result;
     task automatic send_record(input int count, input bit check);
         byte unsigned expected [$];
         int pulses;
+        int sent_count;
         for (int i = 0; i < 16; i++) begin
             @(negedge core_clk);
             line_write = 1'b1;
@@ -164,6 +175,7 @@ module tb_control_result;
         end
         received = {};
         pulses = done_pulses;
+        sent_count = sent_pulses;
         start = 1'b1;
         @(negedge core_clk);
         start = 1'b0;
@@ -177,6 +189,7 @@ module tb_control_result;
             @(negedge core_clk);
         end
         if (done_pulses != pulses + 1) fail("no done pulse");
+        if (sent_pulses != sent_count + 1) fail("no sent pulse");
         if (received.size() != expected.size()) begin
             fail($sformatf("record of %0d bytes, expected %0d", received.size(), expected.size()));
         end else begin
@@ -188,12 +201,17 @@ module tb_control_result;
         end
         repeat (3) @(negedge core_clk);
         if (done_pulses != pulses + 1) fail("more than one done pulse");
+        if (sent_pulses != sent_count + 1) fail("more than one sent pulse");
     endtask
 
     // SCENARIOS
+    int done_pulses_before;
+    int sent_pulses_before;
+
     initial begin
         errors = 0;
         records = 0;
+        sent_pulses = 0;
         done_pulses = 0;
         #23.0;
         rst_n = 1'b1;
@@ -213,22 +231,48 @@ module tb_control_result;
         end
         end_case("record_pacing");
 
-        // A soft reset ends a record with res_valid low and no done
+        // A soft reset ends a record with res_valid low and no done, at a
+        // rising res_clk edge for either phase of the request
         begin_case();
-        send_record(16, 1'b0);
-        repeat (12) @(negedge core_clk);
+        for (int n = 0; n < 4; n++) begin
+            send_record(16, 1'b0);
+            repeat (12 + n) @(negedge core_clk);
+            done_pulses_before = done_pulses;
+            soft_reset = 1'b1;
+            @(negedge core_clk);
+            soft_reset = 1'b0;
+            wait (soft_clear === 1'b1);
+            @(posedge core_clk);
+            #0.1;
+            if (res_valid !== 1'b0) fail("res_valid high after the first soft_clear edge");
+            if (lines !== '0) fail("line store kept through a soft reset");
+            wait (soft_clear == 1'b0);
+            repeat (40) @(negedge core_clk);
+            if (res_valid !== 1'b0) fail("record resumed after a soft reset");
+            if (done_pulses != done_pulses_before) fail("done after a cut record");
+        end
+        send_record(5, 1'b1);
+        end_case("soft_reset_mid_record");
+
+        // A soft reset acting at the sample of the last byte leaves the
+        // record whole, with sent and without done
+        begin_case();
+        send_record(0, 1'b0);
+        for (int n = 0; n < 20 && !(received.size() == 2 && res_valid && !res_phase); n++) begin
+            @(negedge core_clk);
+        end
+        done_pulses_before = done_pulses;
+        sent_pulses_before = sent_pulses;
         soft_reset = 1'b1;
         @(negedge core_clk);
         soft_reset = 1'b0;
-        wait (core_rst_n == 1'b0);
-        #0.1;
-        if (res_valid !== 1'b0) fail("res_valid high in a soft reset");
-        if (lines !== '0) fail("line store kept through a soft reset");
-        wait (core_rst_n == 1'b1);
-        repeat (40) @(negedge core_clk);
-        if (res_valid !== 1'b0) fail("record resumed after a soft reset");
-        send_record(5, 1'b1);
-        end_case("soft_reset_mid_record");
+        if (soft_clear !== 1'b1 || sent !== 1'b1) fail("sent not high in the first soft_clear cycle");
+        repeat (6) @(negedge core_clk);
+        if (received.size() != 3) fail($sformatf("record of %0d bytes, expected 3", received.size()));
+        if (sent_pulses != sent_pulses_before + 1) fail("no sent pulse");
+        if (done_pulses != done_pulses_before) fail("done after a soft reset");
+        send_record(2, 1'b1);
+        end_case("soft_reset_at_last_byte");
 
         if (errors == 0) begin
             $display("BENCH PASS");

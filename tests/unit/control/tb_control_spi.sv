@@ -20,13 +20,13 @@ module tb_control_spi;
     logic         fail_domain_clk;
     logic         spi_domain_clk;
     logic         core_hard_rst_n;
-    logic         core_rst_n;
     logic         fail_rst_n;
     logic         spi_rst_n;
     logic         bist_mode_sync;
     logic         res_clk;
     logic         res_phase;
     logic         soft_reset;
+    logic         soft_clear;
     logic [7:0]   register_address;
     logic         register_write;
     logic [31:0]  register_write_data;
@@ -39,7 +39,7 @@ module tb_control_spi;
     logic [2:0]   phase = 3'd1;
     logic         map_ready = 1'b1;
     logic         drop = 1'b0;
-    logic         report_done = 1'b0;
+    logic         record_sent = 1'b0;
     logic [2:0]   outcome = 3'd0;
     logic [4:0]   line_count = 5'd0;
     logic [8:0]   list_length = 9'd0;
@@ -62,10 +62,10 @@ module tb_control_spi;
         .test_mode       (1'b0),
         .bist_mode       (1'b0),
         .soft_reset      (soft_reset),
+        .soft_clear      (soft_clear),
         .fail_domain_clk (fail_domain_clk),
         .spi_domain_clk  (spi_domain_clk),
         .core_hard_rst_n (core_hard_rst_n),
-        .core_rst_n      (core_rst_n),
         .fail_rst_n      (fail_rst_n),
         .spi_rst_n       (spi_rst_n),
         .bist_mode_sync  (bist_mode_sync),
@@ -99,11 +99,12 @@ module tb_control_spi;
         .spare_columns       (spare_columns),
         .budget              (budget),
         .soft_reset          (soft_reset),
+        .soft_clear          (soft_clear),
         .dropped             (dropped),
         .phase               (phase),
         .map_ready           (map_ready),
         .drop                (drop),
-        .report_done         (report_done),
+        .record_sent         (record_sent),
         .outcome             (outcome),
         .line_count          (line_count),
         .list_length         (list_length),
@@ -406,9 +407,9 @@ module tb_control_spi;
         for (int i = 0; i < 16; i++) begin
             lines[10 * i +: 10] = 10'(i * 37 + 5);
         end
-        report_done = 1'b1;
+        record_sent = 1'b1;
         @(negedge core_clk);
-        report_done = 1'b0;
+        record_sent = 1'b0;
         lines = '1;
         outcome = 3'd7;
         expect_read(8'h18, {7'd0, 9'd17, 3'd0, 5'd3, 5'd0, 3'd0}, "RESULT");
@@ -422,9 +423,9 @@ module tb_control_spi;
         for (int i = 0; i < 16; i++) begin
             lines[10 * i +: 10] = 10'(1023 - i);
         end
-        report_done = 1'b1;
+        record_sent = 1'b1;
         @(negedge core_clk);
-        report_done = 1'b0;
+        record_sent = 1'b0;
         expect_read(8'h3C, {6'd0, 10'(1023 - 15), 6'd0, 10'(1023 - 14)}, "LINES7 full");
         expect_read(8'h30, {6'd0, 10'(1023 - 9), 6'd0, 10'(1023 - 8)}, "LINES4 full");
         end_case("result_registers");
@@ -445,21 +446,24 @@ module tb_control_spi;
         expect_read(8'h10, 32'h0000_0085, "STATUS phase");
         end_case("bist_and_status");
 
-        // Soft reset: core_rst_n low for 4 cycles, registers and drops kept
+        // Soft reset: soft_clear for 4 cycles from a res_phase cycle,
+        // registers and drops kept
         begin_case();
         fork
             spi_write(8'h04, 32'h0000_0002, 0);
             begin
-                int low_cycles;
-                low_cycles = 0;
-                wait (core_rst_n == 1'b0);
-                while (core_rst_n == 1'b0) begin
+                int clear_cycles;
+                clear_cycles = 0;
+                @(posedge soft_clear);
+                #0.1;
+                if (res_phase !== 1'b1) fail("soft_clear began in a cycle with res_phase low");
+                while (soft_clear === 1'b1) begin
                     @(posedge core_clk);
                     #0.1;
-                    low_cycles++;
+                    clear_cycles++;
                     if (core_hard_rst_n !== 1'b1) fail("soft reset reached core_hard_rst_n");
                 end
-                if (low_cycles != 4) fail($sformatf("core_rst_n low for %0d cycles", low_cycles));
+                if (clear_cycles != 4) fail($sformatf("soft_clear high for %0d cycles", clear_cycles));
             end
         join
         expect_read(8'h10, 32'h0000_0005, "STATUS after soft reset");
@@ -468,6 +472,46 @@ module tb_control_spi;
         spi_write(8'h04, 32'h0000_0003, 2);
         expect_read(8'h04, 32'h0000_0001, "keep_map written with soft_reset");
         end_case("soft_reset");
+
+        // A record sent before or in the first soft_clear cycle is taken, and
+        // result_valid stays clear
+        begin_case();
+        fork
+            spi_write(8'h04, 32'h0000_0002, 0);
+            begin
+                @(posedge soft_reset);
+                @(negedge core_clk);
+                outcome = 3'd1;
+                line_count = 5'd1;
+                list_length = 9'd3;
+                region = 8'd7;
+                subtree = 3'd1;
+                nodes = 16'h0101;
+                lines = '0;
+                lines[9:0] = 10'h155;
+                record_sent = 1'b1;
+                while (soft_clear !== 1'b1) @(negedge core_clk);
+                outcome = 3'd2;
+                line_count = 5'd2;
+                list_length = 9'd99;
+                region = 8'd77;
+                subtree = 3'd3;
+                nodes = 16'h1234;
+                lines[19:0] = {10'h2AA, 10'h0F0};
+                @(negedge core_clk);
+                record_sent = 1'b0;
+            end
+        join
+        expect_read(8'h10, 32'h0000_0005, "STATUS after a record in the soft reset");
+        expect_read(8'h18, {7'd0, 9'd99, 3'd0, 5'd2, 5'd0, 3'd2}, "RESULT from the soft_clear cycle");
+        expect_read(8'h1C, {16'h1234, 5'd0, 3'd3, 8'd77}, "SEARCH from the soft_clear cycle");
+        expect_read(8'h20, {6'd0, 10'h2AA, 6'd0, 10'h0F0}, "LINES0 from the soft_clear cycle");
+        @(negedge core_clk);
+        record_sent = 1'b1;
+        @(negedge core_clk);
+        record_sent = 1'b0;
+        expect_read(8'h10, 32'h0000_0085, "STATUS result_valid after the soft reset");
+        end_case("soft_reset_record");
 
         if (errors == 0) begin
             $display("BENCH PASS");

@@ -4,6 +4,7 @@ module tb_datapath;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
+    logic soft_clear = 1'b0;
 
     always #4.1665 clk = !clk;
 
@@ -92,6 +93,7 @@ module tb_datapath;
         ra_bank_slice u_slice (
             .clk                (clk),
             .rst_n              (rst_n),
+            .soft_clear         (soft_clear),
             .test_mode          (1'b0),
             .access_read        (bank_read[b]),
             .access_write       (bank_write[b]),
@@ -126,6 +128,7 @@ module tb_datapath;
     ra_counter u_counter (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .soft_clear          (soft_clear),
         .test_mode           (1'b0),
         .count_read          (count_read),
         .count_read_row      (count_read_row),
@@ -159,6 +162,7 @@ module tb_datapath;
     ra_mustrepair u_mustrepair (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .soft_clear          (soft_clear),
         .start               (repair_start),
         .spare_rows          (spare_rows),
         .spare_columns       (spare_columns),
@@ -200,6 +204,7 @@ module tb_datapath;
     ra_faillist u_faillist (
         .clk                (clk),
         .rst_n              (rst_n),
+        .soft_clear         (soft_clear),
         .test_mode          (1'b0),
         .write              (list_write),
         .write_address      (list_write_address),

@@ -4,6 +4,7 @@ module tb_phase;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
+    logic soft_clear = 1'b0;
 
     always #4.1665 clk = !clk;
 
@@ -61,6 +62,9 @@ module tb_phase;
     logic        mbist_done = 1'b0;
 
     ra_phase u_dut (.*);
+
+    // ra_phase keeps report_done internal
+    assign report_done = u_dut.report_done;
 
     int errors = 0;
     bit inject;

@@ -31,6 +31,7 @@ module ra_search_tb;
     ra_search #(.LANES(LANES)) dut (
         .clk          (clk),
         .rst_n        (rst_n),
+        .soft_clear   (1'b0),
         .test_mode    (1'b0),
         .start        (start),
         .list_length  (list_length),
