@@ -213,7 +213,7 @@ Top-level testbench
    * - ``test=spi``
      - R3 and R5, S2: frames back to back at 25 MHz, ignored frames, a write whose ``spi_cs_n`` rises at once, frames after and during ``rst_n``
    * - ``test=softreset``
-     - R6 and S3, soft resets stepped across a region's analysis with words on the bus throughout, each word counted as dropped or found in the next region, and soft resets stepped across the region flow
+     - R6 and S3, soft resets stepped across a region's analysis with words on the bus throughout, each word counted as dropped or found in the next region, soft resets stepped across the region flow, and soft resets stepped by quarter core cycles across a record's last bytes and across both phases of ``res_clk``
    * - ``test=drops``
      - R8, a region straight after a record, words during analysis and CLEAR, and ``DROPS`` saturating at 0xFFFF
    * - ``test=mbist``
@@ -228,6 +228,13 @@ Every check of the reset values, after power-up in ``test=spi`` and after each `
 ``rst_n`` is low from power-up. The bench drives it high at time 0 and low again in the same time step, because an asynchronous reset acts only on an edge in simulation. A low level from time 0 with no edge leaves the reset synchronizers, and every flop behind them, in their power-up state until the first ``core_clk`` edge, while in silicon the level acts at once. For the same reason the bench sends an empty frame (``spi_cs_n`` low for one SPI period, with no ``spi_sclk`` edge) 60 ns after the first ``rst_n`` rise. The SPI frame reset is the level of ``spi_cs_n`` gated by a flop that ``rst_n`` clears, so in simulation it has no edge before the first frame ends, and the first frame would start from the power-up state of the frame logic. A frame that ends before its last data bit has no effect on the chip, and ``spi_miso`` must be low after it.
 
 In ``test=softreset`` each of 18 steps sends a region of 12 words and then numbered words from its end beat until 560 core cycles and 60 words after the last bit of the ``CONTROL`` write, with an idle beat every 2 to 5 beats in two steps out of three. The soft reset falls 0.3 to 8 us after the end beat, across the must-repair sweep, the search and the CLEAR. Word i sets the one cell at row i mod 512 and column (37i + 5) mod 512. The core is outside CAPTURE from the end beat until the CLEAR after the soft reset has ended, so every word is either dropped and counted or taken into the next region. The bench reads ``DROPS`` after that region's record, takes the words not dropped as the last ones sent, and checks the record and ``RESULT`` against the model of those words alone. Each word adds one list entry, so the list length in ``RESULT`` must equal the words sent minus ``DROPS`` exactly. The budget is 1, which keeps that region's search short (outcome 4). A copy of the RTL that counts no drop for a word in row 300 failed this run at step 0 (``RESULT`` list length 79, expected 80).
+
+The last two sweeps of ``test=softreset`` place a soft reset against a record. The bench reads the result bus as a tester does, at each rising ``res_clk`` edge, taking the values held at the falling ``core_clk`` edge before it. A record whose last byte was sampled counts as sent, and ``RESULT``, ``SEARCH`` and ``LINES0`` must then hold its region. A record cut short must be a prefix of the model's and leave the three registers as they were. Either way, ``STATUS.result_valid`` must read 0 in every read after the soft reset, and the next record must carry region number 0. The ``CONTROL`` write sends its first 47 bits at 25 MHz and holds ``spi_sclk`` low until its last bit is due, counted from the sample of the record's first byte, because the record's start moves by about a core cycle with the end beat's crossing of the fail FIFO. Every last bit lies an eighth of a core cycle off a core edge.
+
+- Record end, 32 steps with ``SPARES`` 0x0808, ``BUDGET`` 0x1000 and ``keep_map`` 0. Region 0 holds one cell (row 1, column 1) and region 1 three single-cell words (rows 10, 30 and 50 at columns 20, 40 and 60) and an end beat, which gives the record ``01 00 03 00 0a 00 1e 00 32``. The last bit steps by a quarter core cycle from the sample of region 1's fourth byte to that of its eighth. The sweep must give both whole and cut records.
+- Long record, 32 steps. Eight rows (40 to 89 in steps of 7) with nine fails each (columns 3 to 403 in steps of 50) are forced and give a record of 19 bytes. The last bit steps by a quarter core cycle over eight core cycles from the launch of the sixth byte, and every record must be cut. Only ``RESULT`` and ``STATUS`` are read here.
+
+The result bus monitor of every run fails on a change of ``res_data`` or ``res_valid`` at any time other than a rising ``res_clk`` edge while ``rst_n`` is high, and so judges the cuts. Neither the RTL nor the netlists of the sign-off command carry delays, so the exact time applies to both. On the RTL of release 1.1 the run fails in both sweeps, with ``result_valid`` set after the soft reset, whole records missing from the registers and cuts at a falling ``res_clk`` edge (run bench-softreset). It stands in ``signoff/pending`` until the soft reset is mended.
 
 ``test=drops`` ends by holding the core in MBIST with ``bist_mode`` high and sending 65,534 words at the full bus rate. ``DROPS`` must read 0xFFFE, then 0xFFFF after one more word and still 0xFFFF after 40 more, keep that value through the CLEAR after MBIST, and clear to 0 together with ``STATUS.dropped`` on a write.
 

@@ -1194,7 +1194,261 @@ module ra_chip_tb;
       expect_model_region(0, $sformatf("probe after soft reset %0d in the flow", step));
     end
     set_keep(0);
+
+    soft_reset_at_record_end();
+    soft_reset_in_long_record();
     expect_no_stray_records("softreset");
+  endtask
+
+  // SOFT RESET AGAINST A RECORD
+  // The tester samples the result bus at the rising res_clk edge. The bench
+  // takes the values held at the falling core_clk edge before it, which are
+  // the same values without a race against the launch at the rising edge.
+  logic [7:0] held_data = 8'h00;
+  logic held_valid = 1'b0;
+  logic [7:0] sampled_bytes [64];
+  int sampled_length = 0;                // bytes of the record now on the bus
+  int sampled_starts = 0;
+  int sampled_ends = 0;
+  int finished_length = 0;               // bytes of the last record that ended
+  real sampled_start_time = 0.0;         // rising res_clk edge that sampled byte 0
+
+  always @(negedge core_clk) begin
+    held_data = res_data;
+    held_valid = res_valid;
+  end
+
+  always @(posedge res_clk) begin
+    if ($realtime > 0.0 && rst_n === 1'b1 && held_valid === 1'b1) begin
+      if (sampled_length == 0) begin
+        sampled_starts++;
+        sampled_start_time = $realtime;
+      end
+      if (sampled_length < 64)
+        sampled_bytes[sampled_length] = held_data;
+      sampled_length++;
+    end else if (sampled_length > 0) begin
+      finished_length = sampled_length;
+      sampled_length = 0;
+      sampled_ends++;
+    end
+  end
+
+  // registers of the last record taken whole
+  typedef struct packed {
+    logic [31:0] result;
+    logic [31:0] search;
+    logic [31:0] lines;
+    logic [31:0] lines_mask;
+  } reported_t;
+
+  reported_t last_reported;
+
+  function automatic reported_t model_reported(input int region);
+    reported_t value;
+    value.result = result_register();
+    value.search = search_register(region);
+    value.lines = '0;
+    value.lines_mask = '0;
+    if (result_line_count > 0) begin
+      value.lines[9:0] = 10'(result_lines[0]);
+      value.lines_mask[9:0] = 10'h3ff;
+    end
+    if (result_line_count > 1) begin
+      value.lines[25:16] = 10'(result_lines[1]);
+      value.lines_mask[25:16] = 10'h3ff;
+    end
+    return value;
+  endfunction
+
+  // CONTROL = 0x2, last data bit offset_ns after the sample of the next record's first byte
+  // The end beat's crossing of the fail FIFO moves the record by a core cycle
+  // or so, so the frame starts at once and holds spi_sclk low before its last
+  // rising edge until the record has begun.
+  task automatic soft_reset_into_record(input real offset_ns, input string what);
+    logic [47:0] bits;
+    int starts;
+    real half;
+    real start;
+    half = spi_period / 2.0;
+    bits = {COMMAND_WRITE, ADDRESS_CONTROL, 32'h0000_0002};
+    starts = sampled_starts;
+    wait (!spi_busy);
+    spi_busy = 1;
+
+    spi_mosi = bits[47];
+    spi_cs_n = 1'b0;
+    for (int edge_index = 1; edge_index < 48; edge_index++) begin
+      #(half);
+      spi_sclk = 1'b1;
+      #(mosi_delay);
+      spi_mosi = bits[47 - edge_index];
+      #(half - mosi_delay);
+      spi_sclk = 1'b0;
+    end
+
+    start = $realtime;
+    while (sampled_starts == starts && $realtime - start < 50000.0)
+      #(core_period);
+    if (sampled_starts == starts)
+      error($sformatf("%s: no record within 50 us for the soft reset", what));
+    else if (sampled_start_time + offset_ns < $realtime + half)
+      error($sformatf("%s: the record began before the frame could place its last bit", what));
+    else
+      #(sampled_start_time + offset_ns - $realtime);
+
+    spi_sclk = 1'b1;
+    last_bit_time = $realtime;
+    #(half);
+    spi_sclk = 1'b0;
+    #(30.0 - half);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(50.0);
+    spi_busy = 0;
+    mark_reset();
+  endtask
+
+  // the next record in the tester's view, from its first byte to res_valid low
+  task automatic wait_sampled_record(input int ends_before, output int length, input string what);
+    real start;
+    start = $realtime;
+    while (sampled_ends == ends_before && $realtime - start < 2.0e5)
+      #(20.0);
+    length = 0;
+    if (sampled_ends == ends_before)
+      error($sformatf("%s: no record ended within 200 us", what));
+    else if (sampled_ends != ends_before + 1)
+      error($sformatf("%s: %0d records where one was expected", what, sampled_ends - ends_before));
+    else
+      length = finished_length;
+  endtask
+
+  // the sampled record against the model's one for region_number
+  task automatic judge_sampled(input int length, output bit whole, input string what);
+    string text;
+    bit same;
+    same = length <= record_length();
+    for (int index = 0; same && index < length; index++)
+      if (sampled_bytes[index] !== record_byte(index, region_number, 0))
+        same = 0;
+    if (!same) begin
+      text = "";
+      for (int index = 0; index < length && index < 64; index++)
+        text = {text, $sformatf(" %02h", sampled_bytes[index])};
+      error($sformatf("%s: tester sampled%s, not a prefix of%s", what, text, model_record_text(0)));
+    end
+    whole = length == record_length();
+  endtask
+
+  // registers after a soft reset, and map_ready with result_valid low
+  task automatic expect_after_soft_reset(input bit search_and_lines, input string what);
+    logic [31:0] status;
+    real start;
+    expect_register(ADDRESS_RESULT, last_reported.result, 32'hffff_ffff, {what, " RESULT"});
+    if (search_and_lines) begin
+      expect_register(ADDRESS_SEARCH, last_reported.search, 32'hffff_ffff, {what, " SEARCH"});
+      expect_register(ADDRESS_LINES, last_reported.lines, last_reported.lines_mask, {what, " LINES0"});
+    end
+    start = $realtime;
+    forever begin
+      spi_read(ADDRESS_STATUS, status);
+      if (status[7])
+        error($sformatf("%s: STATUS 0x%02h, result_valid set after the soft reset", what, status[7:0]));
+      if (status[3] || $realtime - start > 20000.0)
+        break;
+    end
+    if (!status[3])
+      error($sformatf("%s: map_ready not seen within 20 us", what));
+    records_used = records_seen;
+  endtask
+
+  // Region 0 holds one cell, region 1 three single-cell words. The soft
+  // reset's last bit steps by quarter core cycles from the sample of region
+  // 1's fourth byte to that of its eighth, so the reset acts before, at and
+  // after the sample of its last byte.
+  task automatic soft_reset_at_record_end();
+    int whole_count;
+    int cut_count;
+    whole_count = 0;
+    cut_count = 0;
+    set_spares(8, 8);
+    soft_reset();
+    wait_map_ready(20000.0, "soft reset before the record end sweep");
+    records_used = records_seen;
+
+    for (int step = 0; step < 32; step++) begin
+      string what;
+      int ends;
+      int length;
+      bit whole;
+      what = $sformatf("soft reset at the record end, step %0d", step);
+
+      ends = sampled_ends;
+      queue_word(1, 0, 32'h0000_0002, 0);
+      queue_end();
+      analyse(spare_rows, spare_columns, budget);
+      flush_beats();
+      wait_sampled_record(ends, length, {what, " region 0"});
+      judge_sampled(length, whole, {what, " region 0"});
+      if (!whole)
+        error($sformatf("%s: region 0 record cut", what));
+      last_reported = model_reported(region_number);
+      region_number++;
+      clear_map();
+
+      ends = sampled_ends;
+      queue_word(10, 0, 32'h0010_0000, 0);
+      queue_word(30, 1, 32'h0000_0100, 0);
+      queue_word(50, 1, 32'h1000_0000, 0);
+      queue_end();
+      analyse(spare_rows, spare_columns, budget);
+      flush_beats();
+      soft_reset_into_record((6.0 + 0.25 * step + 0.125) * core_period, what);
+      wait_sampled_record(ends, length, what);
+      judge_sampled(length, whole, what);
+      if (whole) begin
+        last_reported = model_reported(region_number);
+        whole_count++;
+      end else begin
+        cut_count++;
+      end
+      region_number = 0;
+      clear_map();
+      expect_after_soft_reset(1, what);
+    end
+    $display("NOTE record end sweep: %0d records whole, %0d cut", whole_count, cut_count);
+    if (whole_count == 0 || cut_count == 0)
+      error("record end sweep: whole and cut records both expected");
+  endtask
+
+  // Eight forced rows give a record of 19 bytes. The soft reset's last bit
+  // steps by quarter core cycles over eight core cycles from the sixth byte,
+  // so every record is cut, at both phases of res_clk.
+  task automatic soft_reset_in_long_record();
+    for (int step = 0; step < 32; step++) begin
+      string what;
+      int ends;
+      int length;
+      bit whole;
+      what = $sformatf("soft reset in a long record, step %0d", step);
+      ends = sampled_ends;
+      for (int row = 40; row < 96; row += 7)
+        for (int column = 3; column < 450; column += 50)
+          queue_word(row, column / 32, 32'h1 << (column % 32), 0);
+      queue_end();
+      analyse(spare_rows, spare_columns, budget);
+      flush_beats();
+      soft_reset_into_record((8.0 + 0.25 * step + 0.125) * core_period, what);
+      wait_sampled_record(ends, length, what);
+      judge_sampled(length, whole, what);
+      if (whole)
+        error($sformatf("%s: the record came out whole", what));
+      clear_map();
+      expect_after_soft_reset(0, what);
+    end
+    probe_region("after the long record sweep");
+    expect_model_region(0, "probe after the long record sweep");
   endtask
 
   // DROPS

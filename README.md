@@ -89,6 +89,7 @@ Closed:
 
 Open:
 
+- A soft reset placed against a record breaks the interface specification in the RTL of release 1.1 and therefore in its layout: `result_valid` is set after a soft reset that meets a record's end, a record that came out whole can be missing from `RESULT`, `SEARCH` and `LINES`, and a cut record can clear `res_data` and `res_valid` at a falling `res_clk` edge. `test=softreset` fails on all three and stands in `signoff/pending` (run bench-softreset).
 - `res_valid`'s output hold at fast fell from 0.010 to 0.009 ns in release 1.1; the ECO stage's judgement does not read output hold at the pins.
 - No release run of release 1.1: `make signoff RELEASE=--release` from a clean checkout builds release 1.0 (about 4 h to `8_ir_eco` with its power check, release-2), the ECO (50 min), the power check and IR ECO of 1.1 (40 min) and the sign-off with its own checks (2 h 3 min in signoff-11), about 7.5 h in all, which is longer than the working time left after signoff-11. The README will name release 1.1's commit and run once that run has printed `SIGNOFF PASS`; until then the interface specification lists 1.1 as not released.
 - `keep_clear_of` in `flow/ra_chip/eco_1v1.tcl` walks a net's wire with the same decoder loop as `flow/ra_chip/ir_eco.tcl` (the duplicate finder's one pair in release 1.1's ECO). They are not merged yet, since a change of `eco_1v1.tcl` reruns the ECO stage, the IR ECO and the sign-off.
