@@ -772,9 +772,11 @@ module ra_chip_tb;
     end
   endtask
 
-  // WORKLOAD
+  // CAPTURE RATE
   real burst_time = 0.0;
   int burst_words = 0;
+  int taken_words = 0;
+  bit taken_checked = 0;
 
   task automatic timed_burst();
     real start;
@@ -793,11 +795,77 @@ module ra_chip_tb;
     burst_time += last_word_time - start + fail_period;
   endtask
 
-  task automatic print_rate();
-    if (burst_time > 0.0)
-      $display("FIGURE capture_words_per_us %0.2f", burst_words / (burst_time / 1000.0));
+  // The lead-in runs at the full bus rate on one forced row. It fills the
+  // FIFO before the timed words arrive if the core takes fewer words than the
+  // bus carries, so the timed words see the sustained rate and not the FIFO's
+  // slack. Its own words do not count.
+  localparam int LEAD_IN_WORDS = 2048;
+  localparam int LEAD_IN_ROW = 511;
+  localparam int COUNTED_BIT = 29;       // columns 64 * block + 61, clear on the lead-in row
+
+  // Every timed word sets one cell of the fail list: rows 0 to 6 with eight
+  // cells each and eight columns with eight cells each. That is 120 entries,
+  // the bound R'C + C'R with the lead-in row forced, so a lost word shortens
+  // the list that RESULT reports.
+  task automatic counted_region();
+    int cells [$];
+    int errors_before;
+    logic [31:0] result;
+    logic [31:0] drops;
+
+    // lead-in
+    for (int index = 0; index < LEAD_IN_WORDS; index++) begin
+      int word;
+      word = index % 16;
+      queue_word(LEAD_IN_ROW, word, $urandom & ~(32'(word % 2) << COUNTED_BIT), 0);
+    end
+    while (beats.size() > 0)
+      bus_beat(beats.pop_front());
+
+    // timed words in random order
+    for (int row = 0; row < 7; row++)
+      for (int block = 0; block < 8; block++)
+        cells.push_back(512 * row + 64 * block + 9 * row + 2);
+    for (int block = 0; block < 8; block++)
+      for (int index = 0; index < 8; index++)
+        cells.push_back(512 * (7 + 8 * block + index) + 64 * block + 32 + COUNTED_BIT);
+    for (int index = cells.size() - 1; index > 0; index--) begin
+      int other;
+      int held;
+      other = $urandom_range(0, index);
+      held = cells[index];
+      cells[index] = cells[other];
+      cells[other] = held;
+    end
+    foreach (cells[index])
+      queue_word(cells[index] / 512, (cells[index] % 512) / 32, 32'h1 << (cells[index] % 32),
+                 index == cells.size() - 1);
+    analyse(spare_rows, spare_columns, budget);
+    if (result_outcome != 0 || result_list_length != cells.size())
+      error($sformatf("counted region: the model gives outcome %0d and %0d entries for %0d words",
+                      result_outcome, result_list_length, cells.size()));
+
+    burst_time = 0.0;
+    burst_words = 0;
+    timed_burst();
+    errors_before = errors;
+    expect_model_region(0, "counted region");
+    spi_read(ADDRESS_RESULT, result);
+    spi_read(ADDRESS_DROPS, drops);
+    taken_words = result[24:16];
+    taken_checked = errors == errors_before && drops[15:0] == 0;
   endtask
 
+  // figure from the words that reached the map, printed only when none was lost
+  task automatic print_rate();
+    if (taken_checked && taken_words == burst_words && burst_time > 0.0)
+      $display("FIGURE capture_words_per_us %0.2f", taken_words / (burst_time / 1000.0));
+    else
+      error($sformatf("no capture rate: %0d of %0d timed words reached the map", taken_words,
+                      burst_words));
+  endtask
+
+  // WORKLOAD
   task automatic test_workload();
     int defect_rows [4];
     int defect_columns [3];
@@ -833,9 +901,7 @@ module ra_chip_tb;
       end
     end
     queue_word(defect_rows[0], 0, 32'h1, 1);
-    burst_time = 0.0;
-    burst_words = 0;
-    timed_burst();
+    flush_beats();
     expect_model_region(0, "workload first pass");
 
     // retest adds to the same map
@@ -856,8 +922,11 @@ module ra_chip_tb;
       end
     end
     queue_word(defect_rows[1], 15, 32'h8000_0000, 1);
-    timed_burst();
+    flush_beats();
     expect_model_region(0, "workload retest");
+
+    // capture rate on an empty map
+    counted_region();
     print_rate();
 
     // a region straight after a cleared one starts empty
@@ -869,18 +938,15 @@ module ra_chip_tb;
   // POWER VIRUS
   task automatic test_virus();
     chip_reset(100.0);
-    burst_time = 0.0;
-    burst_words = 0;
     for (int region = 0; region < 12; region++) begin
       for (int index = 0; index < 24; index++) begin
         int bank;
         bank = (index + region) % 8;
         queue_word($urandom_range(0, 511), 2 * bank + (index / 8) % 2, 32'hffff_ffff, index == 23);
       end
-      timed_burst();
+      flush_beats();
       expect_model_region(0, $sformatf("virus region %0d", region));
     end
-    print_rate();
 
     // power window: first fail word to the last record, which follows the last CLEAR
     $display("FIGURE virus_start_ns %0.3f", first_word_time);
