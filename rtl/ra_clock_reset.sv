@@ -9,6 +9,7 @@ module ra_clock_reset (
     input  logic bist_mode,
     input  logic soft_reset,        // one-cycle request from ra_regs
     output logic soft_clear,
+    output logic soft_clear_next,
     output logic fail_domain_clk,
     output logic spi_domain_clk,
     output logic core_hard_rst_n,
@@ -50,32 +51,35 @@ module ra_clock_reset (
     // The core takes the soft reset as a synchronous clear, held for 4 cycles
     // from a cycle in which res_phase is high. It so acts at one core edge, a
     // rising res_clk edge, and the result bus changes there like any byte.
+    // soft_clear_next is the clear of the next cycle, which each unit
+    // registers for itself, so that no one flop drives every core register.
     logic       soft_pending;
     logic [1:0] clear_count;
     logic       clear_active;
+    logic       clear_start;
+    logic       clear_next;
+
+    assign clear_start = (soft_reset || soft_pending) && !res_phase;
+    assign clear_next  = clear_start || (clear_active && clear_count != 2'd0);
 
     always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
         if (!core_hard_rst_n) begin
             soft_pending <= 1'b0;
             clear_active <= 1'b0;
             clear_count  <= 2'd0;
-        end else if ((soft_reset || soft_pending) && !res_phase) begin
-            soft_pending <= 1'b0;
-            clear_active <= 1'b1;
-            clear_count  <= 2'd3;
         end else begin
-            if (soft_reset) begin
-                soft_pending <= 1'b1;
-            end
-            if (clear_count != 2'd0) begin
+            soft_pending <= !clear_start && (soft_pending || soft_reset);
+            clear_active <= clear_next;
+            if (clear_start) begin
+                clear_count <= 2'd3;
+            end else if (clear_count != 2'd0) begin
                 clear_count <= clear_count - 2'd1;
-            end else begin
-                clear_active <= 1'b0;
             end
         end
     end
 
-    assign soft_clear = clear_active & ~test_mode;
+    assign soft_clear      = clear_active & ~test_mode;
+    assign soft_clear_next = clear_next & ~test_mode;
 
     // FAIL DOMAIN
     logic fail_sync_n;

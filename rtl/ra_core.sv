@@ -33,6 +33,7 @@ module ra_core #(
     logic res_phase;
     logic soft_reset;
     logic soft_clear;
+    logic soft_clear_next;
 
     ra_clock_reset u_clock_reset (
         .core_clk        (core_clk),
@@ -44,6 +45,7 @@ module ra_core #(
         .bist_mode       (bist_mode),
         .soft_reset      (soft_reset),
         .soft_clear      (soft_clear),
+        .soft_clear_next (soft_clear_next),
         .fail_domain_clk (fail_domain_clk),
         .spi_domain_clk  (spi_domain_clk),
         .core_hard_rst_n (core_hard_rst_n),
@@ -53,6 +55,35 @@ module ra_core #(
         .res_clk         (res_clk),
         .res_phase       (res_phase)
     );
+
+    // SOFT CLEAR COPIES
+    // Each unit, bank slice and lane registers the clear for itself from
+    // soft_clear_next, so that the copies act on the same edge as soft_clear
+    // and no one flop drives every core register.
+    localparam int CLEAR_REGS       = 0;
+    localparam int CLEAR_PHASE      = 1;
+    localparam int CLEAR_MBIST      = 2;
+    localparam int CLEAR_ACCUM      = 3;
+    localparam int CLEAR_MUSTREPAIR = 4;
+    localparam int CLEAR_COUNTER    = 5;
+    localparam int CLEAR_FAILLIST   = 6;
+    localparam int CLEAR_SEARCH     = 7;
+    localparam int CLEAR_RESULT     = 8;
+    localparam int CLEAR_SLICES     = 9;
+    localparam int CLEAR_LANES      = 17;
+    localparam int CLEAR_COPIES     = CLEAR_LANES + LANES;
+
+    logic [CLEAR_COPIES-1:0] clear_copy;
+
+    for (genvar copy = 0; copy < CLEAR_COPIES; copy++) begin : g_clear_copy
+        always_ff @(posedge core_clk or negedge core_hard_rst_n) begin
+            if (!core_hard_rst_n) begin
+                clear_copy[copy] <= 1'b0;
+            end else begin
+                clear_copy[copy] <= soft_clear_next;
+            end
+        end
+    end
 
     // CAPTURE
     logic        accept;
@@ -139,7 +170,7 @@ module ra_core #(
         .spare_columns       (spare_columns),
         .budget              (budget),
         .soft_reset          (soft_reset),
-        .soft_clear          (soft_clear),
+        .soft_clear          (clear_copy[CLEAR_REGS]),
         .dropped             (dropped),
         .phase               (phase),
         .map_ready           (map_ready),
@@ -198,7 +229,7 @@ module ra_core #(
     ra_phase u_phase (
         .clk                  (core_clk),
         .rst_n                (core_hard_rst_n),
-        .soft_clear           (soft_clear),
+        .soft_clear           (clear_copy[CLEAR_PHASE]),
         .accept               (accept),
         .beat_valid           (beat_valid),
         .beat_fail            (beat_fail),
@@ -267,7 +298,7 @@ module ra_core #(
     ra_mbist u_mbist (
         .clk                (core_clk),
         .rst_n              (core_hard_rst_n),
-        .soft_clear         (soft_clear),
+        .soft_clear         (clear_copy[CLEAR_MBIST]),
         .mbist_start        (mbist_start),
         .mbist_stop         (mbist_stop),
         .mbist_done         (mbist_done),
@@ -321,7 +352,7 @@ module ra_core #(
     ra_accum u_accum (
         .clk                 (core_clk),
         .rst_n               (core_hard_rst_n),
-        .soft_clear          (soft_clear),
+        .soft_clear          (clear_copy[CLEAR_ACCUM]),
         .beat_valid          (beat_valid),
         .beat_fail           (beat_fail),
         .beat_data           (beat_data),
@@ -377,7 +408,7 @@ module ra_core #(
     ra_mustrepair u_mustrepair (
         .clk                 (core_clk),
         .rst_n               (core_hard_rst_n),
-        .soft_clear          (soft_clear),
+        .soft_clear          (clear_copy[CLEAR_MUSTREPAIR]),
         .start               (mustrepair_start),
         .spare_rows          (region_spare_rows),
         .spare_columns       (region_spare_columns),
@@ -420,7 +451,7 @@ module ra_core #(
     ra_counter u_counter (
         .clk                 (core_clk),
         .rst_n               (core_hard_rst_n),
-        .soft_clear          (soft_clear),
+        .soft_clear          (clear_copy[CLEAR_COUNTER]),
         .test_mode           (test_mode),
         .count_read          (count_read),
         .count_read_row      (count_read_row),
@@ -456,7 +487,7 @@ module ra_core #(
         ra_bank_slice u_slice (
             .clk                (core_clk),
             .rst_n              (core_hard_rst_n),
-            .soft_clear         (soft_clear),
+            .soft_clear         (clear_copy[CLEAR_SLICES + bank]),
             .test_mode          (test_mode),
             .access_read        (bank_read[bank]),
             .access_write       (bank_write[bank]),
@@ -497,7 +528,7 @@ module ra_core #(
     ra_faillist u_faillist (
         .clk                (core_clk),
         .rst_n              (core_hard_rst_n),
-        .soft_clear         (soft_clear),
+        .soft_clear         (clear_copy[CLEAR_FAILLIST]),
         .test_mode          (test_mode),
         .write              (list_write),
         .write_address      (list_write_address),
@@ -524,7 +555,8 @@ module ra_core #(
     ) u_search (
         .clk          (core_clk),
         .rst_n        (core_hard_rst_n),
-        .soft_clear   (soft_clear),
+        .soft_clear   (clear_copy[CLEAR_SEARCH]),
+        .lane_clear   (clear_copy[CLEAR_LANES +: LANES]),
         .test_mode    (test_mode),
         .start        (search_start),
         .list_length  (list_length),
@@ -549,7 +581,7 @@ module ra_core #(
     ra_result u_result (
         .clk        (core_clk),
         .rst_n      (core_hard_rst_n),
-        .soft_clear (soft_clear),
+        .soft_clear (clear_copy[CLEAR_RESULT]),
         .res_phase  (res_phase),
         .line_write (line_write),
         .line_index (line_index),

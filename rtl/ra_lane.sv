@@ -171,10 +171,10 @@ module ra_lane (
     // The stack and counters only change while the lane runs, so their clock is
     // stopped in idle lanes, which is most of the time outside SEARCH. It runs
     // one cycle longer while a node is still pending, so nodes is exact even in
-    // a lane stopped right after a push.
+    // a lane stopped right after a push, and with the soft reset's clear.
     ra_clock_gate u_stack_gate (
         .clk         (clk),
-        .enable      (start || active || node_step),
+        .enable      (start || active || node_step || soft_clear),
         .test_enable (test_mode),
         .gated_clk   (stack_clk)
     );

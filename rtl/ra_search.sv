@@ -5,6 +5,7 @@ module ra_search #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        soft_clear,
+    input  logic [LANES-1:0] lane_clear,
     input  logic        test_mode,
     input  logic        start,
     input  logic [8:0]  list_length,
@@ -136,7 +137,7 @@ module ra_search #(
         ra_lane u_lane (
             .clk          (clk),
             .rst_n        (rst_n),
-            .soft_clear   (soft_clear),
+            .soft_clear   (lane_clear[i]),
             .test_mode    (test_mode),
             .start        (lane_start[i]),
             .stop         (lane_stop[i]),

@@ -32,6 +32,7 @@ module ra_search_tb;
         .clk          (clk),
         .rst_n        (rst_n),
         .soft_clear   (1'b0),
+        .lane_clear   ('0),
         .test_mode    (1'b0),
         .start        (start),
         .list_length  (list_length),
