@@ -201,9 +201,9 @@ Top-level testbench
    * - Run
      - What it covers
    * - ``test=workload``
-     - about 4,100 words at a beat every fail_clk cycle, a retest with the map kept, then an empty map; prints ``FIGURE capture_words_per_us``
+     - about 4,100 words at a beat every fail_clk cycle, a retest with the map kept, then an empty map, then the counted region below; prints ``FIGURE capture_words_per_us``
    * - ``test=virus``
-     - 12 short regions of all-ones words, each in another bank, with the map cleared between them; prints the same figure and gives the activity for power
+     - 12 short regions of all-ones words, each in another bank, with the map cleared between them; gives the activity for power
    * - ``test=collisions``
      - R1: back-to-back words to one row, one word group and one word, with and without gaps, and saturating counts
    * - ``test=search``
@@ -234,7 +234,9 @@ The last two sweeps of ``test=softreset`` place a soft reset against a record. T
 - Record end, 32 steps with ``SPARES`` 0x0808, ``BUDGET`` 0x1000 and ``keep_map`` 0. Region 0 holds one cell (row 1, column 1) and region 1 three single-cell words (rows 10, 30 and 50 at columns 20, 40 and 60) and an end beat, which gives the record ``01 00 03 00 0a 00 1e 00 32``. The last bit steps by a quarter core cycle from the sample of region 1's fourth byte to that of its eighth. The sweep must give both whole and cut records.
 - Long record, 32 steps. Eight rows (40 to 89 in steps of 7) with nine fails each (columns 3 to 403 in steps of 50) are forced and give a record of 19 bytes. The last bit steps by a quarter core cycle over eight core cycles from the launch of the sixth byte, and every record must be cut. Only ``RESULT`` and ``STATUS`` are read here.
 
-The result bus monitor of every run fails on a change of ``res_data`` or ``res_valid`` at any time other than a rising ``res_clk`` edge while ``rst_n`` is high, and so judges the cuts. Neither the RTL nor the netlists of the sign-off command carry delays, so the exact time applies to both. On the RTL of release 1.1 the run fails in both sweeps, with ``result_valid`` set after the soft reset, whole records missing from the registers and cuts at a falling ``res_clk`` edge (run bench-softreset). It stands in ``signoff/pending`` until the soft reset is mended.
+The result bus monitor of every run fails on a change of ``res_data`` or ``res_valid`` at any time other than a rising ``res_clk`` edge while ``rst_n`` is high, and so judges the cuts. Neither the RTL nor the netlists of the sign-off command carry delays, so the exact time applies to both. The RTL of release 1.1, whose soft reset cleared ``result_valid`` on the request and the core asynchronously two cycles later, fails both sweeps, with ``result_valid`` set after the soft reset, whole records missing from the registers and cuts at a falling ``res_clk`` edge (run bench-softreset). The RTL with the synchronous soft reset passes, with 20 whole and 12 cut records at the record end.
+
+The capture rate comes from the words that reach the map. ``test=workload`` ends with a counted region on an empty map: 2,048 words on row 511 at the full bus rate, which force that row, then 120 timed words, each of which adds exactly one entry to the fail list (120 is the most that the list holds with that row forced). The bench model checks this before the words are sent. The figure is the list length in ``RESULT`` over the bus time of the 120 timed words, and it is printed only when ``DROPS`` reads 0, the record and the registers match the model, and the list holds every timed word. Otherwise the run fails with "no capture rate". The 2,048 words in front fill the 8-entry FIFO first when the core is slower than the bus, so the timed words measure the sustained rate and not the FIFO's slack. Copies of ``ra_capture`` that take 49.0 and 49.5 words/us fail the run with 117 and 119 of 120 timed words, and a core between about 49.6 and 50 words/us could lose no timed word and still pass (run bench-capture).
 
 ``test=drops`` ends by holding the core in MBIST with ``bist_mode`` high and sending 65,534 words at the full bus rate. ``DROPS`` must read 0xFFFE, then 0xFFFF after one more word and still 0xFFFF after 40 more, keep that value through the CLEAR after MBIST, and clear to 0 together with ``STATUS.dropped`` on a write.
 
