@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added the cases S1 to S5. Every fault below was fixed in the plan or in the specification. The last column names the test or run that covers it. A case whose test has not run yet says so.
+The plan was reviewed against the requirements before design work started, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added the cases S1 to S5. Faults found later in the built design are listed from D1. Every fault below was fixed in the plan or in the specification. The last column names the test or run that covers it. A case whose test has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -107,5 +107,10 @@ The plan was reviewed against the requirements before design work started, by re
      - serious
      - The shift mode leaves ``scan_en`` free, so shift and capture paths are both timed on the 40 ns clock.
      - ``signoff`` timing of mode ``shift``: in signoff-2 (route-3) hold missed on 2 endpoints by up to 0.134 ns, a capture path from the fail domain into the core; the clock stage now repairs hold in shift mode, and in signoff-3 (route-4) shift meets setup (11.24 ns at slow) and hold (0.024 ns at fast)
+   * - D1
+     - The soft reset cleared ``result_valid`` on its request and the core asynchronously two cycles later, on any core edge. A record ending between the two set ``result_valid`` again, a record that the tester had received whole was missing from ``RESULT``, ``SEARCH`` and ``LINES``, a cut record cleared the result pads at a falling ``res_clk`` edge, and no timing check covered the paths from the asynchronous clears.
+     - serious
+     - The soft reset is a synchronous clear of 4 cycles that starts at a rising ``res_clk`` edge, registered by each unit for itself. ``ra_regs`` takes a record at the edge at which the tester samples its last byte, also when the clear acts there. The core's asynchronous clears come from ``rst_n`` alone.
+     - bench run ``test=softreset`` (record-end and long-record sweeps, failing on the earlier RTL in run bench-softreset); every soft-reset path is a core_clk path in the sign-off command's timing of release 1.2
 
 The review also checked, without a fault, the sustained rate of one word every two cycles, the writes within five cycles of the pop, the one-word forwarding distance, area and utilization, the fail bus input budget, the row-count cycle and the clock insertion estimate.
