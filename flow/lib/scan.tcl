@@ -226,7 +226,7 @@ proc stitch_scan_chains {inputs outputs lockup_master tie_high_master first_stag
 # stage trades places with the flop that stood there, so chain lengths stay
 # as they were.
 proc pair_first_stages {chain_members first_stage_pattern} {
-    for {set pass 0} {$pass < 4} {incr pass} {
+    for {set pass 0} {$pass < 8} {incr pass} {
         set position [dict create]
         set chain 0
         foreach members $chain_members {
@@ -237,9 +237,11 @@ proc pair_first_stages {chain_members first_stage_pattern} {
             }
             incr chain
         }
+        # A move into a later chain changes chain_members, so each chain is
+        # read from it when its turn comes, not from a copy taken before.
         set unpaired 0
-        set chain 0
-        foreach members $chain_members {
+        for {set chain 0} {$chain < [llength $chain_members]} {incr chain} {
+            set members [lindex $chain_members $chain]
             for {set index 0} {$index < [llength $members]} {incr index} {
                 set inst [lindex $members $index 3]
                 if {![string match $first_stage_pattern [$inst getName]]} {
@@ -255,10 +257,19 @@ proc pair_first_stages {chain_members first_stage_pattern} {
                 }
                 incr unpaired
                 if {$index + 1 == [llength $members]} {
-                    # A first stage at a chain's end moves one place up.
-                    set previous [lindex $members $index-1]
-                    lset members $index-1 [lindex $members $index]
-                    lset members $index $previous
+                    # A first stage at a chain's end trades places with the
+                    # nearest flop above it that neither is a first stage nor
+                    # follows one, so that no pair is split and undone again.
+                    set slot [expr {$index - 1}]
+                    while {$slot > 0 && ([string match $first_stage_pattern [[lindex $members $slot 3] getName]] ||
+                            [string match $first_stage_pattern [[lindex $members $slot-1 3] getName]])} {
+                        incr slot -1
+                    }
+                    set other [lindex $members $slot]
+                    lset members $slot [lindex $members $index]
+                    lset members $index $other
+                    dict set position [[lindex $members $slot 3] getName] [list $chain $slot]
+                    dict set position [[lindex $members $index 3] getName] [list $chain $index]
                     continue
                 }
                 set displaced [lindex $members $index+1]
@@ -277,7 +288,6 @@ proc pair_first_stages {chain_members first_stage_pattern} {
                 dict set position [[lindex $displaced 3] getName] [list $other_chain $other_index]
             }
             lset chain_members $chain $members
-            incr chain
         }
         if {$unpaired == 0} {
             return $chain_members
