@@ -98,34 +98,29 @@ module ra_accum (
 
     assign old_bits = selected_half | stage2_forward;
 
+    // The soft reset clears the valid flags alone, since every payload
+    // register loads in every cycle and is read only under its flag.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage1_valid         <= 1'b0;
-            stage1_row           <= '0;
-            stage1_col           <= '0;
-            stage1_data          <= '0;
-            stage2_valid         <= 1'b0;
-            stage2_row           <= '0;
-            stage2_col           <= '0;
-            stage2_data          <= '0;
-            stage2_row_hit       <= 1'b0;
-            stage2_group_hit     <= 1'b0;
-            stage2_forward       <= '0;
-            stage2_select        <= '0;
-            stage2_select_n      <= '1;
-            stage3_valid         <= 1'b0;
-            stage3_row           <= '0;
-            stage3_col           <= '0;
-            stage3_data          <= '0;
-            stage3_new           <= '0;
-            stage3_forward_row   <= 1'b0;
-            stage3_forward_group <= 1'b0;
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
         end else if (soft_clear) begin
-            stage1_valid         <= 1'b0;
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
+        end else begin
+            stage1_valid <= issue;
+            stage2_valid <= stage1_valid;
+            stage3_valid <= stage2_valid;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage1_row           <= '0;
             stage1_col           <= '0;
             stage1_data          <= '0;
-            stage2_valid         <= 1'b0;
             stage2_row           <= '0;
             stage2_col           <= '0;
             stage2_data          <= '0;
@@ -134,7 +129,6 @@ module ra_accum (
             stage2_forward       <= '0;
             stage2_select        <= '0;
             stage2_select_n      <= '1;
-            stage3_valid         <= 1'b0;
             stage3_row           <= '0;
             stage3_col           <= '0;
             stage3_data          <= '0;
@@ -142,11 +136,9 @@ module ra_accum (
             stage3_forward_row   <= 1'b0;
             stage3_forward_group <= 1'b0;
         end else begin
-            stage1_valid         <= issue;
             stage1_row           <= beat_row;
             stage1_col           <= beat_col;
             stage1_data          <= beat_data;
-            stage2_valid         <= stage1_valid;
             stage2_row           <= stage1_row;
             stage2_col           <= stage1_col;
             stage2_data          <= stage1_data;
@@ -155,7 +147,6 @@ module ra_accum (
             stage2_forward       <= row_match && group_match ? stage3_data : 32'd0;
             stage2_select        <= stage1_select;
             stage2_select_n      <= ~stage1_select;
-            stage3_valid         <= stage2_valid;
             stage3_row           <= stage2_row;
             stage3_col           <= stage2_col;
             stage3_data          <= stage2_data;
@@ -201,24 +192,29 @@ module ra_accum (
     // goes to all eight banks.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bank_write      <= '0;
-            bank_write_data <= 1'b1;
-            bank_write_mask <= '0;
-        end else if (soft_clear) begin
-            bank_write      <= '0;
-            bank_write_data <= 1'b1;
-            bank_write_mask <= '0;
-        end else begin
             bank_write <= '0;
-            if (clearing_next) begin
-                bank_write      <= '1;
-                bank_write_data <= 1'b0;
-                bank_write_mask <= '1;
-            end else begin
-                bank_write[stage2_col[3:1]] <= stage2_valid;
-                bank_write_data             <= 1'b1;
-                bank_write_mask             <= stage2_col[0] ? {stage2_data, 32'd0} : {32'd0, stage2_data};
-            end
+        end else if (soft_clear) begin
+            bank_write <= '0;
+        end else if (clearing_next) begin
+            bank_write <= '1;
+        end else begin
+            bank_write                  <= '0;
+            bank_write[stage2_col[3:1]] <= stage2_valid;
+        end
+    end
+
+    // Mask and data matter only with a write enable, so the soft reset
+    // leaves them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_write_data <= 1'b1;
+            bank_write_mask <= '0;
+        end else if (clearing_next) begin
+            bank_write_data <= 1'b0;
+            bank_write_mask <= '1;
+        end else begin
+            bank_write_data <= 1'b1;
+            bank_write_mask <= stage2_col[0] ? {stage2_data, 32'd0} : {32'd0, stage2_data};
         end
     end
 

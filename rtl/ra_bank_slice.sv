@@ -62,11 +62,11 @@ module ra_bank_slice (
     );
 
     // The macro keeps its output until the next read, so the read register
-    // follows it every cycle and holds a word for as long as no read is issued.
+    // follows it every cycle and holds a word for as long as no read is
+    // issued. It needs no soft reset, since it follows the macro again in the
+    // next cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_word <= '0;
-        end else if (soft_clear) begin
             read_word <= '0;
         end else begin
             read_word <= macro_read_data;
@@ -164,8 +164,6 @@ module ra_bank_slice (
     // over the die and ra_mbist takes it one cycle after bist_check.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bist_mismatch <= 1'b0;
-        end else if (soft_clear) begin
             bist_mismatch <= 1'b0;
         end else begin
             bist_mismatch <= bist_check & (read_word != {64{bist_expect}});

@@ -65,12 +65,11 @@ module ra_core #(
     localparam int CLEAR_MBIST      = 2;
     localparam int CLEAR_ACCUM      = 3;
     localparam int CLEAR_MUSTREPAIR = 4;
-    localparam int CLEAR_COUNTER    = 5;
-    localparam int CLEAR_FAILLIST   = 6;
-    localparam int CLEAR_SEARCH     = 7;
-    localparam int CLEAR_RESULT     = 8;
-    localparam int CLEAR_SLICES     = 9;
-    localparam int CLEAR_LANES      = 17;
+    localparam int CLEAR_FAILLIST   = 5;
+    localparam int CLEAR_SEARCH     = 6;
+    localparam int CLEAR_RESULT     = 7;
+    localparam int CLEAR_SLICES     = 8;
+    localparam int CLEAR_LANES      = 16;
     localparam int CLEAR_COPIES     = CLEAR_LANES + LANES;
 
     logic [CLEAR_COPIES-1:0] clear_copy;
@@ -451,7 +450,6 @@ module ra_core #(
     ra_counter u_counter (
         .clk                 (core_clk),
         .rst_n               (core_hard_rst_n),
-        .soft_clear          (clear_copy[CLEAR_COUNTER]),
         .test_mode           (test_mode),
         .count_read          (count_read),
         .count_read_row      (count_read_row),

@@ -2,7 +2,6 @@
 module ra_counter (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         soft_clear,
     input  logic         test_mode,
 
     // ACCUMULATOR
@@ -66,7 +65,9 @@ module ra_counter (
 
     // ROW COUNT UPDATE
     // Only the word issued two cycles earlier can miss in the macro, so a
-    // single set of last-written registers covers every collision.
+    // single set of last-written registers covers every collision. They are read
+    // only after an update that a forward flag follows, so the soft reset
+    // leaves them.
     logic [7:0] last_row_count;
     logic [7:0] old_row_count;
     logic [8:0] row_sum;
@@ -91,9 +92,6 @@ module ra_counter (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            last_row_count     <= '0;
-            last_column_counts <= '0;
-        end else if (soft_clear) begin
             last_row_count     <= '0;
             last_column_counts <= '0;
         end else if (count_update) begin
@@ -207,11 +205,9 @@ module ra_counter (
     // READ REGISTERS
     // The macros keep their outputs until the next read, so these registers
     // hold a word through the update two cycles after its read.
+    // They follow the macros in every cycle, so the soft reset leaves them.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            row_word    <= '0;
-            column_word <= '0;
-        end else if (soft_clear) begin
             row_word    <= '0;
             column_word <= '0;
         end else begin
@@ -228,8 +224,6 @@ module ra_counter (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             column_range_delay <= '0;
-        end else if (soft_clear) begin
-            column_range_delay <= '0;
         end else begin
             column_range_delay <= {column_range_delay[0], bist_column_range};
         end
@@ -237,8 +231,6 @@ module ra_counter (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bist_mismatch <= '0;
-        end else if (soft_clear) begin
             bist_mismatch <= '0;
         end else begin
             bist_mismatch[0] <= bist_check & (row_word != {16{bist_expect}});

@@ -128,7 +128,6 @@ module tb_datapath;
     ra_counter u_counter (
         .clk                 (clk),
         .rst_n               (rst_n),
-        .soft_clear          (soft_clear),
         .test_mode           (1'b0),
         .count_read          (count_read),
         .count_read_row      (count_read_row),
