@@ -84,7 +84,7 @@ Resets inside the core
    * - ``soft_clear`` (synchronous)
      - core_clk
      - soft reset
-     - ``ra_phase``, ``ra_accum``, slices, ``ra_counter``, ``ra_mustrepair``, ``ra_search``, lanes, ``ra_result`` and the sequencer of ``ra_mbist``
+     - the state of ``ra_phase``, ``ra_accum``, slices, ``ra_mustrepair``, ``ra_search``, lanes, ``ra_faillist``, ``ra_result`` and the sequencer of ``ra_mbist``
    * - ``fail_rst_n``
      - fail_clk
      - ``rst_n``
@@ -94,7 +94,7 @@ Resets inside the core
      - ``rst_n`` low or ``spi_cs_n`` high
      - SPI bit counter and shift register
 
-The soft reset is a synchronous clear. ``ra_clock_reset`` raises ``soft_clear`` for 4 core cycles from the first cycle in which ``res_phase`` is high after the request, so the core takes its reset values at a rising ``res_clk`` edge and the result bus changes there like any other byte. Each unit, bank slice and lane registers its own copy of the clear from ``soft_clear_next``, the clear of the next cycle, so every copy acts on that edge and no one flop drives every core register. No path runs from a soft reset through an asynchronous clear, and every path that it drives is an ordinary core_clk path. The FIFO read side, the pop and drop logic, ``ra_regs``, the BIST results and pins, ``ra_spi`` and the clock divider are left out of it. In test mode every reset comes straight from ``rst_n``, ``soft_clear`` is held low, and ``spi_cs_n`` is blocked.
+The soft reset is a synchronous clear. ``ra_clock_reset`` raises ``soft_clear`` for 4 core cycles from the first cycle in which ``res_phase`` is high after the request, so the core takes its reset values at a rising ``res_clk`` edge and the result bus changes there like any other byte. Each unit, bank slice and lane registers its own copy of the clear from ``soft_clear_next``, the clear of the next cycle, so every copy acts on that edge and no one flop drives every core register. No path runs from a soft reset through an asynchronous clear, and every path that it drives is an ordinary core_clk path. The FIFO read side, the pop and drop logic, ``ra_regs``, the BIST results and pins, ``ra_spi`` and the clock divider are left out of it. Registers that reload in every cycle (the read registers of the slices and of ``ra_counter``, the BIST compares) or that are read only under a flag that the clear resets (the stage payloads and bank write mask of ``ra_accum``, the last-written counts of ``ra_counter``) keep only their ``rst_n`` clear, since the synchronous clear costs a gate at each of them. In test mode every reset comes straight from ``rst_n``, ``soft_clear`` is held low, and ``spi_cs_n`` is blocked.
 
 Internal interfaces
 -------------------
