@@ -1,11 +1,11 @@
 # THREADS sets the jobs of the sign-off command, the simulations and the
 # kit's decks, whose results do not follow it. The flow's OpenROAD stages
-# run at FLOW_THREADS, pinned at the count that built release 1.0's layout
-# (route-6), since placement and routing may follow the thread count: a
-# build at another count could differ from the layout that was signed off.
-# The pin enters the floorplan stamp, so a changed pin rebuilds the layout.
+# run at FLOW_THREADS, pinned at the count that builds release 1.2's layout,
+# since placement and routing may follow the thread count: a build at
+# another count could differ from the layout that was signed off. The pin
+# enters the floorplan stamp, so a changed pin rebuilds the layout.
 THREADS ?= 4
-override FLOW_THREADS := 8
+override FLOW_THREADS := 14
 BUILD := build/ra_chip
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports

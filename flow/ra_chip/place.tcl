@@ -66,6 +66,13 @@ switch $::env(STAGE) {
 
         # TIMING REPAIR
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+        # The repair leaves complex gates with edges of 1.5 to 2 ns on long
+        # nets from the slices to the must-repair unit, and stops there. Each
+        # such gate on a failing path gets a buffer, and the repair runs again.
+        buffer_slow_gates $setup_margin $place_gate_slew $place_buffer_cell
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
         global_connect
         report_stage 3_2_resized
         save_stage 3_2_resized

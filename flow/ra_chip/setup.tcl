@@ -100,6 +100,8 @@ array set scan_twin {
 # PLACEMENT
 set place_density 0.60
 set setup_margin 0.0
+set place_gate_slew 0.5
+set place_buffer_cell sg13g2_buf_4
 set dont_use_cells {
     sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 }
