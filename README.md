@@ -138,27 +138,27 @@ The project needs the `signoff` command, which is the sign-off of record: only `
 make ci
 ```
 
-This runs the model tests, the check that the committed cases equal the model's, the unit benches, every bench run on the RTL from three random starts and from all ones (`make starts`), `signoff run signoff/ra_chip_1v1.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
+This runs the model tests, the check that the committed cases equal the model's, the unit benches, every bench run on the RTL from three random starts and from all ones (`make starts`), `signoff run signoff/ra_chip_1v2.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
 
-Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, and `make eco` buffers the last setup and electrical misses on the finished database in two rounds, each measured on extracted parasitics), `make gds` streams the ECO's database with seal ring and fill. `make signoff` signs off release 1.1 from a clean checkout: `make start-1v0` builds release 1.0's layout from its own commit (0d8682f, exported into `build/start_1v0`) and fails unless its DEF and netlist equal release 1.0's (`signoff/start_1v0.sha`), `make eco-1v1` patches it, `make ir-1v1` adds the straps of its IR ECO, and the sign-off command on `signoff/ra_chip_1v1.toml` runs with the own checks below on the result, `10_ir_1v1`. RECORD=--record and RELEASE=--release pass to the command. Release 1.0 is signed off in its own tree, `make -C build/start_1v0 signoff`. `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
+Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, and `make eco` buffers the last setup and electrical misses on the finished database in two rounds, each measured on extracted parasitics), and `make gds` streams the ECO's database with seal ring and fill. `make signoff` builds release 1.2 from a clean checkout to `7_eco` and its GDS and runs the sign-off command on `signoff/ra_chip_1v2.toml` with the own checks below. RECORD=--record and RELEASE=--release pass to the command. `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
 
-The flow's OpenROAD stages run at 8 threads whatever THREADS says: `FLOW_THREADS` in the Makefile is pinned at the count that built release 1.0's layout (route-6), and it enters the floorplan stage's stamp, so that a changed pin rebuilds the layout. THREADS sets only the jobs of the sign-off command, the simulations and the kit's decks.
+The flow's OpenROAD stages run at 14 threads whatever THREADS says: `FLOW_THREADS` in the Makefile is pinned at the count that builds release 1.2's layout, and it enters the floorplan stage's stamp, so that a changed pin rebuilds the layout. THREADS sets only the jobs of the sign-off command, the simulations and the kit's decks.
 
-The IR ECO is a separate stage on a copy of the frozen design: `make ir-eco IR_POWER=FILE` adds TopMetal1 straps and via stacks where the power virus's static drop peaks and writes `8_ir_eco` (database, DEF, netlist and, through `make build/ra_chip/8_ir_eco.gds`, the GDS), and `make ir-drop-bad` shows the drop measurement refusing a power file of another design or one with no instance (design plan, section IR ECO on the power virus). Release 1.0's IR ECO signed off with its own configuration, `signoff/ra_chip_ir.toml` in that release's tree.
+The IR ECO stays a separate stage, which release 1.2 does not use: `make ir-eco IR_POWER=FILE` adds TopMetal1 straps and via stacks where the power virus's static drop peaks and writes `8_ir_eco`, and `make ir-drop-bad` shows the drop measurement refusing a power file of another design or one with no instance (design plan, section IR ECO on the power virus).
 
-The 1.1 ECO (`make eco-1v1`) synthesizes `ra_bist_log` on its own, joins it to the drivers that `flow/ra_chip/eco_1v1_map.txt` names in release 1.0's database, ORs its read data into the SPI read capture, stitches its registers into the scan chains and adds spare cells over the core, with every 1.0 cell locked in place; only changed nets are routed, and hold on the new paths is repaired mode by mode. `make eco-1v1-bad` shows the stage stopping on a map that names a missing register and on a hold loss. `make ir-1v1` then measures the patched layout's virus power with the command (`-D stage=9_eco_1v1`), maps its drop, adds a TopMetal1 strap and via stacks at each rail's worst point that is over the drop goal of `signoff/ra_chip_1v1.toml` less 0.02 mV or stands clear of its map, and judges and counts the result as the ECO stage does, into `10_ir_1v1`.
+The scripts of release 1.1's ECO stay in the tree outside the build and CI: `flow/ra_chip/eco_1v1.tcl` and `eco_1v1_map.txt`, `signoff/ra_chip_1v1.toml` and `signoff/start_1v0.sha`, `scripts/def_changes.py` and `scripts/release_table.py`, and their bad cases under `tests/cases/`. They run at commit 649e39b, where `make signoff` builds release 1.0's layout from its own commit (0d8682f), patches it into `9_eco_1v1`, adds the IR ECO's strap into `10_ir_1v1` and signs that off. Release 1.0 is built and signed off in its own tree, commit 0d8682f.
 
 The chip is one flat level, so the sign-off command's timing is already flat timing, and no separate flat timing script exists.
 
 ## RTL freeze
 
-Release 1.0's RTL froze at commit `e4ccd56`. Coverage at that freeze was 98.9% of lines and 97.7% of branches, and `make ci` checks coverage on every landing. An RTL change needs a reason from a report, a review, a failing test or a specification change, written in its commit message. Release 1.1 changes the RTL for the failure log (`3f0179c`, a specification change): all new logic is in `ra_bist_log`, which reads only registers of 1.0, and the only other change ORs its read data into the SPI read capture.
+Release 1.0's RTL froze at commit `e4ccd56`. Coverage at that freeze was 98.9% of lines and 97.7% of branches, and `make ci` checks coverage on every landing. An RTL change needs a reason from a report, a review, a failing test or a specification change, written in its commit message. Release 1.1 changed the RTL for the failure log (`3f0179c`, a specification change). Release 1.2 changes it for design review D1, the soft reset against a record (789c8d7, 2a03b16 and e6060ad, each with its run in the message).
 
 ## Notes
 
-- Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart), `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains, spare flops and routing layers; `make signoff` runs it on the patched database), power-search and `make power-window-check`. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make check-floorplan-1v1-bad`, `make scan-shift-bad`, `make clock-report-bad`, `make power-window-bad`, and a damaged netlist for reset-x).
+- Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart), `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains, spare flops and routing layers), power-search and `make power-window-check`. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, `make power-window-bad`, and a damaged netlist for reset-x).
 - Power is counted over each workload's sustained phase, whose bounds the bench prints as FIGURE lines: the virus from its first fail word to its last CLEAR, and the search phase over the SEARCH of its longest region. The command weighs a bank write as if the bank's enable and write enable were independent, and so counts a third of the CLEAR writes. The main configuration adds the difference, 2.07 mW a bank from the Liberty's write energy, and signs off on the virus; `signoff/ra_chip_search.toml`, which differs only in its power workload, gives the search figure (`runs/ir-virus.rst`).
-- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the sign-off run of `make signoff`), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `10_ir_1v1`; release 1.0's figures come from `8_ir_eco`). `make release-table` prints release 1.0 against 1.1 (timing per mode at slow and fast, clock insertion and skew, changes, spares, utilization, drop, DRC, LVS, power) from the two releases' sign-off runs. `make handoff-figures-bad` shows all three failing on damaged inputs.
+- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the sign-off run of `make signoff`), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `7_eco`). `make handoff-figures-bad` shows both, and the release table of 649e39b, failing on damaged inputs.
 - `make drop-maps` draws the drop maps of both rails of a run on a fixed scale, with the pads, macros and worst point, and lists the worst instances with the straps around them (`runs/ir-route6-*-before.png` and `-after.png` on route-6, `runs/ir-1v1-*-after.png` on release 1.1).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
 - The ECO stage buffers the last setup and electrical misses by rule and measures on extracted parasitics. The resizer's own buffering on the routed database judged changed nets on placement estimates and did not serve (`runs/route-5.rst`).
