@@ -468,5 +468,8 @@ Releases
      - 1e3b3cb, signed off in run release-1; 0d8682f builds the same layout from its own files (run release-2)
      - the first release
    * - 1.1
-     - not yet released; signed off at d86e413 in run signoff-11, without a release run
+     - not released; signed off at d86e413 in run signoff-11, without a release run, and replaced by 1.2
      - the memory BIST's failure log, ``BISTLOG`` at 0x44 and ``BISTCNT`` at 0x48 (sections Registers and Memory BIST); pins, pin order, the other registers, the March algorithm and its cycle count are those of release 1.0
+   * - 1.2
+     - not yet released
+     - the soft reset acts at one rising edge of ``res_clk``, and a record that the tester has received whole stays in ``RESULT``, ``SEARCH`` and ``LINES`` (section Resets); a new layout without the spare cells of 1.1; pins, pin order and registers are those of release 1.1
