@@ -227,7 +227,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/final.sha $(BUILD)/5_3_re
 
 # ECO
 # The last setup and electrical misses, repaired on the finished database in
-# two rounds. Each round extracts in one session and repairs and routes in
+# three rounds. Each round extracts in one session and repairs and routes in
 # the next.
 eco: $(BUILD)/7_eco.odb
 
@@ -243,7 +243,8 @@ endef
 
 $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BUILD)/6_final.odb
 	$(call eco_round,6_final,7_1_eco)
-	$(call eco_round,7_1_eco,7_eco)
+	$(call eco_round,7_1_eco,7_2_eco)
+	$(call eco_round,7_2_eco,7_eco)
 	@cat $(REPORTS)/7_eco_utilization.txt
 
 # IR ECO

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # Extraction drops the router's patches from the database in memory, so the
 # parasitics are extracted in a session of their own (STAGE=extract) and the
 # repair session reads them from files. A round reads the database ECO_IN and
-# writes ECO_OUT; the Makefile runs two rounds, since the first round's
+# writes ECO_OUT; the Makefile runs three rounds, since each round's
 # buffers leave other paths the worst.
 
 # Which pins of the loaded design break a slew or capacitance limit at any
@@ -115,6 +115,39 @@ proc buffer_macro_outputs {pins cell} {
     return $count
 }
 
+# SLOW BUFFERS
+# The slow-gate rule leaves buffers as they are, but a small buffer that
+# repair placed on a long wire sets the edge there too. On the worst path to
+# each endpoint under the margin, a buffer smaller than master whose output
+# edge is slower than slew_limit takes master's cell.
+proc upsize_slow_buffers {margin slew_limit master} {
+    set upsized [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $margin -corner slow] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+                continue
+            }
+            if {[get_property $pin slew_max] > $slew_limit} {
+                dict set upsized [$inst getName] [[$inst getMaster] getName]
+            }
+        }
+    }
+    dict for {name old} $upsized {
+        puts "eco: $name $old to $master"
+        replace_cell [get_cells $name] [get_lib_cells */$master]
+    }
+    return [dict size $upsized]
+}
+
 # Nets whose wires are destroyed, so that the router draws them again.
 proc destroy_wires_of {net_names} {
     set block [ord::get_db_block]
@@ -176,6 +209,7 @@ switch $::env(STAGE) {
 
         # SETUP AND HOLD
         puts "eco: [buffer_slow_gates $eco_setup_margin $eco_gate_slew $eco_buffer_cell] buffers after slow gates"
+        puts "eco: [upsize_slow_buffers $eco_setup_margin $eco_gate_slew $eco_upsize_cell] buffers upsized"
         repair_timing -hold -hold_margin $routed_hold_margin
 
         place_changed $snapshot

@@ -162,6 +162,7 @@ set repair_max_fanout 8                 ;# the kit's limit
 # a failing path whose output edge is slower than eco_gate_slew gets a buffer
 # beside it.
 set eco_buffer_cell sg13g2_buf_4
+set eco_upsize_cell sg13g2_buf_8
 set eco_setup_margin 0.05
 set eco_gate_slew 0.5
 # Every corner that sign-off judges, with the factor on the extracted
