@@ -143,7 +143,7 @@ proc upsize_slow_buffers {margin slew_limit master} {
     }
     dict for {name old} $upsized {
         puts "eco: $name $old to $master"
-        replace_cell [get_cells $name] [get_lib_cells */$master]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
     }
     return [dict size $upsized]
 }
