@@ -28,7 +28,7 @@ export THREADS
 export FLOW_THREADS
 OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 
-.PHONY: all synth floorplan gpl place cts grt route repair final eco check-floorplan check-floorplan-bad clean FORCE \
+.PHONY: all synth floorplan gpl place cts grt route repair final eco hold check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff drop-maps drop-map-bad \
 	power-window-check power-window-bad pin-table cell-split handoff-figures-bad ir-eco ir-drop-bad
@@ -111,6 +111,10 @@ $(STAMPS)/final.sha: $(STAMPS)/repair.sha flow/ra_chip/route.tcl FORCE
 
 $(STAMPS)/eco.sha: SECTIONS := MACROS ROUTING CONGESTION FINISH ECO CLOSURE
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha flow/ra_chip/eco.tcl $(ROUTE_LIB) FORCE
+	$(stamp)
+
+$(STAMPS)/hold.sha: SECTIONS := CLOCK ROUTING CONGESTION FINISH ECO
+$(STAMPS)/hold.sha: $(STAMPS)/eco.sha flow/ra_chip/eco_hold.tcl flow/ra_chip/eco.tcl $(ROUTE_LIB) $(CLOCK_LIB) FORCE
 	$(stamp)
 
 # The IR ECO also stamps the power file, and the pad points and the macro
@@ -247,6 +251,20 @@ $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BU
 	$(call eco_round,7_2_eco,7_eco)
 	@cat $(REPORTS)/7_eco_utilization.txt
 
+# HOLD AT THE FAST CORNER
+# The last round repairs hold in a session with the fast corner alone, the
+# result pads included, since the three-corner sessions of the rounds above
+# read some of those misses as met. 8_hold is the hand-off.
+hold: $(BUILD)/8_hold.odb
+
+$(BUILD)/8_hold.odb $(BUILD)/8_hold.def $(BUILD)/8_hold.v &: $(STAMPS)/hold.sha $(BUILD)/7_eco.odb
+	ECO_IN=7_eco STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/8_hold_extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_hold_extract.log; exit 1; }
+	ECO_IN=7_eco ECO_OUT=8_hold STAGE=hold $(OPENROAD) flow/ra_chip/eco_hold.tcl > $(BUILD)/logs/8_hold.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_hold.log; exit 1; }
+	rm -f $(BUILD)/7_eco_slow.spef $(BUILD)/7_eco_typ.spef $(BUILD)/7_eco_fast.spef
+	@cat $(REPORTS)/8_hold_before_timing.txt $(REPORTS)/8_hold_timing.txt $(REPORTS)/8_hold_utilization.txt
+
 # IR ECO
 # Straps and via stacks where the power virus's static drop peaks, on a copy
 # of the frozen design's final database. Each drop map is measured in a
@@ -345,7 +363,7 @@ early: $(BUILD)/3_1_gpl.odb
 reset-x: $(BUILD)/1_synth.v
 	scripts/reset_x.sh
 
-FINAL ?= $(BUILD)/7_eco.odb
+FINAL ?= $(BUILD)/8_hold.odb
 # A stage that adds flops writes the chain report of its own database.
 CHAIN_REPORT ?= $(firstword $(wildcard $(REPORTS)/$(basename $(notdir $(FINAL)))_scan_chains.txt) \
 	$(REPORTS)/scan_chains.txt)
@@ -409,7 +427,7 @@ drop-maps:
 # and the split of the layout's cells against synthesis. The bad case gives
 # each an unreadable input, and passes only when both fail.
 PIN_RUN ?= build/signoff/full
-SPLIT_STAGE ?= 7_eco
+SPLIT_STAGE ?= 8_hold
 pin-table:
 	python3 scripts/pin_table.py $(PIN_RUN)
 
@@ -455,7 +473,7 @@ drop-map-bad:
 	@echo "drop_map failed on both damaged files"
 
 # FULL SIGN-OFF
-# The layout from a clean checkout, then the sign-off command on it with the
+# The layout from a clean checkout to 8_hold, then the sign-off command on it with the
 # own checks that the command does not make. RECORD=--record writes the
 # run's figures to runs/signoff.csv, and RELEASE=--release runs the release
 # bars, which compare the figures with that record; the command takes the
@@ -463,7 +481,7 @@ drop-map-bad:
 # open verdict also exits with 0.
 RECORD ?=
 RELEASE ?=
-signoff: $(BUILD)/7_eco.gds $(BUILD)/7_eco.odb $(BUILD)/1_synth.v
+signoff: $(BUILD)/8_hold.gds $(BUILD)/8_hold.odb $(BUILD)/1_synth.v
 	scripts/run_checks.sh build/signoff/own \
 	    signoff '$(SIGNOFF) -j $(THREADS) $(RECORD) $(RELEASE) --out build/signoff/full | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"' \
 	    power-search 'signoff run signoff/ra_chip_search.toml -j $(THREADS) --only power --out build/signoff/power_search' \

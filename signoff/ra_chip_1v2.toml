@@ -4,7 +4,7 @@
 include = "signoff/ra_chip.common.toml"
 
 [vars]
-stage = "7_eco"
+stage = "8_hold"
 
 [files]
 odb = "build/ra_chip/$stage.odb"

@@ -64,6 +64,7 @@ endef
 
 $(eval $(call gds_rules,7_eco,7,sealring.gds))
 $(eval $(call gds_rules,8_ir_eco,8,8_sealring.gds))
+$(eval $(call gds_rules,8_hold,8h,8h_sealring.gds))
 
 # KIT DRC
 # For development only: sign-off runs its own DRC on the same file. The main

@@ -1,0 +1,89 @@
+route-10: release 1.2's layout
+==============================
+
+``make build/ra_chip/7_eco.odb build/ra_chip/7_eco.gds`` in the build folder of route-7 to route-9, on 0b0966f (the RTL of e6060ad, the resize stage that buffers slow gates, and the flow pinned at 14 threads), from synthesis to the ECO. Every stage ran once up to the final database, and the ECO stage ran three times (see below). The layout picture is ``final-route-10.png``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Notes
+   * - Synthesis
+     - 1
+     -
+     -
+     -
+     - 37,167 logic cells, 6,318 flops
+   * - Floorplan, macros, scan, grid
+     - 1
+     -
+     -
+     -
+     -
+   * - Global placement
+     - 5
+     - -6.185
+     - -1,757.8
+     - -0.421
+     - ideal clocks, before repair
+   * - Resize
+     - 4
+     - +0.003
+     - 0
+     - -0.421
+     - the repair stopped at -2.233 ns (35 endpoints); 12 buffers after slow gates and a second repair met timing
+   * - Detailed placement
+     - 3
+     - -0.292
+     - -1.663
+     - -0.446
+     - placement estimate 2,185 overflows, on the core's east and west edges
+   * - Clock tree and its repairs
+     - 12
+     - -0.264
+     - -0.345
+     - -0.067
+     - the repair stage itself read +0.001 ns
+   * - Global routing
+     - 6
+     - -0.123
+     - -0.429
+     -
+     - no overflow after 12 extra iterations; 58.9%
+   * - Detailed routing
+     - 18
+     -
+     -
+     -
+     - 0 violations
+   * - Routed repair
+     - 25
+     - -1.257 before
+     - -35.9 before
+     - -0.247 before
+     - extracted parasitics
+   * - Final
+     - 1
+     - -0.759
+     - -16.8
+     - +0.024
+     - 50,534 cells, 828,626 um2, 58.9%
+
+Against route-6 (release 1.0), the placement and global route read better (-0.292 against -0.183 after placement, -0.123 against -0.573 at global route) and the final database worse (-0.759 against -0.602 ns). Hold in these sessions is the worst over the slow and fast corners with the result ports left out, and is not a sign-off figure.
+
+ECO
+---
+
+The first ECO, two rounds of the stage of route-6 (de2983f's parent), gave -0.188 ns after round 1 and -0.063 ns, TNS -0.376 ns and hold +0.035 ns after round 2, with no electrical miss. Its worst path ran from ``g_slice[5].u_slice.read_word[45]_reg`` to ``u_mustrepair.read_row[4]_reg`` through a repair buffer on a long wire::
+
+     1    0.441    1.144    0.750    6.288 v wire34898/X (sg13g2_buf_2)
+     1    0.018    0.102    0.765    7.052 v wire34897/X (sg13g2_buf_2)
+
+The slow-gate rule skips buffers, so a further round would not have touched it. The stage now also gives a buffer smaller than ``sg13g2_buf_8`` on a failing path whose edge exceeds 0.5 ns that cell (de2983f), and runs three rounds. The first try of that stopped in round 1 (``replace_cell`` takes one lib cell, and three corners were loaded; 75f6bd0).
