@@ -1,16 +1,20 @@
 # The ECO's procedures, with no stage of its own selected.
 source [file join [file dirname [info script]] eco.tcl]
 
-# HOLD AT THE FAST CORNER ALONE
+# LAST ROUNDS, ONE CORNER EACH
 # With the three corners loaded in one session, hold at the fast corner read
 # met at macro inputs and at the result pads where the fast corner alone
 # missed (route-10's 7_1_eco: A_BIST_ADDR[2] of bank 2 by 0.17 ns, res_data[4]
-# by 0.12 ns). This round loads the fast corner alone with its extracted
-# parasitics, puts delay cells in front of each result pad that misses, as
-# the clock stage does, and repairs hold everywhere else.
+# by 0.12 ns), and the ECO's rules left one setup miss that no slow gate
+# explains (route-10's 7_eco: -0.024 ns on a 40-gate path in a slice). Two
+# rounds follow, each with one corner and its extracted parasitics. The
+# setup round sizes gates and swaps pins at the slow corner and inserts no
+# buffer. The hold round puts delay cells in front of each result pad that
+# misses, as the clock stage does, and repairs hold everywhere else.
 set eco_out $::env(ECO_OUT)
+set corner [expr {$::env(STAGE) eq "setup" ? "slow" : "fast"}]
 set ::clock_tree_built 1
-load_stage [file join $build_dir $eco_in.odb] {fast}
+load_stage [file join $build_dir $eco_in.odb] [list $corner]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -21,23 +25,28 @@ remove_fillers
 set snapshot [routed_snapshot]
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef -corner fast [file join $build_dir ${eco_in}_fast.spef]
+read_spef -corner $corner [file join $build_dir ${eco_in}_$corner.spef]
 report_timing_summary [file join $report_dir ${eco_out}_before_timing.txt]
 
-set out [open [file join $report_dir ${eco_out}_result_delays.txt] w]
-set ports {}
-foreach port [get_ports {res_data[*] res_valid}] {
-    lappend ports [get_full_name $port]
+if {$::env(STAGE) eq "setup"} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+} else {
+    set out [open [file join $report_dir ${eco_out}_result_delays.txt] w]
+    set ports {}
+    foreach port [get_ports {res_data[*] res_valid}] {
+        lappend ports [get_full_name $port]
+    }
+    foreach port [lsort -dictionary $ports] {
+        puts $out [delay_port_for_hold $port output $result_delay_cell $routed_hold_margin 12]
+    }
+    close $out
+    repair_timing -hold -hold_margin $routed_hold_margin
 }
-foreach port [lsort -dictionary $ports] {
-    puts $out [delay_port_for_hold $port output $result_delay_cell $routed_hold_margin 12]
-}
-close $out
-repair_timing -hold -hold_margin $routed_hold_margin
 
 place_changed $snapshot
 set changed [changed_nets $snapshot]
-puts "hold: [llength $changed] nets changed, [destroy_wires_of $changed] wires destroyed"
+puts "$::env(STAGE): [llength $changed] nets changed, [destroy_wires_of $changed] wires destroyed"
 global_route -end_incremental
 detailed_route -output_drc [file join $report_dir ${eco_out}_drc.rpt] -verbose 1
 set left [repair_routed_antennas [file join $report_dir ${eco_out}_antennas.rpt] $antenna_rounds]
@@ -55,10 +64,17 @@ save_stage $eco_out
 write_def [file join $build_dir $eco_out.def]
 write_verilog -remove_cells $fill_cells [file join $build_dir $eco_out.v]
 
-# Extraction comes after every output is written.
-extract_routed $eco_out {fast 0.88}
+# Extraction comes after every output is written. The setup round writes
+# the parasitics of both corners, for the hold round that follows it.
+if {$::env(STAGE) eq "setup"} {
+    write_routed_spefs $eco_out {slow 1.12 fast 0.88}
+    estimate_parasitics -placement
+    read_spef -corner slow [file join $build_dir ${eco_out}_slow.spef]
+} else {
+    extract_routed $eco_out {fast 0.88}
+    tee -file [file join $report_dir ${eco_out}_result_hold.txt] \
+        [list report_checks -path_delay min -to [get_ports {res_data[*] res_valid}] -digits 3]
+}
 report_timing_summary [file join $report_dir ${eco_out}_timing.txt]
-tee -file [file join $report_dir ${eco_out}_result_hold.txt] \
-    [list report_checks -path_delay min -to [get_ports {res_data[*] res_valid}] -digits 3]
 report_utilization [file join $report_dir ${eco_out}_utilization.txt]
 report_picture [file join $report_dir $eco_out.png]
