@@ -113,8 +113,8 @@ $(STAMPS)/eco.sha: SECTIONS := MACROS ROUTING CONGESTION FINISH ECO CLOSURE
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha flow/ra_chip/eco.tcl $(ROUTE_LIB) FORCE
 	$(stamp)
 
-$(STAMPS)/hold.sha: SECTIONS := CLOCK ROUTING CONGESTION FINISH ECO
-$(STAMPS)/hold.sha: $(STAMPS)/eco.sha flow/ra_chip/eco_hold.tcl flow/ra_chip/eco.tcl $(ROUTE_LIB) $(CLOCK_LIB) FORCE
+$(STAMPS)/hold.sha: SECTIONS := CLOCK ROUTING CONGESTION FINISH ECO CLOSURE ROUNDS
+$(STAMPS)/hold.sha: $(STAMPS)/eco.sha flow/ra_chip/eco_corner.tcl flow/ra_chip/eco.tcl $(ROUTE_LIB) $(CLOCK_LIB) FORCE
 	$(stamp)
 
 # The IR ECO also stamps the power file, and the pad points and the macro
@@ -251,23 +251,23 @@ $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BU
 	$(call eco_round,7_2_eco,7_eco)
 	@cat $(REPORTS)/7_eco_utilization.txt
 
-# SETUP AT THE SLOW CORNER, HOLD AT THE FAST CORNER
-# Two last rounds in sessions of one corner each: gate sizing for setup at
-# the slow corner, then hold at the fast corner, the result pads included,
-# since the three-corner sessions of the rounds above read some hold misses
-# as met. 8_hold is the hand-off.
+# HOLD AT THE FAST CORNER, SETUP AT THE SLOW CORNER
+# Two last rounds in sessions of one corner each: hold at the fast corner,
+# the result pads included, since the three-corner sessions of the rounds
+# above read some hold misses as met, then gate sizing for setup at the slow
+# corner. 8_hold is the hand-off.
 hold: $(BUILD)/8_hold.odb
 
 $(BUILD)/8_hold.odb $(BUILD)/8_hold.def $(BUILD)/8_hold.v &: $(STAMPS)/hold.sha $(BUILD)/7_eco.odb
-	ECO_IN=7_eco STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/8_hold_extract.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/8_hold_extract.log; exit 1; }
-	ECO_IN=7_eco ECO_OUT=8_1_setup STAGE=setup $(OPENROAD) flow/ra_chip/eco_hold.tcl > $(BUILD)/logs/8_1_setup.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/8_1_setup.log; exit 1; }
+	ECO_IN=7_eco STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/8_1_hold_extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_1_hold_extract.log; exit 1; }
+	ECO_IN=7_eco ECO_OUT=8_1_hold STAGE=hold $(OPENROAD) flow/ra_chip/eco_corner.tcl > $(BUILD)/logs/8_1_hold.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_1_hold.log; exit 1; }
 	rm -f $(BUILD)/7_eco_slow.spef $(BUILD)/7_eco_typ.spef $(BUILD)/7_eco_fast.spef
-	@cat $(REPORTS)/8_1_setup_before_timing.txt $(REPORTS)/8_1_setup_timing.txt
-	ECO_IN=8_1_setup ECO_OUT=8_hold STAGE=hold $(OPENROAD) flow/ra_chip/eco_hold.tcl > $(BUILD)/logs/8_hold.log 2>&1 \
+	@cat $(REPORTS)/8_1_hold_before_timing.txt $(REPORTS)/8_1_hold_timing.txt
+	ECO_IN=8_1_hold ECO_OUT=8_hold STAGE=setup $(OPENROAD) flow/ra_chip/eco_corner.tcl > $(BUILD)/logs/8_hold.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/8_hold.log; exit 1; }
-	rm -f $(BUILD)/8_1_setup_slow.spef $(BUILD)/8_1_setup_fast.spef
+	rm -f $(BUILD)/8_1_hold_slow.spef $(BUILD)/8_1_hold_fast.spef
 	@cat $(REPORTS)/8_hold_before_timing.txt $(REPORTS)/8_hold_timing.txt $(REPORTS)/8_hold_utilization.txt
 
 # IR ECO

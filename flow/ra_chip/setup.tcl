@@ -169,6 +169,9 @@ set eco_gate_slew 0.5
 # capacitance that it applies there: the ECO reads slew and load limits at
 # each, so that a typical or fast miss is repaired here.
 set eco_corners {slow 1.12 typ 1.0 fast 0.88}
+# ROUNDS
+# The last two rounds, one corner each, after the ECO.
+set eco_sizing_margin 0.15               ;# the slow-corner sizing round's target
 # PATCH
 # A netlist patch on the released layout: its cells take free sites within
 # patch_search_radius of their targets, and no start cell moves.

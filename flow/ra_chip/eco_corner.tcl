@@ -7,10 +7,11 @@ source [file join [file dirname [info script]] eco.tcl]
 # missed (route-10's 7_1_eco: A_BIST_ADDR[2] of bank 2 by 0.17 ns, res_data[4]
 # by 0.12 ns), and the ECO's rules left one setup miss that no slow gate
 # explains (route-10's 7_eco: -0.024 ns on a 40-gate path in a slice). Two
-# rounds follow, each with one corner and its extracted parasitics. The
-# setup round sizes gates and swaps pins at the slow corner and inserts no
-# buffer. The hold round puts delay cells in front of each result pad that
-# misses, as the clock stage does, and repairs hold everywhere else.
+# rounds follow, each with one corner and its extracted parasitics. The hold
+# round puts delay cells in front of each result pad that misses, as the
+# clock stage does, and repairs hold everywhere else. The setup round then
+# sizes gates and swaps pins at the slow corner to a margin, and inserts no
+# buffer.
 set eco_out $::env(ECO_OUT)
 set corner [expr {$::env(STAGE) eq "setup" ? "slow" : "fast"}]
 set ::clock_tree_built 1
@@ -29,7 +30,7 @@ read_spef -corner $corner [file join $build_dir ${eco_in}_$corner.spef]
 report_timing_summary [file join $report_dir ${eco_out}_before_timing.txt]
 
 if {$::env(STAGE) eq "setup"} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    repair_timing -setup -setup_margin $eco_sizing_margin -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
 } else {
     set out [open [file join $report_dir ${eco_out}_result_delays.txt] w]
@@ -64,16 +65,16 @@ save_stage $eco_out
 write_def [file join $build_dir $eco_out.def]
 write_verilog -remove_cells $fill_cells [file join $build_dir $eco_out.v]
 
-# Extraction comes after every output is written. The setup round writes
-# the parasitics of both corners, for the hold round that follows it.
-if {$::env(STAGE) eq "setup"} {
+# Extraction comes after every output is written. The hold round writes
+# the parasitics of both corners, for the setup round that follows it.
+if {$::env(STAGE) eq "hold"} {
     write_routed_spefs $eco_out {slow 1.12 fast 0.88}
     estimate_parasitics -placement
-    read_spef -corner slow [file join $build_dir ${eco_out}_slow.spef]
-} else {
-    extract_routed $eco_out {fast 0.88}
+    read_spef -corner fast [file join $build_dir ${eco_out}_fast.spef]
     tee -file [file join $report_dir ${eco_out}_result_hold.txt] \
         [list report_checks -path_delay min -to [get_ports {res_data[*] res_valid}] -digits 3]
+} else {
+    extract_routed $eco_out {slow 1.12}
 }
 report_timing_summary [file join $report_dir ${eco_out}_timing.txt]
 report_utilization [file join $report_dir ${eco_out}_utilization.txt]
