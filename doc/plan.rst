@@ -311,8 +311,11 @@ The ECO stage (``make eco``) therefore buffers by rule and measures on the route
 - A macro input over its slew limit is fed by a long wire: a ``sg13g2_buf_4`` just outside the macro's halo, level with the pin, takes that net's pins on that macro.
 - A macro output over its load limit drives such a buffer, which takes the whole net.
 - On the worst path to each endpoint within 0.05 ns of failing, a gate or register whose output edge is slower than 0.5 ns gets a buffer beside it that takes its whole net. Buffers, delay cells, pads and macros are left as they are.
+- On the same paths, a ``sg13g2_buf_1``, ``_2`` or ``_4`` whose output edge is slower than 0.5 ns takes the cell of ``sg13g2_buf_8``.
 
 Hold is then repaired with the routed repair's margin. Only the new cells are legalized. Only the nets whose pins changed lose their wires, the router draws them again with every other wire in place, and antenna rounds and fill cells follow as in the repair stage. The first round's buffers leave other paths the worst, so the stage runs two rounds. The GDS, the own checks and the sign-off command read the ECO's database (``7_eco``). On route-4 the first round took setup from -0.602 ns to -0.224 ns and the electrical misses from 68 to 4, and the second to +0.066 ns and none (route-5, own extraction); the sign-off command then read the same +0.066 ns and no slew or capacitance pin over its limit at any corner (signoff-5). The ECO session loads the slow, typical and fast corners, each with the extracted capacitance scaled as sign-off scales it (1.12, 1.0 and 0.88), and buffers a pin that misses at any of them. On route-4's finished database that rule finds 68 pins, every one of the 14 typical and 29 fast pins also among the 68 at slow. Sign-off's own typical view counted 28 such pins on the same layout (signoff-4), so the flow's typical extraction reads fewer misses than the command's.
+
+The stage runs three rounds, and the placement's resize stage applies the slow-gate rule once as well, after its own repair. Two last rounds (``make hold``, ``8_hold``) then work in sessions of one corner each, since with the three corners loaded in one session the fast corner's hold read met at macro inputs and at the result pads where the fast corner alone missed by up to 0.17 ns (route-10). The first loads the fast corner with its extracted parasitics, puts delay cells in front of each result pad that misses and repairs hold elsewhere. The second loads the slow corner and sizes gates and swaps pins to a margin of 0.15 ns, with no buffer inserted. ``8_hold`` is the hand-off of release 1.2.
 
 GDS and metal fill
 ~~~~~~~~~~~~~~~~~~
