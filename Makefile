@@ -252,22 +252,36 @@ $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BU
 	@cat $(REPORTS)/7_eco_utilization.txt
 
 # HOLD AT THE FAST CORNER, SETUP AT THE SLOW CORNER
-# Two last rounds in sessions of one corner each: hold at the fast corner,
+# Three last rounds in sessions of one corner each: hold at the fast corner,
 # the result pads included, since the three-corner sessions of the rounds
-# above read some hold misses as met, then gate sizing for setup at the slow
-# corner. 8_hold is the hand-off.
+# above read some hold misses as met, then two rounds of gate sizing for
+# setup at the slow corner. 8_hold is the hand-off.
 hold: $(BUILD)/8_hold.odb
 
-$(BUILD)/8_hold.odb $(BUILD)/8_hold.def $(BUILD)/8_hold.v &: $(STAMPS)/hold.sha $(BUILD)/7_eco.odb
+$(BUILD)/8_1_hold.odb $(BUILD)/8_1_hold.def $(BUILD)/8_1_hold.v &: $(STAMPS)/hold.sha $(BUILD)/7_eco.odb
 	ECO_IN=7_eco STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/8_1_hold_extract.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/8_1_hold_extract.log; exit 1; }
 	ECO_IN=7_eco ECO_OUT=8_1_hold STAGE=hold $(OPENROAD) flow/ra_chip/eco_corner.tcl > $(BUILD)/logs/8_1_hold.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/8_1_hold.log; exit 1; }
 	rm -f $(BUILD)/7_eco_slow.spef $(BUILD)/7_eco_typ.spef $(BUILD)/7_eco_fast.spef
 	@cat $(REPORTS)/8_1_hold_before_timing.txt $(REPORTS)/8_1_hold_timing.txt
-	ECO_IN=8_1_hold ECO_OUT=8_hold STAGE=setup $(OPENROAD) flow/ra_chip/eco_corner.tcl > $(BUILD)/logs/8_hold.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/8_hold.log; exit 1; }
+
+# The sizing round reads its input's slow parasitics: the hold round's own,
+# then a fresh extraction, since each sizing round gains less on the routed
+# wires than the resizer's estimate of the changed nets (+0.024 ns for a
+# predicted +0.165 ns in route-10).
+$(BUILD)/8_2_setup.odb $(BUILD)/8_2_setup.def $(BUILD)/8_2_setup.v &: $(STAMPS)/hold.sha $(BUILD)/8_1_hold.odb
+	ECO_IN=8_1_hold ECO_OUT=8_2_setup STAGE=setup $(OPENROAD) flow/ra_chip/eco_corner.tcl > $(BUILD)/logs/8_2_setup.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_2_setup.log; exit 1; }
 	rm -f $(BUILD)/8_1_hold_slow.spef $(BUILD)/8_1_hold_fast.spef
+	@cat $(REPORTS)/8_2_setup_before_timing.txt $(REPORTS)/8_2_setup_timing.txt
+
+$(BUILD)/8_hold.odb $(BUILD)/8_hold.def $(BUILD)/8_hold.v &: $(STAMPS)/hold.sha $(BUILD)/8_2_setup.odb
+	ECO_IN=8_2_setup STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/8_hold_extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_hold_extract.log; exit 1; }
+	ECO_IN=8_2_setup ECO_OUT=8_hold STAGE=setup $(OPENROAD) flow/ra_chip/eco_corner.tcl > $(BUILD)/logs/8_hold.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_hold.log; exit 1; }
+	rm -f $(BUILD)/8_2_setup_slow.spef $(BUILD)/8_2_setup_typ.spef $(BUILD)/8_2_setup_fast.spef
 	@cat $(REPORTS)/8_hold_before_timing.txt $(REPORTS)/8_hold_timing.txt $(REPORTS)/8_hold_utilization.txt
 
 # IR ECO
