@@ -1,7 +1,7 @@
 Ondatra-RA hand-off views
 =========================
 
-The hand-off views describe the finished ``ra_chip`` to the tools that place, time and check it at the next level. ``make views`` writes them into ``build/views/`` from the database of the final stage, which ``VIEWS_STAGE`` names. The default is ``10_ir_1v1``, release 1.1's patched layout after its IR ECO (run views-5; views-4 wrote them from ``9_eco_1v1`` before the IR ECO). Release 1.0's views come from its own tree, ``make -C build/start_1v0 views``, whose default is its IR ECO stage ``8_ir_eco`` (run views-3 on route-6, after views-2 of the earlier ECO); there ``VIEWS_STAGE=7_eco`` takes the frozen design's (run views-1 on route-5). Nothing under ``build/views/`` is committed.
+The hand-off views describe the finished ``ra_chip`` to the tools that place, time and check it at the next level. ``make views`` writes them into ``build/views/`` from the database of the final stage, which ``VIEWS_STAGE`` names. The default is ``8_hold``, release 1.2's hand-off (run views-6). Release 1.1's views came from ``10_ir_1v1`` at commit 649e39b (run views-5), and release 1.0's from its own tree, commit 0d8682f (run views-3). Nothing under ``build/views/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ Model check
 
 Each corner's session measures a few port arcs on the layout after writing the model, without derating, input delays or loads other than the 10 pF board load, since the model leaves those out. A fresh sta session then reads the model into a wrapper netlist, propagates the clocks and measures the same arcs (``scripts/check_timing_model.tcl``). Every figure must agree within 0.002 ns, and sta must read the model without a warning. After all three corners, every clock to output must fall strictly from slow to typical to fast.
 
-.. list-table:: Run views-5 on ``10_ir_1v1``, layout figures in ns
+.. list-table:: Run views-6 on ``8_hold``, layout figures in ns
    :header-rows: 1
 
    * - Arc
@@ -95,27 +95,27 @@ Each corner's session measures a few port arcs on the layout after writing the m
      - typ
      - fast
    * - core_clk to ``res_data[0]`` rising, 10 pF
-     - 10.042
-     - 6.177
-     - 4.307
+     - 9.992
+     - 6.136
+     - 4.277
    * - core_clk to ``res_valid`` rising, 10 pF
-     - 9.548
-     - 5.850
-     - 4.087
+     - 10.133
+     - 6.220
+     - 4.340
    * - core_clk to ``res_clk`` rising, 10 pF
-     - 7.882
-     - 4.806
-     - 3.382
+     - 8.002
+     - 4.916
+     - 3.465
    * - ``fail_data[0]`` rising, setup to fail_clk
-     - 3.327
-     - 2.061
-     - 1.400
+     - 3.216
+     - 2.008
+     - 1.369
    * - ``fail_data[0]`` rising, hold to fail_clk
-     - -3.188
-     - -1.978
-     - -1.347
+     - -3.078
+     - -1.926
+     - -1.316
 
-The model equalled the layout in every figure of the check, falls and ``fail_valid`` included, to within 0.0001 ns (run views-5; the same in views-4 on ``9_eco_1v1``, whose arcs differ from these by at most 0.0001 ns, and in views-3 on release 1.0's layout, whose clock-to-output arcs were 5 to 14 ps shorter: 10.030, 6.170 and 4.301 ns for ``res_data[0]``). The check does not measure the clock insertion. The figure of views-1 (3.159 ns at slow, on route-5's ``7_eco``) came from a probe beside it, and no such probe was run on views-3.
+The model equalled the layout in every figure of the check, falls and ``fail_valid`` included, to within 0.0001 ns (run views-6 on release 1.2's ``8_hold``; runs views-4 and views-5 did the same on release 1.1's layouts).
 
 Other views
 -----------
@@ -131,7 +131,7 @@ The SPEF files come from one extraction with the kit's OpenRCX rules, written at
 Wall time
 ---------
 
-``make views THREADS=2`` on ``10_ir_1v1``, with every view written, took 3 min 28 s beside a sign-off run and a flow run (run views-5), 2 min 9 s on ``9_eco_1v1`` (run views-4), and 2 min 16 s on ``8_ir_eco`` (run views-3). Run views-1 took 3 min 22 s from an empty ``build/views/`` on route-5's ``7_eco``, and the machine's other load moves these figures by a quarter.
+``make views THREADS=2`` on ``8_hold``, with every view written, took 1 min 45 s beside a sign-off run (run views-6), and 3 min 28 s beside a sign-off run and a flow run (run views-5), 2 min 9 s on ``9_eco_1v1`` (run views-4), and 2 min 16 s on ``8_ir_eco`` (run views-3). Run views-1 took 3 min 22 s from an empty ``build/views/`` on route-5's ``7_eco``, and the machine's other load moves these figures by a quarter.
 
 .. list-table:: Runs views-4 and views-3
    :header-rows: 1
