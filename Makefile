@@ -252,10 +252,10 @@ $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BU
 	@cat $(REPORTS)/7_eco_utilization.txt
 
 # HOLD AT THE FAST CORNER, SETUP AT THE SLOW CORNER
-# Three last rounds in sessions of one corner each: hold at the fast corner,
-# the result pads included, since the three-corner sessions of the rounds
-# above read some hold misses as met, then two rounds of gate sizing for
-# setup at the slow corner. 8_hold is the hand-off.
+# Last rounds after the ECO: hold at the fast corner alone, the result pads
+# included, since the three-corner sessions of the rounds above read some
+# hold misses as met; two rounds of gate sizing for setup at the slow corner
+# alone; and the tester inputs' hold in shift mode. 8_hold is the hand-off.
 hold: $(BUILD)/8_hold.odb
 
 $(BUILD)/8_1_hold.odb $(BUILD)/8_1_hold.def $(BUILD)/8_1_hold.v &: $(STAMPS)/hold.sha $(BUILD)/7_eco.odb
@@ -276,12 +276,23 @@ $(BUILD)/8_2_setup.odb $(BUILD)/8_2_setup.def $(BUILD)/8_2_setup.v &: $(STAMPS)/
 	rm -f $(BUILD)/8_1_hold_slow.spef $(BUILD)/8_1_hold_fast.spef
 	@cat $(REPORTS)/8_2_setup_before_timing.txt $(REPORTS)/8_2_setup_timing.txt
 
-$(BUILD)/8_hold.odb $(BUILD)/8_hold.def $(BUILD)/8_hold.v &: $(STAMPS)/hold.sha $(BUILD)/8_2_setup.odb
-	ECO_IN=8_2_setup STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/8_hold_extract.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/8_hold_extract.log; exit 1; }
-	ECO_IN=8_2_setup ECO_OUT=8_hold STAGE=setup $(OPENROAD) flow/ra_chip/eco_corner.tcl > $(BUILD)/logs/8_hold.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/8_hold.log; exit 1; }
+$(BUILD)/8_3_setup.odb $(BUILD)/8_3_setup.def $(BUILD)/8_3_setup.v &: $(STAMPS)/hold.sha $(BUILD)/8_2_setup.odb
+	ECO_IN=8_2_setup STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/8_3_setup_extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_3_setup_extract.log; exit 1; }
+	ECO_IN=8_2_setup ECO_OUT=8_3_setup STAGE=setup $(OPENROAD) flow/ra_chip/eco_corner.tcl > $(BUILD)/logs/8_3_setup.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_3_setup.log; exit 1; }
 	rm -f $(BUILD)/8_2_setup_slow.spef $(BUILD)/8_2_setup_typ.spef $(BUILD)/8_2_setup_fast.spef
+	@cat $(REPORTS)/8_3_setup_before_timing.txt $(REPORTS)/8_3_setup_timing.txt
+
+# The shift SDC times each tester input against core_clk at its pad, so the
+# delay cells that the clock stage put after the input pads can fall short
+# once the tree and the wires are final (route-10: spi_cs_n by 0.145 ns).
+$(BUILD)/8_hold.odb $(BUILD)/8_hold.def $(BUILD)/8_hold.v &: $(STAMPS)/hold.sha $(BUILD)/8_3_setup.odb
+	ECO_IN=8_3_setup STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/8_hold_extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_hold_extract.log; exit 1; }
+	ECO_IN=8_3_setup ECO_OUT=8_hold STAGE=shift $(OPENROAD) flow/ra_chip/eco_corner.tcl > $(BUILD)/logs/8_hold.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/8_hold.log; exit 1; }
+	rm -f $(BUILD)/8_3_setup_slow.spef $(BUILD)/8_3_setup_typ.spef $(BUILD)/8_3_setup_fast.spef
 	@cat $(REPORTS)/8_hold_before_timing.txt $(REPORTS)/8_hold_timing.txt $(REPORTS)/8_hold_utilization.txt
 
 # IR ECO

@@ -13,9 +13,20 @@ source [file join [file dirname [info script]] eco.tcl]
 # sizes gates and swaps pins at the slow corner to a margin, and inserts no
 # buffer.
 set eco_out $::env(ECO_OUT)
-set corner [expr {$::env(STAGE) eq "setup" ? "slow" : "fast"}]
 set ::clock_tree_built 1
-load_stage [file join $build_dir $eco_in.odb] [list $corner]
+switch $::env(STAGE) {
+    setup { set corners slow }
+    hold { set corners fast }
+    shift { set corners $corner_names }
+}
+if {$::env(STAGE) eq "shift"} {
+    read_db [file join $build_dir $eco_in.odb]
+    read_timing $corners
+    read_parasitics_model
+    read_constraints [file join [file dirname $sdc_func] ra_chip_shift.sdc]
+} else {
+    load_stage [file join $build_dir $eco_in.odb] $corners
+}
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -26,10 +37,22 @@ remove_fillers
 set snapshot [routed_snapshot]
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef -corner $corner [file join $build_dir ${eco_in}_$corner.spef]
+foreach corner $corners {
+    read_spef -corner $corner [file join $build_dir ${eco_in}_$corner.spef]
+}
 report_timing_summary [file join $report_dir ${eco_out}_before_timing.txt]
 
-if {$::env(STAGE) eq "setup"} {
+if {$::env(STAGE) eq "shift"} {
+    set out [open [file join $report_dir ${eco_out}_shift_delays.txt] w]
+    set ports {}
+    foreach port [get_ports $shift_hold_inputs] {
+        lappend ports [get_full_name $port]
+    }
+    foreach port [lsort -dictionary $ports] {
+        puts $out [delay_port_for_hold $port input $result_delay_cell $routed_hold_margin 16]
+    }
+    close $out
+} elseif {$::env(STAGE) eq "setup"} {
     repair_timing -setup -setup_margin $eco_sizing_margin -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
 } else {
@@ -73,8 +96,10 @@ if {$::env(STAGE) eq "hold"} {
     read_spef -corner fast [file join $build_dir ${eco_out}_fast.spef]
     tee -file [file join $report_dir ${eco_out}_result_hold.txt] \
         [list report_checks -path_delay min -to [get_ports {res_data[*] res_valid}] -digits 3]
-} else {
+} elseif {$::env(STAGE) eq "setup"} {
     extract_routed $eco_out {slow 1.12}
+} else {
+    extract_routed $eco_out $eco_corners
 }
 report_timing_summary [file join $report_dir ${eco_out}_timing.txt]
 report_utilization [file join $report_dir ${eco_out}_utilization.txt]
