@@ -141,4 +141,8 @@ Rounds at one corner
      - -0.001 ns
      - +0.012 ns, TNS 0
 
-The second sizing round was added after the first: its result (-0.0008 ns in the sign-off command's first timing check, which was then stopped) was kept as ``8_2_setup`` and the last round run on it alone. ``8_hold`` has 50,659 cells, 830,386 um2 of cell area and 59.0% utilization. Each sizing round gained far less on the routed wires than the resizer predicted, so the 0.012 ns are thin.
+The second sizing round was added after the first: its result (-0.0008 ns in the sign-off command's first timing check, which was then stopped) was kept as ``8_2_setup`` and the second round run on it alone. Each sizing round gained far less on the routed wires than the resizer predicted, so the 0.012 ns are thin.
+
+The sign-off command's first timing checks on that result (also stopped) then read func and mbist setup +0.012 ns and hold +0.036 ns, and shift-mode hold -0.130 to -0.145 ns at the three corners on one path: ``spi_cs_n`` into ``u_spi_select_sync.stage1_reg``, whose four delay cells from the clock stage fell short once the tree and the wires were final. A last round (bca77ee) loads the shift SDC with the three corners and their extracted parasitics and puts delay cells after each tester input's pad that misses, as the clock stage does. It put one cell after ``spi_cs_n`` (-0.136 to +0.114 ns on the estimate) and read shift hold +0.009 ns and setup +11.536 ns after extraction. The sizing round's result is ``8_3_setup`` and this round's ``8_hold``, the hand-off: 50,660 cells, 830,402 um2 of cell area, 59.0% utilization.
+
+The rounds after ``8_1_hold`` were run one at a time as they were added, each on the result of the one before it; the build folder's outputs were renamed and their dates set so that make took them as built, since each rule's own inputs had not changed. A build from a clean checkout runs the same chain in one go; that was not done here.
