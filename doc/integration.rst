@@ -1,7 +1,7 @@
 Ondatra-RA chip integration
 ===========================
 
-Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off described here is release 1.1, release 1.0's layout with the memory BIST's failure log patched in and spare cells added (run eco-1v1-3), and a VDD strap added by its IR ECO (``10_ir_1v1``, run ir-1v1-1). Its figures come from the sign-off command's reports of run signoff-11 on that database (``signoff/ra_chip_1v1.toml``), which printed ``SIGNOFF PASS``, unless a line names another run. Release 1.1's release run has not been made yet (see Open items). Release 1.0, the IR ECO's database and GDS (``8_ir_eco``) of route-6, signed off in run release-1, stays in its own tree (commit 0d8682f, ``make start-1v0``), and the figures of this note for it are those at commit 0f4993c. ``make pin-table`` prints the pin tables below from a run's timing facts.
+Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off is release 1.2's ``8_hold``, a new layout of the RTL with the synchronous soft reset (run route-10). The pads, pin order, supplies, pin functions and modes below hold for it. The measured figures of this note (power, drop, the timing at the pins and the scan chain lengths) are still release 1.1's, from run signoff-11 on ``10_ir_1v1``, and have not been taken again on ``8_hold``; release 1.2's sign-off figures are in the README and in run signoff-12.
 
 Pads and supplies
 -----------------
@@ -308,13 +308,13 @@ The same result can be read over SPI. ``STATUS`` carries ``bist_done`` and ``bis
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views from ``10_ir_1v1`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-5 (from ``9_eco_1v1`` in views-4, release 1.0's in views-3). The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
+``make views`` writes the hand-off views from ``8_hold`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-5 (from ``9_eco_1v1`` in views-4, release 1.0's in views-3). The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
 
 Open items
 ----------
 
-- Release 1.1's database ``10_ir_1v1`` printed ``SIGNOFF PASS`` in the record run signoff-11, with every goal met. The release run, ``make signoff RELEASE=--release`` from a clean checkout, has not been made, so release 1.1 is not released.
-- ``res_valid``'s hold at the pins at fast fell from 0.010 to 0.009 ns in release 1.1 (Result bus at the pins).
+- The figures of this note are release 1.1's and are to be taken again from release 1.2's sign-off run.
+- Release 1.1 was not released; its layout has the soft-reset fault of design review D1.
 - The power figures rest on the typical corner alone, and the banks' CLEAR addition of 2.07 mW a bank is an estimate.
 
 The following are unchecked or only partly checked, and each bears on the board:
