@@ -4,7 +4,7 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Routed layout of release 1.2 (run route-10)](runs/final-route-10.png)
 
-{STATUS}
+**Release 1.2 is not signed off yet.** Its layout, route-10's `8_hold`, was built from commit bca77ee, and the sign-off run signoff-12 (`make signoff RECORD=--record THREADS=14`) had passed 27 of its checks when this README was written: timing in every mode at every corner (setup +0.012 ns at slow, hold +0.036 ns at fast in func and mbist, shift hold +0.009 ns), electrical, equivalence, LVS 26 of 26, gate-level simulation 24 of 24, bench, coverage, mutants, power, static IR drop, antenna, routing and the rest. Its DRC with the kit's extra rules was still running, so the run had printed no verdict and written no record. Of the own checks, run by hand beside it, five passed and `make clock-report` failed (insertion 3.903 ns and skew 1.073 ns against 3.5 and 0.6 ns), which stands in `signoff/pending` (runs/signoff-12.rst).
 
 Release 1.2 is a new layout of the current RTL. Its soft reset acts at one rising edge of `res_clk` as a synchronous clear, so a record that the tester has received whole stays in `RESULT`, `SEARCH` and `LINES`, a cut record leaves them, and the result bus changes only after rising `res_clk` edges (interface specification, section Resets; design review D1). That change reaches every core register, so 1.2 is built from the RTL by the whole flow (runs route-7 to route-10) rather than patched onto release 1.1's layout, and it has no spare cells. `make signoff` builds it from a clean checkout to `8_hold`: the flow, an ECO of three rounds, a hold round at the fast corner alone and two gate-sizing rounds at the slow corner alone (design plan, section ECO on the finished database).
 
@@ -15,7 +15,24 @@ Earlier releases:
 
 ## Targets and results
 
-{TABLE}
+The table is release 1.2's, from route-10 and the checks of signoff-12 that had finished (`runs/route-10.rst`, `runs/signoff-12.rst`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS +0.012 ns extracted, TNS 0 in func and mbist; +3.019 ns at typical, +3.995 ns at fast | signoff-12 |
+| Hold, every corner | met | func and mbist +0.036 ns at fast (registers in bank slice 1), shift +0.009 ns at fast | signoff-12 |
+| Slew, capacitance, fanout | the kit's limits | no pin over in any mode at any corner (electrical 28 of 28) | signoff-12 |
+| Capture rate | 49.5 words/us at least | 50.00 words/us, counted from the words that reached the map | bench-capture; bench of signoff-12 |
+| Logic cells | about 31,000 | 37,167 in synthesis; 50,660 cells in the layout | route-10 |
+| Starting utilization | 53% | 54.7% at the start, 59.0% in the final layout | route-10, own floorplan check |
+| Die | at most 7,398,400 um2 | 2,720 x 2,720 um, 7,398,400 um2 | signoff-12 (design) |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.903 ns and 1.073 ns with the command's slow parasitics: missed, see Open | `make clock-report` beside signoff-12 |
+| Global-route overflow | none | 0 | route-10 |
+| Power | | search phase 66.12 mW over its window (power-search beside signoff-12); the virus figure was not yet printed | signoff-12 |
+| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 2.35 mV, VSS 2.40 mV (0.20%) at 1.0 times the virus | signoff-12 (ir) |
+| DRC, LVS, antennas | clean | LVS 26 of 26, no antenna net, no routing-check marker; DRC not finished | signoff-12 |
+| Coverage | | 98.5% of lines and 97.4% of branches by the main bench | signoff-12 |
+| Mutants | | 86.7% by the main bench, 95% in control logic; survivor 100 | signoff-12 |
 
 ## Closed and open
 
@@ -31,6 +48,8 @@ Closed:
 
 Open:
 
+- Release 1.2's sign-off: signoff-12's DRC had not finished and its verdict and record were not written when this README was written. `make signoff` from a clean checkout, which runs the chain of route-10 in one go, is also still to be run.
+- Clock insertion and skew of release 1.2 (`signoff/pending`): 556 registers of bank slices 2 and 3 arrive 3.8 to 3.9 ns after core_clk's pad on one branch of the tree, and the other 5,231 at 2.83 to 3.45 ns. Balancing that branch means building the layout again from the clock stage.
 - The integration note "Ondatra-RA chip integration" still gives release 1.1's figures (signoff-11): power, drop, the pin timing tables and the scan chain table. Release 1.2's figures are in this README and `runs/signoff-12.rst`.
 - Release 1.2 has no spare cells. Release 1.1's spare plan (`flow/ra_chip/eco_1v1.tcl`) runs only as a patch on release 1.0's layout.
 - No release run of release 1.2 (`make signoff RELEASE=--release`).
