@@ -53,6 +53,7 @@ Open:
 - The integration note "Ondatra-RA chip integration" still gives release 1.1's figures (signoff-11): power, drop, the pin timing tables and the scan chain table. Release 1.2's figures are in this README and `runs/signoff-12.rst`.
 - Release 1.2 has no spare cells. Release 1.1's spare plan (`flow/ra_chip/eco_1v1.tcl`) runs only as a patch on release 1.0's layout.
 - No release run of release 1.2 (`make signoff RELEASE=--release`).
+- The duplicate finder pairs the routing tail of `flow/ra_chip/eco_corner.tcl` with that of `eco.tcl`, and `upsize_slow_buffers` with `buffer_slow_gates` (their path walk). Merging them changes the stamps of the ECO and the last rounds, so it waits for the next layout run. Each register under the soft clear also states its reset value twice, for `rst_n` and for `soft_clear`.
 - The setup slack of release 1.2 rests on two gate-sizing rounds at the slow corner, which each gained far less on the routed wires than the resizer predicted (run route-10).
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
 - The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
