@@ -109,8 +109,8 @@ $(STAMPS)/final.sha: SECTIONS := FINISH
 $(STAMPS)/final.sha: $(STAMPS)/repair.sha flow/ra_chip/route.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/eco.sha: SECTIONS := MACROS ROUTING CONGESTION FINISH ECO CLOSURE
-$(STAMPS)/eco.sha: $(STAMPS)/final.sha flow/ra_chip/eco.tcl $(ROUTE_LIB) FORCE
+$(STAMPS)/eco.sha: SECTIONS := MACROS CLOCK ROUTING CONGESTION FINISH ECO CLOSURE
+$(STAMPS)/eco.sha: $(STAMPS)/final.sha flow/ra_chip/eco.tcl $(ROUTE_LIB) $(CLOCK_LIB) FORCE
 	$(stamp)
 
 $(STAMPS)/hold.sha: SECTIONS := CLOCK ROUTING CONGESTION FINISH ECO CLOSURE ROUNDS
@@ -232,13 +232,14 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(STAMPS)/final.sha $(BUILD)/5_3_re
 # ECO
 # The last setup and electrical misses, repaired on the finished database in
 # three rounds. Each round extracts in one session and repairs and routes in
-# the next.
+# the next. The first also sets the clock taps' delay cells on the extracted
+# wires.
 eco: $(BUILD)/7_eco.odb
 
 define eco_round
 	ECO_IN=$(1) STAGE=extract $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/$(2)_extract.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(2)_extract.log; exit 1; }
-	ECO_IN=$(1) ECO_OUT=$(2) STAGE=repair $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/$(2).log 2>&1 \
+	ECO_IN=$(1) ECO_OUT=$(2) ECO_CLOCK=$(3) STAGE=repair $(OPENROAD) flow/ra_chip/eco.tcl > $(BUILD)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
 	rm -f $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_typ.spef $(BUILD)/$(1)_fast.spef
 	@cat $(REPORTS)/$(2)_before_timing.txt; head -1 $(REPORTS)/$(2)_before_electrical.txt
@@ -246,7 +247,7 @@ define eco_round
 endef
 
 $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BUILD)/6_final.odb
-	$(call eco_round,6_final,7_1_eco)
+	$(call eco_round,6_final,7_1_eco,1)
 	$(call eco_round,7_1_eco,7_2_eco)
 	$(call eco_round,7_2_eco,7_eco)
 	@cat $(REPORTS)/7_eco_utilization.txt

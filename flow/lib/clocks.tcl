@@ -479,23 +479,154 @@ proc clear_of_macros {x y margin} {
     return [list $x $y]
 }
 
-# Repeaters every step from a point to one load pin, upright first and then
-# across, which keeps them in the central channel and the bank channels.
-proc build_clock_chain {from iterm cell step prefix} {
+# Macro outlines widened by a margin, in um.
+proc macro_boxes {margin} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] / double($dbu) - $margin}] [expr {[$box yMin] / double($dbu) - $margin}] \
+                               [expr {[$box xMax] / double($dbu) + $margin}] [expr {[$box yMax] / double($dbu) + $margin}]]
+        }
+    }
+    return $boxes
+}
+
+proc segment_crosses {boxes x1 y1 x2 y2} {
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {max($x1, $x2) > $bx1 && min($x1, $x2) < $bx2 && max($y1, $y2) > $by1 && min($y1, $y2) < $by2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The corners of the shortest path between two points that runs only on
+# lines through the free space between macros (and through the two points)
+# and crosses no macro. The chains used to run upright first and then
+# across, and a point that fell on a macro was pushed to its nearest edge
+# (route-10: a hub's chain to the taps of bank slices 2 and 3 was planned
+# straight across bank 4, its buffer landed at the mouth of the 13 um gap
+# between banks 2 and 4, and the router took the next 430 um hop round
+# bank 2 by the west edge, 1.9 mm, 0.5 ns late). Returns the L-shaped path,
+# upright first, if no such path exists.
+proc chain_path {x1 y1 x2 y2} {
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach margin {10.0 0.0} {
+        set boxes [macro_boxes $margin]
+        foreach axis {0 1} {
+            set edges [list [expr {($axis ? [$core yMin] : [$core xMin]) / double($dbu)}] \
+                           [expr {($axis ? [$core yMax] : [$core xMax]) / double($dbu)}]]
+            foreach box $boxes {
+                lappend edges [lindex $box $axis] [lindex $box [expr {$axis + 2}]]
+            }
+            set edges [lsort -real -unique $edges]
+            set lines [list [expr {$axis ? $y1 : $x1}] [expr {$axis ? $y2 : $x2}]]
+            foreach a [lrange $edges 0 end-1] b [lrange $edges 1 end] {
+                lappend lines [expr {($a + $b) / 2.0}]
+            }
+            set line($axis) [lsort -real -unique $lines]
+        }
+        set nx [llength $line(0)]
+        set ny [llength $line(1)]
+        set start [list [lsearch -real -exact $line(0) $x1] [lsearch -real -exact $line(1) $y1]]
+        set goal [list [lsearch -real -exact $line(0) $x2] [lsearch -real -exact $line(1) $y2]]
+        # Dijkstra over the grid of line crossings.
+        set cost [dict create $start 0.0]
+        set from [dict create]
+        set open [list $start]
+        set done [dict create]
+        while {[llength $open] > 0} {
+            set best ""
+            foreach node $open {
+                if {$best eq "" || [dict get $cost $node] < [dict get $cost $best]} {
+                    set best $node
+                }
+            }
+            set open [lsearch -all -inline -not -exact $open $best]
+            dict set done $best 1
+            if {$best eq $goal} {
+                break
+            }
+            lassign $best i j
+            set bx [lindex $line(0) $i]
+            set by [lindex $line(1) $j]
+            foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+                set ni [expr {$i + $di}]
+                set nj [expr {$j + $dj}]
+                if {$ni < 0 || $nj < 0 || $ni >= $nx || $nj >= $ny || [dict exists $done [list $ni $nj]]} {
+                    continue
+                }
+                set ex [lindex $line(0) $ni]
+                set ey [lindex $line(1) $nj]
+                if {[segment_crosses $boxes $bx $by $ex $ey]} {
+                    continue
+                }
+                set c [expr {[dict get $cost $best] + abs($ex - $bx) + abs($ey - $by)}]
+                set next [list $ni $nj]
+                if {![dict exists $cost $next] || $c < [dict get $cost $next]} {
+                    dict set cost $next $c
+                    dict set from $next $best
+                    if {$next ni $open} {
+                        lappend open $next
+                    }
+                }
+            }
+        }
+        if {![dict exists $done $goal]} {
+            continue
+        }
+        set nodes [list $goal]
+        while {[lindex $nodes 0] ne $start} {
+            set nodes [linsert $nodes 0 [dict get $from [lindex $nodes 0]]]
+        }
+        # Corners only.
+        set path {}
+        foreach node $nodes {
+            lassign $node i j
+            set point [list [lindex $line(0) $i] [lindex $line(1) $j]]
+            if {[llength $path] >= 2} {
+                lassign [lindex $path end-1] ax ay
+                lassign [lindex $path end] bx by
+                lassign $point cx cy
+                if {($ax == $bx && $bx == $cx) || ($ay == $by && $by == $cy)} {
+                    set path [lreplace $path end end]
+                }
+            }
+            lappend path $point
+        }
+        return $path
+    }
+    return [list [list $x1 $y1] [list $x1 $y2] [list $x2 $y2]]
+}
+
+# Repeaters every step from a point to one load pin, along a path that
+# keeps to the central channel and the bank channels.
+proc build_clock_chain {from iterm cell step prefix} {
     lassign $from x1 y1
     lassign [iterm_location $iterm] x2 y2
-    set x2 [expr {$x2 / double($dbu)}]
-    set y2 [expr {$y2 / double($dbu)}]
-    set length [expr {abs($y2 - $y1) + abs($x2 - $x1)}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set path [chain_path $x1 $y1 [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    set length 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
     set points {}
     for {set at $step} {$at < $length - 0.5 * $step} {set at [expr {$at + $step}]} {
-        if {$at <= abs($y2 - $y1)} {
-            set point [list $x1 [expr {$y1 + ($y2 > $y1 ? $at : -$at)}]]
-        } else {
-            set across [expr {$at - abs($y2 - $y1)}]
-            set point [list [expr {$x1 + ($x2 > $x1 ? $across : -$across)}] $y2]
+        set left $at
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+            if {$left <= $leg} {
+                set fraction [expr {$left / max($leg, 1e-6)}]
+                set point [list [expr {[lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $fraction}] \
+                               [expr {[lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $fraction}]]
+                break
+            }
+            set left [expr {$left - $leg}]
         }
         lappend points [clear_of_macros {*}$point 10.0]
     }

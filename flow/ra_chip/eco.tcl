@@ -10,7 +10,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # parasitics are extracted in a session of their own (STAGE=extract) and the
 # repair session reads them from files. A round reads the database ECO_IN and
 # writes ECO_OUT; the Makefile runs three rounds, since each round's
-# buffers leave other paths the worst.
+# buffers leave other paths the worst. The first round (ECO_CLOCK=1) also
+# balances the clock taps on the extracted wires.
 
 # Which pins of the loaded design break a slew or capacitance limit at any
 # of the ECO's corners, each once as KIND:PIN. Pad pins are left out: the
@@ -148,6 +149,86 @@ proc upsize_slow_buffers {margin slew_limit master} {
     return [dict size $upsized]
 }
 
+# ROUTED BALANCE
+# The taps' delay cells are set by placement estimates in the clock stage,
+# and the routed wires can come out much longer than planned (route-10: two
+# chain nets in the central channel, routed round bank 2, made their taps
+# 0.7 ns later than estimated). On the routed database, with extracted
+# parasitics, each tap's delay cells are set again: a tap with no delay
+# cells would bring its latest register to base, the latest such base sets
+# the target, and each tap keeps, gains or loses cells to meet it. Returns
+# one report line a tap.
+proc tap_pad_names {tap} {
+    set prefix clkpad_[string map {. _ [ _ ] _ \\ {}} [$tap getName]]_
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${prefix}* [$inst getName]] &&
+            [regexp {^[0-9]+$} [string range [$inst getName] [string length $prefix] end]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# A buffer comes out of its chain: its loads join its input net.
+proc remove_chain_buffer {inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+}
+
+proc balance_routed_taps {clock cell delay max_cells} {
+    set block [ord::get_db_block]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clktap_(root|gate[0-9]+)_[0-9]+$} [$inst getName]]} {
+            lappend taps $inst
+        }
+    }
+    set taps [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $taps]
+    set rows {}
+    foreach tap $taps {
+        set arrivals [lmap iterm [tree_registers [[[$tap findITerm X] getNet] getName]] {
+            clock_arrival [iterm_name $iterm] $clock
+        }]
+        if {[llength $arrivals] == 0} {
+            error "no registers under [$tap getName]"
+        }
+        set pads [tap_pad_names $tap]
+        set hi [tcl::mathfunc::max {*}$arrivals]
+        set lo [tcl::mathfunc::min {*}$arrivals]
+        lappend rows [list $tap $pads $lo $hi [expr {$hi - [llength $pads] * $delay}]]
+    }
+    set target [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 4}]]
+    set report [list [format "target %.3f ns (latest register with no delay cells ahead of its tap), %.3f ns a cell" $target $delay]]
+    foreach row $rows {
+        lassign $row tap pads lo hi base
+        set count [llength $pads]
+        set want [expr {max(0, min($max_cells, int(round(($target - $base) / $delay))))}]
+        if {$want < $count} {
+            foreach name [lrange $pads $want end] {
+                remove_chain_buffer [$block findInst $name]
+            }
+        } elseif {$want > $count} {
+            pad_clock_pin [$tap findITerm A] $cell [expr {$want - $count}] $count
+        }
+        lappend report [format "%s: registers %.3f to %.3f ns, %d delay cells before, %d after" \
+            [$tap getName] $lo $hi $count $want]
+    }
+    return $report
+}
+
 # Nets whose wires are destroyed, so that the router draws them again.
 proc destroy_wires_of {net_names} {
     set block [ord::get_db_block]
@@ -188,6 +269,17 @@ switch $::env(STAGE) {
             read_spef -corner $corner [file join $build_dir ${eco_in}_$corner.spef]
         }
         report_eco ${eco_out}_before
+
+        # CLOCK
+        # The first round sets the taps' delay cells again on the extracted
+        # wires, before any timing edit.
+        if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
+            set lines [balance_routed_taps core_clk $clock_pad_cell $clock_routed_pad_delay 8]
+            set out [open [file join $report_dir ${eco_out}_clock.txt] w]
+            puts $out [join $lines \n]
+            close $out
+            puts "eco: [lindex $lines 0]"
+        }
 
         # ELECTRICAL
         set misses [electrical_misses]

@@ -142,6 +142,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
 set routed_hold_margin 0.03
 set antenna_rounds 3
+set clock_routed_pad_delay 0.14        ;# a tap's delay cell at slow on routed wires (route-10's 8_hold: 0.12 to 0.16 ns)
 
 # CONGESTION
 # Every net between the bank channels crosses the central channel upright.
