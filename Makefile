@@ -248,8 +248,8 @@ endef
 
 $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BUILD)/6_final.odb
 	$(call eco_round,6_final,7_1_eco,1)
-	$(call eco_round,7_1_eco,7_2_eco)
-	$(call eco_round,7_2_eco,7_eco)
+	$(call eco_round,7_1_eco,7_2_eco,0)
+	$(call eco_round,7_2_eco,7_eco,0)
 	@cat $(REPORTS)/7_eco_utilization.txt
 
 # HOLD AT THE FAST CORNER, SETUP AT THE SLOW CORNER

@@ -273,7 +273,7 @@ switch $::env(STAGE) {
         # CLOCK
         # The first round sets the taps' delay cells again on the extracted
         # wires, before any timing edit.
-        if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
+        if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) eq "1"} {
             set lines [balance_routed_taps core_clk $clock_pad_cell $clock_routed_pad_delay 8]
             set out [open [file join $report_dir ${eco_out}_clock.txt] w]
             puts $out [join $lines \n]
