@@ -52,6 +52,13 @@ if {$::env(STAGE) eq "shift"} {
         puts $out [delay_port_for_hold $port input $result_delay_cell $routed_hold_margin 16]
     }
     close $out
+    # In this mode the SPI and fail domains carry core_clk on trees of their
+    # own, so a register path between them and the core is a core_clk path
+    # whose hold rests on how well those trees match the core's. The margin
+    # allows for the repair judging its new nets on placement estimates,
+    # which read the first round's delay cell here 0.1 ns better than
+    # extraction did (route-10, spi_cs_n).
+    repair_timing -hold -hold_margin $shift_register_hold_margin
 } elseif {$::env(STAGE) eq "setup"} {
     repair_timing -setup -setup_margin $eco_sizing_margin -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal

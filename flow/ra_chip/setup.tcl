@@ -171,8 +171,9 @@ set eco_gate_slew 0.5
 # each, so that a typical or fast miss is repaired here.
 set eco_corners {slow 1.12 typ 1.0 fast 0.88}
 # ROUNDS
-# The last two rounds, one corner each, after the ECO.
+# The last rounds after the ECO.
 set eco_sizing_margin 0.15               ;# the slow-corner sizing round's target
+set shift_register_hold_margin 0.1       ;# the shift round's register hold repair
 # PATCH
 # A netlist patch on the released layout: its cells take free sites within
 # patch_search_radius of their targets, and no start cell moves.
