@@ -277,8 +277,8 @@ Clock tree
 One tree builder run over the whole root net spread an H-tree evenly over its 4,100 sinks and over the banks and channels between them, which pulled leaf buffers 600 to 800 um away from their drivers. On route-3's tree that gave 3.70 ns insertion and 0.925 ns skew (``make clock-report``, placement parasitics), both over their limits. The tree is therefore built in regions:
 
 * The registers on the root net are split by position into regions of about 250 (k-means on their clock pins, seeded farthest first, so that a run repeats), each under a tap ``sg13g2_buf_16`` placed at the region's register nearest its centre. Each lane gate's registers are split the same way.
-* Chains of ``sg13g2_buf_16``, one every 320 um, run from the root to the taps, at most 6 from the root (which keeps two places for the test multiplexers) and 8 from any other driver; beyond that the taps are grouped under hub buffers. Each lane gate drives its chains through a ``sg13g2_buf_16`` beside it, since the gate's own output is weak. The tree builder then works on each tap's net alone.
-* Each early tap gets ``sg13g2_buf_2`` cells ahead of it, counted at 0.12 ns each, until it reaches the latest tap of its net. Padding an early branch costs no insertion.
+* Chains of ``sg13g2_buf_16``, one every 320 um, run from the root to the taps, at most 6 from the root (which keeps two places for the test multiplexers) and 8 from any other driver; beyond that the taps are grouped under hub buffers. Each chain follows the shortest path on lines through the free space between the macros, kept 10 um off them, so that no hop is planned across a bank. Chains used to run upright first and then across, and a buffer whose point fell on a bank was pushed to the bank's nearest edge: in route-10 one landed at the mouth of the 13 um gap between banks 2 and 4, and the global router took the next 430 um hop round bank 2 by the west edge, 1.9 mm, so that the 556 registers of bank slices 2 and 3 came 0.5 ns late. Each lane gate drives its chains through a ``sg13g2_buf_16`` beside it, since the gate's own output is weak. The tree builder then works on each tap's net alone.
+* Each early tap gets ``sg13g2_buf_2`` cells ahead of it, counted at 0.12 ns each, until it reaches the latest tap of its net. Padding an early branch costs no insertion. These counts rest on placement estimates, which read the chains' wires short: on route-10's extracted wires the taps came 0.04 to 0.31 ns later than estimated, and the two behind the long hop 0.67 and 0.74 ns. The first ECO round therefore sets the counts again (see ECO on the finished database).
 * Each lane gate's clock pin goes to a trunk or chain net no later than its target, and delay cells ahead of the pin bring its registers' mean to the mean of the root's registers. Each macro clock pin is moved to the net whose arrival lies 0.2 ns before the mean register arrival, counting 0.02 ns per 100 um of extra wire. The nets between delay cells take no pin, because a long wire on their small driver delays the rest of the chain: on the first padded tree a lane gate placed on one made its region 0.25 ns late and the tree missed both limits (3.503 ns and 0.657 ns).
 
 The fail and SPI domains have their own small trees behind ``ra_clock_mux``. In test mode both carry ``core_clk``, and their insertion must then match the core tree within the hold margin of the shift and capture paths between domains.
@@ -306,16 +306,18 @@ ECO on the finished database
 
 The routed repair stage only resizes cells and swaps pins, and route-4 left it with setup -0.602 ns at slow on 26 endpoints and 68 pins over their slew or load limit (own extraction, which matched signoff-3's figures). A first try ran the resizer's electrical and setup repair with buffering on the finished database. It reported setup met at +0.044 ns, but extraction after routing read -0.569 ns with the same worst path. The resizer judges each net that it changes on a placement estimate, which on this layout reads a long net's wire capacitance about a quarter lower than extraction (median of 400 nets over 80 um), and it placed repair buffers on Steiner points over the SRAMs that legalization then moved up to 250 um. That try cut the electrical misses only to 40.
 
-The ECO stage (``make eco``) therefore buffers by rule and measures on the routed result. It runs in rounds on the final stage's database. In each round one session extracts parasitics with the flow's scaling and writes them to files. A second session reads those files, so that extraction never runs in a session that saves the database, and then makes three edits:
+The ECO stage (``make eco``) therefore buffers by rule and measures on the routed result. It runs in rounds on the final stage's database. In each round one session extracts parasitics with the flow's scaling and writes them to files. A second session reads those files, so that extraction never runs in a session that saves the database, and then makes four edits:
 
 - A macro input over its slew limit is fed by a long wire: a ``sg13g2_buf_4`` just outside the macro's halo, level with the pin, takes that net's pins on that macro.
 - A macro output over its load limit drives such a buffer, which takes the whole net.
 - On the worst path to each endpoint within 0.05 ns of failing, a gate or register whose output edge is slower than 0.5 ns gets a buffer beside it that takes its whole net. Buffers, delay cells, pads and macros are left as they are.
 - On the same paths, a ``sg13g2_buf_1``, ``_2`` or ``_4`` whose output edge is slower than 0.5 ns takes the cell of ``sg13g2_buf_8``.
 
-Hold is then repaired with the routed repair's margin. Only the new cells are legalized. Only the nets whose pins changed lose their wires, the router draws them again with every other wire in place, and antenna rounds and fill cells follow as in the repair stage. The first round's buffers leave other paths the worst, so the stage runs two rounds. The GDS, the own checks and the sign-off command read the ECO's database (``7_eco``). On route-4 the first round took setup from -0.602 ns to -0.224 ns and the electrical misses from 68 to 4, and the second to +0.066 ns and none (route-5, own extraction); the sign-off command then read the same +0.066 ns and no slew or capacitance pin over its limit at any corner (signoff-5). The ECO session loads the slow, typical and fast corners, each with the extracted capacitance scaled as sign-off scales it (1.12, 1.0 and 0.88), and buffers a pin that misses at any of them. On route-4's finished database that rule finds 68 pins, every one of the 14 typical and 29 fast pins also among the 68 at slow. Sign-off's own typical view counted 28 such pins on the same layout (signoff-4), so the flow's typical extraction reads fewer misses than the command's.
+Hold is then repaired with the routed repair's margin. Only the new cells are legalized. Only the nets whose pins changed lose their wires, the router draws them again with every other wire in place, and antenna rounds and fill cells follow as in the repair stage. The first round's buffers leave other paths the worst, so the stage runs three rounds. The GDS, the own checks and the sign-off command read the database of the last round after the ECO (``8_hold``, below). On route-4 the first round took setup from -0.602 ns to -0.224 ns and the electrical misses from 68 to 4, and the second to +0.066 ns and none (route-5, own extraction); the sign-off command then read the same +0.066 ns and no slew or capacitance pin over its limit at any corner (signoff-5). The ECO session loads the slow, typical and fast corners, each with the extracted capacitance scaled as sign-off scales it (1.12, 1.0 and 0.88), and buffers a pin that misses at any of them. On route-4's finished database that rule finds 68 pins, every one of the 14 typical and 29 fast pins also among the 68 at slow. Sign-off's own typical view counted 28 such pins on the same layout (signoff-4), so the flow's typical extraction reads fewer misses than the command's.
 
-The stage runs three rounds, and the placement's resize stage applies the slow-gate rule once as well, after its own repair. Two last rounds (``make hold``, ``8_hold``) then work in sessions of one corner each, since with the three corners loaded in one session the fast corner's hold read met at macro inputs and at the result pads where the fast corner alone missed by up to 0.17 ns (route-10). The first loads the fast corner with its extracted parasitics, puts delay cells in front of each result pad that misses and repairs hold elsewhere. The second loads the slow corner and sizes gates and swaps pins to a margin of 0.15 ns, with no buffer inserted. ``8_hold`` is the hand-off of release 1.2.
+The first round starts with the clock, before any other edit. With the extracted parasitics loaded, it takes each core_clk tap's latest register arrival at the slow corner, subtracts 0.14 ns for each ``sg13g2_buf_2`` ahead of the tap, and takes the latest of these as the target. Each tap then keeps, loses or gains cells ahead of it until its latest register meets the target, so the latest tap carries none and the tree's insertion is the least that its wires allow. The removed cells' nets join, and the new cells are legalized and routed with the round's other edits.
+
+The placement's resize stage applies the slow-gate rule once as well, after its own repair. Four last rounds (``make hold``) follow, each on its own extracted parasitics. The first three work in sessions of one corner each, since with the three corners loaded in one session the fast corner's hold read met at macro inputs and at the result pads where the fast corner alone missed by up to 0.17 ns (route-10). ``8_1_hold`` loads the fast corner, puts delay cells in front of each result pad that misses and repairs hold elsewhere. ``8_2_setup`` and ``8_3_setup`` load the slow corner and size gates and swap pins to a margin of 0.15 ns, with no buffer inserted. The last, ``8_hold``, loads the shift SDC with the three corners: it puts delay cells after each tester input pad that misses hold, as the clock stage does, and repairs hold on register paths to a margin of 0.1 ns. In shift mode the SPI and fail domains carry core_clk on trees of their own, so their paths into the core rest on how well those trees match the core tree: without this repair five such endpoints (the SPI's ``register_write_data[0]`` and the capture pointer synchronizers' first stages) missed by up to 0.149 ns at slow (route-11). ``8_hold`` is the hand-off of release 1.2.
 
 GDS and metal fill
 ~~~~~~~~~~~~~~~~~~
@@ -332,7 +334,7 @@ A CLEAR writes all eight banks in every cycle. At the Liberty's typical write en
 IR ECO on the power virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frozen grid meets the drop limit by a wide margin. On the power virus (54.62 mW) signoff-5 read 1.86 mV (0.155%) on VDD and 2.20 mV (0.183%) on VSS, against 19.2 mV. Windowed runs of the same layout read 54.80 mW for the virus and 65.22 mW for the search phase, with the worst rail at 2.20 and 2.40 mV and the worst points in the same places (runs virus-window and search-window). On route-6, with the banks' CLEAR writes added (71.31 mW over the virus window with the bench of bench-1), the frozen layout reads 2.26 mV (0.188%) on VDD and 2.56 mV (0.214%) on VSS (signoff-7), and signoff-9 reads the same at 71.35 mW. After the IR ECO it reads 2.26 mV (0.188%) and 2.10 mV (0.175%) (run ir-eco-3); the search phase reads 65.22 mW over its window (power-search beside signoff-8). The IR ECO is therefore not needed to meet the limit. It removes the local peak of the VSS map, and it keeps the frozen design as it is: RTL, scripts and ``7_eco`` are unchanged, and the ECO writes ``8_ir_eco`` from a copy.
+The frozen grid meets the drop limit by a wide margin. Release 1.2's layout reads 2.32 mV (0.19%) on VDD and 2.04 mV (0.17%) on VSS on the virus at 71.96 mW, without an IR ECO (signoff-14). On the power virus (54.62 mW) signoff-5 read 1.86 mV (0.155%) on VDD and 2.20 mV (0.183%) on VSS, against 19.2 mV. Windowed runs of the same layout read 54.80 mW for the virus and 65.22 mW for the search phase, with the worst rail at 2.20 and 2.40 mV and the worst points in the same places (runs virus-window and search-window). On route-6, with the banks' CLEAR writes added (71.31 mW over the virus window with the bench of bench-1), the frozen layout reads 2.26 mV (0.188%) on VDD and 2.56 mV (0.214%) on VSS (signoff-7), and signoff-9 reads the same at 71.35 mW. After the IR ECO it reads 2.26 mV (0.188%) and 2.10 mV (0.175%) (run ir-eco-3); the search phase reads 65.22 mW over its window (power-search beside signoff-8). The IR ECO is therefore not needed to meet the limit. It removes the local peak of the VSS map, and it keeps the frozen design as it is: RTL, scripts and ``7_eco`` are unchanged, and the ECO writes ``8_ir_eco`` from a copy.
 
 The maps without the banks' addition showed two peaks in the central channel, away from the banks. With it (run ir-eco-3) only the VSS peak stands out of its map; the VDD drop is broad over the bank rows, its worst point only 1.15 times its 99th percentile:
 
