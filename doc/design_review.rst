@@ -111,6 +111,6 @@ The plan was reviewed against the requirements before design work started, by re
      - The soft reset cleared ``result_valid`` on its request and the core asynchronously two cycles later, on any core edge. A record ending between the two set ``result_valid`` again, a record that the tester had received whole was missing from ``RESULT``, ``SEARCH`` and ``LINES``, a cut record cleared the result pads at a falling ``res_clk`` edge, and no timing check covered the paths from the asynchronous clears.
      - serious
      - The soft reset is a synchronous clear of 4 cycles that starts at a rising ``res_clk`` edge, registered by each unit for itself. ``ra_regs`` takes a record at the edge at which the tester samples its last byte, also when the clear acts there. The core's asynchronous clears come from ``rst_n`` alone.
-     - bench run ``test=softreset`` (record-end and long-record sweeps, failing on the earlier RTL in run bench-softreset); every soft-reset path is a core_clk path, timed in every mode and corner in run signoff-12 (setup +0.012 ns, hold +0.036 ns)
+     - bench run ``test=softreset`` (record-end and long-record sweeps, failing on the earlier RTL in run bench-softreset); every soft-reset path is a core_clk path, timed in every mode and corner in run signoff-14 (setup +0.072 ns at slow, hold +0.036 ns at fast, shift hold +0.100 ns)
 
 The review also checked, without a fault, the sustained rate of one word every two cycles, the writes within five cycles of the pop, the one-word forwarding distance, area and utilization, the fail bus input budget, the row-count cycle and the clock insertion estimate.

@@ -1,12 +1,12 @@
 Ondatra-RA chip integration
 ===========================
 
-Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off is release 1.2's ``8_hold``, a new layout of the RTL with the synchronous soft reset (run route-10). The pads, pin order, supplies, pin functions and modes below hold for it. The measured figures of this note (power, drop, the timing at the pins and the scan chain lengths) are still release 1.1's, from run signoff-11 on ``10_ir_1v1``, and have not been taken again on ``8_hold``; release 1.2's sign-off figures are in the README and in run signoff-12.
+Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off is release 1.2's ``8_hold``, a layout of the RTL with the synchronous soft reset (run route-11). The measured figures of this note (power, drop, the timing at the pins and the scan chains) are from its sign-off run signoff-14 and that run's own checks.
 
 Pads and supplies
 -----------------
 
-The pad order is given in the interface specification (section Pad order). We read the pad placement back from the DEF of ``8_ir_eco``, and it follows that order on all four edges; the 1.1 ECO keeps every pin, its order and every 1.0 cell in place (signoff-11, frozen). The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS.
+The pad order is given in the interface specification (section Pad order). The floorplan stage places the pads in that order, and the own floorplan check reads the order back from the placed database on all four edges (``pad_order``, in signoff-14's own checks). The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +45,9 @@ The pad order is given in the interface specification (section Pad order). We re
 
 The three sign-off corners pair the core supply with the I/O supply as the I/O libraries of the kit do: 1.08 V and 3.0 V at 125 C, 1.2 V and 3.3 V at 25 C, 1.32 V and 3.6 V at -40 C. The board must hold both supplies inside these ranges.
 
-The chip draws 71.65 mW on the power virus over its sustained window and 65.52 mW in the search phase over its window, both at the typical corner (signoff-11 on ``10_ir_1v1`` for the virus, and the search configuration's power check on the same database in that run's own checks; signoff-10 read the same two figures on ``9_eco_1v1``). Release 1.0 drew 71.36 and 65.23 mW (release-1 and run power-search-ir on ``8_ir_eco``). The virus figure includes 2.07 mW a bank that the sign-off configuration adds for the banks' CLEAR writes, which is an estimate from the Liberty's write energy. The pad cells take 7.49 mW of it, and the report does not split that by supply. Both figures are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run.
+The chip draws 71.96 mW on the power virus over its sustained window and 66.23 mW in the search phase over its window, both at the typical corner (signoff-14 for the virus, and the search configuration's power check on the same database in that run's own checks). The virus figure includes 2.07 mW a bank that the sign-off configuration adds for the banks' CLEAR writes, which is an estimate from the Liberty's write energy. The pad cells take 7.49 mW of it, and the report does not split that by supply. Both figures are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run.
 
-.. list-table:: Supply current at the typical corner, 1.2 V core (signoff-11 and its search power check)
+.. list-table:: Supply current at the typical corner, 1.2 V core (signoff-14 and its search power check)
    :header-rows: 1
 
    * - Workload
@@ -56,17 +56,17 @@ The chip draws 71.65 mW on the power virus over its sustained window and 65.52 m
      - VDD current without the pad cells (mA)
      - The same at 1.25 times (mA)
    * - power virus
-     - 71.65
-     - 64.16
-     - 53.5
-     - 66.8
+     - 71.96
+     - 64.47
+     - 53.7
+     - 67.2
    * - search phase
-     - 65.52
-     - 58.08
-     - 48.4
-     - 60.5
+     - 66.23
+     - 58.79
+     - 49.0
+     - 61.2
 
-The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 66.8 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop is 2.22 mV on VDD (0.185%) and 2.11 mV on VSS (0.176%) at 1.0 times the virus, and 2.78 mV (0.231%) and 2.64 mV (0.220%) at 1.25 times by linear scaling (signoff-11). Release 1.0 after its IR ECO had 2.26 and 2.10 mV (release-1, ir-eco-3). The 1.1 patch deepened release 1.0's VDD peak to 2.27 mV (signoff-10 on ``9_eco_1v1``), and release 1.1's own IR ECO added a TopMetal1 strap there (run ir-1v1-1); the VDD peak is now near 1431.8, 1216.7 um, the drop map's second peak before the strap. The maps are ``runs/ir-1v1-vdd-after.png`` and ``runs/ir-1v1-vss-after.png``, on release 1.0's scale of 2.5 mV.
+The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 67.2 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop is 2.32 mV on VDD (0.19%) and 2.04 mV on VSS (0.17%) at 1.0 times the virus, and 2.90 mV (0.24%) and 2.55 mV (0.21%) at 1.25 times by linear scaling (signoff-14). No drop map was drawn for release 1.2.
 
 Note that all 13 output pads sit on the north edge, which has no IOVDD and IOVSS pair. Ten of them (``res_clk``, ``res_valid`` and ``res_data``) switch on the same core edge. Their current reaches the north edge only through the pad ring's rails, and neither that drop nor the ground bounce of the ten drivers has been analysed. We recommend close decoupling of IOVDD at the east and west pairs, the nearest to the north edge.
 
@@ -75,7 +75,7 @@ Board loads and drive
 
 The outputs are ``sg13g2_IOPadOut16mA`` cells, 16 mA drivers, and each was timed into a 10 pF board load. The Liberty limit of the cell is 2.1 pF, but its delay tables reach 15 pF, and the sign-off holds the load inside that range. A load above 10 pF has not been timed. At 10 pF an output edge takes a sizeable part of each period:
 
-.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (signoff-11)
+.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (signoff-14)
    :header-rows: 1
 
    * - Corner
@@ -83,15 +83,15 @@ The outputs are ``sg13g2_IOPadOut16mA`` cells, 16 mA drivers, and each was timed
      - ``res_clk`` rise at its pin after the ``core_clk`` rise (ns)
    * - slow_1p08V_125C
      - 3.75
-     - 7.72
+     - 7.86
    * - typ_1p20V_25C
      - 2.45
-     - 4.79
+     - 4.91
    * - fast_1p32V_m40C
      - 1.73
-     - 3.30
+     - 3.38
 
-The edge is the slower of rise and fall over the 13 outputs, as the electrical report lists it, and the ``res_clk`` figure is the capture clock's arrival in the timing report, which carries the early derate of 5%. The fall is the faster edge (3.55, 2.26 and 1.61 ns in signoff-5, read from the same pad cell and load, which have not changed since).
+The edge is the slower of rise and fall over the 13 outputs, as the electrical report lists it, and the ``res_clk`` figure is the capture clock's arrival in the timing report, which carries the early derate of 5%. The fall is the faster edge (3.55, 2.26 and 1.61 ns in signoff-5, read from the same pad cell and load).
 
 The inputs are ``sg13g2_IOPadIn`` cells. The cell has no pull-up or pull-down in the netlist of the kit, so each input must be driven, the static pins (``test_mode``, ``scan_en``, ``bist_mode``) included. Its pad pin loads the board with 0.22 pF (0.20 to 0.24 pF over rise and fall at typical), and the kit limits the edge at that pin to 3.5 ns. The kit's Liberty gives the input swing as 0 V to IOVDD and no switching threshold. We have not simulated the threshold, so the board should drive every input from rail to rail of IOVDD.
 
@@ -126,7 +126,7 @@ Clocks
 
 The input clocks are timed with a 50% duty cycle and with 0.25 ns of setup and 0.05 ns of hold uncertainty. The jitter of each source must fit inside that uncertainty. No other duty cycle has been timed.
 
-``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin 7.72 ns after the ``core_clk`` rise that made it at the slow corner, 4.79 ns at typical and 3.30 ns at fast with the early derate of 5%, or about 8.1, 5.0 and 3.5 ns without it (signoff-11; 7.70, 4.78 and 3.29 ns in release 1.0). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
+``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin 7.86 ns after the ``core_clk`` rise that made it at the slow corner, 4.91 ns at typical and 3.38 ns at fast with the early derate of 5%, or about 8.3, 5.2 and 3.6 ns without it (signoff-14). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
 
 Power-up and reset
 ------------------
@@ -148,7 +148,7 @@ A result byte and the ``res_clk`` rise that goes with it leave on the same core 
 
 The table gives what the sign-off found at the pins in modes func and mbist, which read the same figures. Setup at the pins is the 7.5 ns budget plus the worst setup slack, and hold is the worst hold slack. The clock uncertainty of the SDC (0.25 ns for setup, 0.05 ns for hold) is kept out of these figures as our margin. The last column is the rest of the period, the time after the launching ``res_clk`` rise at the pin within which each output changes.
 
-.. list-table:: Result bus at the pins, 10 pF (signoff-11)
+.. list-table:: Result bus at the pins, 10 pF (signoff-14)
    :header-rows: 1
 
    * - Corner
@@ -159,78 +159,78 @@ The table gives what the sign-off found at the pins in modes func and mbist, whi
      - Output change after the launching rise (ns)
    * - slow_1p08V_125C
      - ``res_data``
-     - +5.802 (``res_data[4]``)
-     - 13.30
-     - 0.793 (``res_data[5]``)
-     - 0.79 to 3.37
+     - +5.513 (``res_data[5]``)
+     - 13.01
+     - 0.860 (``res_data[7]``)
+     - 0.86 to 3.65
    * - slow_1p08V_125C
      - ``res_valid``
-     - +6.568
-     - 14.07
-     - 0.600
-     - 0.60 to 2.60
+     - +5.676
+     - 13.18
+     - 1.235
+     - 1.24 to 3.49
    * - typ_1p20V_25C
      - ``res_data``
-     - +6.965 (``res_data[4]``)
-     - 14.46
-     - 0.301 (``res_data[5]``)
-     - 0.30 to 2.20
+     - +6.822 (``res_data[5]``)
+     - 14.32
+     - 0.312 (``res_data[7]``)
+     - 0.31 to 2.34
    * - typ_1p20V_25C
      - ``res_valid``
-     - +7.440
-     - 14.94
-     - 0.187
-     - 0.19 to 1.73
+     - +6.906
+     - 14.41
+     - 0.545
+     - 0.54 to 2.26
    * - fast_1p32V_m40C
      - ``res_data``
-     - +7.603 (``res_data[4]``)
-     - 15.10
-     - 0.072 (``res_data[5]``)
-     - 0.07 to 1.56
+     - +7.526 (``res_data[5]``)
+     - 15.03
+     - 0.064 (``res_data[7]``)
+     - 0.06 to 1.64
    * - fast_1p32V_m40C
      - ``res_valid``
-     - +7.920
-     - 15.42
-     - 0.009
-     - 0.01 to 1.25
+     - +7.568
+     - 15.07
+     - 0.234
+     - 0.23 to 1.60
 
-The hold side is the tight one. At the fast corner ``res_valid`` changes only 0.009 ns after ``res_clk`` rises at the pins, and ``res_data[5]`` 0.072 ns after it (0.010 and 0.073 ns in release 1.0, release-1; the same 0.009 and 0.072 ns in signoff-10 before release 1.1's IR ECO). The 1.1 ECO's wires beside the core_clk trunk made the core clock reach the result registers and the ``res_clk`` divider later: in the timing models at fast, core_clk to ``res_valid`` rising grew by 5.6 ps and core_clk to ``res_clk`` rising by 6.4 ps (runs views-3 and views-4), so ``res_clk`` gained nearly 1 ps on ``res_valid``. The ECO stage judges register paths and did not see this loss at the pins. The IR ECO moved no arc of the models by more than 0.0001 ns (run views-5). The board and the tester's inputs may delay ``res_clk`` against each data line by no more than that line's hold slack at the fast corner, and delay the line against ``res_clk`` by no more than its setup slack at the slow corner. The SDC's hold uncertainty of 50 ps stays on top as our margin for jitter.
+The hold side is the tight one. At the fast corner ``res_data[7]`` changes only 0.064 ns after ``res_clk`` rises at the pins, and every other line 0.196 ns or more after it; ``res_valid`` has 0.234 ns, since the first of the last rounds put a delay cell ahead of its pad (run route-11). The board and the tester's inputs may delay ``res_clk`` against each data line by no more than that line's hold slack at the fast corner, and delay the line against ``res_clk`` by no more than its setup slack at the slow corner. The SDC's hold uncertainty of 50 ps stays on top as our margin for jitter.
 
-.. list-table:: Skew that the board may add between ``res_clk`` and each line (signoff-11)
+.. list-table:: Skew that the board may add between ``res_clk`` and each line (signoff-14, ``make pin-table``)
    :header-rows: 1
 
    * - Pin
      - ``res_clk`` later than the line, at most (ps)
      - Line later than ``res_clk``, at most (ps)
    * - ``res_data[0]``
-     - 248
-     - 6,049
+     - 203
+     - 5,814
    * - ``res_data[1]``
-     - 238
-     - 6,083
+     - 196
+     - 5,876
    * - ``res_data[2]``
-     - 296
-     - 5,896
+     - 247
+     - 5,695
    * - ``res_data[3]``
-     - 303
-     - 5,816
+     - 233
+     - 5,735
    * - ``res_data[4]``
-     - 325
-     - 5,802
+     - 230
+     - 5,687
    * - ``res_data[5]``
-     - 72
-     - 6,415
+     - 297
+     - 5,513
    * - ``res_data[6]``
-     - 301
-     - 5,931
+     - 243
+     - 5,758
    * - ``res_data[7]``
-     - 291
-     - 5,884
+     - 64
+     - 6,146
    * - ``res_valid``
-     - 9
-     - 6,568
+     - 234
+     - 5,676
 
-At about 7 ps per mm of board trace, 9 ps is under 2 mm, so the ``res_valid`` trace must be no shorter than the ``res_clk`` trace, and the tester must not add delay to its ``res_clk`` input that it does not add to ``res_valid``. We recommend routing the result bus as one group, with every data trace as long as the ``res_clk`` trace or longer. A longer data trace costs nothing up to the setup figures.
+At about 7 ps per mm of board trace, 64 ps is about 9 mm, so the ``res_data[7]`` trace must be no more than 9 mm shorter than the ``res_clk`` trace, and the tester must not add delay to its ``res_clk`` input that it does not add to the data lines. We recommend routing the result bus as one group, with every data trace as long as the ``res_clk`` trace or longer. A longer data trace costs nothing up to the setup figures.
 
 All times are at 50% of the pad swing. With the edges above, a tester threshold away from mid-swing moves the rising and falling edges apart by a fraction of a nanosecond, which these figures do not include.
 
@@ -239,7 +239,7 @@ Other interfaces at the pins
 
 The budgets of the tester are those of the interface specification. The sign-off figures below show how much room the pins leave beyond them, as the worst slack over the pins of each group in modes func and mbist. A board skew between a clock and its data must fit inside that room, a late data line inside the setup slack and a late clock inside the hold slack.
 
-.. list-table:: Worst slack over each group (signoff-11)
+.. list-table:: Worst slack over each group (signoff-14, ``make pin-table``)
    :header-rows: 1
 
    * - Pins
@@ -248,27 +248,27 @@ The budgets of the tester are those of the interface specification. The sign-off
      - Hold slack at fast (ns)
    * - fail bus inputs
      - valid 0 to 9 ns after ``fail_clk``
-     - +5.711 (``fail_data``)
-     - +0.794 (``fail_row``)
+     - +5.178 (``fail_data[5]``)
+     - +0.840 (``fail_row[4]``)
    * - ``spi_mosi``
      - valid 0 to 16 ns after ``spi_sclk``
-     - +19.470
-     - +0.914
+     - +19.034
+     - +1.100
    * - ``spi_miso``
      - host setup 16 ns, host hold 0 ns
-     - +17.247
-     - +2.055
+     - +17.292
+     - +2.057
    * - ``spi_cs_n``
      - as an SPI input
-     - +2.726, and recovery +16.594
-     - removal +1.765
+     - +2.682, and recovery +17.167
+     - removal +1.793
    * - ``bist_done``, ``bist_fail``
      - at the pin one core period after the register
-     - +3.108
+     - +2.967
      -
    * - ``rst_n``
      - at each register within one core period
-     - +6.599, and recovery +5.496
+     - +6.737, and recovery +6.055
      -
 
 Scan test
@@ -276,27 +276,30 @@ Scan test
 
 The tester runs scan with ``core_clk`` at 40 ns (25 MHz) for both shift and capture. ``test_mode`` is held high for the whole test, ``rst_n`` high through shift and capture, and ``bist_mode`` static. ``scan_en`` high shifts and low captures. In test mode ``fail_clk``, ``spi_sclk`` and ``spi_cs_n`` reach only blocked multiplexer inputs, so their levels do not matter, but they must still be driven. The SRAM enables are held low, so neither shift nor capture writes a macro.
 
-Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 to 7. The chains hold 6,299 flops between them: release 1.0's 6,255 and the 44 of the failure log, which the 1.1 ECO spread over all eight chains, shortest first, so that the chains differ by one flop at most. The 111 spare flops stand outside the chains. A lockup latch passes its bit while its launching clock is low, so it adds no shift cycle.
+Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 to 7. The chains hold all 6,318 flops, split by position so that they differ by one flop at most, and release 1.2 has no spare flops. A lockup latch passes its bit while its launching clock is low, so it adds no shift cycle.
 
-.. list-table:: Scan chains (the 1.1 ECO's chain report, run eco-1v1-3)
+.. list-table:: Scan chains (the scan stage's chain report of route-11)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Lockup latches
    * - 0
-     - 787
+     - 790
      - 2
-   * - 1 to 3, 7
-     - 787 each
+   * - 1 to 5
+     - 790 each
      - 1 each
-   * - 4 to 6
-     - 788 each
-     - 1 each
+   * - 6
+     - 789
+     - 1
+   * - 7
+     - 789
+     - 3
 
-A full load therefore takes 788 shift cycles, 31.5 us (782 cycles in release 1.0). The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.21 ns of setup slack at slow (``res_data[0]``). The inputs have 0.08 ns of hold slack at fast (``fail_row[2]``, 0.28 ns on the scan inputs and 0.21 ns on ``scan_en``, signoff-11), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
+A full load therefore takes 790 shift cycles, 31.6 us. The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.305 ns of setup slack at slow (``res_data[0]``). The inputs have 0.182 ns of hold slack at fast (``fail_row[4]``, 0.347 ns on the scan inputs and 0.339 ns on ``scan_en``, signoff-14), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
 
-``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``10_ir_1v1`` with the macro enables low (29 passed, in signoff-11's own checks; of ``9_eco_1v1`` beside signoff-10; on ``8_ir_eco`` in the IR branch of signoff-9). The repository holds no ATPG pattern set and no fault coverage figure.
+``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``8_hold`` with the macro enables low (29 passed, in signoff-14's own checks). The repository holds no ATPG pattern set and no fault coverage figure.
 
 Memory BIST
 -----------
@@ -308,12 +311,11 @@ The same result can be read over SPI. ``STATUS`` carries ``bist_done`` and ``bis
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views from ``8_hold`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-5 (from ``9_eco_1v1`` in views-4, release 1.0's in views-3). The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
+``make views`` writes the hand-off views from ``8_hold`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-7. The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
 
 Open items
 ----------
 
-- The figures of this note are release 1.1's and are to be taken again from release 1.2's sign-off run.
 - Release 1.1 was not released; its layout has the soft-reset fault of design review D1.
 - The power figures rest on the typical corner alone, and the banks' CLEAR addition of 2.07 mW a bank is an estimate.
 

@@ -430,6 +430,7 @@ Mutant score of the current bench
 - signoff-10, the full run on release 1.1's layout at 07f5095 (final bench): bench 17 of 17, gatesim 24 of 24, coverage 98.89% of lines and 97.96% of branches (98.2% and 97.0% by the main bench alone). The mutant check did not judge there: the build of the mutated design had not finished after its 60 minutes beside the rest of the run. With every time-out doubled (``patience = 2``), the check alone on the same tree passed: 30 of 30 over all modules (100%) and 19 of 20 in control logic (95%) with the extra bench, 86.7% and 95% by the main bench alone, survivor 101 in control logic (signoff-10's mutant rerun).
 - signoff-11, the record run on ``10_ir_1v1`` at d86e413 with the bench whose tests are processes of their own and the default time-outs: bench 17 of 17 (770 s), gatesim 24 of 24, coverage 98.89% of lines and 97.96% of branches (98.2% and 97.0% by the main bench alone), mutants 30 of 30 over all modules (100%) and 19 of 20 in control logic (95%) with the extra bench, 86.7% and 95% by the main bench alone, survivor 101 (2,869 s).
 - signoff-12, release 1.2 at bca77ee (the synchronous soft reset, the capture-rate region and the soft-reset sweeps), not finished: bench 17 of 17, gatesim 24 of 24, coverage 98.5% of lines and 97.4% of branches by the main bench alone, mutants 86.7% over all modules and 95% in control logic by the main bench alone, survivor 100 (``ra_result``, ``start`` inverted in ``header_status``). The CI run of 2a03b16 gave 99.07% and 98.29% with the extra bench and 30 of 30 mutants over all modules with it.
+- signoff-14, release 1.2 on route-11's ``8_hold`` at 7cda414 (the same RTL and bench as signoff-12): bench 17 of 17, gatesim 24 of 24, coverage 98.5% of lines and 97.4% of branches by the main bench alone, mutants 86.7% over all modules and 95% in control logic by the main bench alone, survivor 100 (``ra_result``, ``start`` inverted in ``header_status``).
 
 The failure log's module moved the draw by one. Mutant 6 of bench-2 lies in ``ra_bist_log`` (``read_index[10]`` stuck at 1 in the address of a failing read). ``fault=list`` caught it, and ``fault=pair`` also fails on it (``BISTLOG`` 0x81D7_0205 against 0x8028_0205, with the pair then at word 40). The former mutant 21, ``bist_address[0]`` inverted at the row macro, is now mutant 22 and is caught by ``fault=row``, whose log then reads element 1 at address 301 (0x812D_0108 against 0x812C_0308). Run by hand with ``+signoff_mutant=22``, ``fault=row_order`` fails on it as well, with ``bist_fail`` high, ``BIST`` 0x0100_0003, ``BISTLOG`` 0x812E_0108 and ``BISTCNT`` 2, which is what the walk with swapped pairs predicts. The former survivor 30 in ``ra_mustrepair`` was not drawn. The extra bench alone catches 6, 18, 21 and 22, so the main bench alone stays at 26 of 30, the score that binds at a release, where mutant 22 still counts as a survivor. In control logic 99 was set aside and 29, 100 and 107 were proved equivalent. Coverage reached 98.9% of lines and 98.0% of branches (98.2% and 97.0% by the main bench alone), with no line or branch of ``ra_bist_log`` left out.
 

@@ -3,7 +3,7 @@ signoff-13: sign-off of route-11's first 8_hold (stopped)
 
 ``make signoff RECORD=--record THREADS=14`` at c1bba26 on route-11's first ``8_hold``, whose shift round only put delay cells after the tester inputs. The run was stopped after 31 minutes, once every check but DRC had ended, since its timing had failed and the layout was to be built again from ``8_1_hold``. It printed no verdict and wrote no record row, and the own checks after the command did not run.
 
-22 checks had passed and one had failed::
+26 checks had passed and one had failed::
 
     PASS  equiv        6 of 6 items passed, 110 s
     PASS  electrical   28 of 28 items passed, 288 s

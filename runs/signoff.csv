@@ -37,6 +37,25 @@ ra_chip_1v1,setup_slack_ns,0.075367
 ra_chip_1v1,synth_cells,35979
 ra_chip_1v1,timed_endpoints,67380
 ra_chip_1v1,wire_length_um,4.91219e+06
+ra_chip_1v2,bench_capture_words_per_us,50
+ra_chip_1v2,bench_heaviest_record_ns,1.22926e+06
+ra_chip_1v2,bench_heaviest_region_end_ns,1.19488e+06
+ra_chip_1v2,bench_virus_end_ns,170145
+ra_chip_1v2,bench_virus_start_ns,7157.2
+ra_chip_1v2,cell_area_um2,830046
+ra_chip_1v2,core_area_um2,3.77704e+06
+ra_chip_1v2,die_area_um2,7.3984e+06
+ra_chip_1v2,excepted_endpoints,13596
+ra_chip_1v2,exceptions,25
+ra_chip_1v2,hold_slack_ns,0.036454
+ra_chip_1v2,max_delays_ns,72.666
+ra_chip_1v2,multicycles,3
+ra_chip_1v2,period_ns,8.333
+ra_chip_1v2,power_mw,71.959
+ra_chip_1v2,setup_slack_ns,0.072061
+ra_chip_1v2,synth_cells,37246
+ra_chip_1v2,timed_endpoints,67555
+ra_chip_1v2,wire_length_um,4.93437e+06
 ra_chip_ir,bench_capture_words_per_us,50
 ra_chip_ir,bench_heaviest_record_ns,1.22926e+06
 ra_chip_ir,bench_heaviest_region_end_ns,1.19488e+06

@@ -2,11 +2,11 @@
 
 Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing board, one part per test site. It captures the fail stream of a 512 x 512 repair region at the bus's full rate into a bitmap of eight SRAM banks, counts the new fails of every row and column, marks the lines that must be repaired, and searches for a repair with up to eight spare rows and eight spare columns on four branch-and-bound lanes. The result goes out as a record on an 8-bit result bus and into registers behind an SPI port. The chip is one flat block, `ra_chip`, in IHP SG13G2 with 85 pads, 12 SRAM macros and about 37,200 logic cells, at a 120 MHz core clock.
 
-![Routed layout of release 1.2 (run route-10)](runs/final-route-10.png)
+![Routed layout of release 1.2 (run route-11)](runs/final-route-11.png)
 
-**Release 1.2 is not signed off yet.** Its layout, route-10's `8_hold`, was built from commit bca77ee, and the sign-off run signoff-12 (`make signoff RECORD=--record THREADS=14`) had passed 27 of its checks when this README was written: timing in every mode at every corner (setup +0.012 ns at slow, hold +0.036 ns at fast in func and mbist, shift hold +0.009 ns), electrical, equivalence, LVS 26 of 26, gate-level simulation 24 of 24, bench, coverage, mutants, power, static IR drop, antenna, routing and the rest. Its DRC with the kit's extra rules was still running, so the run had printed no verdict and written no record. Of the own checks, run by hand beside it, five passed and `make clock-report` failed (insertion 3.903 ns and skew 1.073 ns against 3.5 and 0.6 ns), which stands in `signoff/pending` (runs/signoff-12.rst).
+**Release 1.2 is signed off: `SIGNOFF PASS ra_chip_1v2: 29 passed` (run signoff-14).** Its layout is route-11's `8_hold` at commit 7cda414, signed off by `make signoff RECORD=--record THREADS=14`, and the figures below are that run's. Setup +0.072 ns at slow and hold +0.036 ns at fast in func and mbist, shift hold +0.100 ns, electrical 28 of 28, LVS 26 of 26 and DRC with the kit's extra rules clean. The own checks that `make signoff` runs after the command passed as well: clock insertion 3.455 ns and skew 0.408 ns against 3.5 and 0.6 ns, scan shift through all eight chains, the four-state reset run, the floorplan and scan check, and both power windows (runs/signoff-14.rst). No release run of 1.2 has been made.
 
-Release 1.2 is a new layout of the current RTL. Its soft reset acts at one rising edge of `res_clk` as a synchronous clear, so a record that the tester has received whole stays in `RESULT`, `SEARCH` and `LINES`, a cut record leaves them, and the result bus changes only after rising `res_clk` edges (interface specification, section Resets; design review D1). That change reaches every core register, so 1.2 is built from the RTL by the whole flow (runs route-7 to route-10) rather than patched onto release 1.1's layout, and it has no spare cells. `make signoff` builds it from a clean checkout to `8_hold`: the flow, an ECO of three rounds, a hold round at the fast corner alone and two gate-sizing rounds at the slow corner alone (design plan, section ECO on the finished database).
+Release 1.2 is a new layout of the current RTL. Its soft reset acts at one rising edge of `res_clk` as a synchronous clear, so a record that the tester has received whole stays in `RESULT`, `SEARCH` and `LINES`, a cut record leaves them, and the result bus changes only after rising `res_clk` edges (interface specification, section Resets; design review D1). That change reaches every core register, so 1.2 is built from the RTL by the whole flow (runs route-7 to route-11) rather than patched onto release 1.1's layout, and it has no spare cells. `make signoff` builds it from a clean checkout to `8_hold`: the flow, an ECO of three rounds whose first also sets the clock taps' delay cells on extracted wires, a hold round at the fast corner alone, two gate-sizing rounds at the slow corner alone and a shift-mode hold round (design plan, section ECO on the finished database).
 
 Earlier releases:
 
@@ -15,24 +15,24 @@ Earlier releases:
 
 ## Targets and results
 
-The table is release 1.2's, from route-10 and the checks of signoff-12 that had finished (`runs/route-10.rst`, `runs/signoff-12.rst`).
+The table is release 1.2's, from route-11 and its sign-off run signoff-14 with that run's own checks (`runs/route-11.rst`, `runs/signoff-14.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS +0.012 ns extracted, TNS 0 in func and mbist; +3.019 ns at typical, +3.995 ns at fast | signoff-12 |
-| Hold, every corner | met | func and mbist +0.036 ns at fast (registers in bank slice 1), shift +0.009 ns at fast | signoff-12 |
-| Slew, capacitance, fanout | the kit's limits | no pin over in any mode at any corner (electrical 28 of 28) | signoff-12 |
-| Capture rate | 49.5 words/us at least | 50.00 words/us, counted from the words that reached the map | bench-capture; bench of signoff-12 |
-| Logic cells | about 31,000 | 37,167 in synthesis; 50,660 cells in the layout | route-10 |
-| Starting utilization | 53% | 54.7% at the start, 59.0% in the final layout | route-10, own floorplan check |
-| Die | at most 7,398,400 um2 | 2,720 x 2,720 um, 7,398,400 um2 | signoff-12 (design) |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.903 ns and 1.073 ns with the command's slow parasitics: missed, see Open | `make clock-report` beside signoff-12 |
-| Global-route overflow | none | 0 | route-10 |
-| Power | | search phase 66.12 mW over its window (power-search beside signoff-12); the virus figure was not yet printed | signoff-12 |
-| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 2.35 mV, VSS 2.40 mV (0.20%) at 1.0 times the virus | signoff-12 (ir) |
-| DRC, LVS, antennas | clean | LVS 26 of 26, no antenna net, no routing-check marker; DRC not finished | signoff-12 |
-| Coverage | | 98.5% of lines and 97.4% of branches by the main bench | signoff-12 |
-| Mutants | | 86.7% by the main bench, 95% in control logic; survivor 100 | signoff-12 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.333 ns met | WNS +0.072 ns extracted, TNS 0 in func and mbist; +3.173 ns at typical, +3.999 ns at fast | signoff-14 |
+| Hold, every corner | met | func and mbist +0.036 ns at fast (a column-count macro's `A_DIN[60]`), shift +0.100 ns at fast | signoff-14 |
+| Slew, capacitance, fanout | the kit's limits | no pin over in any mode at any corner (electrical 28 of 28) | signoff-14 |
+| Capture rate | 49.5 words/us at least | 50.00 words/us, counted from the words that reached the map | bench-capture; bench of signoff-14 |
+| Logic cells | about 31,000 | 37,177 standard cells in synthesis; 50,605 cells in the layout | route-11, `make cell-split` |
+| Starting utilization | 53% | 54.7% at the start, 58.9% in the final layout | route-11, own floorplan check |
+| Die | at most 7,398,400 um2 | 2,720 x 2,720 um, 7,398,400 um2 | signoff-14 (design) |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.455 ns and 0.408 ns with the command's slow parasitics | `make clock-report` beside signoff-14 |
+| Global-route overflow | none | 0 | route-11 |
+| Power | | virus 71.96 mW over its window, with 2.07 mW a bank added for the CLEAR writes (estimate); search phase 66.23 mW over its window (power-search beside signoff-14) | signoff-14 |
+| Static IR drop at 1.25 times the larger power | 2% (1.6% at 1.0 times) | VDD 2.32 mV (0.19%), VSS 2.04 mV (0.17%) at 1.0 times the virus | signoff-14 (ir) |
+| DRC, LVS, antennas | clean | DRC clean with the kit's extra rules (919 Pad.fR markers inside the pad cells, black boxes, not counted), LVS 26 of 26, no antenna net, no routing-check marker | signoff-14 |
+| Coverage | | 98.5% of lines and 97.4% of branches by the main bench | signoff-14 |
+| Mutants | | 86.7% by the main bench, 95% in control logic; survivor 100 | signoff-14 |
 
 ## Closed and open
 
@@ -42,21 +42,22 @@ Closed:
 - The capture-rate figure comes from the words that reached the map: a counted region of 120 timed words, each adding one fail-list entry, read back from `RESULT` with `DROPS` at 0. It is 50.00 words/us, and copies of the capture RTL that take 49.0 and 49.5 words/us fail the run (run bench-capture).
 - The interface specification states the SPI address width, unlisted and unaligned addresses, `LINES` past the line count, the result registers across a soft reset, `fail_clk`'s rate and continuity, `BIST` after a stopped run, a soft reset during MBIST, `res_clk` during a soft reset, CAPTURE after `bist_mode` falls, the fail bus latency and a `DROPS` clear that meets a drop.
 - Scan stitching: a synchronizer's second stage moved into a later chain was written back there, and the stitch stopped (f40cb0f).
-- Release 1.2's layout from the RTL (route-10): global routing without overflow, 0 router markers, and the ECO, hold, sizing and shift rounds (runs route-7 to route-10).
-- Release 1.2's hand-off views from `8_hold`, every view checked and 7 of 7 bad cases failing (run views-6).
+- Release 1.2's layout from the RTL (route-11): global routing without overflow, 0 router markers, the ECO with the clock taps set on extracted wires, and the hold, sizing and shift rounds.
+- Clock insertion and skew of release 1.2: 3.455 ns and 0.408 ns with the sign-off command's slow parasitics, against 3.5 and 0.6 ns (`make clock-report` beside signoff-14). The clock chains follow the channels between the macros, and the first ECO round sets each tap's delay cells from the extracted wires (design plan, sections Clock tree and ECO on the finished database).
+- Release 1.2's hand-off views from `8_hold`, every view checked and 7 of 7 bad cases failing (run views-7).
+- The integration note "Ondatra-RA chip integration" gives release 1.2's figures from signoff-14 and its own checks.
 - Releases 1.0 and 1.1 as described above, with their records in `runs/`.
 
 Open:
 
-- Release 1.2's sign-off: signoff-12's DRC had not finished and its verdict and record were not written when this README was written. `make signoff` from a clean checkout, which runs the chain of route-10 in one go, is also still to be run.
-- Clock insertion and skew of release 1.2 (`signoff/pending`): 556 registers of bank slices 2 and 3 arrive 3.8 to 3.9 ns after core_clk's pad on one branch of the tree, and the other 5,231 at 2.83 to 3.45 ns. Balancing that branch means building the layout again from the clock stage.
-- The integration note "Ondatra-RA chip integration" still gives release 1.1's figures (signoff-11): power, drop, the pin timing tables and the scan chain table. Release 1.2's figures are in this README and `runs/signoff-12.rst`.
+- The layout chain of `make signoff` ran from an empty build folder, but in three goes: it stopped at the second ECO round on an empty `ECO_CLOCK` (c1bba26), and the last rounds were run again after the shift round gained its register hold repair (7cda414). The rerun rounds gave the same figures to the picosecond; one uninterrupted run from a clean checkout has not been made (run route-11).
 - Release 1.2 has no spare cells. Release 1.1's spare plan (`flow/ra_chip/eco_1v1.tcl`) runs only as a patch on release 1.0's layout.
 - No release run of release 1.2 (`make signoff RELEASE=--release`).
 - The duplicate finder pairs the routing tail of `flow/ra_chip/eco_corner.tcl` with that of `eco.tcl`, and `upsize_slow_buffers` with `buffer_slow_gates` (their path walk). Merging them changes the stamps of the ECO and the last rounds, so it waits for the next layout run. Each register under the soft clear also states its reset value twice, for `rst_n` and for `soft_clear`.
-- The setup slack of release 1.2 rests on two gate-sizing rounds at the slow corner, which each gained far less on the routed wires than the resizer predicted (run route-10).
+- The clock insertion is 45 ps under its limit. It is set by the wires to the latest tap, which the tap balance cannot shorten.
+- The setup slack of release 1.2 rests on two gate-sizing rounds at the slow corner, whose gains on the routed wires differ from the resizer's predictions: the first lost 10 ps, the second gained 29 ps (run route-11).
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
-- The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked.
+- The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked, and the row `limit-cells` in `signoff/pending` says so.
 - Weaknesses of the bench, the views and the integration figures are listed in `doc/verification.rst`, "Ondatra-RA hand-off views" and "Ondatra-RA chip integration".
 
 ## Hand-off views
@@ -73,7 +74,7 @@ Open:
 | Timing models, one session a corner | `ra_chip_slow.lib`, `ra_chip_typ.lib`, `ra_chip_fast.lib` | slow, typical, fast, mode func | `make build/views/ra_chip_slow.lib` and so on |
 | Constraints | `ra_chip_func.sdc`, `ra_chip_mbist.sdc`, `ra_chip_shift.sdc` | func, mbist, shift | `make build/views/ra_chip_func.sdc` and so on |
 
-Release 1.2's views were written and checked from `8_hold` of route-10 (run views-6). Release 1.1's came from `10_ir_1v1` at commit 649e39b (run views-5), and release 1.0's from its own tree (run views-3).
+Release 1.2's views were written and checked from `8_hold` of route-11 (run views-7). Release 1.1's came from `10_ir_1v1` at commit 649e39b (run views-5), and release 1.0's from its own tree (run views-3).
 
 ## Repository
 
@@ -102,7 +103,7 @@ make ci
 
 This runs the model tests, the check that the committed cases equal the model's, the unit benches, every bench run on the RTL from three random starts and from all ones (`make starts`), `signoff run signoff/ra_chip_1v2.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
 
-Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, and `make eco` buffers the last setup and electrical misses on the finished database in two rounds, each measured on extracted parasitics), and `make gds` streams the ECO's database with seal ring and fill. `make signoff` builds release 1.2 from a clean checkout to `7_eco` and its GDS and runs the sign-off command on `signoff/ra_chip_1v2.toml` with the own checks below. RECORD=--record and RELEASE=--release pass to the command. `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
+Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, `make eco` buffers the last setup and electrical misses on the finished database in three rounds, each measured on extracted parasitics, the first also setting the clock taps' delay cells, and `make hold` runs the four last rounds to `8_hold`), and `make gds` streams the ECO's database with seal ring and fill. `make signoff` builds release 1.2 from a clean checkout to `8_hold` and its GDS and runs the sign-off command on `signoff/ra_chip_1v2.toml` with the own checks below. RECORD=--record and RELEASE=--release pass to the command. `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
 
 The flow's OpenROAD stages run at 14 threads whatever THREADS says: `FLOW_THREADS` in the Makefile is pinned at the count that builds release 1.2's layout, and it enters the floorplan stage's stamp, so that a changed pin rebuilds the layout. THREADS sets only the jobs of the sign-off command, the simulations and the kit's decks.
 
@@ -120,7 +121,7 @@ Release 1.0's RTL froze at commit `e4ccd56`. Coverage at that freeze was 98.9% o
 
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart), `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains, spare flops and routing layers), power-search and `make power-window-check`. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, `make power-window-bad`, and a damaged netlist for reset-x).
 - Power is counted over each workload's sustained phase, whose bounds the bench prints as FIGURE lines: the virus from its first fail word to its last CLEAR, and the search phase over the SEARCH of its longest region. The command weighs a bank write as if the bank's enable and write enable were independent, and so counts a third of the CLEAR writes. The main configuration adds the difference, 2.07 mW a bank from the Liberty's write energy, and signs off on the virus; `signoff/ra_chip_search.toml`, which differs only in its power workload, gives the search figure (`runs/ir-virus.rst`).
-- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the sign-off run of `make signoff`), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `7_eco`). `make handoff-figures-bad` shows both, and the release table of 649e39b, failing on damaged inputs.
+- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the sign-off run of `make signoff`), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `8_hold`). `make handoff-figures-bad` shows both, and the release table of 649e39b, failing on damaged inputs.
 - `make drop-maps` draws the drop maps of both rails of a run on a fixed scale, with the pads, macros and worst point, and lists the worst instances with the straps around them (`runs/ir-route6-*-before.png` and `-after.png` on route-6, `runs/ir-1v1-*-after.png` on release 1.1).
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
 - The ECO stage buffers the last setup and electrical misses by rule and measures on extracted parasitics. The resizer's own buffering on the routed database judged changed nets on placement estimates and did not serve (`runs/route-5.rst`).
