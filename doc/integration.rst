@@ -276,9 +276,9 @@ Scan test
 
 The tester runs scan with ``core_clk`` at 40 ns (25 MHz) for both shift and capture. ``test_mode`` is held high for the whole test, ``rst_n`` high through shift and capture, and ``bist_mode`` static. ``scan_en`` high shifts and low captures. In test mode ``fail_clk``, ``spi_sclk`` and ``spi_cs_n`` reach only blocked multiplexer inputs, so their levels do not matter, but they must still be driven. The SRAM enables are held low, so neither shift nor capture writes a macro.
 
-Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 to 7. The chains hold all 6,318 flops, split by position so that they differ by one flop at most, and release 1.2 has no spare flops. A lockup latch passes its bit while its launching clock is low, so it adds no shift cycle.
+Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 to 7. The chains hold all 6,318 flops, grouped by clock domain and ordered along a serpentine through the placed design, and they differ by one flop at most. Release 1.2 has no spare flops. A lockup latch passes its bit while its launching clock is low, so it adds no shift cycle.
 
-.. list-table:: Scan chains (the scan stage's chain report of route-11)
+.. list-table:: Scan chains (the placement stage's chain report of route-11)
    :header-rows: 1
 
    * - Chain
