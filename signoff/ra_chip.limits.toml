@@ -1,10 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the estimated 31,000 standard-cell instances, since synthesis
-# settings alone move the count by half; sign-off holds the synthesized
-# netlist to 1.5 times this figure
-cells = 62000
+# the estimated 31,000 standard-cell instances of the requirements;
+# sign-off holds the synthesized netlist to 1.5 times this figure
+cells = 31000
 
 [limits]
 # 2% static drop at 1.25 times the larger of the virus and search powers,

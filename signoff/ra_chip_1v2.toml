@@ -1,6 +1,7 @@
 # Release 1.2: the whole layout built again from the RTL with the synchronous
-# soft reset. Its power workload is the power virus, the larger of the virus
-# and the search phase (ra_chip_search.toml).
+# soft reset. This is the frozen design, 8_hold; its IR ECO signs off with
+# ra_chip_1v2_ir.toml. Its power workload is the power virus, the larger of
+# the virus and the search phase (ra_chip_search.toml).
 include = "signoff/ra_chip.common.toml"
 
 [vars]

@@ -57,7 +57,6 @@ Open:
 - The clock insertion is 45 ps under its limit. It is set by the wires to the latest tap, which the tap balance cannot shorten.
 - The setup slack of release 1.2 rests on two gate-sizing rounds at the slow corner, whose gains on the routed wires differ from the resizer's predictions: the first lost 10 ps, the second gained 29 ps (run route-11).
 - The command counts the banks' CLEAR writes at a third, so the virus power carries an added 2.07 mW a bank from the Liberty's write energy, an estimate.
-- The locked limits state `cells = 62000` as twice the planned size, while `signoff` reads `cells` as the planned size and allows 1.5 times it. The limit is kept as locked, and the row `limit-cells` in `signoff/pending` says so.
 - Weaknesses of the bench, the views and the integration figures are listed in `doc/verification.rst`, "Ondatra-RA hand-off views" and "Ondatra-RA chip integration".
 
 ## Hand-off views
