@@ -31,7 +31,8 @@ OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -exit
 .PHONY: all synth floorplan gpl place cts grt route repair final eco hold check-floorplan check-floorplan-bad clean FORCE \
 	cases cases-check model-test unit-tests lanes starts function early ci reset-x scan-shift \
 	clock-report clock-report-bad scan-shift-bad signoff drop-maps drop-map-bad \
-	power-window-check power-window-bad pin-table cell-split handoff-figures-bad ir-eco ir-drop-bad
+	power-window-check power-window-bad pin-table cell-split handoff-figures-bad ir-eco ir-drop-bad \
+	signoff-frozen signoff-ir
 all: place
 
 # STAMPS
@@ -117,19 +118,23 @@ $(STAMPS)/hold.sha: SECTIONS := CLOCK ROUTING CONGESTION FINISH ECO CLOSURE ROUN
 $(STAMPS)/hold.sha: $(STAMPS)/eco.sha flow/ra_chip/eco_corner.tcl flow/ra_chip/eco.tcl $(ROUTE_LIB) $(CLOCK_LIB) FORCE
 	$(stamp)
 
-# The IR ECO also stamps the power file, and the pad points and the macro
-# addition that set its map, as read from the sign-off configurations (so
-# that a comment there does not redo the stage). IR_POWER is the
-# per-instance power of a sign-off power run on 7_eco.
+# The IR ECO also stamps the power file, the pad points and the macro
+# addition that set its map, and the drop goal that places its straps, as
+# read from the sign-off configurations (so that a comment there does not
+# redo the stage). IR_POWER is the per-instance power of the frozen
+# design's sign-off run on 8_hold.
 IR_POWER ?= build/signoff/full/power/instances.tsv
+IR_CONFIG := signoff/ra_chip_1v2_ir.toml
+IR_GOAL_MV = $(shell python3 -c 'import tomllib; print(*[g["max"] for g in tomllib.load(open("$(IR_CONFIG)", "rb")).get("goal", []) if g["figure"] == "ir_drop_mv"])')
 $(STAMPS)/ir_power.txt: scripts/power_sources.py FORCE
 	@mkdir -p $(@D)
 	@set -e; { printf 'IR_SOURCES '; python3 scripts/power_sources.py signoff/ra_chip.common.toml; \
-	    printf 'IR_MACRO_MW '; python3 scripts/power_sources.py --macro-mw signoff/ra_chip_1v2.toml; } > $@.new
+	    printf 'IR_MACRO_MW '; python3 scripts/power_sources.py --macro-mw signoff/ra_chip_1v2.toml; \
+	    echo 'IR_GOAL_MV $(IR_GOAL_MV)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 
 $(STAMPS)/ir_eco.sha: SECTIONS := GRID ROUTING CONGESTION FINISH ECO
-$(STAMPS)/ir_eco.sha: $(STAMPS)/eco.sha $(BUILD)/7_eco.odb flow/ra_chip/ir_eco.tcl flow/ra_chip/ir_drop.tcl \
+$(STAMPS)/ir_eco.sha: $(STAMPS)/hold.sha $(BUILD)/8_hold.odb flow/ra_chip/ir_eco.tcl flow/ra_chip/ir_drop.tcl \
 	flow/ra_chip/eco.tcl $(ROUTE_LIB) $(IR_POWER) $(STAMPS)/ir_power.txt FORCE
 	$(stamp)
 
@@ -298,9 +303,11 @@ $(BUILD)/8_hold.odb $(BUILD)/8_hold.def $(BUILD)/8_hold.v &: $(STAMPS)/hold.sha 
 
 # IR ECO
 # Straps and via stacks where the power virus's static drop peaks, on a copy
-# of the frozen design's final database. Each drop map is measured in a
-# session of its own, since the measurement rewires the supply pins.
-ir-eco: $(BUILD)/8_ir_eco.odb
+# of the frozen design's database, 8_hold: at a rail's worst point when it
+# stands clear of its map, and at each peak over the configuration's drop
+# goal less a margin. Each drop map is measured in a session of its own,
+# since the measurement rewires the supply pins.
+ir-eco: $(BUILD)/9_ir_eco.odb
 
 IR_SOURCES = $(shell python3 scripts/power_sources.py signoff/ra_chip.common.toml)
 # The power that the IR configuration adds to each bank, as the command does.
@@ -313,25 +320,25 @@ define ir_drop
 	@cat $(REPORTS)/$(1)_drop.txt
 endef
 
-$(BUILD)/8_ir_eco.odb $(BUILD)/8_ir_eco.def $(BUILD)/8_ir_eco.v &: $(STAMPS)/ir_eco.sha $(BUILD)/7_eco.odb
-	$(call ir_drop,7_eco)
-	ECO_IN=7_eco STAGE=ir IR_IN=7_eco IR_OUT=8_ir_eco $(OPENROAD) flow/ra_chip/ir_eco.tcl \
-	    > $(BUILD)/logs/8_ir_eco.log 2>&1 || { tail -20 $(BUILD)/logs/8_ir_eco.log; exit 1; }
-	$(call ir_drop,8_ir_eco)
-	@cat $(REPORTS)/8_ir_eco_edits.txt
+$(BUILD)/9_ir_eco.odb $(BUILD)/9_ir_eco.def $(BUILD)/9_ir_eco.v &: $(STAMPS)/ir_eco.sha $(BUILD)/8_hold.odb
+	$(call ir_drop,8_hold)
+	ECO_IN=8_hold STAGE=ir IR_IN=8_hold IR_OUT=9_ir_eco IR_GOAL_MV=$(IR_GOAL_MV) $(OPENROAD) flow/ra_chip/ir_eco.tcl \
+	    > $(BUILD)/logs/9_ir_eco.log 2>&1 || { tail -20 $(BUILD)/logs/9_ir_eco.log; exit 1; }
+	@cat $(REPORTS)/9_ir_eco_edits.txt
+	$(call ir_drop,9_ir_eco)
 
 # The bad cases give the measurement the power file of another design, one
 # with no instance, and a macro addition for a master that the layout does
 # not hold; each passes only when the measurement refuses it.
-ir-drop-bad: $(BUILD)/7_eco.odb
+ir-drop-bad: $(BUILD)/8_hold.odb
 	@for power in tests/cases/ir_bad/*.tsv; do \
-	    if IR_DB=$(BUILD)/7_eco.odb IR_NAME=ir_bad IR_POWER=$$power IR_SOURCES="$(IR_SOURCES)" IR_MACRO_MW="$(IR_MACRO_MW)" \
+	    if IR_DB=$(BUILD)/8_hold.odb IR_NAME=ir_bad IR_POWER=$$power IR_SOURCES="$(IR_SOURCES)" IR_MACRO_MW="$(IR_MACRO_MW)" \
 	        $(OPENROAD) flow/ra_chip/ir_drop.tcl > $(BUILD)/logs/ir_drop_bad.log 2>&1; then \
 	        echo "the measurement took $$power"; exit 1; fi; \
 	    grep -q "does not fit this layout" $(BUILD)/logs/ir_drop_bad.log || { echo "$$power: the mismatch was not reported"; exit 1; }; \
 	    echo "the measurement refused $$power"; \
 	done
-	@if IR_DB=$(BUILD)/7_eco.odb IR_NAME=ir_bad IR_POWER=$(IR_POWER) IR_SOURCES="$(IR_SOURCES)" IR_MACRO_MW="RM_IHPSG13_1P_1024x64_c2_bm_bist 2.07" \
+	@if IR_DB=$(BUILD)/8_hold.odb IR_NAME=ir_bad IR_POWER=$(IR_POWER) IR_SOURCES="$(IR_SOURCES)" IR_MACRO_MW="RM_IHPSG13_1P_1024x64_c2_bm_bist 2.07" \
 	    $(OPENROAD) flow/ra_chip/ir_drop.tcl > $(BUILD)/logs/ir_drop_bad.log 2>&1; then \
 	    echo "the measurement took a macro addition for a master that the layout does not hold"; exit 1; fi; \
 	grep -q "no instance of RM_IHPSG13_1P_1024x64_c2_bm_bist" $(BUILD)/logs/ir_drop_bad.log \
@@ -434,6 +441,7 @@ IR_TITLE ?= virus-window
 IR_WORKLOAD ?= virus
 IR_STAGE ?= before
 IR_SCALE_MV ?= 2.5
+IR_MAP_DIR ?= runs
 # the database whose macros, pads and straps the maps draw
 IR_ODB ?= $(BUILD)/7_eco.odb
 # clock cells by name, then the south bank rows, the channels and the bands
@@ -449,7 +457,7 @@ drop-maps:
 	for net in VDD VSS; do \
 	    python3 scripts/drop_map.py $(IR_RUN)/ir/$$net.voltage.csv --scale-mv $(IR_SCALE_MV) \
 	        --layout $(BUILD)/ir/layout.csv --instances $(IR_RUN)/power/instances.tsv --title "$(IR_TITLE)" $(IR_REGIONS) \
-	        --out runs/ir-$(IR_WORKLOAD)-$$(echo $$net | tr A-Z a-z)-$(IR_STAGE).png \
+	        --out $(IR_MAP_DIR)/ir-$(IR_WORKLOAD)-$$(echo $$net | tr A-Z a-z)-$(IR_STAGE).png \
 	        > $(BUILD)/ir/$(IR_WORKLOAD)-$(IR_STAGE)-$$net.tsv || exit 1; \
 	done
 
@@ -504,15 +512,21 @@ drop-map-bad:
 	@echo "drop_map failed on both damaged files"
 
 # FULL SIGN-OFF
-# The layout from a clean checkout to 8_hold, then the sign-off command on it with the
-# own checks that the command does not make. RECORD=--record writes the
-# run's figures to runs/signoff.csv, and RELEASE=--release runs the release
-# bars, which compare the figures with that record; the command takes the
-# two in runs of their own. Only the verdict SIGNOFF PASS passes, since an
-# open verdict also exits with 0.
+# Release 1.2 from a clean checkout: the frozen design (8_hold) and its IR
+# ECO (9_ir_eco), each signed off by the command with the own checks that
+# the command does not make. RECORD=--record writes each run's figures to
+# runs/signoff.csv, and RELEASE=--release runs the release bars, which
+# compare the figures with that record; the command takes the two in runs of
+# their own. Only the verdict SIGNOFF PASS passes, since an open verdict also
+# exits with 0. The IR ECO takes its power from the frozen design's run, so
+# the two run in this order.
 RECORD ?=
 RELEASE ?=
-signoff: $(BUILD)/8_hold.gds $(BUILD)/8_hold.odb $(BUILD)/1_synth.v
+signoff:
+	$(MAKE) signoff-frozen
+	$(MAKE) signoff-ir
+
+signoff-frozen: $(BUILD)/8_hold.gds $(BUILD)/8_hold.odb $(BUILD)/1_synth.v
 	scripts/run_checks.sh build/signoff/own \
 	    signoff '$(SIGNOFF) -j $(THREADS) $(RECORD) $(RELEASE) --out build/signoff/full | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"' \
 	    power-search 'signoff run signoff/ra_chip_search.toml -j $(THREADS) --only power --out build/signoff/power_search' \
@@ -521,6 +535,21 @@ signoff: $(BUILD)/8_hold.gds $(BUILD)/8_hold.odb $(BUILD)/1_synth.v
 	    scan-shift 'make scan-shift THREADS=$(THREADS)' \
 	    clock-report 'make clock-report THREADS=$(THREADS)' \
 	    floorplan 'make check-floorplan PLACED=$(BUILD)/3_3_place.odb THREADS=$(THREADS)'
+
+# The IR ECO's own checks are those that read its database; the four-state
+# reset run reads synthesis and the floorplan check the placement, which
+# the ECO leaves as they are. The drop maps of both rails, before the ECO
+# from the frozen design's run and after it from this one, go to
+# IR_MAP_DIR on the scale of the earlier releases' maps.
+signoff-ir: $(BUILD)/9_ir_eco.gds $(BUILD)/9_ir_eco.odb $(BUILD)/1_synth.v
+	scripts/run_checks.sh build/signoff/own_ir \
+	    signoff 'signoff run $(IR_CONFIG) -j $(THREADS) $(RECORD) $(RELEASE) --out build/signoff/ir | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"' \
+	    power-search 'signoff run signoff/ra_chip_search.toml -D stage=9_ir_eco -j $(THREADS) --only power --out build/signoff/power_search_ir' \
+	    power-window 'make power-window-check VIRUS_POWER_RUN=build/signoff/ir SEARCH_POWER_RUN=build/signoff/power_search_ir' \
+	    scan-shift 'make scan-shift FINAL=$(BUILD)/9_ir_eco.odb THREADS=$(THREADS)' \
+	    clock-report 'make clock-report FINAL=$(BUILD)/9_ir_eco.odb SIGNOFF_OUT=build/signoff/ir THREADS=$(THREADS)' \
+	    drop-maps 'make drop-maps IR_RUN=build/signoff/full IR_ODB=$(BUILD)/8_hold.odb IR_WORKLOAD=1v2 IR_STAGE=before IR_TITLE="release 1.2 before the IR ECO" \
+	        && make drop-maps IR_RUN=build/signoff/ir IR_ODB=$(BUILD)/9_ir_eco.odb IR_WORKLOAD=1v2 IR_STAGE=after IR_TITLE="release 1.2 after the IR ECO"'
 
 # CI
 # The README's test command. Every check runs, and the last line counts them.

@@ -334,7 +334,7 @@ A CLEAR writes all eight banks in every cycle. At the Liberty's typical write en
 IR ECO on the power virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frozen grid meets the drop limit by a wide margin. Release 1.2's layout reads 2.32 mV (0.19%) on VDD and 2.04 mV (0.17%) on VSS on the virus at 71.96 mW, without an IR ECO (signoff-14). On the power virus (54.62 mW) signoff-5 read 1.86 mV (0.155%) on VDD and 2.20 mV (0.183%) on VSS, against 19.2 mV. Windowed runs of the same layout read 54.80 mW for the virus and 65.22 mW for the search phase, with the worst rail at 2.20 and 2.40 mV and the worst points in the same places (runs virus-window and search-window). On route-6, with the banks' CLEAR writes added (71.31 mW over the virus window with the bench of bench-1), the frozen layout reads 2.26 mV (0.188%) on VDD and 2.56 mV (0.214%) on VSS (signoff-7), and signoff-9 reads the same at 71.35 mW. After the IR ECO it reads 2.26 mV (0.188%) and 2.10 mV (0.175%) (run ir-eco-3); the search phase reads 65.22 mW over its window (power-search beside signoff-8). The IR ECO is therefore not needed to meet the limit. It removes the local peak of the VSS map, and it keeps the frozen design as it is: RTL, scripts and ``7_eco`` are unchanged, and the ECO writes ``8_ir_eco`` from a copy.
+The frozen grid meets the drop limit by a wide margin. Release 1.2's frozen design reads 2.32 mV (0.19%) on VDD and 2.04 mV (0.17%) on VSS on the virus at 71.96 mW (signoff-14, signoff-15), and 2.09 mV on VDD after its IR ECO by the own map (run ir-1v2-1; section IR ECO of release 1.2 below). On the power virus (54.62 mW) signoff-5 read 1.86 mV (0.155%) on VDD and 2.20 mV (0.183%) on VSS, against 19.2 mV. Windowed runs of the same layout read 54.80 mW for the virus and 65.22 mW for the search phase, with the worst rail at 2.20 and 2.40 mV and the worst points in the same places (runs virus-window and search-window). On route-6, with the banks' CLEAR writes added (71.31 mW over the virus window with the bench of bench-1), the frozen layout reads 2.26 mV (0.188%) on VDD and 2.56 mV (0.214%) on VSS (signoff-7), and signoff-9 reads the same at 71.35 mW. After the IR ECO it reads 2.26 mV (0.188%) and 2.10 mV (0.175%) (run ir-eco-3); the search phase reads 65.22 mW over its window (power-search beside signoff-8). The IR ECO is therefore not needed to meet the limit. It removes the local peak of the VSS map, and it keeps the frozen design as it is: RTL, scripts and ``7_eco`` are unchanged, and the ECO writes ``8_ir_eco`` from a copy.
 
 The maps without the banks' addition showed two peaks in the central channel, away from the banks. With it (run ir-eco-3) only the VSS peak stands out of its map; the VDD drop is broad over the bank rows, its worst point only 1.15 times its 99th percentile:
 
@@ -346,6 +346,13 @@ The stage (``make ir-eco``) measures each rail in a session of its own, with eve
 We add no Metal5 stripe. Over every bank, Metal5 holds the macro grid's stripes (19% of the area) and no signal wire. No clock buffer is moved either: the VSS strap's stacks feed the rail end under the two tree buffers directly, and a move would cost part of the 40 ps left under the 3.5 ns insertion limit.
 
 In release 1.0 the IR ECO signed off with its own configuration, ``signoff/ra_chip_ir.toml`` (in that release's tree), which shares the common configuration and the locked limits with the frozen design's. Its ``[frozen]`` table starts at ``7_eco`` and keeps ports, pins, pin order, outline, logic, netlist, placement, base layers and the clock tree, and its goals hold the worse rail's drop to the frozen layout's 2.56 mV and the ECO to no changed cell and at most 180 rerouted nets. Its ``make signoff-ir`` ran it with the own checks: scan shift and clock insertion and skew on ``8_ir_eco`` (the latter with that run's parasitics), and the floorplan check on the placement, which the ECO leaves as it is.
+
+IR ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's frozen design is ``8_hold``, and ``make ir-eco`` writes its IR ECO, ``9_ir_eco``, from a copy. The power is the instance power file of the frozen design's sign-off run, with the banks' addition on top. Neither rail's worst point stands clear of its map: VDD's is 1.19 times its 99th percentile and VSS's 1.14 times. ``signoff/ra_chip_1v2_ir.toml`` holds the worse rail's drop to 2.26 mV, the goal of releases 1.0 and 1.1 after their IR ECOs, and the frozen design's VDD reads 2.32 mV. The stage therefore takes every terminal over the goal less 0.02 mV that lies more than 60 um in x or y from each higher one as a hot spot of its own. The distance is twice the farthest that a strap may lie from its hot spot. Each hot spot gets the strap and via stacks described above, and a strap keeps 3 um from the straps planned before it too.
+
+On ``8_hold`` (run ir-1v2-1) that gives three VDD straps with 14 via stacks. The first lies in the central channel under the core_clk trunk buffer ``clock_trunk_534334`` (2.320 mV). The second is at the clock tap ``clktap_root_1134351`` (2.285 mV), and the third under two chain buffers in the north-west (2.282 mV). No VSS strap is needed. The own map then reads VDD 2.092 mV at another trunk buffer, and VSS 2.041 mV, unchanged. The stage cleared 190 signal nets from the stacks' way. One of them, rerouted, broke the antenna rule on Metal4. Antenna repair on the IR ECO tries jumpers first, which add no cell; they found nothing to do on that net. Diodes then follow, in place of filler cells: 4 diodes on that net, with 17 filler cells removed. The configuration's ``[frozen]`` table starts at ``8_hold`` and keeps ports, pins, pin order, outline, logic, netlist, placement and the clock tree. It does not keep the base layers, which the diodes change. Its goals allow no added, removed, resized or moved cell, and at most 570 rerouted nets, three times the nets in the stacks' way. The command counts 501. Every peak sits under a clock buffer, and no clock buffer is respread, for the reason given above.
 
 Release 1.1 ECO
 ---------------

@@ -601,8 +601,8 @@ Weaknesses that stand:
 - The map is only as good as the power file. The banks' addition is an estimate from the Liberty's single write energy (design plan, "Power grid and IR drop").
 - The hot-spot rule (a peak over 1.2 times the rail's 99th percentile) is a fixed ratio: on route-6 the VDD map's peak stood at 1.240 without the banks' power and at 1.154 with it, so a small change of the power file decides whether VDD gets a strap.
 - The pads' own current and the pad ring's rails are left out, as in sign-off.
-- Release 1.1's IR ECO also takes a rail's worst point when it is over the drop goal less 0.02 mV. The margin rests on two readings only (the own map 4 uV under the command's on release 1.0's ``7_eco``, 5 uV on ``9_eco_1v1``). After its one strap the VDD peak moved to the map's second peak, 2.216 mV by the own map and 2.221 mV by the command (ir-1v1-1, signoff-11), 0.04 mV under the goal; a later change that deepens that peak would need a strap there, and the stage places only one strap a rail per run.
-- The stage's test for nets in a new via stack's way takes every wire as 0.8 um wide, every via as a 0.8 um square and every patch as a 2 um square, and keeps them 0.3 um from the stack, so it clears more nets than strictly needed. The router also redrew nets that the stage did not clear (85 in ir-eco-1, 78 in ir-eco-3), and the stage neither lists nor times them. Sign-off's frozen check counts them (180 in all in ir-eco-1, 129 in ir-eco-3), and its timing is the only check of the change.
+- Release 1.1's IR ECO also takes a rail's worst point when it is over the drop goal less 0.02 mV. The margin rests on two readings only (the own map 4 uV under the command's on release 1.0's ``7_eco``, 5 uV on ``9_eco_1v1``). After its one strap the VDD peak moved to the map's second peak, 2.216 mV by the own map and 2.221 mV by the command (ir-1v1-1, signoff-11), 0.04 mV under the goal; release 1.1's stage placed only one strap a rail per run. Release 1.2's stage takes every peak over the goal less the margin that lies more than 60 um from a higher one (three on VDD in ir-1v2-1). A peak within 60 um of a higher one gets no strap of its own, and the stage does not measure again after its straps, so a second peak that stays over the goal shows only in the sign-off's drop and goals.
+- The stage's test for nets in a new via stack's way takes every wire as 0.8 um wide, every via as a 0.8 um square and every patch as a 2 um square, and keeps them 0.3 um from the stack, so it clears more nets than strictly needed. The router also redrew nets that the stage did not clear (85 in ir-eco-1, 78 in ir-eco-3), and the stage neither lists nor times them. Sign-off's frozen check counts them (180 in all in ir-eco-1, 129 in ir-eco-3, 501 in ir-1v2-1 beside 190 cleared), and its timing is the only check of the change. In ir-1v2-1 one cleared net came back from the router over the antenna rule and took 4 diodes, which the stage does not foresee.
 
 Running
 -------

@@ -115,7 +115,7 @@ Each corner's session measures a few port arcs on the layout after writing the m
      - -1.917
      - -1.312
 
-The model equalled the layout in every figure of the check, falls and ``fail_valid`` included, to within 0.0001 ns (run views-7 on release 1.2's ``8_hold``; run views-6 did the same on route-10's layout, and runs views-4 and views-5 on release 1.1's).
+The model equalled the layout in every figure of the check, falls and ``fail_valid`` included, to within 0.0001 ns (run views-8 on release 1.2's IR ECO ``9_ir_eco``, the hand-off, whose slow ``res_data[0]`` and ``res_clk`` edges come 10.1 ps later than on ``8_hold``; run views-7 on ``8_hold``; run views-6 did the same on route-10's layout, and runs views-4 and views-5 on release 1.1's).
 
 Other views
 -----------

@@ -63,7 +63,7 @@ $(BUILD)/$(1).gds: $(STAMPS)/$(2)_gds.sha $(BUILD)/$(2)_1_stream.gds
 endef
 
 $(eval $(call gds_rules,7_eco,7,sealring.gds))
-$(eval $(call gds_rules,8_ir_eco,8,8_sealring.gds))
+$(eval $(call gds_rules,9_ir_eco,9i,9i_sealring.gds))
 $(eval $(call gds_rules,8_hold,8h,8h_sealring.gds))
 
 # KIT DRC

@@ -12,6 +12,7 @@ set ir_keepout 0.3         ;# signal wires this close to a new stack are reroute
 # 5 uV under the command's: 2.255 against 2.259 mV on 7_eco's VDD, 2.262
 # against 2.267 mV on 9_eco_1v1's.
 set ir_goal_margin 0.02    ;# mV
+set ir_spot_spacing 60.0   ;# twice the farthest strap from its hot spot
 # The pdngen vias of the core grid: one stack from a Metal1 rail to a 10 um
 # TopMetal1 strap, and the strap's array into TopMetal2.
 set ir_stack_vias {
@@ -22,34 +23,52 @@ set ir_top_via via6_7_10000_10000_5_5_1960_1960
 
 # HOT SPOTS
 # The worst terminal of a rail is a hot spot when it stands clear of the
-# rest of the map: above ir_peak_ratio times the 99th percentile, or above
-# limit (in volts) when one is given.
-proc hot_spot {voltages net_name ratio {limit {}}} {
-    set drops {}
-    set worst {0.0}
+# rest of the map: above ir_peak_ratio times the 99th percentile. With a
+# limit (in volts), every terminal above it that lies farther than
+# ir_spot_spacing in x or y from each higher hot spot is one too, so that
+# each peak of a broad map over the limit gets its own strap.
+proc hot_spots {voltages net_name ratio {limit {}}} {
+    global ir_spot_spacing
+    set terminals {}
     set file [open $voltages]
     gets $file
     while {[gets $file line] >= 0} {
         lassign [split $line ,] inst terminal layer x y volts
-        set drop [expr {$net_name eq "VDD" ? 1.2 - $volts : $volts}]
-        lappend drops $drop
-        if {$drop > [lindex $worst 0]} {
-            set worst [list $drop $x $y]
-        }
+        lappend terminals [list [expr {$net_name eq "VDD" ? 1.2 - $volts : $volts}] $x $y]
     }
     close $file
-    if {[llength $drops] == 0} {
+    if {[llength $terminals] == 0} {
         error "ir_eco: no terminals in $voltages"
     }
-    set drops [lsort -real $drops]
+    set terminals [lsort -real -decreasing -index 0 $terminals]
+    set drops [lsort -real [lmap terminal $terminals {lindex $terminal 0}]]
     set background [lindex $drops [expr {int(0.99 * [llength $drops])}]]
-    lassign $worst drop x y
+    lassign [lindex $terminals 0] drop x y
     puts [format "ir_eco: %s worst %.3f mV at %.1f %.1f, 99th percentile %.3f mV" \
         $net_name [expr {$drop * 1000}] $x $y [expr {$background * 1000}]]
-    if {$drop < $ratio * $background && ($limit eq {} || $drop <= $limit)} {
-        return {}
+    set spots {}
+    if {$drop >= $ratio * $background} {
+        lappend spots [list $x $y $drop $background]
     }
-    return [list $x $y $drop $background]
+    if {$limit ne {}} {
+        foreach terminal $terminals {
+            lassign $terminal drop x y
+            if {$drop <= $limit} {
+                break
+            }
+            set clear 1
+            foreach spot $spots {
+                if {abs($x - [lindex $spot 0]) <= $ir_spot_spacing && abs($y - [lindex $spot 1]) <= $ir_spot_spacing} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                lappend spots [list $x $y $drop $background]
+            }
+        }
+    }
+    return $spots
 }
 
 # SUPPLY SHAPES
@@ -139,7 +158,7 @@ proc plan_strap {net_name x y} {
     set y1 [expr {min($top_y1, $hot_y - $reach)}]
     set y2 [expr {max($top_y2, $hot_y + $reach)}]
 
-    set others [supply_boxes TopMetal1]
+    set others [concat [supply_boxes TopMetal1] $::ir_planned]
     set blockers {}
     foreach layer {Metal2 Metal3 Metal4 Metal5} {
         lappend blockers {*}[supply_boxes $layer]
@@ -337,24 +356,28 @@ if {[info exists ::env(IR_GOAL_MV)] && $::env(IR_GOAL_MV) ne {}} {
     set limit [expr {($::env(IR_GOAL_MV) - $ir_goal_margin) / 1000.0}]
     set over [format " or %.3f mV (the goal %.3f mV less %.3f mV)" [expr {$limit * 1000}] $::env(IR_GOAL_MV) $ir_goal_margin]
 }
+set ir_planned {}
 foreach net_name {VDD VSS} {
-    set spot [hot_spot [file join $report_dir ${ir_in}_$net_name.voltage.csv] $net_name $ir_peak_ratio $limit]
-    if {$spot eq {}} {
+    set spots [hot_spots [file join $report_dir ${ir_in}_$net_name.voltage.csv] $net_name $ir_peak_ratio $limit]
+    if {[llength $spots] == 0} {
         puts $edits "$net_name: no hot spot above $ir_peak_ratio times the 99th percentile$over"
         continue
     }
-    lassign $spot x y drop background
-    set plan [plan_strap $net_name $x $y]
-    if {$plan eq {}} {
-        puts $edits "$net_name: hot spot at $x $y, no strap placed"
-        continue
+    foreach spot $spots {
+        lassign $spot x y drop background
+        set plan [plan_strap $net_name $x $y]
+        if {$plan eq {}} {
+            puts $edits "$net_name: hot spot at $x $y, no strap placed"
+            continue
+        }
+        lappend plans $plan
+        lassign $plan net_name center half y1 y2 top_y stacks
+        lappend ir_planned [list [expr {$center - $half}] $y1 [expr {$center + $half}] $y2 $net_name]
+        puts $edits [format "%s: hot spot %.3f mV at %.1f %.1f (99th percentile %.3f mV); TopMetal1 strap at x %.2f to %.2f, y %.2f to %.2f, %d via stacks" \
+            $net_name [expr {$drop * 1000}] $x $y [expr {$background * 1000}] \
+            [expr {($center - $half) / 1000.0}] [expr {($center + $half) / 1000.0}] \
+            [expr {$y1 / 1000.0}] [expr {$y2 / 1000.0}] [llength $stacks]]
     }
-    lappend plans $plan
-    lassign $plan net_name center half y1 y2 top_y stacks
-    puts $edits [format "%s: hot spot %.3f mV at %.1f %.1f (99th percentile %.3f mV); TopMetal1 strap at x %.2f to %.2f, y %.2f to %.2f, %d via stacks" \
-        $net_name [expr {$drop * 1000}] $x $y [expr {$background * 1000}] \
-        [expr {($center - $half) / 1000.0}] [expr {($center + $half) / 1000.0}] \
-        [expr {$y1 / 1000.0}] [expr {$y2 / 1000.0}] [llength $stacks]]
 }
 
 set banks [bank_boxes]
@@ -374,14 +397,26 @@ puts "ir_eco: [destroy_wires_of $touched] wires destroyed"
 global_route -end_incremental
 detailed_route -output_drc [file join $report_dir ${ir_out}_drc.rpt] -verbose 1
 
-# Antenna diodes need room, so the fill cells give way only if a rerouted
-# net breaks the rule.
-set antennas [check_antennas]
+# Antenna repair stays metal-only: jumpers on the global routes of the
+# nets that break the rule, then routing again, so that no cell is added and
+# the fill stays. Diodes, which need the fill cells to give way, follow only
+# if jumpers leave a net, and the frozen check then counts them.
+set antennas [check_antennas -report_file [file join $report_dir ${ir_out}_antennas_routed.rpt]]
 puts $edits "antenna nets after routing: $antennas"
+for {set round 1} {$antennas > 0 && $round <= $antenna_rounds} {incr round} {
+    repair_antennas -ratio_margin 30 -jumper_only
+    detailed_route -output_drc [file join $report_dir ${ir_out}_drc.rpt] -verbose 0
+    set before $antennas
+    set antennas [check_antennas -report_file [file join $report_dir ${ir_out}_antennas.rpt]]
+    puts $edits "jumper round $round: $before antenna nets before, $antennas after"
+    if {$antennas >= $before} {
+        break
+    }
+}
 if {$antennas > 0} {
     remove_fillers
     set left [repair_routed_antennas [file join $report_dir ${ir_out}_antennas.rpt] $antenna_rounds]
-    puts $edits "antenna nets left: $left"
+    puts $edits "antenna nets left after diodes: $left"
     filler_placement $fill_cells
 }
 set changed [changed_nets $snapshot]

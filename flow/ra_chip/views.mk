@@ -4,7 +4,7 @@
 # prerequisites, so that make views cannot start a flow stage. A stamp with
 # the content hash of those files and of the view scripts decides when the
 # views are written again.
-VIEWS_STAGE ?= 8_hold
+VIEWS_STAGE ?= 9_ir_eco
 VIEWS := build/views
 VIEWS_IN := $(BUILD)/$(VIEWS_STAGE)
 VIEW_CORNERS := slow typ fast
