@@ -36,4 +36,4 @@ Result
 
 - Own drop map of ``9_ir_eco``: VDD 2.092 mV (0.174%) at (1365.8, 1686.4) um, at the core_clk trunk buffer ``clock_trunk_434335``, which was the map's fifth peak before; VSS 2.041 mV, unchanged.
 - ``signoff run signoff/ra_chip_1v2_ir.toml --only frozen -v`` with the metal-only keep list: 8 of 9 items passed. Ports, pins, pin order, outline, logic, netlist, placement and clock tree were unchanged. The base layers failed on 17 changes, the filler cells that gave way to the diodes. The command's figures were ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=501``, since it counts neither diodes nor fill as cells. The configuration therefore keeps everything but the base layers, with that reason. Its goal on rerouted nets is at most three times the 190 nets in the stacks' way, 570.
-- Drop maps of both rails on the scale of the earlier releases, 2.5 mV to full red: ``runs/ir-1v2-vdd-before.png`` and ``runs/ir-1v2-vss-before.png`` (``make drop-maps`` on signoff-15 and ``8_hold``).
+- Drop maps of both rails on the scale of the earlier releases, 2.5 mV to full red: ``runs/ir-1v2-vdd-before.png`` and ``runs/ir-1v2-vss-before.png`` (``make drop-maps`` on signoff-15 and ``8_hold``), and ``runs/ir-1v2-vdd-after.png`` and ``runs/ir-1v2-vss-after.png`` from signoff-16's voltage files on ``9_ir_eco``, where the command reads VDD 2.10 mV and VSS 2.04 mV.
