@@ -399,13 +399,13 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 830,046 and 4 diodes
      - 58.9%
    * - signoff-16
-     - ``make signoff-ir RECORD=--record THREADS=8`` on ``9_ir_eco``, not finished: every check that had ended passed, frozen 8 of 8 against ``8_hold``; DRC, LVS, goals and the own checks had not ended
+     - ``make signoff-ir RECORD=--record THREADS=8`` on ``9_ir_eco``, not finished: every check that had ended passed, frozen 8 of 8 against ``8_hold``, LVS 26 of 26; DRC, goals and the own checks had not ended
      - 37,246
      - +0.045 (extracted)
      - 0
      - +0.036 (func, fast); shift +0.099
      - 0
-     - routing clean, no antenna net; DRC and LVS not finished; drop VDD 2.10 mV, VSS 2.04 mV
+     - LVS 26 of 26, routing clean, no antenna net; DRC not finished; drop VDD 2.10 mV, VSS 2.04 mV
      - not read
      - 58.9%
 
