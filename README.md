@@ -6,7 +6,7 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 **Release 1.2's frozen design is signed off: `SIGNOFF PASS ra_chip_1v2: 29 passed` (run signoff-15), with the locked limits and their planned size of 31,000 cells. The sign-off of its IR ECO, `9_ir_eco`, had not finished when this tree was committed (run signoff-16), so the release is not signed off as a whole.** Every check of signoff-16 that had ended passed, frozen 8 of 8 against `8_hold`, slack 60 of 60 and LVS 26 of 26 among them, with setup +0.045 ns at slow and a static drop of VDD 2.10 mV and VSS 2.04 mV; DRC, the goals and the own checks had not. The frozen design is route-11's `8_hold` at commit 7cda414, signed off by `make signoff-frozen RECORD=--record THREADS=7`, and the figures below are that run's. Setup +0.072 ns at slow and hold +0.036 ns at fast in func and mbist, shift hold +0.100 ns, electrical 28 of 28, LVS 26 of 26 and DRC with the kit's extra rules clean. The own checks that run after the command passed as well: clock insertion 3.455 ns and skew 0.408 ns against 3.5 and 0.6 ns, scan shift through all eight chains, the four-state reset run, the floorplan and scan check, and both power windows (runs/signoff-15.rst). The IR ECO adds three TopMetal1 straps with 14 via stacks at the VDD drop's peaks, which takes the worst VDD drop from 2.32 to 2.09 mV by the own map (run ir-1v2-1). No release run of 1.2 has been made.
 
-Release 1.2 is a new layout of the current RTL. Its soft reset acts at one rising edge of `res_clk` as a synchronous clear, so a record that the tester has received whole stays in `RESULT`, `SEARCH` and `LINES`, a cut record leaves them, and the result bus changes only after rising `res_clk` edges (interface specification, section Resets; design review D1). That change reaches every core register, so 1.2 is built from the RTL by the whole flow (runs route-7 to route-11) rather than patched onto release 1.1's layout, and it has no spare cells. `make signoff` builds it from a clean checkout to `8_hold`, signs that off as the frozen design (`make signoff-frozen`), then builds its IR ECO `9_ir_eco` and signs that off (`make signoff-ir`). The flow to `8_hold` is an ECO of three rounds whose first also sets the clock taps' delay cells on extracted wires, a hold round at the fast corner alone, two gate-sizing rounds at the slow corner alone and a shift-mode hold round (design plan, section ECO on the finished database).
+Release 1.2 is a new layout of the current RTL. Its soft reset acts at one rising edge of `res_clk` as a synchronous clear, so a record that the tester has received whole stays in `RESULT`, `SEARCH` and `LINES`, a cut record leaves them, and the result bus changes only after rising `res_clk` edges (interface specification, section Resets; design review D1). That change reaches every core register, so 1.2 is built from the RTL by the whole flow (runs route-7 to route-11) rather than patched onto release 1.1's layout, and it has no spare cells. `make signoff` builds it from a clean checkout to `8_hold`, signs that off as the frozen design (`make signoff-frozen`), then builds its IR ECO `9_ir_eco` and signs that off (`make signoff-ir`). The flow to `8_hold` ends with an ECO of three rounds whose first also sets the clock taps' delay cells on extracted wires, a hold round at the fast corner alone, two gate-sizing rounds at the slow corner alone and a shift-mode hold round (design plan, section ECO on the finished database).
 
 Earlier releases:
 
@@ -107,7 +107,7 @@ make ci
 
 This runs the model tests, the check that the committed cases equal the model's, the unit benches, every bench run on the RTL from three random starts and from all ones (`make starts`), `signoff run signoff/ra_chip_1v2.toml --only lock,design,bench,coverage,mutants`, the flow through global placement (which fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on the placed design and on a damaged copy, and `signoff run --early` on the placed database. The last line counts the checks that passed and failed.
 
-Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, `make eco` buffers the last setup and electrical misses on the finished database in three rounds, each measured on extracted parasitics, the first also setting the clock taps' delay cells, and `make hold` runs the four last rounds to `8_hold`), and `make gds` streams the ECO's database with seal ring and fill. `make signoff` builds release 1.2 from a clean checkout to `8_hold` and its GDS and runs the sign-off command on `signoff/ra_chip_1v2.toml` with the own checks below. RECORD=--record and RELEASE=--release pass to the command. `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
+Other targets: `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make final` and `make eco` run the flow to each stage (`make repair` repairs timing and antennas on the routed database with extracted parasitics, `make eco` buffers the last setup and electrical misses on the finished database in three rounds, each measured on extracted parasitics, the first also setting the clock taps' delay cells, and `make hold` runs the four last rounds to `8_hold`), and `make gds` streams the ECO's database with seal ring and fill. `make signoff` builds release 1.2 from a clean checkout to `8_hold` and its GDS and runs the sign-off command on `signoff/ra_chip_1v2.toml` with the own checks below, then builds the IR ECO `9_ir_eco` and its GDS and runs the command on `signoff/ra_chip_1v2_ir.toml` with the own checks that read that database. RECORD=--record and RELEASE=--release pass to the command. `make lanes` runs the search cases at LANES 4 and 8, `make starts` runs every bench run on the RTL from random starts and from all ones, the macro fault runs among them, and `make cases` regenerates the case files.
 
 The flow's OpenROAD stages run at 14 threads whatever THREADS says: `FLOW_THREADS` in the Makefile is pinned at the count that builds release 1.2's layout, and it enters the floorplan stage's stamp, so that a changed pin rebuilds the layout. THREADS sets only the jobs of the sign-off command, the simulations and the kit's decks.
 
