@@ -66,7 +66,7 @@ The chip draws 71.96 mW on the power virus over its sustained window and 66.23 m
      - 49.0
      - 61.2
 
-The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 67.2 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop is 2.32 mV on VDD (0.19%) and 2.04 mV on VSS (0.17%) at 1.0 times the virus, and 2.90 mV (0.24%) and 2.55 mV (0.21%) at 1.25 times by linear scaling (signoff-14). The drop maps of release 1.2's frozen design are ``runs/ir-1v2-vdd-before.png`` and ``runs/ir-1v2-vss-before.png``. The hand-off is the IR ECO's ``9_ir_eco``, with three VDD straps at the peaks of that map: by the own drop measurement on the same power, VDD reads 2.09 mV (0.17%) after it and VSS 2.04 mV, unchanged (run ir-1v2-1). The command's drop analysis of ``9_ir_eco`` reads VDD 2.10 mV and VSS 2.04 mV at 1.0 times the virus (signoff-16, whose DRC and goals had not finished), and its maps after the ECO are ``runs/ir-1v2-vdd-after.png`` and ``runs/ir-1v2-vss-after.png``.
+The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 67.2 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop is 2.32 mV on VDD (0.19%) and 2.04 mV on VSS (0.17%) at 1.0 times the virus, and 2.90 mV (0.24%) and 2.55 mV (0.21%) at 1.25 times by linear scaling (signoff-14). The drop maps of release 1.2's frozen design are ``runs/ir-1v2-vdd-before.png`` and ``runs/ir-1v2-vss-before.png``. The hand-off is the IR ECO's ``9_ir_eco``, with three VDD straps at the peaks of that map: by the own drop measurement on the same power, VDD reads 2.09 mV (0.17%) after it and VSS 2.04 mV, unchanged (run ir-1v2-1). The command's drop analysis of ``9_ir_eco`` reads VDD 2.10 mV and VSS 2.04 mV at 1.0 times the virus (signoff-16, SIGNOFF PASS), and its maps after the ECO are ``runs/ir-1v2-vdd-after.png`` and ``runs/ir-1v2-vss-after.png``.
 
 Note that all 13 output pads sit on the north edge, which has no IOVDD and IOVSS pair. Ten of them (``res_clk``, ``res_valid`` and ``res_data``) switch on the same core edge. Their current reaches the north edge only through the pad ring's rails, and neither that drop nor the ground bounce of the ten drivers has been analysed. We recommend close decoupling of IOVDD at the east and west pairs, the nearest to the north edge.
 

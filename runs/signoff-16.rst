@@ -1,13 +1,18 @@
-signoff-16: sign-off of release 1.2's IR ECO, not finished
-==========================================================
+signoff-16: sign-off of release 1.2's IR ECO
+============================================
 
-``make signoff-ir RECORD=--record THREADS=8`` on ``9_ir_eco`` of run ir-1v2-1, the second half of ``make signoff``. It started at 14:32 in the build folder of signoff-15, whose instance power the IR ECO had read, and ran beside CI and the views of views-8. It runs ``signoff run signoff/ra_chip_1v2_ir.toml``, then the own checks on ``9_ir_eco``. This record holds what the command's log showed when the tree was committed. The command had not printed its verdict yet: DRC and the goals were still running, and so the own checks had not started. The record figures are not written before the verdict either.
+``make signoff-ir RECORD=--record THREADS=8`` on ``9_ir_eco`` of run ir-1v2-1, the second half of ``make signoff``. It started at 14:32 in the build folder of signoff-15, whose instance power the IR ECO had read, and ran beside CI and the views of views-8. It runs ``signoff run signoff/ra_chip_1v2_ir.toml``, then the own checks on ``9_ir_eco``. The command printed, after 44 minutes::
 
-Checks that had passed
-----------------------
+    SIGNOFF PASS ra_chip_1v2_ir: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and wrote 19 figures to ``runs/signoff.csv`` under ``ra_chip_1v2_ir`` (``setup_slack_ns=0.044685``, ``hold_slack_ns=0.036456``, ``power_mw=71.959``, ``cell_area_um2=8.3007e+05``, ``wire_length_um=4.9352e+06``). The own checks that follow the command had not all ended when this record was committed.
+
+Checks
+------
 
 - frozen 8 of 8 against ``8_hold``: ports, pins, pin order, outline, logic, netlist, placement and clock tree unchanged.
-- lock, design, size (37,167 logic cells against 46,500), structure, equiv 6 of 6, antenna, placement, bench 17 of 17, parasitics, crossings, electrical 28 of 28, corners, slack 60 of 60, grid, power, clocks, constrained, exceptions, sdc, coverage, routing, ir, gatesim, rtl, macros, mutants and LVS 26 of 26 (1,274 s) passed.
+- lock, design, size (37,167 logic cells against 46,500), structure, equiv 6 of 6, antenna, placement, bench 17 of 17, parasitics, crossings, electrical 28 of 28, corners, slack 60 of 60, grid, power, clocks, constrained, exceptions, sdc, coverage, routing, ir, gatesim, rtl, macros, mutants, LVS 26 of 26 (1,274 s) and DRC with the kit's extra rules (2,686 s; 0 shapes of the database missing from the GDS, 0 cells differing) passed.
+- goals 8 of 8: ``ir_drop_mv`` 2.098 (at most 2.26), cells added, removed, resized and moved 0 each (at most 0), ``nets_rerouted`` 501 (at most 570), capture rate 50 words/us and die area met.
 - ir: static drop at 1.0 times the virus, VDD 2.10 mV and VSS 2.04 mV (``ir/VDD.log``, ``ir/VSS.log``), against 1.6%. On ``8_hold`` signoff-15 read 2.32 mV and 2.04 mV. The instance power of this run is 55.3987 mW against 55.3990 mW on ``8_hold``.
 - Timing from the command's timing facts (``worst`` rows), in ns, with signoff-15's figure on ``8_hold`` in brackets where it differs. mbist reads as func.
 
@@ -46,4 +51,4 @@ Drop maps
 Not finished
 ------------
 
-DRC, the goals and the record, the verdict, and the own checks (search power, power windows, scan shift and clock insertion and skew on ``9_ir_eco``, and the drop maps of both halves).
+The own checks of ``make signoff-ir`` (search power, power windows, scan shift and clock insertion and skew on ``9_ir_eco``, and the drop maps of both halves) were running when this record was committed.

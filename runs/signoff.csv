@@ -56,6 +56,25 @@ ra_chip_1v2,setup_slack_ns,0.072061
 ra_chip_1v2,synth_cells,37246
 ra_chip_1v2,timed_endpoints,67555
 ra_chip_1v2,wire_length_um,4.93437e+06
+ra_chip_1v2_ir,bench_capture_words_per_us,50
+ra_chip_1v2_ir,bench_heaviest_record_ns,1.22926e+06
+ra_chip_1v2_ir,bench_heaviest_region_end_ns,1.19488e+06
+ra_chip_1v2_ir,bench_virus_end_ns,170145
+ra_chip_1v2_ir,bench_virus_start_ns,7157.2
+ra_chip_1v2_ir,cell_area_um2,830068
+ra_chip_1v2_ir,core_area_um2,3.77704e+06
+ra_chip_1v2_ir,die_area_um2,7.3984e+06
+ra_chip_1v2_ir,excepted_endpoints,13596
+ra_chip_1v2_ir,exceptions,25
+ra_chip_1v2_ir,hold_slack_ns,0.036456
+ra_chip_1v2_ir,max_delays_ns,72.666
+ra_chip_1v2_ir,multicycles,3
+ra_chip_1v2_ir,period_ns,8.333
+ra_chip_1v2_ir,power_mw,71.9587
+ra_chip_1v2_ir,setup_slack_ns,0.044685
+ra_chip_1v2_ir,synth_cells,37246
+ra_chip_1v2_ir,timed_endpoints,67555
+ra_chip_1v2_ir,wire_length_um,4.93518e+06
 ra_chip_ir,bench_capture_words_per_us,50
 ra_chip_ir,bench_heaviest_record_ns,1.22926e+06
 ra_chip_ir,bench_heaviest_region_end_ns,1.19488e+06
