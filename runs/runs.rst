@@ -399,7 +399,7 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 830,046 and 4 diodes
      - 58.9%
    * - signoff-16
-     - ``make signoff-ir RECORD=--record THREADS=8`` on ``9_ir_eco``: SIGNOFF PASS, 30 checks passed, frozen 8 of 8 against ``8_hold``, goals 8 of 8; own checks not all ended at the commit
+     - ``make signoff-ir RECORD=--record THREADS=8`` on ``9_ir_eco``: SIGNOFF PASS, 30 checks passed, frozen 8 of 8 against ``8_hold``, goals 8 of 8; own checks 6 of 6, clock insertion 3.455 ns, skew 0.400 ns
      - 37,246
      - +0.045 (extracted)
      - 0

@@ -5,7 +5,7 @@ signoff-16: sign-off of release 1.2's IR ECO
 
     SIGNOFF PASS ra_chip_1v2_ir: 30 passed; not applicable: rebuilt, levels, faults, record
 
-and wrote 19 figures to ``runs/signoff.csv`` under ``ra_chip_1v2_ir`` (``setup_slack_ns=0.044685``, ``hold_slack_ns=0.036456``, ``power_mw=71.959``, ``cell_area_um2=8.3007e+05``, ``wire_length_um=4.9352e+06``). The own checks that follow the command had not all ended when this record was committed.
+and wrote 19 figures to ``runs/signoff.csv`` under ``ra_chip_1v2_ir`` (``setup_slack_ns=0.044685``, ``hold_slack_ns=0.036456``, ``power_mw=71.959``, ``cell_area_um2=8.3007e+05``, ``wire_length_um=4.9352e+06``).
 
 Checks
 ------
@@ -48,7 +48,7 @@ Drop maps
 
 ``make drop-maps IR_RUN=build/signoff/ir IR_ODB=build/ra_chip/9_ir_eco.odb IR_WORKLOAD=1v2 IR_STAGE=after`` on this run's voltage files, by hand once the ir check had passed: ``runs/ir-1v2-vdd-after.png`` and ``runs/ir-1v2-vss-after.png``, on the scale of the maps before (2.5 mV to full red). VDD's worst point is now 2.098 mV at the core_clk trunk buffer ``clock_trunk_434335`` (1365.8, 1686.4) um, under a TopMetal2 VDD strap 3 um away. VSS's is 2.041 mV at ``clock_trunk_534334``, as before.
 
-Not finished
-------------
+Own checks
+----------
 
-The own checks of ``make signoff-ir`` (search power, power windows, scan shift and clock insertion and skew on ``9_ir_eco``, and the drop maps of both halves) were running when this record was committed.
+``make signoff-ir``'s own checks after the command, in ``build/signoff/own_ir``: 6 passed, 0 failed. power-search 66.229 mW on ``9_ir_eco``; power-window, both windows equal the bench's prints; scan-shift on ``9_ir_eco`` 29 passed; clock-report with this run's slow parasitics, insertion 3.455 ns and skew 0.400 ns against 3.5 and 0.6 ns, 12 macro clock pins within the limit; drop-maps redrew the four maps of both halves byte for byte as committed.

@@ -4,7 +4,7 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Routed layout of release 1.2 (run route-11)](runs/final-route-11.png)
 
-**Release 1.2's frozen design and its IR ECO are signed off with the locked limits: `SIGNOFF PASS ra_chip_1v2: 29 passed` on `8_hold` (run signoff-15) and `SIGNOFF PASS ra_chip_1v2_ir: 30 passed` on the IR ECO `9_ir_eco` (run signoff-16), the hand-off.** signoff-16 passed frozen 8 of 8 against `8_hold` and goals 8 of 8 (drop 2.098 mV against 2.26, no cell added, removed, resized or moved, 501 rerouted nets against 570), with setup +0.045 ns at slow and a static drop of VDD 2.10 mV and VSS 2.04 mV. Its own checks after the command had not all ended when this tree was committed. The frozen design is route-11's `8_hold` at commit 7cda414, signed off by `make signoff-frozen RECORD=--record THREADS=7`, and the figures below are that run's. Setup +0.072 ns at slow and hold +0.036 ns at fast in func and mbist, shift hold +0.100 ns, electrical 28 of 28, LVS 26 of 26 and DRC with the kit's extra rules clean. The own checks that run after the command passed as well: clock insertion 3.455 ns and skew 0.408 ns against 3.5 and 0.6 ns, scan shift through all eight chains, the four-state reset run, the floorplan and scan check, and both power windows (runs/signoff-15.rst). The IR ECO adds three TopMetal1 straps with 14 via stacks at the VDD drop's peaks, which takes the worst VDD drop from 2.32 to 2.09 mV by the own map (run ir-1v2-1). No release run of 1.2 has been made.
+**Release 1.2's frozen design and its IR ECO are signed off with the locked limits: `SIGNOFF PASS ra_chip_1v2: 29 passed` on `8_hold` (run signoff-15) and `SIGNOFF PASS ra_chip_1v2_ir: 30 passed` on the IR ECO `9_ir_eco` (run signoff-16), the hand-off.** signoff-16 passed frozen 8 of 8 against `8_hold` and goals 8 of 8 (drop 2.098 mV against 2.26, no cell added, removed, resized or moved, 501 rerouted nets against 570), with setup +0.045 ns at slow and a static drop of VDD 2.10 mV and VSS 2.04 mV. Its own checks after the command passed 6 of 6: clock insertion 3.455 ns and skew 0.400 ns, scan shift through all eight chains, search power and both power windows on `9_ir_eco`, and the drop maps. The frozen design is route-11's `8_hold` at commit 7cda414, signed off by `make signoff-frozen RECORD=--record THREADS=7`, and the figures below are that run's. Setup +0.072 ns at slow and hold +0.036 ns at fast in func and mbist, shift hold +0.100 ns, electrical 28 of 28, LVS 26 of 26 and DRC with the kit's extra rules clean. The own checks that run after the command passed as well: clock insertion 3.455 ns and skew 0.408 ns against 3.5 and 0.6 ns, scan shift through all eight chains, the four-state reset run, the floorplan and scan check, and both power windows (runs/signoff-15.rst). The IR ECO adds three TopMetal1 straps with 14 via stacks at the VDD drop's peaks, which takes the worst VDD drop from 2.32 to 2.09 mV by the own map (run ir-1v2-1). No release run of 1.2 has been made.
 
 Release 1.2 is a new layout of the current RTL. Its soft reset acts at one rising edge of `res_clk` as a synchronous clear, so a record that the tester has received whole stays in `RESULT`, `SEARCH` and `LINES`, a cut record leaves them, and the result bus changes only after rising `res_clk` edges (interface specification, section Resets; design review D1). That change reaches every core register, so 1.2 is built from the RTL by the whole flow (runs route-7 to route-11) rather than patched onto release 1.1's layout, and it has no spare cells. `make signoff` builds it from a clean checkout to `8_hold`, signs that off as the frozen design (`make signoff-frozen`), then builds its IR ECO `9_ir_eco` and signs that off (`make signoff-ir`). The flow to `8_hold` ends with an ECO of three rounds whose first also sets the clock taps' delay cells on extracted wires, a hold round at the fast corner alone, two gate-sizing rounds at the slow corner alone and a shift-mode hold round (design plan, section ECO on the finished database).
 
@@ -54,7 +54,7 @@ Open:
 
 - The layout chain of `make signoff` ran from an empty build folder, but in three goes: it stopped at the second ECO round on an empty `ECO_CLOCK` (c1bba26), and the last rounds were run again after the shift round gained its register hold repair (7cda414). The rerun rounds gave the same figures to the picosecond; one uninterrupted run from a clean checkout has not been made (run route-11).
 - Release 1.2 has no spare cells. Release 1.1's spare plan (`flow/ra_chip/eco_1v1.tcl`) runs only as a patch on release 1.0's layout.
-- The IR ECO's sign-off, `make signoff-ir RECORD=--record` on `9_ir_eco` (run signoff-16), printed `SIGNOFF PASS`, but its own checks (search power, power windows, scan shift, clock insertion and skew on `9_ir_eco`, the drop maps) had not all ended when this tree was committed, so they are open for the IR ECO; on `8_hold` all of them passed (signoff-15). The IR ECO's rerouting took 27 ps from the worst setup path at slow (+0.072 to +0.045 ns in signoff-16).
+- The IR ECO's sign-off, `make signoff-ir RECORD=--record` on `9_ir_eco` (run signoff-16), printed `SIGNOFF PASS` and its own checks passed. The IR ECO's rerouting took 27 ps from the worst setup path at slow (+0.072 to +0.045 ns in signoff-16).
 - The IR ECO adds 4 antenna diodes in place of 17 filler cells, on a net that its own rerouting broke, so it is not a metal-only change: the configuration keeps everything but the base layers. The jumper repair, which comes first, found nothing to do on that net.
 - No strap is added on VSS, and no clock buffer is respread. All three VDD peaks sit under clock buffers, and the clock insertion is 45 ps under its limit.
 - No release run of release 1.2 (`make signoff RELEASE=--release`).
