@@ -54,7 +54,7 @@ Open:
 
 - The layout chain of `make signoff` ran from an empty build folder, but in three goes: it stopped at the second ECO round on an empty `ECO_CLOCK` (c1bba26), and the last rounds were run again after the shift round gained its register hold repair (7cda414). The rerun rounds gave the same figures to the picosecond; one uninterrupted run from a clean checkout has not been made (run route-11).
 - Release 1.2 has no spare cells. Release 1.1's spare plan (`flow/ra_chip/eco_1v1.tcl`) runs only as a patch on release 1.0's layout.
-- The IR ECO's sign-off, `make signoff-ir RECORD=--record` on `9_ir_eco` (run signoff-16), printed `SIGNOFF PASS` and its own checks passed. The IR ECO's rerouting took 27 ps from the worst setup path at slow (+0.072 to +0.045 ns in signoff-16).
+- The IR ECO's rerouting took 27 ps from the worst setup path at slow (+0.072 to +0.045 ns in signoff-16).
 - The IR ECO adds 4 antenna diodes in place of 17 filler cells, on a net that its own rerouting broke, so it is not a metal-only change: the configuration keeps everything but the base layers. The jumper repair, which comes first, found nothing to do on that net.
 - No strap is added on VSS, and no clock buffer is respread. All three VDD peaks sit under clock buffers, and the clock insertion is 45 ps under its limit.
 - No release run of release 1.2 (`make signoff RELEASE=--release`).
