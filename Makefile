@@ -261,7 +261,8 @@ $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v &: $(STAMPS)/eco.sha $(BU
 # Last rounds after the ECO: hold at the fast corner alone, the result pads
 # included, since the three-corner sessions of the rounds above read some
 # hold misses as met; two rounds of gate sizing for setup at the slow corner
-# alone; and the tester inputs' hold in shift mode. 8_hold is the hand-off.
+# alone; and the tester inputs' hold in shift mode. 8_hold is the frozen
+# design, and its IR ECO 9_ir_eco (make ir-eco) is the hand-off.
 hold: $(BUILD)/8_hold.odb
 
 $(BUILD)/8_1_hold.odb $(BUILD)/8_1_hold.def $(BUILD)/8_1_hold.v &: $(STAMPS)/hold.sha $(BUILD)/7_eco.odb

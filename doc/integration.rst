@@ -1,12 +1,12 @@
 Ondatra-RA chip integration
 ===========================
 
-Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off is release 1.2's ``8_hold``, a layout of the RTL with the synchronous soft reset (run route-11). The measured figures of this note (power, drop, the timing at the pins and the scan chains) are from its sign-off run signoff-14 and that run's own checks.
+Ondatra-RA sits on the fail-processing board, one part per test site. It takes the fail bus from the tester, is configured by an SPI host and sends its results back to the tester. The chip is one flat block, ``ra_chip``, on a 2,720 x 2,720 um die with 85 pads: 69 signal pads, five core supply pairs and three I/O supply pairs. This note gives what the package and the board need beyond the interface specification, which holds the ports, the pad order, the register map and the resets. The hand-off is release 1.2's ``9_ir_eco``: the IR ECO (run ir-1v2-1) of the frozen design ``8_hold``, a layout of the RTL with the synchronous soft reset (run route-11). The measured figures of this note (power, drop, the timing at the pins and the scan shift) are from the hand-off's sign-off run signoff-16 and that run's own checks. The pad order (the own floorplan check of signoff-15) and the scan chains (the chain report of route-11) are those of the placement of ``8_hold``, which the IR ECO keeps as it is (the frozen check of signoff-16).
 
 Pads and supplies
 -----------------
 
-The pad order is given in the interface specification (section Pad order). The floorplan stage places the pads in that order, and the own floorplan check reads the order back from the placed database on all four edges (``pad_order``, in signoff-14's own checks). The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS.
+The pad order is given in the interface specification (section Pad order). The floorplan stage places the pads in that order, and the own floorplan check reads the order back from the placed database on all four edges (``pad_order``, in signoff-15's own checks). The pitch below is that of the I/O cells, and the bond pad positions themselves are in the DEF and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +45,9 @@ The pad order is given in the interface specification (section Pad order). The f
 
 The three sign-off corners pair the core supply with the I/O supply as the I/O libraries of the kit do: 1.08 V and 3.0 V at 125 C, 1.2 V and 3.3 V at 25 C, 1.32 V and 3.6 V at -40 C. The board must hold both supplies inside these ranges.
 
-The chip draws 71.96 mW on the power virus over its sustained window and 66.23 mW in the search phase over its window, both at the typical corner (signoff-14 for the virus, and the search configuration's power check on the same database in that run's own checks). The virus figure includes 2.07 mW a bank that the sign-off configuration adds for the banks' CLEAR writes, which is an estimate from the Liberty's write energy. The pad cells take 7.49 mW of it, and the report does not split that by supply. Both figures are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run.
+The chip draws 71.96 mW on the power virus over its sustained window and 66.23 mW in the search phase over its window, both at the typical corner (signoff-16 for the virus, and the search configuration's power check on the same database in that run's own checks). The virus figure includes 2.07 mW a bank that the sign-off configuration adds for the banks' CLEAR writes, which is an estimate from the Liberty's write energy. The pad cells take 7.49 mW of it, and the report does not split that by supply. Both figures are estimates for supply sizing. They come from a simulation without cell delays, so glitch power is left out, and no other corner was run.
 
-.. list-table:: Supply current at the typical corner, 1.2 V core (signoff-14 and its search power check)
+.. list-table:: Supply current at the typical corner, 1.2 V core (signoff-16 and its search power check)
    :header-rows: 1
 
    * - Workload
@@ -66,7 +66,7 @@ The chip draws 71.96 mW on the power virus over its sustained window and 66.23 m
      - 49.0
      - 61.2
 
-The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 67.2 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop is 2.32 mV on VDD (0.19%) and 2.04 mV on VSS (0.17%) at 1.0 times the virus, and 2.90 mV (0.24%) and 2.55 mV (0.21%) at 1.25 times by linear scaling (signoff-14). The drop maps of release 1.2's frozen design are ``runs/ir-1v2-vdd-before.png`` and ``runs/ir-1v2-vss-before.png``. The hand-off is the IR ECO's ``9_ir_eco``, with three VDD straps at the peaks of that map: by the own drop measurement on the same power, VDD reads 2.09 mV (0.17%) after it and VSS 2.04 mV, unchanged (run ir-1v2-1). The command's drop analysis of ``9_ir_eco`` reads VDD 2.10 mV and VSS 2.04 mV at 1.0 times the virus (signoff-16, SIGNOFF PASS), and its maps after the ECO are ``runs/ir-1v2-vdd-after.png`` and ``runs/ir-1v2-vss-after.png``.
+The sign-off judges the static drop at 1.25 times the larger power, so the board should size the VDD supply for at least 67.2 mA plus the share of the pad cells' 7.49 mW that it carries, 6.2 mA more if all of it came from VDD. With the pad pins taken as ideal sources, the worst static drop is 2.10 mV on VDD (0.17%) and 2.04 mV on VSS (0.17%) at 1.0 times the virus, and 2.62 mV (0.22%) and 2.55 mV (0.21%) at 1.25 times by linear scaling (signoff-16). Its maps are ``runs/ir-1v2-vdd-after.png`` and ``runs/ir-1v2-vss-after.png``. The IR ECO's three VDD straps sit at the peaks of the frozen design's map, where ``8_hold`` reads 2.32 mV on VDD (signoff-15, ``runs/ir-1v2-vdd-before.png``), and leave VSS as it was.
 
 Note that all 13 output pads sit on the north edge, which has no IOVDD and IOVSS pair. Ten of them (``res_clk``, ``res_valid`` and ``res_data``) switch on the same core edge. Their current reaches the north edge only through the pad ring's rails, and neither that drop nor the ground bounce of the ten drivers has been analysed. We recommend close decoupling of IOVDD at the east and west pairs, the nearest to the north edge.
 
@@ -75,7 +75,7 @@ Board loads and drive
 
 The outputs are ``sg13g2_IOPadOut16mA`` cells, 16 mA drivers, and each was timed into a 10 pF board load. The Liberty limit of the cell is 2.1 pF, but its delay tables reach 15 pF, and the sign-off holds the load inside that range. A load above 10 pF has not been timed. At 10 pF an output edge takes a sizeable part of each period:
 
-.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (signoff-14)
+.. list-table:: Output edges at 10 pF, 10% to 90% at the pad (signoff-16)
    :header-rows: 1
 
    * - Corner
@@ -83,15 +83,15 @@ The outputs are ``sg13g2_IOPadOut16mA`` cells, 16 mA drivers, and each was timed
      - ``res_clk`` rise at its pin after the ``core_clk`` rise (ns)
    * - slow_1p08V_125C
      - 3.75
-     - 7.86
+     - 7.87
    * - typ_1p20V_25C
      - 2.45
-     - 4.91
+     - 4.92
    * - fast_1p32V_m40C
      - 1.73
-     - 3.38
+     - 3.39
 
-The edge is the slower of rise and fall over the 13 outputs, as the electrical report lists it, and the ``res_clk`` figure is the capture clock's arrival in the timing report, which carries the early derate of 5%. The fall is the faster edge (3.55, 2.26 and 1.61 ns in signoff-5, read from the same pad cell and load).
+The edge is the slower of rise and fall over the 13 outputs, as the electrical report lists it, and the ``res_clk`` figure is the capture clock's arrival in the timing report, which carries the early derate of 5%. The fall is the faster edge: 3.55, 2.26 and 1.61 ns from the same pad cell and load in signoff-5, on release 1.0's layout, since the sign-off's report gives only the slower edge.
 
 The inputs are ``sg13g2_IOPadIn`` cells. The cell has no pull-up or pull-down in the netlist of the kit, so each input must be driven, the static pins (``test_mode``, ``scan_en``, ``bist_mode``) included. Its pad pin loads the board with 0.22 pF (0.20 to 0.24 pF over rise and fall at typical), and the kit limits the edge at that pin to 3.5 ns. The kit's Liberty gives the input swing as 0 V to IOVDD and no switching threshold. We have not simulated the threshold, so the board should drive every input from rail to rail of IOVDD.
 
@@ -126,7 +126,7 @@ Clocks
 
 The input clocks are timed with a 50% duty cycle and with 0.25 ns of setup and 0.05 ns of hold uncertainty. The jitter of each source must fit inside that uncertainty. No other duty cycle has been timed.
 
-``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin 7.86 ns after the ``core_clk`` rise that made it at the slow corner, 4.91 ns at typical and 3.38 ns at fast with the early derate of 5%, or about 8.3, 5.2 and 3.6 ns without it (signoff-14). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
+``res_clk`` comes from a divider flop in the core through an output pad. Its rising edge appears at the pin 7.87 ns after the ``core_clk`` rise that made it at the slow corner, 4.92 ns at typical and 3.39 ns at fast with the early derate of 5%, or about 8.3, 5.2 and 3.6 ns without it (signoff-16). The tester must therefore capture the result bus with ``res_clk`` alone and never with ``core_clk``. The pad rises more slowly than it falls, so ``res_clk`` is high for about 48% of its period at the pin. That figure is an estimate from the pad cell's delay tables at 10 pF, not from a sign-off report.
 
 Power-up and reset
 ------------------
@@ -148,7 +148,7 @@ A result byte and the ``res_clk`` rise that goes with it leave on the same core 
 
 The table gives what the sign-off found at the pins in modes func and mbist, which read the same figures. Setup at the pins is the 7.5 ns budget plus the worst setup slack, and hold is the worst hold slack. The clock uncertainty of the SDC (0.25 ns for setup, 0.05 ns for hold) is kept out of these figures as our margin. The last column is the rest of the period, the time after the launching ``res_clk`` rise at the pin within which each output changes.
 
-.. list-table:: Result bus at the pins, 10 pF (signoff-14)
+.. list-table:: Result bus at the pins, 10 pF (signoff-16, ``make pin-table``)
    :header-rows: 1
 
    * - Corner
@@ -159,78 +159,78 @@ The table gives what the sign-off found at the pins in modes func and mbist, whi
      - Output change after the launching rise (ns)
    * - slow_1p08V_125C
      - ``res_data``
-     - +5.513 (``res_data[5]``)
+     - +5.512 (``res_data[5]``)
      - 13.01
      - 0.860 (``res_data[7]``)
      - 0.86 to 3.65
    * - slow_1p08V_125C
      - ``res_valid``
-     - +5.676
-     - 13.18
-     - 1.235
-     - 1.24 to 3.49
+     - +5.675
+     - 13.17
+     - 1.234
+     - 1.23 to 3.49
    * - typ_1p20V_25C
      - ``res_data``
-     - +6.822 (``res_data[5]``)
+     - +6.823 (``res_data[5]``)
      - 14.32
-     - 0.312 (``res_data[7]``)
+     - 0.309 (``res_data[7]``)
      - 0.31 to 2.34
    * - typ_1p20V_25C
      - ``res_valid``
-     - +6.906
+     - +6.907
      - 14.41
-     - 0.545
+     - 0.543
      - 0.54 to 2.26
    * - fast_1p32V_m40C
      - ``res_data``
      - +7.526 (``res_data[5]``)
      - 15.03
-     - 0.064 (``res_data[7]``)
+     - 0.062 (``res_data[7]``)
      - 0.06 to 1.64
    * - fast_1p32V_m40C
      - ``res_valid``
      - +7.568
      - 15.07
-     - 0.234
+     - 0.232
      - 0.23 to 1.60
 
-The hold side is the tight one. At the fast corner ``res_data[7]`` changes only 0.064 ns after ``res_clk`` rises at the pins, and every other line 0.196 ns or more after it; ``res_valid`` has 0.234 ns, since the first of the last rounds put a delay cell ahead of its pad (run route-11). The board and the tester's inputs may delay ``res_clk`` against each data line by no more than that line's hold slack at the fast corner, and delay the line against ``res_clk`` by no more than its setup slack at the slow corner. The SDC's hold uncertainty of 50 ps stays on top as our margin for jitter.
+The hold side is the tight one. At the fast corner ``res_data[7]`` changes only 0.062 ns after ``res_clk`` rises at the pins, and every other line 0.194 ns or more after it; ``res_valid`` has 0.232 ns, since the first of the last rounds put a delay cell ahead of its pad (run route-11). The board and the tester's inputs may delay ``res_clk`` against each data line by no more than that line's hold slack at the fast corner, and delay the line against ``res_clk`` by no more than its setup slack at the slow corner. The SDC's hold uncertainty of 50 ps stays on top as our margin for jitter.
 
-.. list-table:: Skew that the board may add between ``res_clk`` and each line (signoff-14, ``make pin-table``)
+.. list-table:: Skew that the board may add between ``res_clk`` and each line (signoff-16, ``make pin-table``)
    :header-rows: 1
 
    * - Pin
      - ``res_clk`` later than the line, at most (ps)
      - Line later than ``res_clk``, at most (ps)
    * - ``res_data[0]``
-     - 203
-     - 5,814
+     - 201
+     - 5,813
    * - ``res_data[1]``
-     - 196
-     - 5,876
+     - 194
+     - 5,875
    * - ``res_data[2]``
-     - 247
-     - 5,695
+     - 245
+     - 5,694
    * - ``res_data[3]``
-     - 233
-     - 5,735
+     - 231
+     - 5,734
    * - ``res_data[4]``
-     - 230
-     - 5,687
+     - 228
+     - 5,686
    * - ``res_data[5]``
-     - 297
-     - 5,513
+     - 295
+     - 5,512
    * - ``res_data[6]``
-     - 243
-     - 5,758
+     - 241
+     - 5,757
    * - ``res_data[7]``
-     - 64
+     - 62
      - 6,146
    * - ``res_valid``
-     - 234
-     - 5,676
+     - 232
+     - 5,675
 
-At about 7 ps per mm of board trace, 64 ps is about 9 mm, so the ``res_data[7]`` trace must be no more than 9 mm shorter than the ``res_clk`` trace, and the tester must not add delay to its ``res_clk`` input that it does not add to the data lines. We recommend routing the result bus as one group, with every data trace as long as the ``res_clk`` trace or longer. A longer data trace costs nothing up to the setup figures.
+At about 7 ps per mm of board trace, 62 ps is about 8.8 mm, so the ``res_data[7]`` trace must be no more than 8.8 mm shorter than the ``res_clk`` trace, and the tester must not add delay to its ``res_clk`` input that it does not add to the data lines. We recommend routing the result bus as one group, with every data trace as long as the ``res_clk`` trace or longer. A longer data trace costs nothing up to the setup figures.
 
 All times are at 50% of the pad swing. With the edges above, a tester threshold away from mid-swing moves the rising and falling edges apart by a fraction of a nanosecond, which these figures do not include.
 
@@ -239,7 +239,7 @@ Other interfaces at the pins
 
 The budgets of the tester are those of the interface specification. The sign-off figures below show how much room the pins leave beyond them, as the worst slack over the pins of each group in modes func and mbist. A board skew between a clock and its data must fit inside that room, a late data line inside the setup slack and a late clock inside the hold slack.
 
-.. list-table:: Worst slack over each group (signoff-14, ``make pin-table``)
+.. list-table:: Worst slack over each group (signoff-16, ``make pin-table``)
    :header-rows: 1
 
    * - Pins
@@ -252,8 +252,8 @@ The budgets of the tester are those of the interface specification. The sign-off
      - +0.840 (``fail_row[4]``)
    * - ``spi_mosi``
      - valid 0 to 16 ns after ``spi_sclk``
-     - +19.034
-     - +1.100
+     - +19.033
+     - +1.099
    * - ``spi_miso``
      - host setup 16 ns, host hold 0 ns
      - +17.292
@@ -297,9 +297,9 @@ Chain i enters on ``fail_data[i]`` and leaves on ``res_data[i]``, for i from 0 t
      - 789
      - 3
 
-A full load therefore takes 790 shift cycles, 31.6 us. The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.305 ns of setup slack at slow (``res_data[0]``). The inputs have 0.182 ns of hold slack at fast (``fail_row[4]``, 0.347 ns on the scan inputs and 0.339 ns on ``scan_en``, signoff-14), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
+A full load therefore takes 790 shift cycles, 31.6 us. The tester applies inputs 0 to 16 ns after the ``core_clk`` rise at its pin and strobes outputs 16 ns before the next rise. In mode shift the sign-off leaves the outputs at least 11.311 ns of setup slack at slow (``res_data[0]``). The inputs have 0.188 ns of hold slack at fast (``fail_row[4]``, 0.352 ns on the scan inputs and 0.331 ns on ``scan_en``, signoff-16), so the tester must never change an input before the ``core_clk`` rise at the pin. Capture at 120 MHz with ``test_mode`` high has not been timed.
 
-``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``8_hold`` with the macro enables low (29 passed, in signoff-14's own checks). The repository holds no ATPG pattern set and no fault coverage figure.
+``make scan-shift`` shifted ones, a 0011 pattern and a random section through all eight chains of ``9_ir_eco`` with the macro enables low (29 passed, in signoff-16's own checks). The repository holds no ATPG pattern set and no fault coverage figure.
 
 Memory BIST
 -----------
@@ -311,7 +311,7 @@ The same result can be read over SPI. ``STATUS`` carries ``bist_done`` and ``bis
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views from ``8_hold`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-7. The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
+``make views`` writes the hand-off views from ``9_ir_eco`` into ``build/views/``: the GDS with seal ring and fill, the LEF abstract, the netlists with and without physical cells, SPEF and a timing model at each corner, and the SDC of each mode. Each model is written in a session that loads its corner alone, and its SDC leaves the driving cell off ``core_clk``, so the clock driver of the integrator sets the clock edge. All of them were written and checked in run views-8. The design note "Ondatra-RA hand-off views" gives how each is written and checked, with the model check's figures.
 
 Open items
 ----------

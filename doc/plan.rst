@@ -317,7 +317,7 @@ Hold is then repaired with the routed repair's margin. Only the new cells are le
 
 The first round starts with the clock, before any other edit. With the extracted parasitics loaded, it takes each core_clk tap's latest register arrival at the slow corner, subtracts 0.14 ns for each ``sg13g2_buf_2`` ahead of the tap, and takes the latest of these as the target. Each tap then keeps, loses or gains cells ahead of it until its latest register meets the target, so the latest tap carries none and the tree's insertion is the least that its wires allow. The removed cells' nets join, and the new cells are legalized and routed with the round's other edits.
 
-The placement's resize stage applies the slow-gate rule once as well, after its own repair. Four last rounds (``make hold``) follow, each on its own extracted parasitics. The first three work in sessions of one corner each, since with the three corners loaded in one session the fast corner's hold read met at macro inputs and at the result pads where the fast corner alone missed by up to 0.17 ns (route-10). ``8_1_hold`` loads the fast corner, puts delay cells in front of each result pad that misses and repairs hold elsewhere. ``8_2_setup`` and ``8_3_setup`` load the slow corner and size gates and swap pins to a margin of 0.15 ns, with no buffer inserted. The last, ``8_hold``, loads the shift SDC with the three corners: it puts delay cells after each tester input pad that misses hold, as the clock stage does, and repairs hold on register paths to a margin of 0.1 ns. In shift mode the SPI and fail domains carry core_clk on trees of their own, so their paths into the core rest on how well those trees match the core tree: without this repair five such endpoints (the SPI's ``register_write_data[0]`` and the capture pointer synchronizers' first stages) missed by up to 0.149 ns at slow (route-11). ``8_hold`` is the hand-off of release 1.2.
+The placement's resize stage applies the slow-gate rule once as well, after its own repair. Four last rounds (``make hold``) follow, each on its own extracted parasitics. The first three work in sessions of one corner each, since with the three corners loaded in one session the fast corner's hold read met at macro inputs and at the result pads where the fast corner alone missed by up to 0.17 ns (route-10). ``8_1_hold`` loads the fast corner, puts delay cells in front of each result pad that misses and repairs hold elsewhere. ``8_2_setup`` and ``8_3_setup`` load the slow corner and size gates and swap pins to a margin of 0.15 ns, with no buffer inserted. The last, ``8_hold``, loads the shift SDC with the three corners: it puts delay cells after each tester input pad that misses hold, as the clock stage does, and repairs hold on register paths to a margin of 0.1 ns. In shift mode the SPI and fail domains carry core_clk on trees of their own, so their paths into the core rest on how well those trees match the core tree: without this repair five such endpoints (the SPI's ``register_write_data[0]`` and the capture pointer synchronizers' first stages) missed by up to 0.149 ns at slow (route-11). ``8_hold`` is release 1.2's frozen design, and its IR ECO ``9_ir_eco`` (section IR ECO of release 1.2) is the hand-off.
 
 GDS and metal fill
 ~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Ondatra-RA hand-off views
 =========================
 
-The hand-off views describe the finished ``ra_chip`` to the tools that place, time and check it at the next level. ``make views`` writes them into ``build/views/`` from the database of the final stage, which ``VIEWS_STAGE`` names. The default is ``8_hold``, release 1.2's hand-off (run views-7 on route-11's layout). Release 1.1's views came from ``10_ir_1v1`` at commit 649e39b (run views-5), and release 1.0's from its own tree, commit 0d8682f (run views-3). Nothing under ``build/views/`` is committed.
+The hand-off views describe the finished ``ra_chip`` to the tools that place, time and check it at the next level. ``make views`` writes them into ``build/views/`` from the database of the final stage, which ``VIEWS_STAGE`` names. The default is ``9_ir_eco``, release 1.2's hand-off: the IR ECO of the frozen design ``8_hold`` (run ir-1v2-1 on route-11's layout), whose views were written and checked in run views-8. Release 1.1's views came from ``10_ir_1v1`` at commit 649e39b (run views-5), and release 1.0's from its own tree, commit 0d8682f (run views-3). Nothing under ``build/views/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ Model check
 
 Each corner's session measures a few port arcs on the layout after writing the model, without derating, input delays or loads other than the 10 pF board load, since the model leaves those out. A fresh sta session then reads the model into a wrapper netlist, propagates the clocks and measures the same arcs (``scripts/check_timing_model.tcl``). Every figure must agree within 0.002 ns, and sta must read the model without a warning. After all three corners, every clock to output must fall strictly from slow to typical to fast.
 
-.. list-table:: Run views-7 on ``8_hold``, layout figures in ns
+.. list-table:: Run views-8 on ``9_ir_eco``, layout figures in ns
    :header-rows: 1
 
    * - Arc
@@ -95,17 +95,17 @@ Each corner's session measures a few port arcs on the layout after writing the m
      - typ
      - fast
    * - core_clk to ``res_data[0]`` rising, 10 pF
-     - 10.345
-     - 6.352
-     - 4.415
+     - 10.355
+     - 6.360
+     - 4.423
    * - core_clk to ``res_valid`` rising, 10 pF
-     - 10.477
-     - 6.431
-     - 4.475
+     - 10.487
+     - 6.439
+     - 4.483
    * - core_clk to ``res_clk`` rising, 10 pF
-     - 8.077
-     - 4.955
-     - 3.488
+     - 8.087
+     - 4.965
+     - 3.497
    * - ``fail_data[0]`` rising, setup to fail_clk
      - 3.193
      - 1.998
@@ -115,7 +115,7 @@ Each corner's session measures a few port arcs on the layout after writing the m
      - -1.917
      - -1.312
 
-The model equalled the layout in every figure of the check, falls and ``fail_valid`` included, to within 0.0001 ns (run views-8 on release 1.2's IR ECO ``9_ir_eco``, the hand-off, whose slow ``res_data[0]`` and ``res_clk`` edges come 10.1 ps later than on ``8_hold``; run views-7 on ``8_hold``; run views-6 did the same on route-10's layout, and runs views-4 and views-5 on release 1.1's).
+The model equalled the layout in every figure of the check, falls and ``fail_valid`` included, to within 0.0001 ns (run views-8 on ``9_ir_eco``, whose slow ``res_data[0]`` and ``res_clk`` edges come 10.1 ps later than on ``8_hold``; run views-7 on ``8_hold``; run views-6 did the same on route-10's layout, and runs views-4 and views-5 on release 1.1's).
 
 Other views
 -----------
@@ -131,7 +131,7 @@ The SPEF files come from one extraction with the kit's OpenRCX rules, written at
 Wall time
 ---------
 
-``make views THREADS=2`` on ``8_hold``, with every view written, took 1 min 56 s beside a sign-off run (run views-7), 1 min 45 s on route-10's (run views-6), and 3 min 28 s beside a sign-off run and a flow run (run views-5), 2 min 9 s on ``9_eco_1v1`` (run views-4), and 2 min 16 s on ``8_ir_eco`` (run views-3). Run views-1 took 3 min 22 s from an empty ``build/views/`` on route-5's ``7_eco``, and the machine's other load moves these figures by a quarter.
+``make views THREADS=2``, with every view written, took about 2 min on ``9_ir_eco`` beside a sign-off run (run views-8), 1 min 56 s on ``8_hold`` beside a sign-off run (run views-7), 1 min 45 s on route-10's (run views-6), and 3 min 28 s beside a sign-off run and a flow run (run views-5), 2 min 9 s on ``9_eco_1v1`` (run views-4), and 2 min 16 s on ``8_ir_eco`` (run views-3). Run views-1 took 3 min 22 s from an empty ``build/views/`` on route-5's ``7_eco``, and the machine's other load moves these figures by a quarter.
 
 .. list-table:: Runs views-4 and views-3
    :header-rows: 1

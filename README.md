@@ -4,7 +4,7 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Routed layout of release 1.2 (run route-11)](runs/final-route-11.png)
 
-**Release 1.2's frozen design and its IR ECO are signed off with the locked limits: `SIGNOFF PASS ra_chip_1v2: 29 passed` on `8_hold` (run signoff-15) and `SIGNOFF PASS ra_chip_1v2_ir: 30 passed` on the IR ECO `9_ir_eco` (run signoff-16), the hand-off.** signoff-16 passed frozen 8 of 8 against `8_hold` and goals 8 of 8 (drop 2.098 mV against 2.26, no cell added, removed, resized or moved, 501 rerouted nets against 570), with setup +0.045 ns at slow and a static drop of VDD 2.10 mV and VSS 2.04 mV. Its own checks after the command passed 6 of 6: clock insertion 3.455 ns and skew 0.400 ns, scan shift through all eight chains, search power and both power windows on `9_ir_eco`, and the drop maps. The frozen design is route-11's `8_hold` at commit 7cda414, signed off by `make signoff-frozen RECORD=--record THREADS=7`, and the figures below are that run's. Setup +0.072 ns at slow and hold +0.036 ns at fast in func and mbist, shift hold +0.100 ns, electrical 28 of 28, LVS 26 of 26 and DRC with the kit's extra rules clean. The own checks that run after the command passed as well: clock insertion 3.455 ns and skew 0.408 ns against 3.5 and 0.6 ns, scan shift through all eight chains, the four-state reset run, the floorplan and scan check, and both power windows (runs/signoff-15.rst). The IR ECO adds three TopMetal1 straps with 14 via stacks at the VDD drop's peaks, which takes the worst VDD drop from 2.32 to 2.09 mV by the own map (run ir-1v2-1). No release run of 1.2 has been made.
+**Release 1.2 gave SIGNOFF PASS with the locked limits on both of its configurations, in separate runs: `SIGNOFF PASS ra_chip_1v2: 29 passed` on the frozen design `8_hold` (run signoff-15) and `SIGNOFF PASS ra_chip_1v2_ir: 30 passed` on its IR ECO `9_ir_eco`, the hand-off (run signoff-16). The layout under them was built in three goes (run route-11), and the IR ECO and its sign-off ran as runs of their own (ir-1v2-1, signoff-16). The release counts as signed off once one `make signoff` from a clean checkout passes both; that run has not been made.** signoff-16 passed frozen 8 of 8 against `8_hold` and goals 8 of 8 (drop 2.098 mV against 2.26, no cell added, removed, resized or moved, 501 rerouted nets against 570), with setup +0.045 ns at slow and a static drop of VDD 2.10 mV and VSS 2.04 mV. Its own checks after the command passed 6 of 6: clock insertion 3.455 ns and skew 0.400 ns, scan shift through all eight chains, search power and both power windows on `9_ir_eco`, and the drop maps. The frozen design is route-11's `8_hold` at commit 7cda414, signed off by `make signoff-frozen RECORD=--record THREADS=7`, and the figures below are that run's. Setup +0.072 ns at slow and hold +0.036 ns at fast in func and mbist, shift hold +0.100 ns, electrical 28 of 28, LVS 26 of 26 and DRC with the kit's extra rules clean. The own checks that run after the command passed as well: clock insertion 3.455 ns and skew 0.408 ns against 3.5 and 0.6 ns, scan shift through all eight chains, the four-state reset run, the floorplan and scan check, and both power windows (runs/signoff-15.rst). The IR ECO adds three TopMetal1 straps with 14 via stacks at the VDD drop's peaks, which takes the worst VDD drop from 2.32 to 2.09 mV by the own map (run ir-1v2-1). No release run of 1.2 has been made.
 
 Release 1.2 is a new layout of the current RTL. Its soft reset acts at one rising edge of `res_clk` as a synchronous clear, so a record that the tester has received whole stays in `RESULT`, `SEARCH` and `LINES`, a cut record leaves them, and the result bus changes only after rising `res_clk` edges (interface specification, section Resets; design review D1). That change reaches every core register, so 1.2 is built from the RTL by the whole flow (runs route-7 to route-11) rather than patched onto release 1.1's layout, and it has no spare cells. `make signoff` builds it from a clean checkout to `8_hold`, signs that off as the frozen design (`make signoff-frozen`), then builds its IR ECO `9_ir_eco` and signs that off (`make signoff-ir`). The flow to `8_hold` ends with an ECO of three rounds whose first also sets the clock taps' delay cells on extracted wires, a hold round at the fast corner alone, two gate-sizing rounds at the slow corner alone and a shift-mode hold round (design plan, section ECO on the finished database).
 
@@ -45,7 +45,7 @@ Closed:
 - Release 1.2's layout from the RTL (route-11): global routing without overflow, 0 router markers, the ECO with the clock taps set on extracted wires, and the hold, sizing and shift rounds.
 - Clock insertion and skew of release 1.2: 3.455 ns and 0.408 ns with the sign-off command's slow parasitics, against 3.5 and 0.6 ns (`make clock-report` beside signoff-14, and after signoff-15). The clock chains follow the channels between the macros, and the first ECO round sets each tap's delay cells from the extracted wires (design plan, sections Clock tree and ECO on the finished database).
 - Release 1.2's hand-off views from `9_ir_eco`, every view checked and 7 of 7 bad cases failing (run views-8).
-- The integration note "Ondatra-RA chip integration" gives release 1.2's figures from signoff-14 and its own checks, which signoff-15 repeated, and the IR ECO's drop from run ir-1v2-1.
+- The integration note "Ondatra-RA chip integration" gives the hand-off's figures, `9_ir_eco`'s, from signoff-16 and its own checks (`make pin-table` for the pins), and the pad order and scan chains of `8_hold`'s placement, which the IR ECO keeps.
 - The locked limits state the requirements' planned size, `cells = 31000`; the command counts 37,167 logic cells against its bar of 46,500 (signoff-15). `signoff/pending` is empty.
 - Release 1.2's IR ECO (`make ir-eco`, run ir-1v2-1): three TopMetal1 straps with 14 via stacks at the three VDD peaks over the configuration's drop goal of 2.26 mV less 0.02 mV, 190 signal nets rerouted from the stacks' way, and the one antenna net that this left mended with 4 diodes. The own map reads VDD 2.320 to 2.092 mV and VSS 2.041 mV, unchanged. The drop maps before the ECO are `runs/ir-1v2-vdd-before.png` and `runs/ir-1v2-vss-before.png`, and after it `runs/ir-1v2-vdd-after.png` and `runs/ir-1v2-vss-after.png` (drawn by hand from signoff-16's voltage files). Its configuration `signoff/ra_chip_1v2_ir.toml` shares the locked limits, starts its `[frozen]` table at `8_hold` and has its own goals.
 - Releases 1.0 and 1.1 as described above, with their records in `runs/`.
