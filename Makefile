@@ -464,9 +464,10 @@ drop-maps:
 
 # HAND-OFF FIGURES
 # The pin tables of the integration note from a sign-off run's timing facts,
+# by default the hand-off's (the IR ECO's sign-off run in make signoff),
 # and the split of the layout's cells against synthesis. The bad case gives
 # each an unreadable input, and passes only when both fail.
-PIN_RUN ?= build/signoff/full
+PIN_RUN ?= build/signoff/ir
 SPLIT_STAGE ?= 8_hold
 pin-table:
 	python3 scripts/pin_table.py $(PIN_RUN)

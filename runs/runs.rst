@@ -408,8 +408,18 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - DRC clean with the kit's extra rules, LVS 26 of 26, routing clean, no antenna net; drop VDD 2.10 mV, VSS 2.04 mV
      - not read
      - 58.9%
+   * - signoff-17
+     - ``make signoff THREADS=8`` in a clean clone at 002eaec from an empty build folder, in one go (4 h 1 min): every database, DEF and netlist from synthesis to ``9_ir_eco`` equal to those of route-11 and ir-1v2-1; SIGNOFF PASS for ``ra_chip_1v2`` (29 passed) and ``ra_chip_1v2_ir`` (30 passed), record 21 of 21 each; own checks 7 of 7 and 6 of 6
+     - 37,246
+     - +0.072 on ``8_hold``, +0.045 on ``9_ir_eco`` (extracted)
+     - 0
+     - +0.036 (func, fast); shift +0.100 and +0.099
+     - 0
+     - DRC clean with the kit's extra rules, LVS 26 of 26, routing clean, no antenna net; drop VDD 2.32 and 2.10 mV, VSS 2.04 mV
+     - 830,046 (``8_hold``)
+     - 58.9%
 
-Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``, ``ir-virus.rst`` (virus-window, search-window and virus-banks), ``ir-eco-1.rst``, ``route-6.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``ir-eco-2.rst``, ``views-2.rst`` (hand-off views of ir-eco-2) ``signoff-8.rst`` (the record run at 1fcd8a6, not finished), ``signoff-9.rst`` (the record run of both configurations), ``ir-eco-3.rst``, ``views-3.rst`` (hand-off views of ir-eco-3) ``release-1.rst`` (the release bars on both configurations), ``release-2.rst`` (the release as one target from an empty build folder) ``eco-1v1-1.rst``, ``eco-1v1-2.rst`` and ``eco-1v1-3.rst`` (the 1.1 ECO stage), ``views-4.rst`` (hand-off views of eco-1v1-3), ``signoff-10.rst`` (the record run of release 1.1), ``ir-1v1-1.rst`` (the IR ECO of release 1.1), ``views-5.rst`` (hand-off views of ir-1v1-1), ``signoff-11.rst`` (the record run of release 1.1 after its IR ECO, SIGNOFF PASS), ``route-7.rst`` (route-7 to route-9, the first layouts of release 1.2), ``route-10.rst`` (release 1.2's layout), ``views-6.rst`` (hand-off views of route-10), ``signoff-12.rst`` (release 1.2's sign-off run, not finished), ``route-11.rst`` (release 1.2's layout with the chains through the channels), ``signoff-13.rst`` (its first ``8_hold``, stopped), ``views-7.rst`` (hand-off views of route-11), ``signoff-14.rst`` (release 1.2's sign-off run), ``signoff-15.rst`` (its frozen design with the planned size of 31,000 cells), ``ir-1v2-1.rst`` (release 1.2's IR ECO), ``views-8.rst`` (hand-off views of ir-1v2-1), ``signoff-16.rst`` (the IR ECO's sign-off run). ``bench-1.rst`` records the testbench runs on the frozen RTL, which change no layout figure. ``bench-capture.rst`` records the bench's capture-rate check, which changes no layout figure either. ``bench-softreset.rst`` records the soft-reset sweeps of ``test=softreset`` failing on the RTL of release 1.1. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed), ``final-route-4.png`` (route-4, routed), ``final-route-5.png`` (route-5, after the ECO) ``final-route-6.png`` (route-6) and ``eco-1v1-patch.png`` (the patched area of eco-1v1-3) ``final-route-10.png`` (route-10's ``8_hold``) and ``final-route-11.png`` (route-11's ``8_hold``). The drop maps of virus-window are ``ir-virus-vdd-before.png`` and ``ir-virus-vss-before.png``, and those after the IR ECO ``ir-virus-vdd-after.png`` and ``ir-virus-vss-after.png`` (ir-eco-1). On route-6 the maps before the IR ECO are ``ir-route6-vdd-before.png`` and ``ir-route6-vss-before.png`` (signoff-9), and after it ``ir-route6-vdd-after.png`` and ``ir-route6-vss-after.png`` (ir-eco-3; the maps of ir-eco-2 were replaced). Release 1.1's maps after its IR ECO are ``ir-1v1-vdd-after.png`` and ``ir-1v1-vss-after.png`` (signoff-11), on the same scale. Release 1.2's maps before its IR ECO are ``ir-1v2-vdd-before.png`` and ``ir-1v2-vss-before.png`` (signoff-15 on ``8_hold``), and after it ``ir-1v2-vdd-after.png`` and ``ir-1v2-vss-after.png`` (signoff-16 on ``9_ir_eco``), on the same scale.
+Records: ``place-1.rst``, ``place-2.rst``, ``route-1.rst``, ``signoff-1.rst``, ``route-2.rst`` (route-2 and route-2b), ``route-3.rst``, ``signoff-2.rst``, ``route-4.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``route-5.rst``, ``signoff-5.rst``, ``ir-virus.rst`` (virus-window, search-window and virus-banks), ``ir-eco-1.rst``, ``route-6.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``ir-eco-2.rst``, ``views-2.rst`` (hand-off views of ir-eco-2) ``signoff-8.rst`` (the record run at 1fcd8a6, not finished), ``signoff-9.rst`` (the record run of both configurations), ``ir-eco-3.rst``, ``views-3.rst`` (hand-off views of ir-eco-3) ``release-1.rst`` (the release bars on both configurations), ``release-2.rst`` (the release as one target from an empty build folder) ``eco-1v1-1.rst``, ``eco-1v1-2.rst`` and ``eco-1v1-3.rst`` (the 1.1 ECO stage), ``views-4.rst`` (hand-off views of eco-1v1-3), ``signoff-10.rst`` (the record run of release 1.1), ``ir-1v1-1.rst`` (the IR ECO of release 1.1), ``views-5.rst`` (hand-off views of ir-1v1-1), ``signoff-11.rst`` (the record run of release 1.1 after its IR ECO, SIGNOFF PASS), ``route-7.rst`` (route-7 to route-9, the first layouts of release 1.2), ``route-10.rst`` (release 1.2's layout), ``views-6.rst`` (hand-off views of route-10), ``signoff-12.rst`` (release 1.2's sign-off run, not finished), ``route-11.rst`` (release 1.2's layout with the chains through the channels), ``signoff-13.rst`` (its first ``8_hold``, stopped), ``views-7.rst`` (hand-off views of route-11), ``signoff-14.rst`` (release 1.2's sign-off run), ``signoff-15.rst`` (its frozen design with the planned size of 31,000 cells), ``ir-1v2-1.rst`` (release 1.2's IR ECO), ``views-8.rst`` (hand-off views of ir-1v2-1), ``signoff-16.rst`` (the IR ECO's sign-off run), ``signoff-17.rst`` (release 1.2 by one ``make signoff`` from a clean checkout). ``bench-1.rst`` records the testbench runs on the frozen RTL, which change no layout figure. ``bench-capture.rst`` records the bench's capture-rate check, which changes no layout figure either. ``bench-softreset.rst`` records the soft-reset sweeps of ``test=softreset`` failing on the RTL of release 1.1. The layout pictures are ``placed.png`` (place-2), ``cts.png`` (route-1, after the clock tree), ``final.png`` (route-1, routed), ``final-route-3.png`` (route-3, routed), ``final-route-4.png`` (route-4, routed), ``final-route-5.png`` (route-5, after the ECO) ``final-route-6.png`` (route-6) and ``eco-1v1-patch.png`` (the patched area of eco-1v1-3) ``final-route-10.png`` (route-10's ``8_hold``) and ``final-route-11.png`` (route-11's ``8_hold``). The drop maps of virus-window are ``ir-virus-vdd-before.png`` and ``ir-virus-vss-before.png``, and those after the IR ECO ``ir-virus-vdd-after.png`` and ``ir-virus-vss-after.png`` (ir-eco-1). On route-6 the maps before the IR ECO are ``ir-route6-vdd-before.png`` and ``ir-route6-vss-before.png`` (signoff-9), and after it ``ir-route6-vdd-after.png`` and ``ir-route6-vss-after.png`` (ir-eco-3; the maps of ir-eco-2 were replaced). Release 1.1's maps after its IR ECO are ``ir-1v1-vdd-after.png`` and ``ir-1v1-vss-after.png`` (signoff-11), on the same scale. Release 1.2's maps before its IR ECO are ``ir-1v2-vdd-before.png`` and ``ir-1v2-vss-before.png`` (signoff-15 on ``8_hold``), and after it ``ir-1v2-vdd-after.png`` and ``ir-1v2-vss-after.png`` (signoff-16 on ``9_ir_eco``), on the same scale.
 
 Hold in the place rows is before any clock tree or hold repair. Hold in route-1 is the worst over both corners in the flow's session, with the result pads left out, and is not a sign-off figure.
 

@@ -4,7 +4,7 @@ Ondatra-RA is the redundancy-analysis chip of a memory tester's fail-processing 
 
 ![Routed layout of release 1.2 (run route-11)](runs/final-route-11.png)
 
-**Release 1.2 gave SIGNOFF PASS with the locked limits on both of its configurations, in separate runs: `SIGNOFF PASS ra_chip_1v2: 29 passed` on the frozen design `8_hold` (run signoff-15) and `SIGNOFF PASS ra_chip_1v2_ir: 30 passed` on its IR ECO `9_ir_eco`, the hand-off (run signoff-16). The layout under them was built in three goes (run route-11), and the IR ECO and its sign-off ran as runs of their own (ir-1v2-1, signoff-16). The release counts as signed off once one `make signoff` from a clean checkout passes both; that run has not been made.** signoff-16 passed frozen 8 of 8 against `8_hold` and goals 8 of 8 (drop 2.098 mV against 2.26, no cell added, removed, resized or moved, 501 rerouted nets against 570), with setup +0.045 ns at slow and a static drop of VDD 2.10 mV and VSS 2.04 mV. Its own checks after the command passed 6 of 6: clock insertion 3.455 ns and skew 0.400 ns, scan shift through all eight chains, search power and both power windows on `9_ir_eco`, and the drop maps. The frozen design is route-11's `8_hold` at commit 7cda414, signed off by `make signoff-frozen RECORD=--record THREADS=7`, and the figures below are that run's. Setup +0.072 ns at slow and hold +0.036 ns at fast in func and mbist, shift hold +0.100 ns, electrical 28 of 28, LVS 26 of 26 and DRC with the kit's extra rules clean. The own checks that run after the command passed as well: clock insertion 3.455 ns and skew 0.408 ns against 3.5 and 0.6 ns, scan shift through all eight chains, the four-state reset run, the floorplan and scan check, and both power windows (runs/signoff-15.rst). The IR ECO adds three TopMetal1 straps with 14 via stacks at the VDD drop's peaks, which takes the worst VDD drop from 2.32 to 2.09 mV by the own map (run ir-1v2-1). No release run of 1.2 has been made.
+**Release 1.2 is signed off with the locked limits: one `make signoff THREADS=8` from a clean checkout at 002eaec (run signoff-17) built the layout from synthesis to the IR ECO in one go, printed `SIGNOFF PASS ra_chip_1v2: 29 passed` on the frozen design `8_hold` and `SIGNOFF PASS ra_chip_1v2_ir: 30 passed` on its IR ECO `9_ir_eco`, the hand-off, and passed its own checks, 7 of 7 and 6 of 6.** Every database, DEF and netlist of that run equals those of route-11 and ir-1v2-1, and every sign-off figure equals those of signoff-15 and signoff-16, which the figures below name, but for the RTL simulation's run time. Its lock check found no lock folder beside the clone and had nothing to compare (not applicable); `signoff lock` in the project's own tree prints `LOCK PASS`. signoff-16 passed frozen 8 of 8 against `8_hold` and goals 8 of 8 (drop 2.098 mV against 2.26, no cell added, removed, resized or moved, 501 rerouted nets against 570), with setup +0.045 ns at slow and a static drop of VDD 2.10 mV and VSS 2.04 mV. Its own checks after the command passed 6 of 6: clock insertion 3.455 ns and skew 0.400 ns, scan shift through all eight chains, search power and both power windows on `9_ir_eco`, and the drop maps. The frozen design is route-11's `8_hold` at commit 7cda414, signed off by `make signoff-frozen RECORD=--record THREADS=7`, and the figures below are that run's. Setup +0.072 ns at slow and hold +0.036 ns at fast in func and mbist, shift hold +0.100 ns, electrical 28 of 28, LVS 26 of 26 and DRC with the kit's extra rules clean. The own checks that run after the command passed as well: clock insertion 3.455 ns and skew 0.408 ns against 3.5 and 0.6 ns, scan shift through all eight chains, the four-state reset run, the floorplan and scan check, and both power windows (runs/signoff-15.rst). The IR ECO adds three TopMetal1 straps with 14 via stacks at the VDD drop's peaks, which takes the worst VDD drop from 2.32 to 2.09 mV by the own map (run ir-1v2-1). No release run of 1.2 has been made.
 
 Release 1.2 is a new layout of the current RTL. Its soft reset acts at one rising edge of `res_clk` as a synchronous clear, so a record that the tester has received whole stays in `RESULT`, `SEARCH` and `LINES`, a cut record leaves them, and the result bus changes only after rising `res_clk` edges (interface specification, section Resets; design review D1). That change reaches every core register, so 1.2 is built from the RTL by the whole flow (runs route-7 to route-11) rather than patched onto release 1.1's layout, and it has no spare cells. `make signoff` builds it from a clean checkout to `8_hold`, signs that off as the frozen design (`make signoff-frozen`), then builds its IR ECO `9_ir_eco` and signs that off (`make signoff-ir`). The flow to `8_hold` ends with an ECO of three rounds whose first also sets the clock taps' delay cells on extracted wires, a hold round at the fast corner alone, two gate-sizing rounds at the slow corner alone and a shift-mode hold round (design plan, section ECO on the finished database).
 
@@ -48,11 +48,11 @@ Closed:
 - The integration note "Ondatra-RA chip integration" gives the hand-off's figures, `9_ir_eco`'s, from signoff-16 and its own checks (`make pin-table` for the pins), and the pad order and scan chains of `8_hold`'s placement, which the IR ECO keeps.
 - The locked limits state the requirements' planned size, `cells = 31000`; the command counts 37,167 logic cells against its bar of 46,500 (signoff-15). `signoff/pending` is empty.
 - Release 1.2's IR ECO (`make ir-eco`, run ir-1v2-1): three TopMetal1 straps with 14 via stacks at the three VDD peaks over the configuration's drop goal of 2.26 mV less 0.02 mV, 190 signal nets rerouted from the stacks' way, and the one antenna net that this left mended with 4 diodes. The own map reads VDD 2.320 to 2.092 mV and VSS 2.041 mV, unchanged. The drop maps before the ECO are `runs/ir-1v2-vdd-before.png` and `runs/ir-1v2-vss-before.png`, and after it `runs/ir-1v2-vdd-after.png` and `runs/ir-1v2-vss-after.png` (drawn by hand from signoff-16's voltage files). Its configuration `signoff/ra_chip_1v2_ir.toml` shares the locked limits, starts its `[frozen]` table at `8_hold` and has its own goals.
+- One `make signoff` from a clean checkout, from synthesis to the sign-off of the IR ECO, in 4 h 1 min at `THREADS=8` (run signoff-17).
 - Releases 1.0 and 1.1 as described above, with their records in `runs/`.
 
 Open:
 
-- The layout chain of `make signoff` ran from an empty build folder, but in three goes: it stopped at the second ECO round on an empty `ECO_CLOCK` (c1bba26), and the last rounds were run again after the shift round gained its register hold repair (7cda414). The rerun rounds gave the same figures to the picosecond; one uninterrupted run from a clean checkout has not been made (run route-11).
 - Release 1.2 has no spare cells. Release 1.1's spare plan (`flow/ra_chip/eco_1v1.tcl`) runs only as a patch on release 1.0's layout.
 - The IR ECO's rerouting took 27 ps from the worst setup path at slow (+0.072 to +0.045 ns in signoff-16).
 - The IR ECO adds 4 antenna diodes in place of 17 filler cells, on a net that its own rerouting broke, so it is not a metal-only change: the configuration keeps everything but the base layers. The jumper repair, which comes first, found nothing to do on that net.
@@ -125,7 +125,7 @@ Release 1.0's RTL froze at commit `e4ccd56`. Coverage at that freeze was 98.9% o
 
 - Own checks outside the sign-off command, run by `make signoff`: `make reset-x` (four-state Icarus run of the synthesized netlist, no control output unknown after reset), `make scan-shift` (0011 and random patterns through all eight chains with the macro enables low), `make clock-report` (core_clk insertion and skew at slow with the command's parasitics, macros counted apart), `make check-floorplan` (utilization, keep-outs, pin sides, macro orientation, chains, spare flops and routing layers), power-search and `make power-window-check`. Each was seen to fail on a damaged input (`make check-floorplan-bad`, `make scan-shift-bad`, `make clock-report-bad`, `make power-window-bad`, and a damaged netlist for reset-x).
 - Power is counted over each workload's sustained phase, whose bounds the bench prints as FIGURE lines: the virus from its first fail word to its last CLEAR, and the search phase over the SEARCH of its longest region. The command weighs a bank write as if the bank's enable and write enable were independent, and so counts a third of the CLEAR writes. The main configuration adds the difference, 2.07 mW a bank from the Liberty's write energy, and signs off on the virus; `signoff/ra_chip_search.toml`, which differs only in its power workload, gives the search figure (`runs/ir-virus.rst`).
-- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the sign-off run of `make signoff`), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `8_hold`). `make handoff-figures-bad` shows both, and the release table of 649e39b, failing on damaged inputs.
+- `make pin-table` prints the integration note's pin tables from a sign-off run's timing facts (`PIN_RUN`, default the IR ECO's sign-off run of `make signoff`, `build/signoff/ir`, which the note uses), and `make cell-split` splits the layout's cells against synthesis (`SPLIT_STAGE`, default `8_hold`). `make handoff-figures-bad` shows both, and the release table of 649e39b, failing on damaged inputs.
 - `make drop-maps` draws the drop maps of both rails of a run on a fixed scale, with the pads, macros and worst point, and lists the worst instances with the straps around them (`runs/ir-route6-*-before.png` and `-after.png` on route-6, `runs/ir-1v1-*-after.png` on release 1.1, `runs/ir-1v2-*-before.png` on release 1.2's frozen design). `make signoff-ir` draws release 1.2's maps before and after its IR ECO into `runs/`.
 - Signal ports are drawn on Metal5 of the bond pad's metal stack, because the specification's routing limit of Metal5 counts ports. The bond pad itself covers every metal from Metal2 to TopMetal2.
 - The ECO stage buffers the last setup and electrical misses by rule and measures on extracted parasitics. The resizer's own buffering on the routed database judged changed nets on placement estimates and did not serve (`runs/route-5.rst`).
